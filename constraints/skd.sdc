@@ -1,0 +1,99 @@
+# The flow reads this file alone, with scan_en and scan_mode free, so that the
+# shift paths get hold repair. The mode files set their case analysis and, for
+# shift, their own period and budgets before they source it. scan_mode has no
+# budget, because it only selects the test reset and stays constant in use.
+
+# port budgets count from the mean clock arrival; sign-off loads the helper itself
+if {[info commands at_mean_arrival] eq ""} {
+  source $::env(SDC_HELPER)
+}
+
+# clocks
+if {![info exists core_period]} {
+  set core_period 740.7
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has one typical view for every corner, so its arcs take twice the
+# derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# drivers and loads
+set west_ports [get_ports {clk rst_n s_axis_*}]
+set east_ports [get_ports {m_axis_*}]
+set north_ports [get_ports {ring_* scan_*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 $west_ports
+set_load 4 $east_ports
+set_load 10 $north_ports
+
+# budgets; shift gives every port its test budget
+if {[info exists test_budget]} {
+  set color_budget $test_budget
+  set tone_budget $test_budget
+  set ring_budget $test_budget
+  set scan_budget $test_budget
+} else {
+  set color_budget 330
+  set tone_budget 370
+  set ring_budget 4000
+  set scan_budget 370
+}
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# pixel input, color stage side
+set color_inputs [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_clock -max $color_budget $color_inputs
+set_input_delay {*}$core_clock -min 0 $color_inputs
+set_output_delay {*}$core_clock -max $color_budget [get_ports s_axis_tready]
+set_output_delay {*}$core_clock -min 0 [get_ports s_axis_tready]
+
+# pixel output, tone mapping side
+set tone_outputs [get_ports {m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core_clock -max $tone_budget $tone_outputs
+set_output_delay {*}$core_clock -min 0 $tone_outputs
+set_input_delay {*}$core_clock -max $tone_budget [get_ports m_axis_tready]
+set_input_delay {*}$core_clock -min 0 [get_ports m_axis_tready]
+
+# configuration ring
+set ring_inputs [get_ports {ring_sdi ring_shift ring_capture ring_update}]
+set_input_delay {*}$ring_clock -max $ring_budget $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max $ring_budget [get_ports ring_sdo]
+set_output_delay {*}$ring_clock -min 0 [get_ports ring_sdo]
+
+# scan, chains 0 to 14 on the core clock and chain 15 on the ring clock
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports [concat $core_scan_inputs scan_en]]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$ring_clock -max $scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+
+# asynchronous resets
+# Both resets assert asynchronously and are released through synchronizers,
+# so only their spread to the synchronizers is bounded, to one core period,
+# and their hold checks are cut.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
