@@ -1,0 +1,83 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD := build
+
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+RTL_FILES := $(call design,*d["files"])
+BENCH_TOP := $(call design,d["bench"]["top"])
+BENCH_FILES := $(call design,*d["bench"]["files"])
+BENCH_RUNS := python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
+CORE_PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
+FLOW_SDC := $(call design,*d["flow"]["sdc"])
+
+# The SRAM takes the project's own model, and the clock gate cell the
+# platform's.
+BENCH_MODELS := tb/models/fakeram_256x128.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+SYNTH_NETLIST := $(BUILD)/synth/skd_top.v
+SIGNOFF_CONFIG := signoff/skd.toml
+
+# The constraints count port budgets from the mean clock arrival with the
+# helper that sign-off installs beside its command.
+export SDC_HELPER := $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
+
+.PHONY: all synth bench bench-verilator bench-sim eq floorplan place cts route final gds \
+  early signoff ci clean
+
+all: gds
+
+include tools/tools.mk
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+floorplan place cts route final gds:
+	@echo "the physical flow (flow/flow.mk) is not in this checkout" >&2
+	@exit 1
+endif
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+# bench
+# Verilator builds the bench as sign-off does, and each run of design.json
+# passes only with BENCH PASS and no BENCH FAIL.
+VERILATOR_DIR := $(BUILD)/bench/verilator
+
+bench: bench-verilator bench-sim
+
+bench-verilator: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
+	mkdir -p $(VERILATOR_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module $(BENCH_TOP) --Mdir $(VERILATOR_DIR) \
+	  $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(VERILATOR_DIR)/build.log 2>&1 \
+	  || { tail -20 $(VERILATOR_DIR)/build.log; exit 1; }
+	$(BENCH_RUNS) | while read -r run; do \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  $(VERILATOR_DIR)/V$(BENCH_TOP) $$run +period_ns=$(CORE_PERIOD_NS) < /dev/null \
+	    > $(VERILATOR_DIR)/$$name.log 2>&1 || { tail -20 $(VERILATOR_DIR)/$$name.log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(VERILATOR_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(VERILATOR_DIR)/$$name.log \
+	    || { tail -20 $(VERILATOR_DIR)/$$name.log; exit 1; }; \
+	  echo "$$name: pass"; \
+	done
+
+# sign-off
+# The early run holds the constraints to the limits on the placed design, or
+# on the synthesized netlist where nothing is placed yet.
+EARLY_INPUT ?= $(if $(PLACED_DEF),$(PLACED_DEF),$(SYNTH_NETLIST))
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) synth
+	$(MAKE) early
+	$(MAKE) eq
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/bench

@@ -1,0 +1,34 @@
+{
+  "top": "skd_top",
+  "files": [
+    "rtl/skd_pkg.sv",
+    "rtl/skd_clock_gate.sv",
+    "rtl/skd_reset_sync.sv",
+    "rtl/skd_sram.sv",
+    "rtl/skd_sync.sv",
+    "rtl/skd_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "skd_tb",
+    "files": ["tb/skd_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/skd_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/skd.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
