@@ -5,6 +5,13 @@ package skd_pkg;
   parameter int RADIUS = KERNEL / 2;
   parameter int PAIRS = (KERNEL * KERNEL - 1) / 2;
 
+  // datapath latencies in clk cycles
+  parameter int TENSOR_LATENCY = 4;
+  parameter int STEER_LATENCY = 23;
+  parameter int WEIGHTS_LATENCY = 3;
+  parameter int ACCUMULATE_LATENCY = 2;
+  parameter int NORMALIZE_LATENCY = 7;
+
   parameter int PIXEL_BITS = 12;
   parameter int MAX_WIDTH = 4096;
   parameter int WORD_PIXELS = 10;
