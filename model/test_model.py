@@ -1,0 +1,428 @@
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import skd_arith  # noqa: E402
+import skd_model  # noqa: E402
+from skd_model import Config, Stream, run_stream  # noqa: E402
+
+
+def small_config(**fields):
+    values = {"width": 16, "height": 8, "strength": 16, "clamp": 48, "eps": 16}
+    values.update(fields)
+    return Config(**values)
+
+
+def line_beats(values, first=False, last=True):
+    beats = []
+    for index, value in enumerate(values):
+        beats.append((value, int(first and index == 0), int(last and index == len(values) - 1)))
+    return beats
+
+
+def frame_beats(rows):
+    beats = []
+    for number, row in enumerate(rows):
+        beats += line_beats(row, first=number == 0)
+    return beats
+
+
+def counting_rows(width, height, base=0):
+    return [[(base + 16 * y + x) % 4096 for x in range(width)] for y in range(height)]
+
+
+# arithmetic
+
+def test_flat_tensor_steers_isotropic():
+    a, b, c, steps = skd_arith.steer(0, 0, 0, strength=16, clamp_field=48, eps_field=0)
+    assert steps["t_s"] == 0
+    assert steps["d"] == 0
+    assert steps["r_t"] == 0
+    assert steps["an"] == 0
+    assert (steps["cos2t"], steps["sin2t"]) == (1024, 0)
+    # s = 1.0 gives a = c = 1.0 with 8 fraction bits
+    assert (a, b, c) == (256, 0, 256)
+
+
+def test_flat_weights_by_hand():
+    # q = 256 (dx^2 + dy^2): q4 = 16 (dx^2 + dy^2), n = dx^2 + dy^2, f = 0
+    assert skd_arith.weight(256, 0, 256, 1, 0) == 16384
+    assert skd_arith.weight(256, 0, 256, 1, 1) == 8192
+    assert skd_arith.weight(256, 0, 256, 2, 0) == 2048
+    assert skd_arith.weight(256, 0, 256, 2, 1) == 1024
+    assert skd_arith.weight(256, 0, 256, 3, 0) == 64
+    assert skd_arith.weight(256, 0, 256, 3, 2) == 4
+    assert skd_arith.weight(256, 0, 256, 3, 3) == 0
+
+
+def test_flat_image_passes_through():
+    for value in (0, 1, 2047, 4095):
+        frame = [[value] * 16 for _ in range(8)]
+        for strength in (0, 16, 63):
+            config = small_config(strength=strength, eps=0)
+            out = skd_model.filter_frame_fast(frame, config)
+            assert (out == value).all()
+    frame = [[1234] * 16 for _ in range(8)]
+    assert skd_arith.filter_frame(frame, small_config(eps=0).arith()) == frame
+
+
+def test_extreme_gradient_keeps_j12_sign():
+    # gx = gy = 16380 at all 25 taps: J11 = J22 = J12 = 25 * 16380^2
+    j = 25 * 16380 * 16380
+    assert j == 6_707_610_000
+    a, b, c, steps = skd_arith.steer(j, j, j, strength=16, clamp_field=48, eps_field=16)
+    # T = 13,415,224,096 has 34 bits, so every term shifts right by 18
+    assert steps["t_s"] == 51175
+    assert steps["j11_s"] == steps["j22_s"] == steps["j12_s"] == 25587
+    assert steps["d"] == 51174
+    assert steps["r_t"] == 83927
+    assert (steps["cos2t"], steps["sin2t"]) == (0, 1024)
+    # an_raw = 1023, clamped to 48 * 16
+    assert steps["an"] == 768
+    assert (a, c) == (256, 256)
+    assert b == 192
+
+
+def test_review_gradient_case_keeps_j12_sign():
+    # gx = gy = 8000 at all taps; a 16-bit signed J12 would read 48,828 as negative
+    j = 25 * 8000 * 8000
+    a, b, c, steps = skd_arith.steer(j, j, j, strength=16, clamp_field=48, eps_field=16)
+    assert steps["j12_s"] == steps["j11_s"] == 24414
+    assert steps["t_s"] == 48828
+    assert steps["sin2t"] == 1024
+    assert b > 0
+
+
+def test_saturated_diagonal_edges():
+    size = 24
+    rising = [[4095 if x + y > size else 0 for x in range(size)] for y in range(size)]
+    falling = [[4095 if x - y > 0 else 0 for x in range(size)] for y in range(size)]
+    for frame, sign in ((rising, 1), (falling, -1)):
+        grid = skd_arith.replicated(frame)
+        x = 12
+        y = size - 12 if sign > 0 else 12
+        j11, j22, j12 = skd_arith.tensor(grid, x, y)
+        # a step along a diagonal has gx = sign * gy at every tap
+        assert j11 == j22 == sign * j12
+        assert j11 > 2 ** 30
+        _, b, _, steps = skd_arith.steer(j11, j22, j12, 16, 48, 16)
+        # the shift rounds a negative J12 down by one
+        assert steps["j12_s"] == sign * steps["j11_s"] - (sign < 0)
+        assert steps["cos2t"] == 0
+        assert steps["sin2t"] == sign * 1024
+        assert b * sign > 0
+        out = skd_model.filter_frame_fast(frame, small_config(width=size, height=size))
+        assert out.tolist() == skd_arith.filter_frame(frame, small_config().arith())
+
+
+def test_anisotropy_adds_eps_before_shift():
+    # J22 = J12 = 0 and eps = 4,096: exact a_n = J11 / (J11 + 4096)
+    cases = [
+        (2 ** 15, 36864, 116508, 910),
+        (2 ** 20, 32896, 130561, 1020),
+        (2 ** 30, 32768, 131072, 1024),
+    ]
+    for j11, t_s, r_t, an_raw in cases:
+        _, _, _, steps = skd_arith.steer(j11, 0, 0, strength=16, clamp_field=63, eps_field=16)
+        assert steps["t_s"] == t_s
+        assert steps["d"] == 32768
+        assert steps["r_t"] == r_t
+        assert (steps["d"] * steps["r_t"]) >> 22 == an_raw
+        assert steps["an"] == min(an_raw, 63 * 16)
+        exact = 1024 * j11 / (j11 + 4096)
+        assert abs(an_raw - exact) <= 1
+
+
+def test_edge_contrast_raises_anisotropy():
+    anisotropy = []
+    for contrast in (2, 16, 128, 1024, 4095):
+        frame = [[contrast if x >= 8 else 0 for x in range(16)] for _ in range(16)]
+        grid = skd_arith.replicated(frame)
+        j11, j22, j12 = skd_arith.tensor(grid, 8, 8)
+        assert j22 == 0 and j12 == 0
+        _, _, _, steps = skd_arith.steer(j11, j22, j12, 16, 63, 16)
+        exact = 1024 * j11 / (j11 + 4096)
+        assert abs(steps["an"] - min(exact, 1008)) <= 1
+        anisotropy.append(steps["an"])
+    assert anisotropy == sorted(anisotropy)
+    assert anisotropy[0] < 300
+    assert anisotropy[-1] == 1008
+
+
+def test_centre_weight():
+    for a, b, c in ((0, 0, 0), (2000, -993, 2000), (11, -15, 20)):
+        assert skd_arith.weight(a, b, c, 0, 0) == skd_arith.CENTRE_WEIGHT == 32768
+    # the centre of an impulse sees J11 = J22 and J12 = 0, so D = 0 and s = 63/16 gives
+    # a = c = 1008: w = 2138 at distance 1, 139 on the diagonal, 0 further out
+    assert skd_arith.weight(1008, 0, 1008, 1, 0) == 2138
+    assert skd_arith.weight(1008, 0, 1008, 1, 1) == 139
+    assert skd_arith.weight(1008, 0, 1008, 2, 0) == 0
+    den = 32768 + 2 * (2 * 2138 + 2 * 139)
+    assert den == 41876
+    for value, expected in ((100, 78), (4095, 3204)):
+        frame = [[0] * 16 for _ in range(16)]
+        frame[8][8] = value
+        config = {"strength": 63, "clamp": 48, "eps": 4095}
+        assert skd_arith.filter_pixel(skd_arith.replicated(frame), 8, 8, config) == expected
+
+
+def test_q_saturates_at_zero():
+    # s = 1/16, an = 933, cos2t = -285, sin2t = -984 give a = 11, b = -15, c = 20
+    an_cos = (933 * -285) >> 10
+    an_sin = (933 * -984) >> 10
+    assert (an_cos, an_sin) == (-260, -897)
+    a = (1 * (1024 + an_cos)) >> 6
+    c = (1 * (1024 - an_cos)) >> 6
+    b = (1 * an_sin) >> 6
+    assert (a, b, c) == (11, -15, 20)
+    # q(3, 2) = 99 - 180 + 80 = -1, saturated to 0
+    assert a * 9 + 2 * b * 6 + c * 4 == -1
+    assert skd_arith.weight(a, b, c, 3, 2) == 32768
+    assert skd_arith.weight(a, b, c, -3, -2) == 32768
+    w, negative = skd_model.weight_fast(np.array([a]), np.array([b]), np.array([c]), 3, 2)
+    assert w.tolist() == [32768] and negative == 1
+
+
+def test_strength_zero_is_box_filter():
+    rng = np.random.default_rng(5)
+    frame = rng.integers(0, 4096, size=(8, 16))
+    out = skd_model.filter_frame_fast(frame, small_config(strength=0))
+    padded = np.pad(frame, 3, mode="edge")
+    box = sum(padded[3 + dy:11 + dy, 3 + dx:19 + dx] for dy in range(-3, 4) for dx in range(-3, 4))
+    assert (out == (2 * box + 49) // 98).all()
+
+
+def test_fast_path_matches_arithmetic():
+    rng = np.random.default_rng(11)
+    configs = [
+        small_config(),
+        small_config(strength=63, clamp=63, eps=0),
+        small_config(strength=1, clamp=63, eps=0),
+        small_config(strength=40, clamp=0, eps=4095),
+        small_config(strength=0, clamp=20, eps=300),
+    ]
+    frames = [
+        rng.integers(0, 4096, size=(8, 16)),
+        np.clip(rng.normal(2000, 300, size=(10, 20)), 0, 4095).astype(np.int64),
+        (rng.integers(0, 2, size=(9, 17)) * 4095),
+        np.add.outer(np.arange(12) * 150, np.arange(18) * 90) % 4096,
+    ]
+    for frame in frames:
+        for config in configs:
+            for radius in (3, 2):
+                fast = skd_model.filter_frame_fast(frame, config, radius)
+                slow = skd_arith.filter_frame(frame.tolist(), config.arith(), radius)
+                assert fast.tolist() == slow
+
+
+def test_fast_path_reaches_q_saturation():
+    # a disc's rim steers every direction at the anisotropy clamp
+    rows, columns = np.mgrid[0:16, 0:32]
+    frame = np.where((columns - 16) ** 2 + (rows - 8) ** 2 < 49, 4095, 0).astype(np.int64)
+    counters = {}
+    config = small_config(width=32, height=16, strength=1, clamp=63, eps=0)
+    fast = skd_model.filter_frame_fast(frame, config, counters=counters)
+    assert counters["q_saturated"] > 0
+    assert fast.tolist() == skd_arith.filter_frame(frame.tolist(), config.arith())
+
+
+# configuration
+
+def test_config_word_clamps():
+    assert Config.from_word(Config(width=0, height=0).word()) == Config(width=16, height=8)
+    assert Config.from_word(8191 | (4095 << 13)).width == 4096
+    assert Config.from_word(8191 | (4095 << 13)).height == 4095
+    assert Config.from_word(Config(width=4097, height=7).word()) == Config(width=4096, height=8)
+    word = small_config(strength=63, clamp=1, eps=4095).word()
+    assert Config.from_word(word | (0x7FFF << 49)) == small_config(strength=63, clamp=1, eps=4095)
+    assert skd_model.DEFAULT_CONFIG.word() == (4096 | 2160 << 13 | 16 << 25 | 48 << 31 | 16 << 37)
+
+
+# framing
+
+def test_well_formed_frames():
+    config = small_config()
+    rows = counting_rows(16, 8)
+    frames = run_stream(frame_beats(rows) * 3, config)
+    assert len(frames) == 3
+    for number, frame in enumerate(frames):
+        assert frame.complete
+        assert frame.rows == rows
+        assert frame.status.word() == (number + 1) << 4
+
+
+def test_early_tlast():
+    config = small_config()
+    rows = counting_rows(16, 8)
+    beats = frame_beats(rows)
+    # line 2 ends after 5 pixels
+    short = beats[:32] + line_beats(rows[2][:5]) + beats[48:]
+    (frame,) = run_stream(short, config)
+    assert frame.rows[2] == rows[2][:5] + [rows[2][4]] * 11
+    assert frame.rows[3] == rows[3]
+    assert frame.status.word() == 1 | 1 << 4
+
+
+def test_tuser_with_tlast():
+    config = small_config()
+    rows = counting_rows(16, 8)
+    beats = [(rows[0][0], 1, 1)] + frame_beats(rows)[16:]
+    (frame,) = run_stream(beats, config)
+    assert frame.rows[0] == [rows[0][0]] * 16
+    assert frame.rows[1:] == rows[1:]
+    assert frame.status.short_line and frame.status.word() == 1 | 1 << 4
+
+
+def test_long_line_drops_extra_pixels():
+    config = small_config()
+    rows = counting_rows(16, 8)
+    beats = frame_beats(rows)
+    extra = [(row_pixel, 0, 0) for row_pixel in rows[3][:16]] + line_beats([7, 8, 9])
+    (frame,) = run_stream(beats[:48] + extra + beats[64:], config)
+    assert frame.rows == rows
+    assert frame.status.word() == 2 | 1 << 4
+
+
+def test_missing_tlast_drops_next_line():
+    config = small_config()
+    rows = counting_rows(16, 9)
+    beats = frame_beats(rows)
+    # line 1 has no TLAST: line 2's beats are dropped up to its TLAST
+    beats[31] = (beats[31][0], 0, 0)
+    (frame,) = run_stream(beats, config)
+    assert frame.rows == rows[:2] + rows[3:]
+    assert frame.status.long_line and not frame.status.excess
+
+
+def test_long_last_line_sets_excess_on_next_frame():
+    config = small_config()
+    rows = counting_rows(16, 8)
+    beats = frame_beats(rows)
+    beats[-1] = (beats[-1][0], 0, 0)
+    beats += line_beats([1, 2, 3])
+    frames = run_stream(beats + frame_beats(rows), config)
+    assert frames[0].rows == rows
+    assert frames[0].status.word() == 2 | 1 << 4
+    assert frames[1].status.word() == 8 | 2 << 4
+
+
+def test_tuser_inside_frame():
+    config = small_config()
+    rows = counting_rows(16, 8)
+    beats = frame_beats(rows)
+    second = counting_rows(16, 8, base=500)
+    # TUSER arrives after 3 pixels of line 4
+    frames = run_stream(beats[:67] + frame_beats(second), config)
+    last = rows[4][2]
+    assert frames[0].rows[:4] == rows[:4]
+    assert frames[0].rows[4] == rows[4][:3] + [last] * 13
+    assert frames[0].rows[5:] == [[last] * 16] * 3
+    assert frames[0].status.word() == 4 | 1 << 4
+    assert frames[1].rows == second
+    assert frames[1].status.word() == 2 << 4
+
+
+def test_tuser_at_line_start_fills_with_previous_line():
+    config = small_config()
+    rows = counting_rows(16, 8)
+    beats = frame_beats(rows)
+    frames = run_stream(beats[:32] + beats, config)
+    assert frames[0].rows[2:] == [[rows[1][15]] * 16] * 6
+    assert frames[0].status.early_sof and not frames[0].status.short_line
+
+
+def test_tuser_while_dropping_long_line():
+    config = small_config()
+    rows = counting_rows(16, 8)
+    beats = frame_beats(rows)
+    long_line = [(value, 0, 0) for value in rows[1]] + [(5, 0, 0)]
+    frames = run_stream(beats[:16] + long_line + beats, config)
+    assert frames[0].rows[1] == rows[1]
+    assert frames[0].rows[2:] == [[rows[1][15]] * 16] * 6
+    assert frames[0].status.word() == 2 | 4 | 1 << 4
+
+
+def test_missing_tuser():
+    config = small_config()
+    rows = counting_rows(16, 8)
+    beats = frame_beats(rows)
+    # the first line arrives without TUSER and is dropped
+    headless = [(value, 0, int(x == 15)) for x, value in enumerate(rows[0])]
+    frames = run_stream(headless + beats, config)
+    assert len(frames) == 1
+    assert frames[0].rows == rows
+    assert frames[0].status.word() == 8 | 1 << 4
+
+
+def test_frame_count_wraps():
+    config = small_config()
+    beats = frame_beats(counting_rows(16, 8))
+    stream = Stream(config)
+    for _ in range(2049):
+        for data, tuser, tlast in beats:
+            stream.beat(data, tuser, tlast)
+    assert stream.frames[2046].status.frame_count == 2047
+    assert stream.frames[2047].status.frame_count == 0
+    assert stream.frames[2048].status.word() == 1 << 4
+
+
+def test_resets():
+    first = small_config()
+    second = small_config(width=20, strength=40)
+    rows = counting_rows(16, 8)
+    stream = Stream(first)
+    for data, tuser, tlast in frame_beats(rows)[:40]:
+        stream.beat(data, tuser, tlast)
+    stream.update(second)
+    stream.core_reset()
+    assert stream.frames[0].aborted and not stream.frames[0].complete
+    for data, tuser, tlast in frame_beats(counting_rows(20, 8)):
+        stream.beat(data, tuser, tlast)
+    assert stream.frames[1].config == second
+    assert stream.frames[1].status.word() == 1 << 4
+    stream.ring_reset()
+    stream.beat(1, 1, 0)
+    assert stream.frames[2].config == skd_model.DEFAULT_CONFIG
+
+
+def test_command_line(tmp_path=None):
+    import tempfile
+    folder = tmp_path or tempfile.mkdtemp()
+    beats_path = os.path.join(str(folder), "beats.hex")
+    out_path = os.path.join(str(folder), "out.hex")
+    rows = counting_rows(16, 8)
+    with open(beats_path, "w") as handle:
+        print("// beats", file=handle)
+        for data, tuser, tlast in frame_beats(rows):
+            print(f"{6 << 20 | tuser << 17 | tlast << 16 | data | 0xA000:09x}", file=handle)
+    assert skd_model.main([beats_path, "--config", f"{small_config().word():x}", "--out", out_path]) == 0
+    words = [int(line, 16) for line in open(out_path) if not line.startswith("//")]
+    expected = skd_model.filter_frame_fast(rows, small_config())
+    assert len(words) == 128
+    assert [word & 0xFFF for word in words] == expected.flatten().tolist()
+    assert [word >> 12 for word in words[:16]] == [2] + [0] * 14 + [1]
+
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items())
+             if name.startswith("test_") and callable(value)]
+    passed = 0
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception as error:  # noqa: BLE001
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+        else:
+            passed += 1
+            print(f"ok   {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
