@@ -7,17 +7,18 @@ module skd_delay #(
   input  logic scan_en,
 
   input  logic in_valid,
-  input  logic [BITS-1:0] in_data,
+  input  logic [DATA_BITS-1:0] in_data,
 
   output logic out_valid,
-  output logic [BITS-1:0] out_data
+  output logic [DATA_BITS-1:0] out_data
 );
 
+  localparam int DATA_BITS = BITS > 0 ? BITS : 1;
+
   logic [STAGES:0] valid;
-  logic [STAGES:0][BITS-1:0] data;
 
   assign valid[0] = in_valid;
-  assign data[0] = in_data;
+  assign out_valid = valid[STAGES];
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -26,21 +27,29 @@ module skd_delay #(
       valid[STAGES:1] <= valid[STAGES-1:0];
   end
 
-  for (genvar s = 1; s <= STAGES; s++) begin : g_stage
-    logic stage_clk;
+  // a delay without data carries a marker in its valid bits alone
+  if (BITS > 0) begin : g_data
+    logic [STAGES:0][BITS-1:0] data;
 
-    skd_clock_gate u_gate (
-      .clk(clk),
-      .enable(valid[s-1]),
-      .test_enable(scan_en),
-      .gated_clk(stage_clk)
-    );
+    assign data[0] = in_data;
 
-    always_ff @(posedge stage_clk)
-      data[s] <= data[s-1];
+    for (genvar s = 1; s <= STAGES; s++) begin : g_stage
+      logic stage_clk;
+
+      skd_clock_gate u_gate (
+        .clk(clk),
+        .enable(valid[s-1]),
+        .test_enable(scan_en),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge stage_clk)
+        data[s] <= data[s-1];
+    end
+
+    assign out_data = data[STAGES];
+  end else begin : g_no_data
+    assign out_data = '0;
   end
-
-  assign out_valid = valid[STAGES];
-  assign out_data = data[STAGES];
 
 endmodule
