@@ -92,8 +92,33 @@ set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets
-# Both resets assert asynchronously and are released through synchronizers,
-# so only their spread to the synchronizers is bounded, to one core period,
-# and their hold checks are cut.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Both resets assert at once and release through synchronizers, so their paths
+# are bounded to one core period and their hold checks are cut.
+set reset_ports [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# A reset also forces the handshake outputs low through the asynchronous clear
+# of its synchronizer, or directly in scan mode. Those paths get one core
+# period after the output's own budget.
+set_max_delay -ignore_clock_latency [expr {$core_period + $color_budget}] -from $reset_ports -to [get_ports s_axis_tready]
+set_max_delay -ignore_clock_latency [expr {$core_period + $tone_budget}] -from $reset_ports -to [get_ports m_axis_tvalid]
+set_max_delay -ignore_clock_latency [expr {$core_period + $ring_budget}] -from $reset_ports -to [get_ports ring_sdo]
+
+# configuration crossing
+# The ring's holding register is captured in the core only after its update
+# flag has passed two stages, and the ring's reset reaches the receiver through
+# a plain synchronizer. These paths are bounded to one core period, and their
+# hold checks are cut.
+set ring_senders [get_cells {u_ring.holding* u_ring.update_flag* u_ring_reset_sync.stage_n*}]
+set core_receivers [get_cells {u_config_crossing.word* u_config_crossing.u_flag_sync.stage* u_config_crossing.u_reset_sync.stage*}]
+set_max_delay -ignore_clock_latency $core_period -from $ring_senders -to $core_receivers
+set_false_path -hold -from $ring_senders -to $core_receivers
+
+# status crossing
+# The same holds for the frame status, its flag and the core's reset on their
+# way into the ring.
+set core_senders [get_cells {u_axis_in.status_word* u_axis_in.status_flag* u_core_reset_sync.stage_n*}]
+set ring_receivers [get_cells {u_ring.u_status_crossing.word* u_ring.u_status_crossing.u_flag_sync.stage* u_ring.u_status_crossing.u_reset_sync.stage*}]
+set_max_delay -ignore_clock_latency $core_period -from $core_senders -to $ring_receivers
+set_false_path -hold -from $core_senders -to $ring_receivers
