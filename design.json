@@ -6,6 +6,20 @@
     "rtl/skd_reset_sync.sv",
     "rtl/skd_sram.sv",
     "rtl/skd_sync.sv",
+    "rtl/skd_crossing.sv",
+    "rtl/skd_ring.sv",
+    "rtl/skd_axis_in.sv",
+    "rtl/skd_line_buffer.sv",
+    "rtl/skd_window.sv",
+    "rtl/skd_delay.sv",
+    "rtl/skd_tensor.sv",
+    "rtl/skd_sqrt.sv",
+    "rtl/skd_recip.sv",
+    "rtl/skd_steer.sv",
+    "rtl/skd_weights.sv",
+    "rtl/skd_accumulate.sv",
+    "rtl/skd_normalize.sv",
+    "rtl/skd_axis_out.sv",
     "rtl/skd_top.sv"
   ],
   "inc": [],
