@@ -38,6 +38,11 @@ set_clock_gating -cells $gate_cell -min_bits 4
 
 read_sdc -read_dir [file dirname $::env(SDC_HELPER)] $::env(SYNTH_SDC)
 
+# The constraints count port budgets from the registers' mean clock arrival,
+# while synthesis counts a real clock from its port unless a latency is given.
+# A zero latency makes the two agree.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out/stages
 write_hints $out/stages
 
