@@ -1,0 +1,27 @@
+# keep-out corner
+# One fifth of the die width by one quarter of its height at the core's
+# south-east corner, widened outwards to the site and row grid.
+proc keepout_box { } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+
+  set width [expr { [$die dx] / 5 }]
+  set height [expr { [$die dy] / 4 }]
+  set llx [expr { [$core xMax] - $width }]
+  set llx [expr { [$core xMin] + (($llx - [$core xMin]) / $site_width) * $site_width }]
+  set ury [expr { [$core yMin] + $height }]
+  set ury [expr { [$core yMin] + (($ury - [$core yMin] + $row_height - 1) / $row_height) * $row_height }]
+  return [list $llx [$core yMin] [$core xMax] $ury]
+}
+
+proc dbu { microns } {
+  return [expr { round($microns * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc microns { dbu } {
+  return [expr { double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}

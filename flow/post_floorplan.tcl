@@ -1,0 +1,62 @@
+source $::env(FLOW_DIR)/geometry.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set die [$block getDieArea]
+
+# keep-out corner
+# No cells: a hard placement blockage.  No wires on M1 to M5: routing
+# obstructions out to the die edge, so that nothing passes between the
+# corner and the boundary either.
+lassign [keepout_box] llx lly urx ury
+odb::dbBlockage_create $block $llx $lly $urx $ury
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $llx [$die yMin] [$die xMax] $ury
+}
+
+# Rows are cut back to the corner's west edge, so that neither taps nor
+# rails are placed inside it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] > $ury || [$box xMax] <= $llx } {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  set sites [expr { ($llx - $origin_x) / [$site getWidth] }]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# scan swap
+# Every flip-flop becomes its scan twin, with the same name, data, clock and
+# output.  ASAP7's scan flip-flops have QN only, so the chains invert.  SE
+# joins scan_en now and SI stays open until the chains are stitched.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![regsub {^DFF([HL])QN(x[0-9]+)_} [$master getName] {SDF\1\2_} twin] } {
+    continue
+  }
+  set twin_master [$db findMaster $twin]
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" } {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin_master $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+utl::info FLW 920 "$swapped flip-flops swapped for scan flip-flops"
