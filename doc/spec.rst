@@ -176,3 +176,137 @@ Window size
 The parameter ``KERNEL`` in the package sets the filter window to 7 (planned,
 ``R = 3``, 24 pairs) or 5 (``R = 2``, 12 pairs). The tensor window is not
 affected. The sums above then run over the pairs of the smaller window.
+
+Datapath pipeline
+-----------------
+
+The datapath is a chain of five pipelines of fixed latency. A valid bit
+travels with the data through every stage, and a stage's data registers load
+only in a cycle in which its valid bit is set. The pipeline never stalls, and a
+result leaves a module exactly its latency in ``clk`` cycles after its input,
+whatever the gaps between inputs. Only the valid bits are reset. The
+latencies are parameters of the package ``skd_pkg``.
+
+==================  =======  ===========================
+Module              Latency  Package parameter
+==================  =======  ===========================
+``skd_tensor``      4        ``TENSOR_LATENCY``
+``skd_steer``       23       ``STEER_LATENCY``
+``skd_weights``     3        ``WEIGHTS_LATENCY``
+``skd_accumulate``  2        ``ACCUMULATE_LATENCY``
+``skd_normalize``   7        ``NORMALIZE_LATENCY``
+Total               39
+==================  =======  ===========================
+
+In the tables below, stage n is the logic that the data passes in the n-th
+cycle after it enters the module, and the registers at its end.
+
+Structure tensor
+~~~~~~~~~~~~~~~~
+
+Each window step presents three columns of seven rows. The Sobel gradients
+are taken on the middle column for rows 1 to 5, and the module keeps the
+column sums of the last five steps. The tensor given for a step is therefore
+centred three columns behind the newest column. The outputs of the first four
+steps after a reset rest on column sums that were never formed.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+1      gx and gy for rows 1 to 5
+2      gx^2 and gy^2, and gx * gy in two parts split at bit 8 of gy
+3      column sums of the three products, shifted into a history of five
+4      J11, J22 and J12 as sums of the five column sums
+=====  ======================================================================
+
+Steering
+~~~~~~~~
+
+Since bitlen(D) is ceil(bitlen(R) / 2), the scale e is known from R. The
+radicand is shifted left by 2e before the square root, so the root of the
+shifted radicand has 18 bits, and D is that root shifted right by e. Its
+leading 12 bits, with the bits below D's length cleared, equal Dn after six
+of the nine digits, so the reciprocal of D starts while the root is finished.
+Because the magnitudes of Dx and Dy do not exceed D, Dx * 2^e and Dy * 2^e fit in 19 bits,
+and cos2t and sin2t take the fixed shift ``(Dx * 2^e * rD) >> 20``, which
+equals the specification's ``(Dx * rD) >> (20 - e)``.
+
+The square root and both reciprocals are restoring digit recurrences that
+resolve one radix-4 digit, two result bits, in each stage.
+
+=========  ===================================================================
+Stage      Work
+=========  ===================================================================
+1          T = J11 + J22 + eps
+2          bitlen(T) and the common shift of T, J11, J22 and J12
+3          Dx = J11_s - J22_s
+3 to 11    rT = floor(2^32 / T_s), nine digits
+4          Dx^2 and J12_s^2, each in three parts split at bit 9
+5          R = Dx^2 + 4 J12_s^2
+6          e = 18 - ceil(bitlen(R) / 2) and the radicand R * 4^e
+7          Dx * 2^e and Dy * 2^e
+7 to 15    square root of R * 4^e, nine digits, the leading six by stage 12
+12         mask of the root bits below D's length
+13 to 19   rD = floor((2^24 - 1) / Dn), seven digits
+16         D, the root shifted right by e
+17         D * rT in two parts split at bit 9 of rT
+18         an_raw = (D * rT) >> 22
+19         an = min(an_raw, 16 CLAMP)
+20         Dx * 2^e * rD and Dy * 2^e * rD, each in two parts split at bit 7
+21         cos2t and sin2t, shifted by 20 and clamped, or 1024 and 0 when D = 0
+22         an_cos and an_sin
+23         a, b and c
+=========  ===================================================================
+
+The fields ``EPS``, ``CLAMP`` and ``STRENGTH`` are read from the inputs only
+on the step that carries the start-of-frame marker. Stage 1 uses ``EPS`` from
+the input on that step and keeps a copy of each field for the rest of the
+frame. Stages 19 and 23 keep their own copies of ``CLAMP`` and ``STRENGTH``,
+loaded from stage 1's copies as the marker enters them. Two markers must therefore
+be at least 23 steps apart, which every frame allows.
+
+Weights
+~~~~~~~
+
+Pair p follows the order of the Weights section above, dy = 0 with dx = 1 to
+R first, then each dy from 1 to R with dx from -R to R.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+1      a k^2 and c k^2 for k = 1 to R, 2 b m for every product m of two
+       offsets from 1 to R, and the pair sums pp
+2      q for each pair from the shared terms, saturated at zero, and
+       w = TABLE[f] >> n, or 0 when q is 4,096 or more
+3      w * pp in two parts, w * pp[12:7] and w * pp[6:0]
+=====  ======================================================================
+
+The weight array hands its results to the adder trees on these ports, with
+pair p at bits ``p * width`` upwards.
+
+==========================  ===============  ================================
+Port                        Width            Contents
+==========================  ===============  ================================
+``out_centre_pixel``        12               P(x, y)
+``out_pair_weights``        16 a pair        w
+``out_pair_products_high``  22 a pair        w * pp[12:7]
+``out_pair_products_low``   23 a pair        w * pp[6:0]
+==========================  ===============  ================================
+
+Accumulation and normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===================================================================
+Stage      Work
+=========  ===================================================================
+A1         sums of ``(w * pp[12:7]) * 128 + w * pp[6:0]`` over groups of three
+           pairs, and sums of w over groups of six pairs
+A2         num = 32768 P(x, y) + the group sums, den = 32768 + 2 sum(w)
+N1 to N6   digits of floor(2 num / den), from the remainder num >> 13, with
+           3 den formed in N1
+N7         last digit, (q + 1) >> 1 and the clamp to 4,095
+=========  ===================================================================
+
+Stages A1 and A2 are ``skd_accumulate`` and stages N1 to N7 are
+``skd_normalize``. Because num is a weighted mean of pixels, num >> 13 is
+below den and the quotient fits 14 bits.
