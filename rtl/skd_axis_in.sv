@@ -3,6 +3,7 @@ module skd_axis_in
 (
   input  logic clk,
   input  logic reset,
+  input  logic port_reset,
   input  logic scan_en,
 
   input  logic [15:0] s_axis_tdata,
@@ -55,7 +56,7 @@ module skd_axis_in
   logic head_tlast;
   logic [PIXEL_BITS-1:0] head_pixel;
 
-  assign s_axis_tready = fifo_ready && !reset;
+  assign s_axis_tready = fifo_ready && !port_reset;
   assign push = s_axis_tvalid && s_axis_tready;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
@@ -157,6 +158,7 @@ module skd_axis_in
   logic need_input;
   logic input_ok;
   logic step_output;
+  logic step_allowed;
   logic take;
   logic accept;
   logic short_line;
@@ -176,7 +178,8 @@ module skd_axis_in
   assign need_input = consume && row_input && (at_left || at_real);
   assign input_ok = head_valid && !drop_line && !(head_tuser && !first_beat);
   assign step_output = row_output && at_output_column;
-  assign take = step_active && (!step_output || credit_available) && (!need_input || input_ok);
+  assign step_allowed = step_active && (!step_output || credit_available);
+  assign take = step_allowed && (!need_input || input_ok);
   assign accept = take && need_input && at_real;
   assign pop = accept || drop_beat || excess_beat;
 
@@ -185,7 +188,8 @@ module skd_axis_in
   assign line_done = take && at_real && at_last_column;
   assign input_done = line_done && row_last_input;
   assign slot_end = (position[WORD_PIXELS-1] && at_real && !at_last_column) || at_row_end;
-  assign row_end = take && at_row_end;
+  // the last step of a row never waits for input
+  assign row_end = step_allowed && at_row_end;
   assign publish = row_end && row_last;
 
   // frame and line modes

@@ -3,6 +3,7 @@ module skd_axis_out
 (
   input  logic clk,
   input  logic reset,
+  input  logic port_reset,
   input  logic scan_en,
 
   input  logic in_valid,
@@ -53,55 +54,57 @@ module skd_axis_out
   assign head = entry_value[read_pointer];
 
   // output register
-  // m_axis_tready arrives late in the cycle, so it only selects between
-  // values that are ready beforehand.
+  // m_axis_tready arrives late in the cycle, so it only opens the clock gates
+  // of the output register and the read pointer and selects the next count.
   logic out_valid;
-  logic load;
   logic pop;
+  logic output_clk;
+  logic [6:0] read_pointer_next;
 
-  assign load = m_axis_tready || !out_valid;
-  assign pop = load && not_empty;
+  assign pop = (m_axis_tready || !out_valid) && not_empty;
   assign count_hold = fifo_count + 7'(in_valid);
   assign count_pop = count_hold - 7'd1;
+  assign read_pointer_next = read_pointer == 7'(FIFO_DEPTH - 1) ? 7'd0 : read_pointer + 7'd1;
+
+  skd_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(pop || reset),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer_next;
+      m_axis_tuser <= head[BEAT_BITS-1];
+      m_axis_tlast <= head[BEAT_BITS-2];
+    end
+  end
+
+  always_ff @(posedge output_clk)
+    m_axis_tdata[PIXEL_BITS-1:0] <= head[PIXEL_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       fifo_count <= '0;
       not_empty <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
       if (in_valid)
         write_pointer <= write_pointer == 7'(FIFO_DEPTH - 1) ? 7'd0 : write_pointer + 7'd1;
-      if (pop)
-        read_pointer <= read_pointer == 7'(FIFO_DEPTH - 1) ? 7'd0 : read_pointer + 7'd1;
       fifo_count <= pop ? count_pop : count_hold;
       not_empty <= pop ? count_pop != 0 : count_hold != 0;
+      out_valid <= not_empty || (out_valid && !m_axis_tready);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid <= 1'b0;
-      m_axis_tuser <= 1'b0;
-      m_axis_tlast <= 1'b0;
-    end else begin
-      if (load)
-        out_valid <= not_empty;
-      if (pop) begin
-        m_axis_tuser <= head[BEAT_BITS-1];
-        m_axis_tlast <= head[BEAT_BITS-2];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop)
-      m_axis_tdata[PIXEL_BITS-1:0] <= head[PIXEL_BITS-1:0];
   end
 
   assign m_axis_tdata[15:PIXEL_BITS] = '0;
-  assign m_axis_tvalid = out_valid && !reset;
+  assign m_axis_tvalid = out_valid && !port_reset;
 
   // credits
   // A credit is taken one cycle after its step and returned one cycle after

@@ -48,6 +48,26 @@ module skd_top (
     .reset(core_reset)
   );
 
+  // Two more synchronizers of rst_n, one at each pixel edge, force the
+  // handshake outputs low, so that these do not wait for the buffer tree of
+  // the core reset.
+  logic input_port_reset;
+  logic output_port_reset;
+
+  skd_reset_sync u_input_reset_sync (
+    .clk(clk),
+    .reset_n(rst_n),
+    .scan_mode(scan_mode),
+    .reset(input_port_reset)
+  );
+
+  skd_reset_sync u_output_reset_sync (
+    .clk(clk),
+    .reset_n(rst_n),
+    .scan_mode(scan_mode),
+    .reset(output_port_reset)
+  );
+
   skd_reset_sync u_ring_reset_sync (
     .clk(ring_clk),
     .reset_n(ring_rst_n),
@@ -113,6 +133,7 @@ module skd_top (
   skd_axis_in u_axis_in (
     .clk(clk),
     .reset(core_reset),
+    .port_reset(input_port_reset),
     .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tuser(s_axis_tuser),
@@ -356,6 +377,7 @@ module skd_top (
   skd_axis_out u_axis_out (
     .clk(clk),
     .reset(core_reset),
+    .port_reset(output_port_reset),
     .scan_en(scan_en),
     .in_valid(result_valid),
     .in_pixel(result_pixel),

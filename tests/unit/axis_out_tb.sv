@@ -39,6 +39,7 @@ module axis_out_tb;
   skd_axis_out u_axis_out (
     .clk(clk),
     .reset(reset),
+    .port_reset(reset),
     .scan_en(1'b0),
     .in_valid(in_valid),
     .in_pixel(in_pixel),

@@ -65,6 +65,7 @@ module framing_tb;
   skd_axis_in u_axis_in (
     .clk(clk),
     .reset(reset),
+    .port_reset(reset),
     .scan_en(1'b0),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tuser(s_axis_tuser),
