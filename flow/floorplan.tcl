@@ -8,7 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # cell and macro area
 # Each flip-flop counts at the area of its scan twin, which replaces it once
-# the floorplan is made, and each macro at its LEF footprint.
+# the floorplan is made, and each macro at its LEF footprint.  Registers of
+# the reset synchronizers (SCAN_EXCLUDE) keep their plain flip-flops.
 set cell_area 0
 set macro_area 0
 set flops 0
@@ -18,7 +19,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + [$master getWidth] * [$master getHeight] }]
     continue
   }
-  if { [regsub {^DFF([HL])QN(x[0-9]+)_} [$master getName] {SDF\1\2_} twin] } {
+  if { ![string match $::env(SCAN_EXCLUDE) [$inst getName]] &&
+    [regsub {^DFF([HL])QN(x[0-9]+)_} [$master getName] {SDF\1\2_} twin] } {
     set master [$db findMaster $twin]
     if { $master == "NULL" } {
       utl::error FLW 901 "[$inst getName] has no scan twin $twin"

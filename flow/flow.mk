@@ -38,11 +38,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # hooks of each stage
 FLOOR_HOOKS = $(addprefix $(FLOW_MK_DIR)/,config.mk geometry.tcl floorplan.tcl pins.tcl post_floorplan.tcl \
 	macros.tcl pdn.tcl)
-PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global_place.tcl)
 CTS_HOOKS =
 ROUTE_HOOKS =
 
-.PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails report-paths
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -82,6 +82,14 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # written as DEF.
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_RUN) $(FLOW_MK_DIR)/write_def.tcl
+
+# failing setup paths of a stage by RTL unit, slow corner
+PATH_STAGE ?= 3_place
+report-paths: $(FLOW_RESULTS)/$(PATH_STAGE).odb
+	$(ORFS) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/report_paths.tcl) RUN_LOG_NAME_STEM=$(PATH_STAGE)_paths \
+	  STAGE_ODB=$(PATH_STAGE).odb STAGE_SDC=$(PATH_STAGE).sdc PATH_COUNT=20000 PATH_LIST=40 \
+	  PATH_REPORT=$(abspath $(FLOW_REPORTS))/$(PATH_STAGE)_paths.rpt run > /dev/null
+	cat $(FLOW_REPORTS)/$(PATH_STAGE)_paths.rpt
 
 # floorplan and scan targets on the placed layout, or on a later one
 LAYOUT_DEF ?= $(PLACED_DEF)

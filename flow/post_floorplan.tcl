@@ -34,12 +34,14 @@ foreach row [$block getRows] {
 # scan swap
 # Every flip-flop becomes its scan twin, with the same name, data, clock and
 # output.  ASAP7's scan flip-flops have QN only, so the chains invert.  SE
-# joins scan_en now and SI stays open until the chains are stitched.
+# joins scan_en now and SI stays open until the chains are stitched.  The
+# reset synchronizers (SCAN_EXCLUDE) stay out of the chains.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { ![regsub {^DFF([HL])QN(x[0-9]+)_} [$master getName] {SDF\1\2_} twin] } {
+  if { [string match $::env(SCAN_EXCLUDE) [$inst getName]] ||
+    ![regsub {^DFF([HL])QN(x[0-9]+)_} [$master getName] {SDF\1\2_} twin] } {
     continue
   }
   set twin_master [$db findMaster $twin]

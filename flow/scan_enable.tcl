@@ -3,10 +3,12 @@ set db [ord::get_db]
 
 # scan_en tree
 # The scan enable reaches every scan flip-flop and clock gate.  It gets a
-# tree of its own, built from the placed sinks: groups of at most
+# tree of its own, built from the first placement: groups of at most
 # SCAN_ENABLE_FANOUT pins, split at the median of their longer side, each
 # driven by a buffer at its centre, level by level up to one buffer at the
-# port.
+# port.  Its nets stay untouched through global placement, whose repairs
+# would otherwise take the tree apart; placement then only moves its
+# buffers.
 proc split_groups { points fanout } {
   if { [llength $points] <= $fanout } {
     return [list $points]
@@ -24,7 +26,7 @@ proc split_groups { points fanout } {
 
 set port [$block findBTerm scan_en]
 set net [$port getNet]
-$net setDoNotTouch 0
+set tree [list $net]
 set buffer [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 
 set sinks {}
@@ -56,6 +58,7 @@ while { 1 } {
     $inst setLocation [expr { $x - [$buffer getWidth] / 2 }] [expr { $y - [$buffer getHeight] / 2 }]
     $inst setPlacementStatus PLACED
     set group_net [odb::dbNet_create $block $name]
+    lappend tree $group_net
     foreach point $group {
       set iterm [lindex $point 0]
       $iterm disconnect
@@ -77,5 +80,8 @@ while { 1 } {
     break
   }
   set sinks $drivers
+}
+foreach tree_net $tree {
+  $tree_net setDoNotTouch 1
 }
 utl::info FLW 951 "scan_en tree: $total buffers in $level levels"

@@ -200,6 +200,4 @@ foreach domain $domains {
 close $report
 puts [exec cat $::env(REPORTS_DIR)/3_scan_chains.rpt]
 
-# The enable keeps its sinks unbuffered through global placement, which
-# would otherwise build a tree of inverters on it.  Its own tree follows.
-[[$block findBTerm scan_en] getNet] setDoNotTouch 1
+source $::env(FLOW_DIR)/scan_enable.tcl

@@ -580,11 +580,16 @@ def check_scan(report, layout, masters, settings):
     missing = sorted(scan_flops - set(on_chain))
     if missing:
         problems.append("%d scan flip-flops on no chain, such as %s" % (len(missing), missing[0]))
+    excluded = settings["SCAN_EXCLUDE"].replace("*", ".*")
+    outside = sorted(name for name, component in components.items()
+                     if re.match(r"^(SDF|DFF)", component["master"]) and re.fullmatch(excluded, name))
     plain = sorted(name for name, component in components.items()
-                   if re.match(r"^DFF[HL]QN", component["master"]))
+                   if re.match(r"^DFF[HL]QN", component["master"]) and name not in outside)
     if plain:
         problems.append("%d flip-flops not swapped, such as %s" % (len(plain), plain[0]))
-    outside = sorted(name for name, component in components.items() if component["master"].startswith("DFFASR"))
+    scanned = [name for name in outside if name in on_chain]
+    if scanned:
+        problems.append("%d reset synchronizer registers on chains, such as %s" % (len(scanned), scanned[0]))
     report.result("scan chains", not problems and len(lengths) == len(domains),
                   "%d chains of %s flip-flops, %d reset synchronizer registers outside%s" % (
                       len(lengths), "-".join(str(value) for value in (min(lengths), max(lengths))) if lengths else "no",
@@ -640,7 +645,7 @@ def main():
     report = Report()
     try:
         settings = read_config(arguments.config)
-        for key in ("START_UTILIZATION", "SCAN_CHAINS", "MAX_ROUTING_LAYER"):
+        for key in ("START_UTILIZATION", "SCAN_CHAINS", "SCAN_EXCLUDE", "MAX_ROUTING_LAYER"):
             if key not in settings:
                 raise CheckError("%s does not set %s" % (arguments.config, key))
         masters, vias, sites = read_lef(arguments.lef)
