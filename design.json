@@ -35,8 +35,22 @@
     "top": "skd_tb",
     "files": ["tb/skd_tb.sv"],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=malformed",
+      "+test=config",
+      "+test=sizes",
+      "+test=limits",
+      "+test=resets_core",
+      "+test=resets_ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/skd_model.py",
