@@ -1,10 +1,13 @@
 include = "signoff/skd.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/results/asap7/skd/base"
+
 [files]
 synth = "build/synth/skd_top.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # modes
 [[mode]]
@@ -21,6 +24,29 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_flag*", "u_axis_in.status_flag*", "u_ring_reset_sync.stage_n*", "u_core_reset_sync.stage_n*"]
+reason = "each flag toggles once for each word and passes two stages, and each side's synchronized reset reaches the other side through a plain two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.holding*", "u_axis_in.status_word*"]
+reason = "each word stays still while its flag passes the synchronizer, and is captured only when the flag has changed"
 
 # scan
 [[inserted]]

@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C). A synthesis row gives the worst slack of synthesis's
+own estimate of the layout, and the total negative slack of its timing with
+ideal clocks and no wires, so those figures are estimates. Area counts the
+cells and the twelve SRAMs (16,511 um2 by their Liberty).
+
+========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
+Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC  Area (um2)  Cells
+========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
+`synthesis`_ KERNEL 7     synthesis   -139      -176.1      n/a    n/a       n/a  26,011      61,900
+`synthesis`_ KERNEL 5     synthesis   -171      -148.4      n/a    n/a       n/a  23,988      47,414
+========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
+
+.. _synthesis: synthesis.rst
