@@ -3,7 +3,6 @@ module skd_crossing #(
   parameter logic [BITS-1:0] RESET_VALUE = '0
 ) (
   input  logic clk,
-  input  logic scan_mode,
 
   input  logic send_reset,
   input  logic send_flag,
@@ -12,21 +11,19 @@ module skd_crossing #(
   output logic [BITS-1:0] word
 );
 
-  logic reset_level;
   logic reset;
   logic flag;
   logic flag_seen;
 
   // The sending side's reset passes a plain synchronizer, so the receiver
   // enters and leaves reset on its own clock and never captures a torn word.
+  // Its registers are ordinary scan flops, so scan mode needs no bypass here.
   skd_sync u_reset_sync (
     .clk(clk),
     .reset(1'b0),
     .data_in(send_reset),
-    .data_out(reset_level)
+    .data_out(reset)
   );
-
-  assign reset = scan_mode ? send_reset : reset_level;
 
   // qualifying flag
   skd_sync u_flag_sync (

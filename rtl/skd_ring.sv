@@ -3,7 +3,6 @@ module skd_ring
 (
   input  logic clk,
   input  logic reset,
-  input  logic scan_mode,
 
   input  logic ring_sdi,
   input  logic ring_shift,
@@ -28,7 +27,6 @@ module skd_ring
     .BITS($bits(status_t))
   ) u_status_crossing (
     .clk(clk),
-    .scan_mode(scan_mode),
     .send_reset(core_reset),
     .send_flag(core_status_flag),
     .send_word(core_status),

@@ -86,7 +86,6 @@ module skd_top (
   skd_ring u_ring (
     .clk(ring_clk),
     .reset(ring_reset),
-    .scan_mode(scan_mode),
     .ring_sdi(ring_sdi),
     .ring_shift(ring_shift),
     .ring_capture(ring_capture),
@@ -104,7 +103,6 @@ module skd_top (
     .RESET_VALUE(DEFAULT_CONFIG)
   ) u_config_crossing (
     .clk(clk),
-    .scan_mode(scan_mode),
     .send_reset(ring_reset),
     .send_flag(update_flag),
     .send_word(holding),

@@ -42,7 +42,6 @@ module ring_tb;
   skd_ring u_ring (
     .clk(ring_clk),
     .reset(ring_reset),
-    .scan_mode(1'b0),
     .ring_sdi(ring_sdi),
     .ring_shift(ring_shift),
     .ring_capture(ring_capture),
@@ -60,7 +59,6 @@ module ring_tb;
     .RESET_VALUE(DEFAULT_CONFIG)
   ) u_config_crossing (
     .clk(clk),
-    .scan_mode(1'b0),
     .send_reset(ring_reset),
     .send_flag(update_flag),
     .send_word(holding),
