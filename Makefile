@@ -23,7 +23,7 @@ SIGNOFF_CONFIG := signoff/skd.toml
 export SDC_HELPER := $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
 
 .PHONY: all synth bench bench-verilator bench-sim eq floorplan place cts route final gds \
-  early signoff ci clean
+  early checks signoff ci clean
 
 all: gds
 
@@ -69,15 +69,31 @@ EARLY_INPUT ?= $(if $(PLACED_DEF),$(PLACED_DEF),$(SYNTH_NETLIST))
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# The final layout's own checks cover the targets that sign-off does not
+# measure.
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+checks: $(FINAL_NETLIST) $(FINAL_DEF)
+	python3 scripts/check_cells.py $(FINAL_NETLIST)
+	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
+
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks
 
+# CI runs the flow through CI_FLOW_STAGE and proves that stage's netlist,
+# which the flow names as FLOW_NETLIST.
+CI_FLOW_STAGE ?= route
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) synth
+	$(MAKE) $(CI_FLOW_STAGE)
 	$(MAKE) early
-	$(MAKE) eq
+	$(MAKE) check-floorplan
+	$(MAKE) eq EQ_NETLIST=$(FLOW_NETLIST)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/bench
