@@ -177,6 +177,343 @@ The parameter ``KERNEL`` in the package sets the filter window to 7 (planned,
 ``R = 3``, 24 pairs) or 5 (``R = 2``, 12 pairs). The tensor window is not
 affected. The sums above then run over the pairs of the smaller window.
 
+Pipeline and latency
+--------------------
+
+The block is one pipeline on ``clk``. The input unit turns the pixel stream
+into window steps, one a cycle at most, and every later unit has a fixed
+latency and never stalls. A step that will produce an output is taken only
+when the output FIFO has room reserved for it, so backpressure stops the
+steps and reaches the source through the input FIFO.
+
+=====================  ===========================  ======================
+Unit                   Module                       Cycles
+=====================  ===========================  ======================
+Input FIFO and steps   ``skd_axis_in``              4
+Line buffers           ``skd_line_buffer``          0, read ahead of use
+Tensor window          ``skd_window``               1
+Datapath               ``skd_tensor`` to            39
+                       ``skd_normalize``
+Delay line             ``skd_delay``                27, beside the tensor
+                                                    and steering units
+Filter window          ``skd_window``               1, beside the tensor
+                                                    and steering units
+Output                 ``skd_axis_out``             3
+=====================  ===========================  ======================
+
+A beat is written into the input FIFO at the edge that accepts it, and a step
+can be taken from it in the next cycle. Within a line, the three border steps
+at its start hold the first pixel at the head of the FIFO, so the step
+generator runs three beats behind the source and a pixel's step is loaded into
+the step register four cycles after the pixel is accepted. The line buffers
+are read ahead, so the column vector of a step is formed from the step
+register and loaded into the tensor window at the next edge. The output unit
+writes a result into its FIFO at the end of the datapath's last cycle, loads
+the output register at the next edge and transfers it at the edge after.
+
+Output pixel (x, y) comes from the step that brings column x + 3 of row
+y + 3. With lines of L cycles, that pixel is accepted 3L + 3 cycles after
+pixel (x, y), its step is loaded 4 cycles later, and the transfer follows 43
+cycles after the step (1 + 39 + 3), so the latency is 3L + 50 cycles. The
+frame-start cycle described below delays the steps of a frame by one more
+cycle, which the steps recover only in horizontal blanking longer than the
+minimum, so the latency is at most 3L + 51 cycles against the bound of
+3L + 72. The rows of the frame's end are flushed at one step a cycle, which
+is never slower than the source's lines.
+
+Framing and borders
+-------------------
+
+Counters
+~~~~~~~~
+
+The input unit counts window steps, not beats. In each row it steps over
+``WIDTH`` + 6 columns, numbered s = 0 to ``WIDTH`` + 5, and the step at s
+carries column x = clamp(s - 3, 0, ``WIDTH`` - 1). A frame has ``HEIGHT``
++ 3 rows of steps. Rows y = 0 to ``HEIGHT`` - 1 take their pixels from the
+stream, and rows ``HEIGHT`` to ``HEIGHT`` + 2 are the flush, which needs no
+input.
+
+====================  ==========================  ===========================
+Steps                 Pixel                       Input FIFO
+====================  ==========================  ===========================
+s = 0 to 2            column 0                    head is read, not removed
+s = 3 to W + 2        column s - 3                head is removed
+s = W + 3 to W + 5    column W - 1                not used
+flush rows            not used                    not used
+====================  ==========================  ===========================
+
+The step of column x in row y completes the window centred on column x - 3
+of row y - 3, so a step produces an output when y >= 3 and s >= 6. That
+output carries TUSER when y = 3 and s = 6, and TLAST when s = ``WIDTH`` + 5.
+These three bits travel with the step to the output FIFO. Steps with y < 3
+or s < 6 still pass through the tensor and filter windows, whose histories
+they fill, but take no credit and write no result.
+
+Frames
+~~~~~~
+
+While the block waits for a frame, beats with TUSER low are removed from the
+input FIFO and dropped, and each sets ``EXCESS`` for the next frame. A beat
+with TUSER high starts the frame once the previous frame's flush is done. In
+that frame-start cycle the frame register loads the pending configuration,
+with ``WIDTH`` + 1, ``WIDTH`` + 4, ``HEIGHT`` - 2 and ``HEIGHT`` + 1 for the
+counters' comparisons, and the first step follows in the next cycle carrying
+the start-of-frame marker. The TUSER beat is the frame's first pixel.
+
+The framing rules of the interface specification map onto four modes of the
+input unit. Only one applies at a time.
+
+================  ============================  =============================
+Mode              Entered                       Left
+================  ============================  =============================
+dropping a line   the last pixel of a line,     a dropped beat with TLAST, or
+                  except the frame's last,      a beat with TUSER
+                  has TLAST low
+completing a      a pixel with TLAST high       the line's last step of
+line              before the line's last        column ``WIDTH`` - 1
+                  column
+completing a      a beat with TUSER high that   the frame's last step of
+frame             is not the frame's first      column ``WIDTH`` - 1
+waiting           after reset, and after the    a beat with TUSER high
+                  frame's last step of column
+                  ``WIDTH`` - 1
+================  ============================  =============================
+
+A completed line or frame repeats the last pixel taken from the FIFO,
+because steps without input leave the step's pixel register as it was. The
+beat with the early TUSER stays at the head of the FIFO and starts the next
+frame. ``SHORT_LINE`` is set on entering the completion of a line,
+``EARLY_SOF`` on entering the completion of a frame, and ``LONG_LINE``
+whenever a line's last pixel has TLAST low, on the frame's last line too. At
+the last step of the flush, the flags, ``EXCESS`` and the frame count plus
+one are loaded into the status holding register and the status flag toggles.
+
+Rows outside the frame
+~~~~~~~~~~~~~~~~~~~~~~
+
+Row r of the column vector (0 to 6) holds row y - 6 + r, where y is the row
+of the step, and row 6 is the step's own pixel. Rows above and below the
+frame take the nearest row inside it by selection. Each row r selects source
+row clamp(r, t, b), with t = max(6 - y, 0) and b = 6 in the frame, 5, 4 and
+3 in the three flush rows. The selection is fixed for a whole row, so the
+buffers never hold replicated rows.
+
+Line buffers
+------------
+
+Line k (1 to 6) holds row y - k while the steps of row y are taken. Each line
+is two ``fakeram_256x128`` macros behind ``skd_sram``, the first with words
+0 to 255 and the second with words 256 to 409. Word j holds columns 10j to
+10j + 9, column 10j + i at bits 12i to 12i + 11, and bits 127 to 120 are
+written as zero.
+
+============================  ====  ==========  ===========
+Instance                      Line  Words       Macro words
+============================  ====  ==========  ===========
+``u_line_buffer/u_line_1_0``  1     0 to 255    0 to 255
+``u_line_buffer/u_line_1_1``  1     256 to 409  0 to 153
+``u_line_buffer/u_line_2_0``  2     0 to 255    0 to 255
+``u_line_buffer/u_line_2_1``  2     256 to 409  0 to 153
+``u_line_buffer/u_line_3_0``  3     0 to 255    0 to 255
+``u_line_buffer/u_line_3_1``  3     256 to 409  0 to 153
+``u_line_buffer/u_line_4_0``  4     0 to 255    0 to 255
+``u_line_buffer/u_line_4_1``  4     256 to 409  0 to 153
+``u_line_buffer/u_line_5_0``  5     0 to 255    0 to 255
+``u_line_buffer/u_line_5_1``  5     256 to 409  0 to 153
+``u_line_buffer/u_line_6_0``  6     0 to 255    0 to 255
+``u_line_buffer/u_line_6_1``  6     256 to 409  0 to 153
+============================  ====  ==========  ===========
+
+Each instance holds the macro as ``u_ram`` and its clock gate as
+``u_clock_gate``. In a flat netlist the hierarchy separator may be a dot.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+The steps of a row fall into slots, one for each word. Slot j holds the steps
+whose column lies in word j, so slot 0 also holds the three left border
+steps (13 steps) and the last slot, J = (``WIDTH`` - 1) / 10 rounded down,
+holds the three right border steps (4 to 13 steps). Every access is made by
+one step, so no two accesses meet in a cycle, and each macro is accessed at
+most twice in a slot.
+
+=========================  =========  ==================================
+Step                       Lines      Access
+=========================  =========  ==================================
+first of a slot            1 to 6     read word j + 1, or word 0 in the
+                                      last slot for the next row
+fourth of a slot           2 to 6     write the word that the line above
+                                      read at the first step, at the
+                                      same address
+tenth pixel of a word,     1          write the packed word j
+except the row's last
+first right border step    1          write the row's last word J
+=========================  =========  ==================================
+
+The cascade thus moves each word down one line in the slot that reads it,
+after the line below has read its own copy, and line 1 takes the packed
+pixels of the current row.
+
+Timing of an access
+~~~~~~~~~~~~~~~~~~~
+
+Each line has its own access registers (read, write and a 9-bit address),
+loaded at the end of the step that makes the access. The macro is clocked at
+the following edge, and its read data, defined only in the cycle after, is
+captured into the line's next word at the edge after that, on the read
+strobe delayed by one cycle and whether or not a step is taken. A read made
+at the first step of a slot is therefore captured before the fourth step
+writes it into the next line, and before the last step of the slot moves it
+into the line's current word. The last slot has at least four steps, so this
+holds for the read of word 0 too.
+
+The packer writes each pixel into its field of a 120-bit word. The step that
+completes a word also loads the packed word register, with its own pixel
+bypassed into the last field, so line 1 can be written in that step while
+the next word is collected. The row's last word, complete after column
+``WIDTH`` - 1, is written at the first right border step.
+
+The unpacker of each line selects the step's column from the current word
+with the one-hot position of the step, x mod 10, which stays at 0 for the
+left border steps and at (``WIDTH`` - 1) mod 10 for the right border steps.
+
+Flow control
+------------
+
+The output FIFO holds 80 results. It starts with 80 credits, and each step
+that will produce an output takes one. A credit returns one cycle after the
+output register takes a result from the FIFO. Because a step's credit is
+counted one cycle after the step is taken, a step is allowed only while two
+credits remain. When none can be taken the step generator stops, the input
+FIFO fills and ``s_axis_tready`` falls. No wide stall signal exists.
+
+With the sink always ready, a credit is held from the step to the cycle after
+its result leaves the FIFO, 44 cycles at one step a cycle (41 cycles from the
+step register to the FIFO write, one in the FIFO, and two for the return), so
+44 credits are in use and the source never waits. Eighty entries leave room
+for 36 more cycles of datapath latency. In the unit bench of the output FIFO,
+steps every cycle lost no cycle up to 77 cycles from the step register to the
+FIFO write and lost cycles from 78 on.
+
+The input FIFO holds 8 beats. ``s_axis_tready`` is a register that is set
+while at most 6 beats remain after the cycle's read, so a beat that arrives
+while it is still high always finds room. At the minimum blanking the FIFO
+holds at most 5 beats, the three held by the left border steps, the one being
+stepped and one for the frame-start cycle.
+
+``m_axis_tready`` arrives late in the cycle. It opens the clock gates of the
+output register and the read pointer and selects the next FIFO count, and all
+values that it selects are prepared beforehand. The FIFO's head is a
+multiplexer on the registered read pointer.
+
+Configuration and status crossings
+----------------------------------
+
+Each crossing holds a word in a register of the sending clock and toggles a
+flag whenever it loads the word. The receiving clock passes the flag through a
+two-stage synchronizer, compares it with the value seen in the cycle before,
+and on a difference captures the word, which has then been stable for at
+least two cycles of the receiving clock.
+
+==============  ===============================  ===============================
+Crossing        Sender                           Receiver
+==============  ===============================  ===============================
+configuration   ``u_ring.holding``,              ``u_config_crossing`` on
+                ``u_ring.update_flag`` on        ``clk``, captures the pending
+                ``ring_clk``                     configuration
+status          ``u_axis_in.status_word``,       ``u_ring.u_status_crossing``
+                ``u_axis_in.status_flag`` on     on ``ring_clk``, captures the
+                ``clk``                          published status
+==============  ===============================  ===============================
+
+The receiver of each crossing (flag synchronizer, flag detector and captured
+word) is reset by the sender's reset, which passes its own two-stage
+synchronizer on the receiving clock, on assertion as well as release. The
+flag and its detector therefore always leave reset together, and the
+captured word takes either a whole word or its reset value, never a mixture.
+The configuration receiver resets to the defaults, and the status receiver
+to zero.
+
+An update reaches the pending configuration at the third ``clk`` edge after
+the ring edge that toggles the flag, or at the fourth when the first stage
+resolves late. The pending configuration is copied into the frame register
+only in the frame-start cycle, and the steering unit takes ``EPS``, ``CLAMP``
+and ``STRENGTH`` from the frame register on the step that carries the
+start-of-frame marker, so a frame never mixes two configurations.
+
+Resets
+------
+
+Both resets assert asynchronously and are released by ``skd_reset_sync``
+after the second rising edge of their clock. Control registers reset
+synchronously from the synchronized reset, and data registers have no reset.
+
+=========================  ==============  ===================================
+Synchronizer               Clock           Resets
+=========================  ==============  ===================================
+``u_core_reset_sync``      ``clk``         input unit, line buffer control,
+                                           windows' and datapath's valid bits,
+                                           delay lines, output unit, and the
+                                           status receiver through its own
+                                           synchronizer
+``u_input_reset_sync``     ``clk``         forces ``s_axis_tready`` low
+``u_output_reset_sync``    ``clk``         forces ``m_axis_tvalid`` low
+``u_ring_reset_sync``      ``ring_clk``    segment, holding register, update
+                                           flag, ``ring_sdo``, and the
+                                           configuration receiver through its
+                                           own synchronizer
+=========================  ==============  ===================================
+
+``s_axis_tready``, ``m_axis_tvalid`` and ``ring_sdo`` are the AND of their
+register with the inverse of a synchronized reset, so they fall with the
+reset and no transfer completes at the first edge after it. The handshake
+outputs have synchronizers of their own, one at each pixel edge, because the
+core reset drives thousands of registers through a buffer tree. Those
+registers are reset too, so the handshakes cannot rise before the logic
+leaves reset.
+
+A core reset alone empties both FIFOs, stops the steps, returns the credits,
+clears the frame count, the flags and the status holding register, and, a
+few ``ring_clk`` cycles later, the published status in the ring. It leaves
+the holding register and the pending configuration as they are. A ring reset
+alone clears the segment, restores the defaults in the holding register and,
+within four ``clk`` cycles, in the pending configuration, and leaves the frame
+in progress alone.
+
+Scan and clock gating
+---------------------
+
+``scan_out`` is tied low in the RTL, and the chains are stitched after
+placement. The reset synchronizers bypass their registers in scan mode. The
+synchronizers of the crossings are ordinary registers, which are stitched
+like any other.
+
+Every clock gate of the registers is an ``skd_clock_gate`` with ``scan_en``
+as its test enable, so all registers shift while ``scan_en`` is high. The
+gates of the macro clocks instead stay closed while ``scan_en`` is high.
+
+========================  ========  ====================================
+Registers                 Gates     Enable
+========================  ========  ====================================
+input FIFO entries        8         the entry is written
+output FIFO entries       80        the entry is written
+output register and       1         a result leaves the FIFO, or reset
+read pointer
+line buffer next words    6         delayed read strobe
+line buffer current       6         last step of a slot
+words
+tensor and filter         2         a step
+windows
+delay line stages         27 + 12   a step in the stage before
+macro clocks              12        an access, held off by ``scan_en``
+========================  ========  ====================================
+
+Other registers with an enable, such as the packer, the step register and the
+counters, are written so that synthesis infers their gates. An idle block
+clocks only its control registers. In trial synthesis 96.6% of the 14,229
+flip-flops were behind a gate.
+
 Datapath pipeline
 -----------------
 
