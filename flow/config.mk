@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export SCAN_CHAINS = clk 15 ring_clk 1
 export SCAN_EXCLUDE = *reset_sync*
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R

@@ -38,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # hooks of each stage
 FLOOR_HOOKS = $(addprefix $(FLOW_MK_DIR)/,config.mk geometry.tcl floorplan.tcl pins.tcl post_floorplan.tcl \
 	macros.tcl pdn.tcl)
-PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global_place.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global_place.tcl detail_place.tcl)
 CTS_HOOKS =
 ROUTE_HOOKS =
 
@@ -85,9 +85,10 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 
 # failing setup paths of a stage by RTL unit, slow corner
 PATH_STAGE ?= 3_place
+PATH_SDC ?= $(PATH_STAGE).sdc
 report-paths: $(FLOW_RESULTS)/$(PATH_STAGE).odb
 	$(ORFS) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/report_paths.tcl) RUN_LOG_NAME_STEM=$(PATH_STAGE)_paths \
-	  STAGE_ODB=$(PATH_STAGE).odb STAGE_SDC=$(PATH_STAGE).sdc PATH_COUNT=20000 PATH_LIST=40 \
+	  STAGE_ODB=$(PATH_STAGE).odb STAGE_SDC=$(PATH_SDC) PATH_COUNT=20000 PATH_LIST=40 \
 	  PATH_REPORT=$(abspath $(FLOW_REPORTS))/$(PATH_STAGE)_paths.rpt run > /dev/null
 	cat $(FLOW_REPORTS)/$(PATH_STAGE)_paths.rpt
 

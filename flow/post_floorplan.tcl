@@ -36,6 +36,8 @@ foreach row [$block getRows] {
 # output.  ASAP7's scan flip-flops have QN only, so the chains invert.  SE
 # joins scan_en now and SI stays open until the chains are stitched.  The
 # reset synchronizers (SCAN_EXCLUDE) stay out of the chains.
+set constraints $::env(OBJECTS_DIR)/before_scan_swap.sdc
+write_sdc -no_timestamp $constraints
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -62,3 +64,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 920 "$swapped flip-flops swapped for scan flip-flops"
+
+# Exceptions on a flip-flop go with the instance that is taken out, so the
+# constraints are read again onto the scan flip-flops, which keep the names.
+read_sdc $constraints
