@@ -96,8 +96,8 @@ module skd_axis_in
         read_pointer <= read_pointer + 3'd1;
       fifo_count <= count_after_pop + 4'(push);
       head_valid <= count_after_pop != 0 || push;
-      // TREADY is a register, so it leaves room for the beat that may
-      // arrive while it is still high
+      // TREADY is registered, so it falls while one entry is still free for
+      // a beat that arrives in the cycle before it does.
       fifo_ready <= count_after_pop <= 4'(FIFO_DEPTH - 2);
     end
   end
