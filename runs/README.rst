@@ -12,6 +12,11 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 `synthesis`_ KERNEL 7     synthesis   -139      -176.1      n/a    n/a       n/a  26,011      61,900
 `synthesis`_ KERNEL 5     synthesis   -171      -148.4      n/a    n/a       n/a  23,988      47,414
+`placement`_ 1            placement   -917      -5,387.8    n/a    n/a       n/a  n/a         n/a
+`placement`_ 2            placement   -671      -946.0      n/a    n/a       n/a  27,344      66,663
+`placement`_ 3            placement   -628      -235.0      n/a    n/a       n/a  27,425      70,627
+`placement`_ 4            placement   +0.9      0.0         n/a    n/a       n/a  27,340      68,717
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
+.. _placement: placement.rst
