@@ -111,13 +111,15 @@ Applying the configuration
 The core sees each update through a two-stage synchronizer on the update
 flag and then copies the holding register into its pending configuration.
 This takes at most four ``clk`` cycles after the update edge. The pending
-configuration is applied as a whole when the next TUSER beat is accepted:
-that moment loads one frame register, from which every stage takes its own
-copy as the frame's first pixel passes it. A frame therefore uses exactly one
-configuration, and an update that arrives during a frame, or between the
-TUSER beat and the end of the frame, takes effect at the next frame. An
-update must be at least 20 ``clk`` cycles (15 ns) before a TUSER beat to be
-sure of applying to that frame; a later one may apply to it or to the next.
+configuration is applied as a whole when a TUSER beat starts a frame (see
+Malformed input): that moment loads one frame register, from which every
+stage takes its own copy as the frame's first pixel passes it. A frame
+therefore uses exactly one configuration, and an update that arrives after
+the frame has started takes effect at the next frame. An update must reach
+the core at least 20 ``clk`` cycles (15 ns) before a TUSER beat is
+transferred to be sure of applying to that frame. A later one applies to
+that frame or to the next, depending on how long the beat waits in the input
+FIFO.
 
 Status
 ~~~~~~
@@ -151,18 +153,23 @@ While waiting for a frame (after a core reset, and after the last pixel of a
 frame), the block accepts and drops every beat whose TUSER is low, and sets
 ``EXCESS`` in the status of the frame that the next TUSER beat starts.
 
-Within a frame each accepted beat is handled by the first rule that applies.
+Transferred beats enter an 8-entry input FIFO, and the rules below act on
+beats as they leave it. While the block completes a line or a frame with
+copies, or runs the flush, it takes no beat from the FIFO, so
+``s_axis_tready`` falls once the FIFO is full. A TUSER beat starts a frame
+when it leaves the FIFO with the previous frame's flush done.
+
+Within a frame each beat is handled by the first rule that applies.
 
 1. TUSER is high and the beat is not the frame's first: ``EARLY_SOF`` is
-   set. The beat is not accepted. The rest of the frame is completed with
-   copies of the last accepted pixel while ``s_axis_tready`` is low, and the
-   beat then starts the next frame.
+   set. The beat stays at the head of the FIFO. The rest of the frame is
+   completed with copies of the last stored pixel, and the beat then starts
+   the next frame.
 2. The line already holds ``WIDTH`` pixels: the beat is dropped. A dropped
    beat with TLAST high ends the line.
 3. Otherwise the pixel is stored at the next position of the line. If TLAST
    is high and the line is shorter than ``WIDTH``, ``SHORT_LINE`` is set and
-   the rest of the line is completed with copies of this pixel while
-   ``s_axis_tready`` is low. If the pixel is the line's last and TLAST is
+   the rest of the line is completed with copies of this pixel. If the pixel is the line's last and TLAST is
    low, ``LONG_LINE`` is set and the following beats are dropped by rule 2
    until one with TLAST high, except after the frame's last line, where the
    frame is complete and the block waits for a frame.
@@ -176,7 +183,7 @@ Blanking and throughput
 
 The window steps over ``WIDTH`` + 6 columns for every line, and after a
 frame's last line it steps three further lines on its own (the flush). The
-TUSER beat of the next frame is accepted only when the flush is done. With
+TUSER beat of the next frame starts it only when the flush is done. With
 the sink always ready, a source that keeps the following minimum blanking
 never sees ``s_axis_tready`` low during a frame or at its TUSER beat.
 
@@ -186,7 +193,8 @@ Blanking                                    Minimum
 between a TLAST beat and the next line's    6 ``clk`` cycles with TVALID low
 first beat
 between a frame's last beat and the next    3 x (``WIDTH`` + 6) + 16 ``clk``
-frame's TUSER beat                          cycles with TVALID low
+frame's TUSER beat                          cycles with TVALID low, with the
+                                            width of the frame that ends
 ==========================================  ==================================
 
 Latency
