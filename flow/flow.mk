@@ -92,6 +92,18 @@ report-paths: $(FLOW_RESULTS)/$(PATH_STAGE).odb
 	  PATH_REPORT=$(abspath $(FLOW_REPORTS))/$(PATH_STAGE)_paths.rpt run > /dev/null
 	cat $(FLOW_REPORTS)/$(PATH_STAGE)_paths.rpt
 
+# Netlist of a stage, for equivalence: FLOW_NETLIST follows the stage that
+# CI runs to.
+FLOW_STAGE_floorplan = 2_floorplan
+FLOW_STAGE_place = 3_place
+FLOW_STAGE_cts = 4_cts
+FLOW_STAGE_route = 5_route
+FLOW_STAGE_final = 6_final
+FLOW_NETLIST = $(FLOW_RESULTS)/$(FLOW_STAGE_$(CI_FLOW_STAGE)).v
+
+$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_RUN) $(FLOW_MK_DIR)/write_verilog.tcl
+
 # floorplan and scan targets on the placed layout, or on a later one
 LAYOUT_DEF ?= $(PLACED_DEF)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(FLOW_MK_DIR)/config.mk \
