@@ -9,7 +9,7 @@ export SYNTH_NETLIST_FILES = $(NETLIST)
 export SDC_FILE = $(FLOW_SDC)
 
 # libraries
-# The first threshold voltage gives the flip-flops, ties, taps and fill.
+# The first threshold voltage gives the ties, taps, fill and clock buffers.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast

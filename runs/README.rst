@@ -16,7 +16,9 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `placement`_ 2            placement   -671      -946.0      n/a    n/a       n/a  27,344      66,663
 `placement`_ 3            placement   -628      -235.0      n/a    n/a       n/a  27,425      70,627
 `placement`_ 4            placement   +0.9      0.0         n/a    n/a       n/a  27,340      68,717
+`stock route`_            routing     -492      -83.0       -36.5  0         5    28,002      76,892
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
+.. _stock route: stock_route.rst
