@@ -44,7 +44,7 @@ EQ_STAGES ?= $(BUILD)/synth/stages
 eq: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(SYNTHESIZER) ref --top skd_top --lib $(LIB_DIR)/fakeram_256x128.lib --remove-port scan_out \
+	$(SYNTHESIZER) ref --top skd_top $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
 	python3 tools/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
