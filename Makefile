@@ -17,6 +17,8 @@ BENCH_MODELS := tb/models/fakeram_256x128.sv \
 
 SYNTH_NETLIST := $(BUILD)/synth/skd_top.v
 SIGNOFF_CONFIG := signoff/skd.toml
+SIGNOFF_CORES ?= 4
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # The constraints count port budgets from the mean clock arrival with the
 # helper that sign-off installs beside its command.
@@ -67,7 +69,7 @@ bench-verilator: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
 EARLY_INPUT ?= $(if $(PLACED_DEF),$(PLACED_DEF),$(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	$(SIGNOFF) --early $(EARLY_INPUT)
 
 # The final layout's own checks cover the targets that sign-off does not
 # measure.
@@ -79,7 +81,7 @@ checks: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
 
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
+	$(SIGNOFF)
 	$(MAKE) checks
 
 # CI runs the flow through CI_FLOW_STAGE and proves that stage's netlist,
@@ -88,7 +90,7 @@ CI_FLOW_STAGE ?= route
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,mutants
 	$(MAKE) synth
 	$(MAKE) $(CI_FLOW_STAGE)
 	$(MAKE) early
