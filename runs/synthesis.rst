@@ -64,3 +64,11 @@ core clock missed by     165 ps      139 ps
 Not checked here: hold, which synthesis does not time, and any figure that
 needs a layout. The SRAM's only timing view is a typical one, so its paths
 are estimates as well.
+
+Equivalence
+-----------
+
+``make eq`` proved the netlist of the first run equal to the RTL in 24 s, in
+functional use with the twelve SRAMs compared at their pins. As a check of
+the job, a copy of the netlist in which one AND gate had become an OR was
+found not equal, and the checker named that gate.
