@@ -1,6 +1,6 @@
 # Shift holds both scan controls high, which bypasses the reset synchronizers
 # and opens every clock gate that has a test enable.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+set scan_value 1
 
 # test clock and port budget
 set core_period 10000

@@ -1,7 +1,8 @@
 # The flow reads this file alone, with scan_en and scan_mode free, so that the
-# shift paths get hold repair. The mode files set their case analysis and, for
-# shift, their own period and budgets before they source it. scan_mode has no
-# budget, because it only selects the test reset and stays constant in use.
+# shift paths get hold repair. The mode files set the value of both scan
+# controls and, for shift, their own period and budgets before they source it.
+# scan_mode has no budget, because it only selects the test reset and stays
+# constant in use.
 
 # port budgets count from the mean clock arrival; sign-off loads the helper itself
 if {[info commands at_mean_arrival] eq ""} {
@@ -16,6 +17,18 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan controls
+if {[info exists scan_value]} {
+  # Each mode holds both scan controls, so no path starts at them.
+  set_case_analysis $scan_value [get_ports {scan_en scan_mode}]
+} else {
+  # Left free for the flow, scan_en changes only between cycles of the 10 ns
+  # test clock, so its paths get the core periods that fit in one of those.
+  set test_cycles [expr {int(10000 / $core_period)}]
+  set_multicycle_path -setup $test_cycles -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$test_cycles - 1}] -from [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
