@@ -53,7 +53,6 @@ Scan data           ``scan_in[14:0]``,                    north  ``clk``       3
                     ``scan_out[14:0]``
 Scan data           ``scan_in[15]``,                      north  ``ring_clk``  370 ps
                     ``scan_out[15]``
-Scan enable         ``scan_en``                           north  ``clk``       370 ps
 ==================  ====================================  =====  ============  =============
 
 Every budget has a minimum delay of zero, so an input may change at the clock
@@ -61,9 +60,10 @@ edge and an output holds until it. ``m_axis_tready`` enables the output
 register and the output FIFO's read in the same cycle, so the pixel output
 budget covers the sink's decision to accept a beat.
 
-In shift every port carries a budget of 4 ns against its clock. ``scan_mode``
-has no budget in either mode, because it only selects the test reset and is
-constant whenever the macro is timed.
+In shift every port carries a budget of 4 ns against its clock.
+``scan_en`` and ``scan_mode`` are held constant in each mode and have no
+budget. ``scan_en`` must settle within one 10 ns test clock period after it
+changes, before the next shift or capture edge.
 
 Drivers and loads
 -----------------
