@@ -34,11 +34,13 @@ ACTION_SHIFT_UPDATE = 3
 ACTION_CAPTURE_UPDATE = 4
 ACTION_ALL_THREE = 5
 ACTION_SHIFT_CAPTURE = 6
+ACTION_UPDATE_AFTER_TUSER = 7
 
-# frame flags
+# frame flags; bits 7:4 give the cycles from the previous TUSER to the update
 FLAG_STATUS = 1
 FLAG_HOLDING = 2
 FLAG_WAIT = 4
+OFFSET_LSB = 4
 
 
 def frame_blanking(width):
@@ -158,6 +160,11 @@ class Case:
         return self.stream.frames[-1]
 
     def close(self):
+        # a capture after a frame reads the holding register, which the next
+        # frame's update may already have written
+        for record, following in zip(self.records, self.records[1:]):
+            if following["action"] == ACTION_UPDATE_AFTER_TUSER:
+                record["holding"] = following["holding"]
         for number, record in enumerate(self.records):
             frame = record["frame"]
             if record["limit"] is not None:
@@ -239,7 +246,7 @@ def gaps():
 def malformed():
     case = Case("malformed", 3)
     setting = config(24, 8, 24, 40, 8)
-    rows = [textured(8, 24, 300 + number, number) for number in range(12)]
+    rows = [textured(8, 24, 300 + number, number) for number in range(13)]
     read = FLAG_STATUS | FLAG_WAIT
 
     def early_tlast(case):
@@ -303,7 +310,14 @@ def malformed():
                note="a frame without TUSER is dropped, then TUSER with TLAST")
     case.frame(setting, long_last_line, action=ACTION_NONE, flags=read, note="long last line")
     case.frame(setting, whole(rows[9]), action=ACTION_NONE, flags=read, note="after the long last line")
+    def ninth_line(case):
+        case.image(rows[11])
+        case.line(rows[12][0], gap=400)
+
     case.frame(setting, short_and_long, action=ACTION_NONE, flags=read, note="long and short lines")
+    case.frame(setting, ninth_line, action=ACTION_NONE, flags=read,
+               note="a ninth line arrives after the frame's status is published")
+    case.frame(setting, whole(rows[12]), action=ACTION_NONE, flags=read, note="after the ninth line")
     return case
 
 
@@ -330,6 +344,12 @@ def settings_case():
     case.frame(clamped, whole(pictures[7]), action=ACTION_SHIFT_CAPTURE, flags=read, written=written,
                note="shift and capture in one cycle, then a write that clamps")
     case.frame(clamped, whole(pictures[8]), action=ACTION_NONE, flags=read, note="configuration kept")
+    # updates that land 0 to 3 cycles after the previous frame's TUSER beat apply to the next frame
+    for offset in range(4):
+        setting = config(16 + 4 * (offset % 2), 8, 8 + 12 * offset, 40 - offset, 50 * offset)
+        picture = textured(8, setting.width, 420 + offset, offset)
+        case.frame(setting, whole(picture), action=ACTION_UPDATE_AFTER_TUSER,
+                   flags=read | offset << OFFSET_LSB, note=f"update {offset} cycles after the TUSER before")
     return case
 
 
@@ -342,8 +362,8 @@ def sizes():
     return case
 
 
-def limits():
-    case = Case("limits", 6)
+def arith():
+    case = Case("arith", 6)
     contrasts = [2, 16, 128, 1024, 4095]
     frames = [
         (config(32, 16, 63, 48, 0), np.full((16, 32), 2730), "flat, T = 0"),
@@ -366,10 +386,10 @@ def limits():
     return case
 
 
-def resets_core():
-    """Frames in the order that the resets run uses them; each comment says how its
+def reset_core():
+    """Frames in the order that the reset_core run uses them; each comment says how its
     configuration comes about."""
-    case = Case("resets_core", 7)
+    case = Case("reset_core", 7)
     base = config(16, 8, 16)
     picture = 0
 
@@ -409,8 +429,8 @@ def resets_core():
     return case
 
 
-def resets_ring():
-    case = Case("resets_ring", 8)
+def reset_ring():
+    case = Case("reset_ring", 8)
     base = config(20, 8, 30, 40, 20)
     picture = 0
 
@@ -449,7 +469,7 @@ def whole_head(pixels):
 
 
 def main():
-    builders = [workload, gaps, malformed, settings_case, sizes, limits, resets_core, resets_ring]
+    builders = [workload, gaps, malformed, settings_case, sizes, arith, reset_core, reset_ring]
     total = 0
     for builder in builders:
         case = builder()
