@@ -47,9 +47,9 @@
       "+test=malformed",
       "+test=config",
       "+test=sizes",
-      "+test=limits",
-      "+test=resets_core",
-      "+test=resets_ring"
+      "+test=arith",
+      "+test=reset_core",
+      "+test=reset_ring"
     ]
   },
   "spec": "doc/spec.rst",
