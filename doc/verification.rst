@@ -1,0 +1,295 @@
+Sardinia-SKD verification
+=========================
+
+The block is verified at its ports by one self-checking testbench,
+``skd_tb`` in ``tb/skd_tb.sv``, written from the interface specification and
+the arithmetic of the specification. It instantiates ``skd_top`` once as
+``dut``, drives it only through its ports and compares every output beat bit
+for bit with the reference model. The bench reads its stimulus and expected
+results from ``tests/cases/``, which ``tests/gen_cases.py`` writes from the
+model.
+
+Reference model
+---------------
+
+``model/skd_arith.py`` holds the filter arithmetic step by step, as the
+specification gives it. ``model/skd_model.py`` adds the stream side. It takes
+input beats (TDATA, TUSER, TLAST) together with configuration updates and
+resets, applies the framing and malformed-input rules of the interface
+specification in their stated order, and returns each frame as the block
+sees it, the filtered frame and the frame's status word. Its
+``filter_frame_fast`` is a numpy form of the same arithmetic, used for wide
+frames, and the model tests hold it equal to ``skd_arith`` bit for bit.
+
+The model also runs from the command line on a file of beats in the format
+below::
+
+  python3 model/skd_model.py tests/cases/sizes_beats.hex --config 211810010 --out expected.hex
+
+Cases
+-----
+
+Each case ``NAME`` has three files, read with ``$readmemh``. Their first
+line says that they are generated. ``tests/gen_cases.py`` feeds each case to
+the model as one stream, so an early TUSER closes the frame before it and
+beats dropped between frames count for the next one.
+
+======================  ==================================================
+File                    Word
+======================  ==================================================
+``NAME_beats.hex``      one input beat: TVALID-low cycles before it in bits
+                        35:20, TUSER in 17, TLAST in 16, TDATA in 15:0.
+                        Bits 15:12 of TDATA carry noise, which the block
+                        must ignore.
+``NAME_out.hex``        one expected output beat: TUSER in 13, TLAST in 12,
+                        pixel in 11:0
+``NAME_frames.hex``     word 0 holds the counts; each later word describes a
+                        frame: the ring word written for it, the expected
+                        status and holding register, its beats and outputs,
+                        its size, the ring operation that configures it and
+                        whether its status is read back
+======================  ==================================================
+
+The gaps in the beat files keep the minimum blanking of the interface
+specification: 6 cycles after each TLAST beat and 3 x (``WIDTH`` + 6) + 16
+cycles before each TUSER beat, counted with the width of the frame before.
+The images are synthetic: shading, texture, edges at several angles and
+noise, with flat fields, diagonal steps, a disc and edges of several
+contrasts where the arithmetic limits call for them. All cases together take
+about 1.4 MB.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` (740.7 ps nominal) and
+``ring_clk`` at 10 ns, starting 3.217 ns into the run, so the two clocks
+drift against each other. The bench changes its inputs a quarter of a
+``clk`` period after the rising edge, and 2 ns after the ring edge, and
+samples the ports at the rising edge before the design's registers change.
+This keeps netlist simulation with zero-delay cells free of races. Both
+resets are asserted at 0.1 ns for exactly their minimum lengths, 16 ``clk``
+cycles and 4 ``ring_clk`` cycles, so no output is judged before the resets
+have acted.
+
+The following checks run at every edge of every run.
+
+============================================  ========================================
+Check                                         Failure message names
+============================================  ========================================
+each output beat equals the model's pixel,    the output index, frame and pixel
+with TUSER and TLAST in place and bits 15:12
+zero
+no beat is missing or beyond the frames sent  the count of missing beats
+no beat transfers at an edge while ``rst_n``  which side transferred
+is low
+``s_axis_tready`` and ``m_axis_tvalid`` are   their values
+low 10 ps after ``rst_n`` falls, and
+``ring_sdo`` after ``ring_rst_n`` falls
+``s_axis_tready`` is low at the first two     the edge
+edges after ``rst_n`` rises and high at the
+fifth
+``ring_sdo`` is low at each ring edge of a    its value
+ring reset
+an offered ``m_axis`` beat stays unchanged    the changed beat
+until it is taken
+``s_axis_tready`` and ``m_axis_tvalid`` are   their values
+known (0 or 1) out of reset
+============================================  ========================================
+
+A status check captures the segment four ring cycles after a frame's last
+output beat, shifts it out and compares the status bits (and, where stated,
+the holding register) with the model's. A watchdog ends a run that moves no
+beat and no ring bit for 20,000 cycles, or that passes 400,000 cycles. The
+last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` with the error count.
+
+Runs
+----
+
+Runs are chosen with ``+test=NAME``, and with ``+seed=N`` where they are
+random. The eleven runs take about 340,000 ``clk`` cycles and 9 s together in
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - Three textured 128 x 32 frames at the minimum blanking with the sink
+       always ready. Prints ``FIGURE pixels_per_cycle`` (accepted pixels over
+       cycles with TVALID high) and ``FIGURE latency_over_three_lines`` (the
+       largest latency less three line times), fails if TREADY is ever low
+       with TVALID high or if the latency is over 72 cycles. Gives the full
+       load activity for power.
+     - throughput and latency targets, review finding 10
+   * - ``quarter``
+     - The first two workload frames with one valid pixel in four, under
+       50,000 cycles (about 34,800). Gives the quarter-load activity.
+     - quarter-load power
+   * - ``idle``
+     - Both clocks run with no valid pixel for 5,000 cycles. TREADY stays
+       high, nothing comes out, and the status reads zero.
+     - idle power, waiting state
+   * - ``gaps``, seeds 1 and 2
+     - Four frames with random TVALID gaps (one to three cycles on three
+       beats in ten, longer ones now and then) and random sink backpressure
+       with stretches of up to 400 cycles, which exhaust the 80 credits. The
+       run fails if TREADY never falls inside a line.
+     - backpressure, review finding 8
+   * - ``malformed``
+     - Early TLAST, missing TLAST, a long line, TUSER inside a frame, a frame
+       without TUSER, TUSER with TLAST, a long last line, long and short lines
+       in one frame, and a ninth line after a frame's status is published.
+       Each frame's status is read back through the ring.
+     - malformed-input rules and their order, status, review row 17
+   * - ``config``
+     - Strength changes between frames at the minimum vertical blanking, the
+       update written during the frame before. Shift with capture, shift with
+       update, capture with update and all three at one edge, each followed
+       by a segment read-back and a frame that uses the result. A write with
+       width 5, height 3 and status bits set (clamped, status ignored).
+       Updates landing 0 to 3 cycles after a TUSER beat, which must apply to
+       the next frame.
+     - ring operations, review findings 7 and row 15
+   * - ``sizes``
+     - A 16 x 8 frame, a 4,096 x 8 frame and another 16 x 8 frame.
+     - smallest and largest frames
+   * - ``arith``
+     - Flat frames (T = 0 and full scale), saturated diagonal edges at two
+       settings, strength 0 and 63, clamp 0 and 63, eps 0 and 4,095, a disc
+       whose rim saturates q at zero (16 values), and one edge at five
+       contrasts.
+     - arithmetic limits, review findings 2 and 4
+   * - ``reset_core``
+     - A core reset in six phases of a transfer (input beat at 0.1, 0.5 and
+       0.95 of a cycle, output beat at 0.1 and 0.6, and an output beat held
+       by the sink), each followed by a frame offered in the first cycle after
+       the release. An update before a core reset. A ring update in each of
+       the 16 cycles of a core reset. A core reset at six points of a frame's
+       status transfer, after which the status reads zero. Both resets
+       together in mid-frame.
+     - resets, review findings 6 and 9
+   * - ``reset_ring``
+     - A ring reset in mid-frame leaves the frame alone, and the next frame
+       takes the defaults (line 0 of a 4,096 x 2,160 frame is checked). A
+       ring reset at each of eight ``clk`` cycles around an update's
+       transfer, then a fresh write. A ring reset during a shift in three
+       phases, with shift, capture or update held at the first three edges
+       after the release. A core reset alone keeps the holding register and
+       the pending configuration.
+     - resets, review finding 6 and row 16
+
+Every run applies each reset at its minimum length at the start, and every
+output beat is checked, so each run also covers review finding 1 and the
+output framing of finding 3.
+
+Model tests
+-----------
+
+``model/test_model.py`` runs with ``python3 model/test_model.py`` (or
+pytest) and ends with a line ``N passed, N failed``.
+
+=====================================  ===============================================
+Test                                   Hand-computed result
+=====================================  ===============================================
+flat tensor, flat weights, flat image  D = 0 gives cos2t = 1024, sin2t = 0, a = c = 256,
+                                       b = 0, weights 16,384, 8,192, 2,048, 1,024, 64,
+                                       4, 0, and a flat image passes unchanged
+extreme gradient                       gx = gy = 16,380 at all taps: T_s = 51,175,
+                                       J11_s = J22_s = J12_s = 25,587, sin2t = +1024
+                                       (finding 4), also at gx = gy = 8,000
+saturated diagonal edges               J11 = J22 = +-J12 and sin2t = +-1024
+eps before the shift                   J11 = 2^15, 2^20, 2^30 with eps = 4,096 give
+                                       a_n = 910, 1020, 1024, within one of the exact
+                                       value (finding 2)
+edge contrast                          a_n rises with contrast to the clamp
+centre weight                          the centre of an impulse gives 78 for 100 and
+                                       3,204 for 4,095 at s = 63/16
+q saturation                           a = 11, b = -15, c = 20 give q(3, 2) = -1,
+                                       saturated to 0 and weight 32,768
+strength 0                             a 7 x 7 box filter rounded half up
+fast path                              numpy and step-by-step arithmetic agree on
+                                       random, noisy, binary and ramp frames
+framing                                each malformed case with its flags, the frame
+                                       count modulo 2,048, both resets
+configuration word                     width and height clamps, status bits ignored
+=====================================  ===============================================
+
+The tests were seen to fail on wrong models. With eps added after the shift
+six of them fail, and with ``EXCESS`` never set two framing tests fail. The
+bench was likewise seen to fail on a case with one expected pixel changed and
+on one with a wrong expected status bit.
+
+Faults that the runs catch
+--------------------------
+
+Each serious finding of the design review was put back into a scratch copy
+of the RTL, and the eleven runs were repeated on it. The RTL itself was not
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Finding
+     - Fault
+     - Runs that failed
+   * - 1
+     - the platform's macro model, which ORs each write, in place of the
+       project's
+     - all but ``idle``, at the first output pixel
+   * - 2
+     - eps added after the shift
+     - all but ``idle``
+   * - 4
+     - J12 wrapped at 15 bits after the shift
+     - all but ``idle``
+   * - 6
+     - the update flag's detector also reset by the core reset
+     - ``reset_core`` (update in cycle 1 of a core reset)
+   * - 7
+     - steering reads the strength of the frame register instead of its own
+       copy
+     - ``config`` (pixel 1,519 of frame 0)
+   * - 8
+     - read data captured only when a step follows the read
+     - ``gaps`` (both seeds), ``quarter``, ``malformed``
+   * - 9
+     - TREADY and ``m_axis_tvalid`` not forced low by the reset
+     - ``reset_core``, ``reset_ring`` (both handshake checks: the outputs
+       stay high after ``rst_n`` falls, and a beat transfers at the next edge)
+   * - 10
+     - the output register reloaded only once it is seen empty, as with a
+       registered TREADY
+     - ``workload`` (0.528 pixels a cycle, latency 545 over three lines),
+       ``quarter``, ``config``, ``sizes``, ``arith`` (TREADY low at the
+       minimum blanking)
+
+Wrapping J12 at 16 bits changed no output in any run. Under the specified
+normalization the shifted trace is below 2^16 and the magnitude of J12_s is
+at most half of it, so J12_s fits 16 signed bits and the failure of finding 4
+cannot arise. The 15-bit fault shows that the runs reach the top of J12's
+range.
+
+Running
+-------
+
+``make bench`` builds the bench in Verilator and runs every entry of
+design.json, and also runs it in the four-state simulator. To build by hand,
+pass the RTL files of design.json, ``tb/models/fakeram_256x128.sv``,
+``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``
+and ``tb/skd_tb.sv`` to ``verilator --binary --timing --timescale 1ns/1ps
+--top-module skd_tb``, and run the binary from the repository's root with,
+for example, ``+test=gaps +seed=2 +period_ns=0.7407``. After a change to the
+model, ``python3 tests/gen_cases.py`` writes the cases again.
+
+Not covered here
+----------------
+
+The bench has not yet run on the synthesized or routed netlists, where
+sign-off repeats every run from random starts. Scan shift is verified by its
+own simulation, not by this bench. The macro model's overwrite (finding 1)
+is shown by the comparisons above, not by a separate test of two writes to
+one address.
