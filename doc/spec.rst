@@ -514,6 +514,73 @@ counters, are written so that synthesis infers their gates. An idle block
 clocks only its control registers. In trial synthesis 96.6% of the 14,229
 flip-flops were behind a gate.
 
+Floorplan
+---------
+
+The macro is a 3:2 rectangle. Its core is sized from the netlist that enters
+placement, after the scan swap and before any buffering, so that this netlist
+fills 62% of the core with the keep-out counted in the core area. Each
+flip-flop counts at the area of its scan twin, and each SRAM at its LEF
+footprint of 16.72 x 84.0 um, 1,404.5 um2, which is more than its Liberty
+area. The floorplan script computes the outline from these areas, rounds it
+to whole rows and sites, and places the core's north edge on the M4 track
+grid so that the macros' pins land on tracks.
+
+============================  ======================================
+Item                          First full netlist
+============================  ======================================
+flip-flops, at scan area      14,220
+cell area                     10,426 um2
+macro area                    16,854 um2 (twelve macros)
+core                          258.34 x 170.64 um, 44,083 um2
+die                           262.44 x 174.96 um
+starting utilization          61.9%
+============================  ======================================
+
+The twelve macros stand in one row along the north edge of the core, in six
+pairs, one pair a line and the lines in cascade order from west to east. The
+macro's pins all lie on its west edge, so the first macro of a pair is
+mirrored (MY) and the second is not (R0), and both pin edges face a channel
+between them. The channel is wide enough for five hold buffers on each input
+of both macros at 60% density, and the channel and the rows at its mouth
+carry soft placement blockages, so that they are left to the hold buffers.
+The line buffer's access logic for each line lies below its channel, the
+windows, delay line and tensor under the middle of the row, the steering and
+weight array in the centre of the core, and the adder trees, divider and
+output FIFO towards the east edge above the keep-out. These places follow
+from timing-driven placement and are not fenced.
+
+The keep-out is the south-east corner of the core, one fifth of the die width
+by one quarter of its height, widened outwards to the site and row grid. It
+has no rows, a hard placement blockage, routing obstructions on M1 to M5, and
+no pin.
+
+====================================  =======================================
+Pins                                  Edge
+====================================  =======================================
+``clk``                               west, middle
+``rst_n``, ``s_axis_*``               west
+``m_axis_*``                          east, above the keep-out
+``ring_*``, ``scan_*``                north
+====================================  =======================================
+
+Signals route on M1 to M7. M8 and M9 carry only the supplies.
+
+Power grid
+----------
+
+The standard-cell rails on M1 and M2 are tied by vertical M5 straps, 0.12 um
+wide at a pitch of 5.4 um across the core. Over each macro a finer set of M5
+straps, at a pitch of 4.0 um, picks up the macro's M4 supply pins. A mesh of
+1.6 um straps on M8 and M9 at a pitch of 10.8 um covers the core, joins M5
+through via stacks and carries the block's supply pins on M9. The via arrays
+between M5 and M8 and between M8 and M9 use cut pitches of 0.078 um and
+0.114 um, since the defaults break the cut spacing rules of those layers. No
+supply shape lies on M1 to M5 inside the keep-out, because it has no rows.
+
+The static drop limit is 3% of the supply on each rail, with 1.2 mW taken for
+each SRAM on top of the standard cells' power from the workload.
+
 Datapath pipeline
 -----------------
 
