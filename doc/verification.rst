@@ -285,11 +285,20 @@ and ``tb/skd_tb.sv`` to ``verilator --binary --timing --timescale 1ns/1ps
 for example, ``+test=gaps +seed=2 +period_ns=0.7407``. After a change to the
 model, ``python3 tests/gen_cases.py`` writes the cases again.
 
+Netlist simulation
+------------------
+
+All eleven runs passed on the synthesized netlist (61,514 cells) in the
+four-state simulator with the platform's cell models and ``-nospecify``,
+starting from X. The platform's Verilog models clock their flip-flops
+through the delayed signals of ``$setuphold``, which Verilator does not
+drive, so Verilator cannot run the netlist with them. Sign-off builds its
+own cell models from Liberty for that. The routed netlist has not been
+simulated here.
+
 Not covered here
 ----------------
 
-The bench has not yet run on the synthesized or routed netlists, where
-sign-off repeats every run from random starts. Scan shift is verified by its
-own simulation, not by this bench. The macro model's overwrite (finding 1)
-is shown by the comparisons above, not by a separate test of two writes to
-one address.
+Scan shift is verified by its own simulation, not by this bench. The macro
+model's overwrite (finding 1) is shown by the comparisons above, not by a
+separate test of two writes to one address.
