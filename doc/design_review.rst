@@ -54,7 +54,8 @@ testbench's runs (doc/verification.rst) or a flow or sign-off run (runs/).
      - high
      - Each crossing's receiver is reset by the sender's reset,
        synchronized to the receiving clock.
-     - Bench run ``reset_ring`` (update in each cycle of a core reset).
+     - Bench run ``reset_core`` (a ring update in each cycle of a core
+       reset).
    * - 7
      - The next frame's strength reached the last 33 pixels of the current
        frame at the minimum vertical blanking.

@@ -75,8 +75,10 @@ shifted trace has its top bit at bit 15::
   X_s   = X << (-k)   if k < 0
 
 When ``T = 0`` all shifted terms are 0. Otherwise ``T_s`` lies in 32,768 to
-65,535, ``J11_s`` and ``J22_s`` are 16-bit unsigned and ``J12_s`` is 17-bit
-signed. Because cos2t, sin2t and the anisotropy are ratios, the common shift
+65,535, ``J11_s`` and ``J22_s`` are 16-bit unsigned and ``J12_s`` is carried
+as 17-bit signed. Since the magnitude of J12 is at most half the trace,
+``J12_s`` in fact fits 16 signed bits. The extra bit costs one bit of the
+operands of ``Dy`` and ``J12_s^2``. Because cos2t, sin2t and the anisotropy are ratios, the common shift
 changes them only by the truncation of the low bits.
 
 Steering

@@ -30,6 +30,7 @@ bench() {
   grep -E "passed|error|Fatal" "$folder.log" | head -5
 }
 
+bench ram_model ram_model_tb none "$root/tb/models/fakeram_256x128.sv" "$root/tests/unit/ram_model_tb.sv"
 bench tensor tensor_tb none "$rtl/skd_tensor.sv" "$root/tests/unit/tensor_tb.sv"
 bench steer steer_tb none $steer_files "$root/tests/unit/steer_tb.sv"
 bench normalize normalize_tb none "$rtl/skd_normalize.sv" "$root/tests/unit/normalize_tb.sv"
