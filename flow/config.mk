@@ -44,3 +44,27 @@ export SCAN_ENABLE_FANOUT = 24
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.68
+
+# clock tree
+# The tree is built to the clock pin slew limit of 60 ps with the builder's
+# own fifth in hand, at the slow corner, and its skew is bounded so that the
+# registers on port paths stay near the mean.  SLVT buffers alone gave 250 ps
+# of latency where the builder's own choice of RVT gave 360.  Timing repair
+# waits for the hooks, which hang the SRAM clocks on the tree and read the
+# constraints again.
+export CORE_CLOCK = clk
+export MIN_CLK_ROUTING_LAYER = M5
+CLOCK_BUFFERS = $(foreach size,4 8 10 12 16f,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -max_sink_slew 60 -max_skew 40 -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_ADVANCE = 50
+export SRAM_GATE_CELL = ICGx5_ASAP7_75t_SL
+export SRAM_BRANCH_BUFFER = BUFx12_ASAP7_75t_SL
+export SRAM_TAP_REACH = 120
+export CLOCK_REPORT_PORTS = s_axis_* m_axis_* ring_sdi ring_shift ring_capture ring_update ring_sdo
+export FLOW_CONSTRAINTS = $(FLOW_SDC)
+
+# repair
+export HOLD_SLACK_MARGIN = 5

@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOOR_HOOKS = $(addprefix $(FLOW_MK_DIR)/,config.mk geometry.tcl floorplan.tcl pins.tcl post_floorplan.tcl \
 	macros.tcl pdn.tcl)
 PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global_place.tcl detail_place.tcl)
-CTS_HOOKS =
+CTS_HOOKS = $(addprefix $(FLOW_MK_DIR)/,geometry.tcl clock_tree.tcl clock_report.tcl tree_repair.tcl)
 ROUTE_HOOKS =
 
 .PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails report-paths
