@@ -39,8 +39,11 @@ set channel [expr { 2 * $halo + round($hold_area / ($macro_height * 0.6)) }]
 set channel [expr { (($channel + $site_width - 1) / $site_width) * $site_width }]
 
 # one row along the north edge, centred
+# Neighbouring pairs stand back to back, four sites apart: closer, the
+# obstructions of the two macros break the M4 spacing rule.
 set pairs [expr { [llength $macros] / 2 }]
-set pair_width [expr { 2 * $macro_width + $channel }]
+set gap [expr { 4 * $site_width }]
+set pair_width [expr { 2 * $macro_width + $channel + $gap }]
 set pair_width [expr { (($pair_width + $site_width - 1) / $site_width) * $site_width }]
 set row_width [expr { $pairs * $pair_width }]
 if { $row_width > [$core dx] } {
@@ -53,7 +56,7 @@ set y [expr { [$core yMax] - $macro_height }]
 for { set pair 0 } { $pair < $pairs } { incr pair } {
   set first [lindex $macros [expr { 2 * $pair }] 1]
   set second [lindex $macros [expr { 2 * $pair + 1 }] 1]
-  set second_x [expr { $x + $pair_width - $macro_width }]
+  set second_x [expr { $x + $pair_width - $gap - $macro_width }]
   set second_x [expr { [$core xMin] + (($second_x - [$core xMin]) / $site_width) * $site_width }]
 
   $first setOrient MY
