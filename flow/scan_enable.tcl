@@ -84,4 +84,5 @@ while { 1 } {
 foreach tree_net $tree {
   $tree_net setDoNotTouch 1
 }
+global_connect
 utl::info FLW 951 "scan_en tree: $total buffers in $level levels"

@@ -111,6 +111,28 @@ proc receives_other_clock { inst port } {
   return 0
 }
 
+# Nor may it end on a later stage of a synchronizer: a register whose data
+# comes from a first stage.
+proc synchronizer_stage { inst port } {
+  if { [receives_other_clock $inst $port] } {
+    return 1
+  }
+  set data [sta::db_to_sta_pin [$inst findITerm D]]
+  foreach start [get_fanin -to $data -startpoints_only -flat] {
+    if { [get_property $start is_port] } {
+      continue
+    }
+    set previous [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if { $previous == $inst || [$previous findITerm D] == "NULL" } {
+      continue
+    }
+    if { [receives_other_clock $previous $port] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A net without loads or ports goes, with its driver and, in turn, whatever
 # drove only that driver.
 proc remove_dead_net { net } {
@@ -161,7 +183,7 @@ foreach domain $domains {
     set insts [chain_order [lmap entry [lrange $members $first $last] { lindex $entry 0 }]]
 
     set end [expr { [llength $insts] - 1 }]
-    while { $end > 0 && [receives_other_clock [lindex $insts $end] $port] } {
+    while { $end > 0 && [synchronizer_stage [lindex $insts $end] $port] } {
       incr end -1
     }
     if { $end < [llength $insts] - 1 } {
