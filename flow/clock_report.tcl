@@ -24,8 +24,10 @@ proc rise_arrival { pin corner clock } {
 }
 
 # Nets of a clock's tree from its port down to the register pins, with the
-# buffers, inverters and gates between them.
-proc clock_tree_nets { port } {
+# buffers, inverters and gates between them, or, with through_gates 0, down
+# to the gates.  Trunks are the nets among them that reach no register or
+# macro.
+proc clock_tree_nets { port { through_gates 1 } } {
   set block [ord::get_db_block]
   set start [[$block findBTerm $port] getNet]
   set nets [list $start]
@@ -56,8 +58,10 @@ proc clock_tree_nets { port } {
             set output $pin
           }
         }
-      } elseif { [string match ICG* $name] } {
+      } elseif { [string match ICG* $name] && $through_gates } {
         set output [$inst findITerm GCLK]
+      } elseif { [string match ICG* $name] } {
+        continue
       } else {
         set leaf 1
         continue

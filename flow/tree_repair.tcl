@@ -159,14 +159,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # trunk rule
-# Nets of the tree that reach no register or macro.
-lassign [clock_tree_nets $clock_port] tree_nets trunks
-foreach other [all_clocks] {
-  if { [get_name $other] == $clock } {
-    continue
-  }
-  lassign [clock_tree_nets [get_full_name [lindex [get_property $other sources] 0]]] other_nets other_trunks
-  set trunks [concat $trunks $other_trunks]
+# Nets ahead of the clock gates that reach no register or macro.  Behind
+# the gates the rule took tracks where the logic is densest, and global
+# routing overflowed there.
+set trunks {}
+foreach each [all_clocks] {
+  lassign [clock_tree_nets [get_full_name [lindex [get_property $each sources] 0]] 0] nets each_trunks
+  set trunks [concat $trunks $each_trunks]
 }
 foreach net $trunks {
   if { [$net getBTerms] != {} } {
