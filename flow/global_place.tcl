@@ -6,3 +6,21 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
+
+# port buffers
+# Each port keeps the buffer that placement gave it: later repairs took the
+# one of rst_n away, and sign-off wants a buffer at every port that switches.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net isSpecial] } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 } {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if { [regexp {^BUF} [[$buffer getMaster] getName]] } {
+    $buffer setDoNotTouch 1
+  }
+}
