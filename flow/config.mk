@@ -67,4 +67,10 @@ export CLOCK_REPORT_PORTS = s_axis_* m_axis_* ring_sdi ring_shift ring_capture r
 export FLOW_CONSTRAINTS = $(FLOW_SDC)
 
 # repair
+# Hold is repaired with 5 ps in hand at both corners, setup with 10, which
+# the extraction after routing takes back on the worst paths.
 export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
