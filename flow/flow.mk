@@ -42,7 +42,8 @@ PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global
 CTS_HOOKS = $(addprefix $(FLOW_MK_DIR)/,geometry.tcl clock_tree.tcl clock_report.tcl tree_repair.tcl)
 ROUTE_HOOKS =
 
-.PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails report-paths
+.PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails report-paths \
+	route-checks check-route check-route-fails eco eco-round
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -50,7 +51,7 @@ cts: $(FLOW_RESULTS)/4_cts.def
 route: $(FLOW_RESULTS)/5_route.def
 final: $(FLOW_RESULTS)/6_final.def
 gds: $(FLOW_RESULTS)/6_final.gds
-pictures: runs/placed.png
+pictures: runs/placed.png runs/routed.png runs/congestion.png
 
 # Synthesis results enter the flow as they are.  Each stage reruns when its
 # input or one of its own hooks changes, and leaves a database and a DEF.
@@ -72,7 +73,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_MK_DIR)/final_report.tcl
 	$(ORFS) do-finish
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
@@ -91,6 +92,63 @@ report-paths: $(FLOW_RESULTS)/$(PATH_STAGE).odb
 	  STAGE_ODB=$(PATH_STAGE).odb STAGE_SDC=$(PATH_SDC) PATH_COUNT=20000 PATH_LIST=40 \
 	  PATH_REPORT=$(abspath $(FLOW_REPORTS))/$(PATH_STAGE)_paths.rpt run > /dev/null
 	cat $(FLOW_REPORTS)/$(PATH_STAGE)_paths.rpt
+
+# The routed layout is judged by the flow's own reports: constraints that
+# match nothing, unconstrained endpoints, macros, supplies, unrouted nets,
+# router violations and negative slack, each failing unless sign-off's
+# pending list names its check.
+ROUTE_CHECKS = $(FLOW_REPORTS)/5_route_checks.rpt
+CHECK_ROUTE = python3 scripts/check_route.py --drc $(FLOW_REPORTS)/5_route_drc.rpt \
+	--pending signoff/pending --design skd
+
+route-checks: $(ROUTE_CHECKS)
+
+$(ROUTE_CHECKS): $(FLOW_RESULTS)/5_route.odb $(FLOW_MK_DIR)/route_checks.tcl
+	$(ORFS) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/route_checks.tcl) RUN_LOG_NAME_STEM=5_route_checks \
+	  CHECK_REPORT=$(abspath $@) run > /dev/null
+
+check-route: $(ROUTE_CHECKS)
+	$(CHECK_ROUTE) --report $<
+
+# The check must fail on a report with one hold miss added.
+check-route-fails: $(ROUTE_CHECKS)
+	mkdir -p $(FLOW_WORK)/check
+	sed -e 's/^count hold .*/count hold 1/' -e '$$a item hold -1.00 u_damaged/D' $< > $(FLOW_WORK)/check/route_checks.rpt
+	sed -i '/^item hold /{/u_damaged/!d}' $(FLOW_WORK)/check/route_checks.rpt
+	if $(CHECK_ROUTE) --report $(FLOW_WORK)/check/route_checks.rpt; then \
+	  echo "the check passed a layout with a hold miss"; exit 1; \
+	else \
+	  echo "the check failed the layout with a hold miss, as it must"; \
+	fi
+
+# ECO round
+# It mends what sign-off's own timing finds on the routed layout, from the
+# parasitics of that run (signoff run ... --only slack,electrical --out
+# $(SIGNOFF_SLACK)), and leaves the layout as it is when nothing fails.  The
+# mended layout is the variant $(ECO_VARIANT), from its fill on.
+SIGNOFF_SLACK ?= build/signoff_slack
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 3
+
+ECO_ROUND = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_FROM=../$(FLOW_VARIANT) ECO_SIGNOFF=$(abspath $(SIGNOFF_SLACK)) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run && \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+eco: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb
+	python3 scripts/signoff_slack.py $(SIGNOFF_SLACK)/report.json --def $<; status=$$?; \
+	if [ $$status = 0 ]; then \
+	  echo "sign-off's timing finds nothing to fix: the layout stays as it is"; \
+	elif [ $$status = 1 ]; then \
+	  $(ECO_ROUND); \
+	else \
+	  exit $$status; \
+	fi
+
+# a round whatever sign-off found, on the layout as it stands
+eco-round:
+	$(ECO_ROUND)
 
 # Netlist of a stage, for equivalence: FLOW_NETLIST follows the stage that
 # CI runs to.
@@ -122,9 +180,25 @@ check-floorplan-fails: $(FLOW_RESULTS)/2_floorplan.def $(LAYOUT_DEF)
 	  echo "the check failed the layout with clk on the south edge, as it must"; \
 	fi
 
-# layout picture, reduced to a small palette image
+# layout pictures, reduced to small palette images
 runs/placed.png: $(PLACED_DEF)
 	mkdir -p $(FLOW_REPORTS)
 	PICTURE_LEFS="$(FLOW_LEFS)" DEF_FILE=$< IMAGE_FILE=$(abspath $(FLOW_REPORTS)/placed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_MK_DIR)/picture.tcl
 	convert $(FLOW_REPORTS)/placed.png -resize 900x -colors 16 $@
+
+# The routed picture is drawn from the GDS, M2 to M7, since the layout
+# viewer leaves out wires at the scale of the whole die.
+runs/routed.png: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_REPORTS)
+	GDS_FILE=$< LAYER_PROPERTIES=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_LAYERS="20 30 40 50 60 70" \
+	  IMAGE_FILE=$(abspath $(FLOW_REPORTS)/routed.png) $(PYTHON_EXE) $(FLOW_MK_DIR)/picture_gds.py
+	convert $(FLOW_REPORTS)/routed.png -resize 800x -colors 16 $@
+
+# congestion of the clock-tree layout, routed globally again by the open tool
+runs/congestion.png: $(FLOW_RESULTS)/4_cts.def
+	mkdir -p $(FLOW_REPORTS)
+	PICTURE_LEFS="$(FLOW_LEFS)" DEF_FILE=$< IMAGE_FILE=$(abspath $(FLOW_REPORTS)/congestion.png) \
+	  REPORT_FILE=$(abspath $(FLOW_REPORTS)/congestion_picture.rpt) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_MK_DIR)/congestion.tcl
+	convert $(FLOW_REPORTS)/congestion.png -resize 800x -colors 16 $@
