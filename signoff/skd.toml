@@ -55,6 +55,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into 16 chains after the first global placement"
 
+# scan ports in functional use
+# The specification gives them no budget, since they carry no data in that
+# mode; they keep the 370 ps of the pixel output side.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+
 # port drivers and loads
 [[timing.port]]
 name = ["clk", "rst_n", "s_axis_*", "m_axis_*"]
