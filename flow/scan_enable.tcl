@@ -8,7 +8,8 @@ set db [ord::get_db]
 # driven by a buffer at its centre, level by level up to one buffer at the
 # port.  Its nets stay untouched through global placement, whose repairs
 # would otherwise take the tree apart; placement then only moves its
-# buffers.
+# buffers.  Buffers and nets take different names, since a netlist with a
+# wire and a cell of one name can't be read back.
 proc split_groups { points fanout } {
   if { [llength $points] <= $fanout } {
     return [list $points]
@@ -54,7 +55,7 @@ while { 1 } {
       set x [expr { round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group])) }]
       set y [expr { round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group])) }]
     }
-    set inst [odb::dbInst_create $block $buffer $name]
+    set inst [odb::dbInst_create $block $buffer "scan_enable_buffer_${level}_${index}"]
     $inst setLocation [expr { $x - [$buffer getWidth] / 2 }] [expr { $y - [$buffer getHeight] / 2 }]
     $inst setPlacementStatus PLACED
     set group_net [odb::dbNet_create $block $name]
