@@ -4,8 +4,11 @@ Runs
 Each row is one run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C). A synthesis row gives the worst slack of synthesis's
 own estimate of the layout, and the total negative slack of its timing with
-ideal clocks and no wires, so those figures are estimates. Area counts the
-cells and the twelve SRAMs (16,511 um2 by their Liberty).
+ideal clocks and no wires, so those figures are estimates. The clock tree
+row gives the flow's own slack on placement estimates, and routing rows
+give sign-off's slack on the routed layout, with overflow in gcell edges
+left after global routing. Area counts the cells and the twelve SRAMs
+(16,511 um2 by their Liberty).
 
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC  Area (um2)  Cells
@@ -17,8 +20,16 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `placement`_ 3            placement   -628      -235.0      n/a    n/a       n/a  27,425      70,627
 `placement`_ 4            placement   +0.9      0.0         n/a    n/a       n/a  27,340      68,717
 `stock route`_            routing     -492      -83.0       -36.5  0         5    28,002      76,892
+`clock tree`_             clock tree  +18.7     0.0         +5.1   n/a       n/a  n/a         n/a
+`routing`_ 1              routing     +0.8      0.0         +4.7   7         0    27,766      72,673
+`routing`_ 2              routing     +22.2     0.0         +1.0   6         0    n/a         n/a
+`routing`_ 3              routing     n/a       n/a         n/a    2         0    n/a         n/a
+`routing`_ 4              routing     +15.6     0.0         +5.3   3         0    27,835      73,503
+`routing`_ 5              routing     +15.6     0.0         +5.3   3         0    27,835      73,503
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _stock route: stock_route.rst
+.. _clock tree: clock_tree.rst
+.. _routing: routing.rst
