@@ -81,6 +81,8 @@ utilization                            64.2%
 hold buffers                           3,043
 router violations                      0
 wire length                            441,530 um
+power, typical corner, workload        74.0 mW (19.8 mW in the SRAMs)
+static drop, VDD and VSS               0.80% and 0.73% (limit 3%)
 =====================================  ==============================
 
 ECO round
@@ -105,5 +107,6 @@ Not run
 -------
 
 DRC, LVS, antenna (the kit has none), and the bench on the final netlist.
-Power and static drop on run 5 are in the table of runs once measured.
-Figures on the SRAM pins rest on their typical-only view and are estimates.
+Power and drop were read on run 5 only, with the SRAMs at 1.2 mW each as
+the specification assumes, so both are estimates. Figures on the SRAM pins
+rest on their typical-only view and are estimates too.
