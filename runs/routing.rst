@@ -59,8 +59,11 @@ densest. The overflow left after global routing fell from six gcell edges
 to two, and lies along the VSS strap of M8 at y = 37 um, whose via stacks
 block M6 and M7. Each edge is one track over the adjusted capacity with
 free tracks left, and neither the adjustment (0.15 to 0.3) nor more
-congestion rounds removed it. Detailed routing closes on it without a
-violation.
+congestion rounds removed it. A trial with two rows of cuts in each via
+stack under the M8 straps, which frees most of M6 and M7 there, left three
+edges over all the same and raised the final report's drop estimate from 27
+to 45 mV, so the grid stays as it is. Detailed routing closes on these
+edges without a violation.
 
 Final layout
 ------------
