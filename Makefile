@@ -84,15 +84,14 @@ signoff: gds
 	$(SIGNOFF)
 	$(MAKE) checks
 
-# CI runs the flow through CI_FLOW_STAGE and proves that stage's netlist,
-# which the flow names as FLOW_NETLIST.
-CI_FLOW_STAGE ?= route
+# CI runs the flow through detailed routing, judges it by the flow's own
+# reports, and proves the routed netlist, which the flow names as FLOW_NETLIST.
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants
 	$(MAKE) synth
-	$(MAKE) $(CI_FLOW_STAGE)
+	$(MAKE) route check-route
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) eq EQ_NETLIST=$(FLOW_NETLIST)

@@ -27,7 +27,10 @@ if {[info exists scan_value]} {
   # test clock, so its paths get the core periods that fit in one of those.
   set test_cycles [expr {int(10000 / $core_period)}]
   set_multicycle_path -setup $test_cycles -from [get_ports scan_en]
-  set_multicycle_path -hold [expr {$test_cycles - 1}] -from [get_ports scan_en]
+  # The hold shift counts edges of the capturing clock, as the setup shift
+  # does; counted at the launch clock it put the ring_clk registers' hold check
+  # 110.9 ns late.
+  set_multicycle_path -hold -end [expr {$test_cycles - 1}] -from [get_ports scan_en]
 }
 
 # on-chip variation
