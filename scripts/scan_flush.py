@@ -1,0 +1,80 @@
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+from sim_netlist import write_copy
+
+CHAIN_CLOCKS = ["clk"] * 15 + ["ring_clk"]
+SCAN_FLOP = re.compile(r"^\s*SDF\w*_ASAP7_75t_\w+\s", re.M)
+CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+) flip-flops", re.M)
+RESULT_LINE = re.compile(r"^chain (\d+): (\d+) stages, (\d+) of (\d+) bits wrong", re.M)
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--chains", required=True, help="the flow's report of the stitched chains")
+parser.add_argument("--bench", required=True)
+parser.add_argument("--models", nargs="+", required=True)
+parser.add_argument("--work", required=True)
+parser.add_argument("--timeout", type=int, default=1800)
+arguments = parser.parse_args()
+
+failures = []
+
+# chains as stitched
+lengths = {}
+for number, clock, length in CHAIN_LINE.findall(open(arguments.chains).read()):
+    number = int(number)
+    lengths[number] = int(length)
+    if number >= len(CHAIN_CLOCKS) or clock != CHAIN_CLOCKS[number]:
+        failures.append(f"chain {number} is on {clock}")
+missing = sorted(set(range(len(CHAIN_CLOCKS))) - set(lengths))
+if missing:
+    failures.append(f"chains {missing} are not in {arguments.chains}")
+
+# every scan flip-flop lies on a chain
+netlist = open(arguments.netlist).read()
+scan_flops = len(SCAN_FLOP.findall(netlist))
+if scan_flops != sum(lengths.values()):
+    failures.append(f"{scan_flops} scan flip-flops in the netlist, {sum(lengths.values())} on chains")
+print(f"{len(lengths)} chains, {sum(lengths.values())} stages, {scan_flops} scan flip-flops in the netlist")
+
+# shift simulation
+os.makedirs(arguments.work, exist_ok=True)
+copy = os.path.join(arguments.work, "netlist.v")
+image = os.path.join(arguments.work, "scan_flush.vvp")
+log = os.path.join(arguments.work, "scan_flush.log")
+write_copy(arguments.netlist, copy)
+with open(log, "w") as output:
+    compiled = subprocess.run(["iverilog", "-g2012", "-s", "scan_flush_tb", "-o", image, arguments.bench, copy]
+                              + arguments.models, stdout=output, stderr=subprocess.STDOUT)
+if compiled.returncode != 0:
+    print(open(log).read()[-3000:])
+    sys.exit(f"FAIL scan_flush: the simulation did not compile, see {log}")
+plusargs = [f"+length{number}={length}" for number, length in sorted(lengths.items())]
+try:
+    with open(log, "a") as output:
+        subprocess.run(["vvp", "-n", image] + plusargs, stdout=output, stderr=subprocess.STDOUT,
+                       timeout=arguments.timeout)
+except subprocess.TimeoutExpired:
+    sys.exit(f"FAIL scan_flush: the simulation ran past {arguments.timeout} s, see {log}")
+text = open(log).read()
+
+# judge each chain
+seen = set()
+for number, stages, wrong, checked in RESULT_LINE.findall(text):
+    number = int(number)
+    seen.add(number)
+    print(f"chain {number:2d}  {CHAIN_CLOCKS[number] if number < len(CHAIN_CLOCKS) else '?':8s} "
+          f"{int(stages):5d} stages  {int(wrong):3d} of {checked} bits wrong")
+    if int(wrong) > 0:
+        failures.append(f"chain {number} does not deliver its pattern after {stages} stages")
+for number in sorted(set(lengths) - seen):
+    failures.append(f"chain {number} gave no result")
+if "SCAN PASS" not in text:
+    failures.append(f"the bench gave no pass, see {log}")
+
+for failure in failures:
+    print(f"FAIL scan_flush: {failure}")
+sys.exit(1 if failures else 0)
