@@ -1,0 +1,55 @@
+import argparse
+import re
+import sys
+
+GROUP_LINE = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
+ANNOTATION_LINE = re.compile(r"^(\w+)\s+(\d+)\s*$", re.M)
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--full", required=True, help="power report of the full-load run")
+parser.add_argument("--quarter", required=True, help="power report of the quarter-load run")
+parser.add_argument("--idle", required=True, help="power report of the idle run")
+parser.add_argument("--max-quarter-percent", type=float, default=40.0)
+parser.add_argument("--max-idle-percent", type=float, default=15.0)
+parser.add_argument("--min-annotated-percent", type=float, default=95.0)
+arguments = parser.parse_args()
+
+failures = []
+
+
+# standard-cell power of one report: the total less macros and pads
+def cell_power(name, path):
+    text = open(path).read()
+    groups = {group: [float(value) for value in values] for group, *values in GROUP_LINE.findall(text)}
+    missing = {"Total", "Macro", "Pad"} - set(groups)
+    if missing:
+        sys.exit(f"FAIL power_ratios: {path} has no {', '.join(sorted(missing))} power")
+    counts = {source: int(count) for source, count in ANNOTATION_LINE.findall(text)}
+    pins = sum(counts.values())
+    annotated = 100.0 * (pins - counts.get("unannotated", 0)) / pins if pins else 0.0
+    if annotated < arguments.min_annotated_percent:
+        failures.append(f"the {name} run gives the activity of {annotated:.1f}% of the pins")
+    total = groups["Total"][3]
+    macros = groups["Macro"][3] + groups["Pad"][3]
+    return total - macros, macros, annotated
+
+
+full, full_macros, full_annotated = cell_power("full-load", arguments.full)
+quarter, quarter_macros, quarter_annotated = cell_power("quarter-load", arguments.quarter)
+idle, idle_macros, idle_annotated = cell_power("idle", arguments.idle)
+if full <= 0.0:
+    sys.exit("FAIL power_ratios: the full-load run gives no standard-cell power")
+
+print(f"{'run':12s} {'cells (mW)':>10s} {'macros (mW)':>11s} {'annotated':>9s} {'of full':>7s} {'limit':>5s}")
+print(f"{'full load':12s} {1e3 * full:10.3f} {1e3 * full_macros:11.3f} {full_annotated:8.1f}% {100.0:6.1f}%")
+for name, power, macros, annotated, limit in (
+        ("quarter load", quarter, quarter_macros, quarter_annotated, arguments.max_quarter_percent),
+        ("idle", idle, idle_macros, idle_annotated, arguments.max_idle_percent)):
+    percent = 100.0 * power / full
+    print(f"{name:12s} {1e3 * power:10.3f} {1e3 * macros:11.3f} {annotated:8.1f}% {percent:6.1f}% {limit:4g}%")
+    if percent > limit:
+        failures.append(f"{name} standard-cell power is {percent:.1f}% of full load, above {limit:g}%")
+
+for failure in failures:
+    print(f"FAIL power_ratios: {failure}")
+sys.exit(1 if failures else 0)
