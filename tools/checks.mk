@@ -1,0 +1,47 @@
+# four-state checks
+# The simulator starts every register and memory unknown. Netlist cells take
+# the kit's models without their timing.
+SIM_CHECK_THREADS ?= 2
+RESET_STATE_BENCH := tests/netlist/reset_state_tb.sv
+RESET_STATE = $(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) --top reset_state_tb --timescale 1ns/1ps --seed 1
+RESET_STATE_NETLIST = $(RESET_STATE) -nospecify $(SRAM_MODEL) $(CELL_MODELS) $(RESET_STATE_BENCH)
+RTL_CHECK_DIR := $(BUILD)/checks/rtl
+
+.PHONY: reset-state reset-state-rtl reset-state-netlist reset-state-fails
+
+reset-state: reset-state-rtl reset-state-netlist
+
+reset-state-rtl: $(RTL_FILES) $(BENCH_MODELS) $(RESET_STATE_BENCH)
+	mkdir -p $(RTL_CHECK_DIR)
+	$(RESET_STATE) $(RTL_FILES) $(BENCH_MODELS) $(RESET_STATE_BENCH) > $(RTL_CHECK_DIR)/reset_state.log 2>&1 \
+	  || { grep -v ': warning:' $(RTL_CHECK_DIR)/reset_state.log | tail -20; exit 1; }
+	grep '^RESET STATE PASS' $(RTL_CHECK_DIR)/reset_state.log
+
+reset-state-netlist: $(CHECK_DIR)/netlist_sim.v $(RESET_STATE_BENCH)
+	$(RESET_STATE_NETLIST) $< > $(CHECK_DIR)/reset_state.log 2>&1 \
+	  || { grep -v ': warning:' $(CHECK_DIR)/reset_state.log | tail -20; exit 1; }
+	grep '^RESET STATE PASS' $(CHECK_DIR)/reset_state.log
+
+reset-state-fails: $(CHECK_DIR)/netlist_sim.v $(RESET_STATE_BENCH)
+	mkdir -p $(CHECK_DIR)/floating
+	python3 scripts/damage_netlist.py $< $(CHECK_DIR)/floating/netlist.v --float-output m_axis_tuser
+	if $(RESET_STATE_NETLIST) $(CHECK_DIR)/floating/netlist.v > $(CHECK_DIR)/floating/reset_state.log 2>&1 \
+	  && grep -q '^RESET STATE PASS' $(CHECK_DIR)/floating/reset_state.log; then \
+	  echo "the reset check passed a netlist with m_axis_tuser undriven"; exit 1; \
+	else \
+	  grep '^RESET STATE FAIL' $(CHECK_DIR)/floating/reset_state.log; \
+	  echo "the reset check failed the netlist with m_axis_tuser undriven, as it must"; \
+	fi
+
+# activity for power
+# The bench runs on the final netlist and dumps the design's nets for the
+# whole run.
+$(POWER_DIR)/%.vcd: $(CHECK_DIR)/netlist_sim.v $(BENCH_FILES) tests/netlist/power_dump.sv
+	mkdir -p $(@D)
+	$(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) -nospecify --top power_dump --timescale 1ns/1ps --seed 1 \
+	  $< $(SRAM_MODEL) $(CELL_MODELS) $(BENCH_FILES) tests/netlist/power_dump.sv \
+	  +test=$* +period_ns=$(CORE_PERIOD_NS) +activity=$@.partial > $(@D)/$*.log 2>&1 \
+	  || { grep -v ': warning:' $(@D)/$*.log | tail -20; exit 1; }
+	grep -q '^BENCH PASS' $(@D)/$*.log && ! grep -q 'BENCH FAIL' $(@D)/$*.log \
+	  || { grep -v ': warning:' $(@D)/$*.log | tail -20; exit 1; }
+	mv $@.partial $@
