@@ -39,6 +39,11 @@ floorplan place cts route final gds:
 	@exit 1
 endif
 
+# own checks of the final layout; the simulator's part names CHECK_DIR and the
+# models that scripts.mk sets
+include scripts/scripts.mk
+include tools/checks.mk
+
 # synthesis
 synth: $(SYNTH_NETLIST)
 
@@ -77,7 +82,7 @@ FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
 
 checks: $(FINAL_NETLIST) $(FINAL_DEF)
-	python3 scripts/check_cells.py $(FINAL_NETLIST)
+	$(MAKE) own-checks
 	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
 
 signoff: gds
@@ -89,7 +94,7 @@ signoff: gds
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) synth
 	$(MAKE) route check-route
 	$(MAKE) early

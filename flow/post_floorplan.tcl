@@ -65,6 +65,53 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 920 "$swapped flip-flops swapped for scan flip-flops"
 
+# clock gate test enables
+# The gates that synthesis infers have their test enable tied low, so their
+# registers would shift only while the functional enable happens to be high.
+# Each such gate now takes scan_en.  A gate that clocks an SRAM keeps its
+# test enable low, because the macro must stay idle while the chains shift.
+set joined 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match ICG* [$master getName]] } {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if { $test_net == $scan_enable } {
+    continue
+  }
+  set clocks_macro 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [[[$load getInst] getMaster] isBlock] } {
+      set clocks_macro 1
+    }
+  }
+  if { $clocks_macro } {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr joined
+
+  if { $test_net != "NULL" } {
+    lappend tie_nets $test_net
+  }
+}
+utl::info FLW 921 "$joined clock gates take scan_en as their test enable"
+
+# tie cells left without loads
+foreach net [lsort -unique $tie_nets] {
+  if { [llength [$net getITerms]] == 1 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { [string match TIE* [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # Exceptions on a flip-flop go with the instance that is taken out, so the
 # constraints are read again onto the scan flip-flops, which keep the names.
 read_sdc $constraints
