@@ -229,6 +229,38 @@ def test_fast_path_reaches_q_saturation():
     assert fast.tolist() == skd_arith.filter_frame(frame.tolist(), config.arith())
 
 
+def largest_direction(reciprocal):
+    """The largest unclamped cos2t or sin2t for each D below 2^17, reached where |Dx| or |Dy| equals D."""
+    largest = 0
+    for d in range(1, 1 << 17):
+        e = 18 - skd_arith.bitlen(d)
+        dn = (d << e) >> 6
+        largest = max(largest, ((d << e) * reciprocal(dn)) >> 20)
+    return largest
+
+
+def test_direction_never_exceeds_one():
+    # D = floor(sqrt(Dx^2 + Dy^2)) is at least |Dx| and |Dy|, so the upper clamp of
+    # cos2t and sin2t at 1024 is never needed
+    for dx, dy in ((65535, 0), (0, -131072), (3, 4), (-40000, 90000), (1, 1)):
+        d = skd_arith.isqrt(dx * dx + dy * dy)
+        assert abs(dx) <= d and abs(dy) <= d
+    assert largest_direction(lambda dn: ((1 << 24) - 1) // dn) == 1024
+
+
+def test_output_never_exceeds_full_scale():
+    # num is at most 4095 den, so floor(2 num / den) is at most 8190 and the
+    # rounded quotient at most 4095, even with every weight at its largest
+    den = 32768 + 2 * 24 * 32768
+    num = 32768 * 4095 + 24 * 32768 * 2 * 4095
+    assert num == 4095 * den
+    assert (2 * num) // den == 8190
+    assert (2 * num + den) // (2 * den) == 4095
+    frame = [[4095] * 16 for _ in range(8)]
+    config = small_config(strength=0, eps=0)
+    assert (skd_model.filter_frame_fast(frame, config) == 4095).all()
+
+
 # configuration
 
 def test_config_word_clamps():
