@@ -48,6 +48,17 @@ scheme = "qualified"
 from = ["u_ring.holding*", "u_axis_in.status_word*"]
 reason = "each word stays still while its flag passes the synchronizer, and is captured only when the flag has changed"
 
+# unused pixel bits
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "the interface specification ignores bits 15:12 of the 16-bit input TDATA"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]"]
+reason = "the interface specification drives bits 15:12 of the 16-bit output TDATA at 0"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -74,3 +85,14 @@ load_ff = 4
 name = ["ring_*", "scan_*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# unreachable clamps
+[[coverage.exclude]]
+module = "skd_normalize"
+text = ["rounded > 14'd4095"]
+reason = "num weights 12-bit pixels by the weights that den sums, so it is at most 4095 den, floor(2 num / den) is at most 8190 and the rounded quotient never exceeds 4095"
+
+[[coverage.exclude]]
+module = "skd_steer"
+text = ["cos_shifted > 13'sd1024", "sin_shifted > 13'sd1024"]
+reason = "D = floor(sqrt(Dx^2 + Dy^2)) is at least |Dx| and |Dy|, and for every D below 2^17 the product (D * 2^e * rD) >> 20 is at most 1024, so cos2t and sin2t never reach the upper clamp"
