@@ -26,6 +26,7 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `routing`_ 3              routing     n/a       n/a         n/a    2         0    n/a         n/a
 `routing`_ 4              routing     +15.6     0.0         +5.3   3         0    27,835      73,503
 `routing`_ 5              routing     +15.6     0.0         +5.3   3         0    27,835      73,503
+`pdn drc`_                routing     +19.9     0.0         +6.7   3         0    27,788      72,459
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -33,3 +34,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _stock route: stock_route.rst
 .. _clock tree: clock_tree.rst
 .. _routing: routing.rst
+.. _pdn drc: pdn_drc.rst
