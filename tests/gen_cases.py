@@ -36,11 +36,12 @@ ACTION_ALL_THREE = 5
 ACTION_SHIFT_CAPTURE = 6
 ACTION_UPDATE_AFTER_TUSER = 7
 
-# frame flags; bits 7:4 give the cycles from the previous TUSER to the update
+# frame flags
 FLAG_STATUS = 1
 FLAG_HOLDING = 2
 FLAG_WAIT = 4
-OFFSET_LSB = 4
+FLAG_STATUS_BEFORE = 8
+FLAG_STATUS_AFTER = 16
 
 
 def frame_blanking(width):
@@ -121,7 +122,7 @@ class Case:
         for number, row in enumerate(pixels):
             self.line(row, first=number == 0, gap=gap if number == 0 else None)
 
-    def frame(self, config, source, action=ACTION_WRITE, flags=0, written=None,
+    def frame(self, config, source, action=ACTION_WRITE, flags=0, offset=0, written=None,
               outputs=None, reset=False, note=""):
         """Adds the beats that source() appends and the frame that the model makes of them.
 
@@ -152,6 +153,7 @@ class Case:
             "height": config.height,
             "action": action,
             "flags": flags,
+            "offset": offset,
             "limit": outputs,
         })
         self.last_width = config.width
@@ -208,12 +210,13 @@ class Case:
 def frame_record(record):
     """One frame: written ring word 255:192, expected capture (status and holding register)
     191:128, first beat 127:108, beats 107:88, first output 87:68, outputs 67:48,
-    width 47:32, height 31:16, ring action 15:8, flags 7:0."""
+    width 47:32, height 31:16, ring action 15:12, cycles from the TUSER before to the update 11:8,
+    flags 7:0."""
     capture = record["status"] << 49 | record["holding"]
     return (record["written"] << 192 | capture << 128 | record["first_beat"] << 108
             | record["beats"] << 88 | record["first_output"] << 68 | record["outputs"] << 48
-            | record["width"] << 32 | record["height"] << 16 | record["action"] << 8
-            | record["flags"])
+            | record["width"] << 32 | record["height"] << 16 | record["action"] << 12
+            | record["offset"] << 8 | record["flags"])
 
 
 def config(width, height, strength=16, clamp=48, eps=16):
@@ -299,7 +302,8 @@ def malformed():
                 values = row
             case.line(values, first=number == 0, gap=frame_blanking(24) if number == 0 else None)
 
-    case.frame(setting, whole(rows[0]), flags=read, note="well formed")
+    case.frame(setting, whole(rows[0]), flags=read | FLAG_STATUS_BEFORE,
+               note="well formed, status captured before it can have arrived")
     case.frame(setting, early_tlast, action=ACTION_NONE, flags=read, note="early TLAST")
     case.frame(setting, missing_tlast, action=ACTION_NONE, flags=FLAG_STATUS,
                note="missing TLAST, closed by the next TUSER")
@@ -309,7 +313,8 @@ def malformed():
     case.frame(setting, missing_tuser, action=ACTION_NONE, flags=read,
                note="a frame without TUSER is dropped, then TUSER with TLAST")
     case.frame(setting, long_last_line, action=ACTION_NONE, flags=read, note="long last line")
-    case.frame(setting, whole(rows[9]), action=ACTION_NONE, flags=read, note="after the long last line")
+    case.frame(setting, whole(rows[9]), action=ACTION_NONE, flags=read | FLAG_STATUS_AFTER,
+               note="after the long last line, status captured as soon as it must have arrived")
     def ninth_line(case):
         case.image(rows[11])
         case.line(rows[12][0], gap=400)
@@ -317,7 +322,8 @@ def malformed():
     case.frame(setting, short_and_long, action=ACTION_NONE, flags=read, note="long and short lines")
     case.frame(setting, ninth_line, action=ACTION_NONE, flags=read,
                note="a ninth line arrives after the frame's status is published")
-    case.frame(setting, whole(rows[12]), action=ACTION_NONE, flags=read, note="after the ninth line")
+    case.frame(setting, whole(rows[12]), action=ACTION_NONE, flags=read | FLAG_STATUS_BEFORE,
+               note="after the ninth line, status captured before it can have arrived")
     return case
 
 
@@ -349,7 +355,7 @@ def settings_case():
         setting = config(16 + 4 * (offset % 2), 8, 8 + 12 * offset, 40 - offset, 50 * offset)
         picture = textured(8, setting.width, 420 + offset, offset)
         case.frame(setting, whole(picture), action=ACTION_UPDATE_AFTER_TUSER,
-                   flags=read | offset << OFFSET_LSB, note=f"update {offset} cycles after the TUSER before")
+                   flags=read, offset=offset, note=f"update {offset} cycles after the TUSER before")
     return case
 
 
