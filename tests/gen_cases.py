@@ -432,6 +432,10 @@ def reset_core():
     after = config(16, 8, 25, 48, 16)
     case.frame(after, whole(next_picture(after)), reset=True, flags=FLAG_STATUS | FLAG_HOLDING | FLAG_WAIT,
                note="written after both resets")
+    # 44: written after a core reset and a ring reset in scan mode
+    scan = config(20, 8, 50, 30, 200)
+    case.frame(scan, whole(next_picture(scan)), reset=True, flags=FLAG_STATUS | FLAG_HOLDING | FLAG_WAIT,
+               note="written after both resets in scan mode")
     return case
 
 
