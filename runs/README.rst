@@ -27,6 +27,7 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `routing`_ 4              routing     +15.6     0.0         +5.3   3         0    27,835      73,503
 `routing`_ 5              routing     +15.6     0.0         +5.3   3         0    27,835      73,503
 `pdn drc`_                routing     +19.9     0.0         +6.7   3         0    27,788      72,459
+`signoff 1`_              sign-off    +20.0     0.0         +6.4   n/a       434  28,254      73,738
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -35,3 +36,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _clock tree: clock_tree.rst
 .. _routing: routing.rst
 .. _pdn drc: pdn_drc.rst
+.. _signoff 1: signoff_1.rst
