@@ -91,6 +91,7 @@ signoff: gds
 
 # CI runs the flow through detailed routing, judges it by the flow's own
 # reports, and proves the routed netlist, which the flow names as FLOW_NETLIST.
+CI_FLOW_STAGE ?= route
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
 ci:
