@@ -87,7 +87,7 @@ low 10 ps after ``rst_n`` falls, and
 ``ring_sdo`` after ``ring_rst_n`` falls
 ``s_axis_tready`` is low at the first two     the edge
 edges after ``rst_n`` rises and high at the
-fifth
+fifth, or in scan mode high at the third
 ``ring_sdo`` is low at each ring edge of a    its value
 ring reset
 an offered ``m_axis`` beat stays unchanged    the changed beat
@@ -98,15 +98,32 @@ known (0 or 1) out of reset
 
 A status check captures the segment four ring cycles after a frame's last
 output beat, shifts it out and compares the status bits (and, where stated,
-the holding register) with the model's. A watchdog ends a run that moves no
-beat and no ring bit for 20,000 cycles, or that passes 400,000 cycles. The
-last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` with the error count.
+the holding register) with the model's.
+
+Some frames also have their status captured at a set time after it is
+published. A well-formed frame publishes its status at its last flush step,
+3 x (``WIDTH`` + 6) + 7 cycles after its last beat is taken (one more after
+a frame-start cycle) and 43 cycles before its last output beat. The ring's
+copy changes at the third ``ring_clk`` edge after that, or at the fourth when
+the first synchronizer stage resolves late. A capture at the second or third
+edge must therefore return the previous frame's status, and one from the
+fifth edge on must return the new status. The bench starts the capture four
+cycles after the predicted publication, and once the last output beat has
+been seen it checks that the capture fell in its window. The window is
+narrowed by one ``clk`` period at each end, so a prediction that is one cycle
+off cannot pass a capture outside it. In the ``malformed`` run the two early
+captures fall 15.7 ns and 22.2 ns after publication and the late one 51.8 ns
+after.
+
+A watchdog ends a run that moves no beat and no ring bit for 20,000 cycles,
+or that passes 400,000 cycles. The last line of a run is ``BENCH PASS``, or
+``BENCH FAIL`` with the error count.
 
 Runs
 ----
 
 Runs are chosen with ``+test=NAME``, and with ``+seed=N`` where they are
-random. The eleven runs take about 340,000 ``clk`` cycles and 9 s together in
+random. The eleven runs take about 350,000 ``clk`` cycles and 9 s together in
 Verilator.
 
 .. list-table::
@@ -142,8 +159,11 @@ Verilator.
      - Early TLAST, missing TLAST, a long line, TUSER inside a frame, a frame
        without TUSER, TUSER with TLAST, a long last line, long and short lines
        in one frame, and a ninth line after a frame's status is published.
-       Each frame's status is read back through the ring.
-     - malformed-input rules and their order, status, review row 17
+       Each frame's status is read back through the ring. The status of two
+       well-formed frames is captured at the second or third ring edge after
+       it is published, and that of a third at the fifth edge or later.
+     - malformed-input rules and their order, status and its crossing, review
+       row 17
    * - ``config``
      - Strength changes between frames at the minimum vertical blanking, the
        update written during the frame before. Shift with capture, shift with
@@ -169,8 +189,12 @@ Verilator.
        the release. An update before a core reset. A ring update in each of
        the 16 cycles of a core reset. A core reset at six points of a frame's
        status transfer, after which the status reads zero. Both resets
-       together in mid-frame.
-     - resets, review findings 6 and 9
+       together in mid-frame. Both resets in scan mode, where the
+       synchronizers are bypassed: the waiting block stays ready,
+       ``s_axis_tready`` is high by the third edge after ``rst_n`` rises, and
+       a capture at the first ring edge after ``ring_rst_n`` rises returns the
+       default configuration. A frame written afterwards in functional mode.
+     - resets, review findings 6 and 9, scan-mode reset bypass
    * - ``reset_ring``
      - A ring reset in mid-frame leaves the frame alone, and the next frame
        takes the defaults (line 0 of a 4,096 x 2,160 frame is checked). A
@@ -215,12 +239,18 @@ fast path                              numpy and step-by-step arithmetic agree o
 framing                                each malformed case with its flags, the frame
                                        count modulo 2,048, both resets
 configuration word                     width and height clamps, status bits ignored
+direction bound                        for every D below 2^17, (D 2^e rD) >> 20 is at
+                                       most 1024, so cos2t and sin2t never reach the
+                                       upper clamp
+full scale                             num is at most 4,095 den, so the rounded
+                                       quotient never exceeds 4,095
 =====================================  ===============================================
 
 The tests were seen to fail on wrong models. With eps added after the shift
-six of them fail, and with ``EXCESS`` never set two framing tests fail. The
-bench was likewise seen to fail on a case with one expected pixel changed and
-on one with a wrong expected status bit.
+six of them fail, and with ``EXCESS`` never set two framing tests fail. With a
+reciprocal of D one part in 1,024 too large the direction bound fails at
+1,025. The bench was likewise seen to fail on a case with one expected pixel
+changed and on one with a wrong expected status bit.
 
 Faults that the runs catch
 --------------------------
@@ -273,6 +303,56 @@ at most half of it, so J12_s fits 16 signed bits and the failure of finding 4
 cannot arise. The 15-bit fault shows that the runs reach the top of J12's
 range.
 
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+repeats the runs on each. In a run of ``signoff run signoff/skd.toml --only
+design,bench,coverage,mutants -j 4`` on the committed RTL with the present
+bench, the runs caught 27 of the 30 (90%, against a bar of 85%) and all 20 in
+control logic (100%, against 70%). The scan-mode resets of ``reset_core``
+catch an inverted scan bypass in ``skd_reset_sync``, and the timed status
+captures of ``malformed`` catch a status receiver that takes the word while
+its flag is unchanged. Both had survived the earlier bench, which caught 26
+of 30 and 19 of 20.
+
+The three survivors change no output, but sign-off's proof does not finish on
+them within its time limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output changes
+   * - ``skd_normalize.sv`` line 76, bit 0 of the last held dividend
+       inverted
+     - The divider then forms floor((2 num + 1) / den). den is 32,768 plus
+       twice the sum of the weights, so it is even and never divides the odd
+       2 num + 1, and the quotient is unchanged.
+   * - ``skd_steer.sv`` line 311, bit 4 of the low part of Dx 2^e rD stuck at
+       0
+     - The high part enters the sum shifted left by 7, so bits 6:0 of the
+       sum are those of the low part. Clearing a set bit 4 changes no higher
+       bit, and the shift right by 20 drops it.
+   * - ``skd_axis_in.sv`` line 395, the step register of ``step_pack``
+       loaded in every cycle
+     - ``step_pack`` is read only together with ``step_valid``, and in every
+       cycle in which ``step_valid`` is set it holds the value of that step.
+
+The same run covered all 649 lines and 271 branches of the RTL. Four points
+are excluded in the sign-off configuration, each with its reason: the clamp
+of the output at 4,095 in ``skd_normalize`` and the clamps of cos2t and sin2t
+above 1,024 in ``skd_steer``. The model tests direction bound and full scale
+show that none of them can be reached. Before the scan-mode resets, the scan
+bypass in ``skd_reset_sync`` was not reached either.
+
+The new checks were seen to fail. With the status receiver's condition
+inverted, ``malformed`` reads the new status at the early captures of frames
+0 and 11. With the scan bypass removed from ``skd_reset_sync``,
+``reset_core`` finds ``s_axis_tready`` still low at the third edge and an
+empty segment after the capture at the first ring edge.
+
 Running
 -------
 
@@ -290,8 +370,10 @@ Netlist simulation
 
 All eleven runs passed on the synthesized netlist (61,514 cells) in the
 four-state simulator with the platform's cell models and ``-nospecify``,
-starting from X. The platform's Verilog models clock their flip-flops
-through the delayed signals of ``$setuphold``, which Verilator does not
+starting from X. That was the bench before the timed status captures and the
+scan-mode resets were added, which have run on the RTL only, in Verilator and
+in the four-state simulator. The platform's Verilog models clock their
+flip-flops through the delayed signals of ``$setuphold``, which Verilator does not
 drive, so Verilator cannot run the netlist with them. Sign-off builds its
 own cell models from Liberty for that. The routed netlist has not been
 simulated here.
