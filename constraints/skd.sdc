@@ -126,7 +126,7 @@ set_max_delay -ignore_clock_latency [expr {$core_period + $ring_budget}] -from $
 # flag has passed two stages, and the ring's reset reaches the receiver through
 # a plain synchronizer. These paths are bounded to one core period, and their
 # hold checks are cut.
-set ring_senders [get_cells {u_ring.holding* u_ring.update_flag* u_ring_reset_sync.stage_n*}]
+set ring_senders [get_cells {u_ring.holding* u_ring.update_flag* u_ring_reset_sync.registered.held_n*}]
 set core_receivers [get_cells {u_config_crossing.word* u_config_crossing.u_flag_sync.stage* u_config_crossing.u_reset_sync.stage*}]
 set_max_delay -ignore_clock_latency $core_period -from $ring_senders -to $core_receivers
 set_false_path -hold -from $ring_senders -to $core_receivers
@@ -134,7 +134,7 @@ set_false_path -hold -from $ring_senders -to $core_receivers
 # status crossing
 # The same holds for the frame status, its flag and the core's reset on their
 # way into the ring.
-set core_senders [get_cells {u_axis_in.status_word* u_axis_in.status_flag* u_core_reset_sync.stage_n*}]
+set core_senders [get_cells {u_axis_in.status_word* u_axis_in.status_flag* u_core_reset_sync.registered.held_n*}]
 set ring_receivers [get_cells {u_ring.u_status_crossing.word* u_ring.u_status_crossing.u_flag_sync.stage* u_ring.u_status_crossing.u_reset_sync.stage*}]
 set_max_delay -ignore_clock_latency $core_period -from $core_senders -to $ring_receivers
 set_false_path -hold -from $core_senders -to $ring_receivers

@@ -228,14 +228,16 @@ Reset            Minimum length             Clears
                                             configuration (to the defaults)
 ===============  =========================  =================================
 
-Both clocks run during a reset. Both resets assert asynchronously and release
-after the second rising edge of the clock concerned, so the third edge after
-a reset rises is the first at which the logic acts on an input.
+Both clocks run during a reset. Both resets assert asynchronously at the
+handshake outputs. The registers behind them enter reset at a clock edge and
+leave it after the third rising edge of the clock concerned once the reset
+pin rises, so the fourth edge after a reset rises is the first at which the
+logic acts on an input.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as ``rst_n`` falls, so
 no beat transfers at any ``clk`` edge while ``rst_n`` is low, including the
 first edge after it falls. ``ring_sdo`` falls as soon as ``ring_rst_n``
-falls. After ``rst_n`` rises, ``s_axis_tready`` rises within four ``clk``
+falls. After ``rst_n`` rises, ``s_axis_tready`` rises within five ``clk``
 cycles, and a beat offered from the first cycle after the release is accepted
 when TREADY rises. The block then waits for a TUSER beat.
 
@@ -259,9 +261,9 @@ Case                                       Outcome
                                            the update as usual, because its
                                            receiver belongs to the ring's
                                            reset domain
-an operation at the first or second        ignored, since the ring logic is
-``ring_clk`` edge after ``ring_rst_n``     still in reset; the third edge is
-rises                                      the first that acts
+an operation at the first, second or       ignored, since the ring logic is
+third ``ring_clk`` edge after              still in reset; the fourth edge is
+``ring_rst_n`` rises                       the first that acts
 ``ring_rst_n`` falls during a shift        the segment clears, and the shift
                                            is lost
 update during a frame                      applies from the next frame

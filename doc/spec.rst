@@ -447,25 +447,30 @@ start-of-frame marker, so a frame never mixes two configurations.
 Resets
 ------
 
-Both resets assert asynchronously and are released by ``skd_reset_sync``
-after the second rising edge of their clock. Control registers reset
-synchronously from the synchronized reset, and data registers have no reset.
+Both resets pass ``skd_reset_sync``, whose two stages assert at once and
+release after the second rising edge of their clock. Control registers reset
+synchronously from a third stage without an asynchronous clear, so that both
+the assertion and the release of their reset come on a clock edge, and they
+leave reset after the third edge. Only the handshake outputs take the
+immediate form (``IMMEDIATE`` = 1), from synchronizers of their own. Data
+registers have no reset.
 
-=========================  ==============  ===================================
-Synchronizer               Clock           Resets
-=========================  ==============  ===================================
-``u_core_reset_sync``      ``clk``         input unit, line buffer control,
-                                           windows' and datapath's valid bits,
-                                           delay lines, output unit, and the
-                                           status receiver through its own
-                                           synchronizer
-``u_input_reset_sync``     ``clk``         forces ``s_axis_tready`` low
-``u_output_reset_sync``    ``clk``         forces ``m_axis_tvalid`` low
-``u_ring_reset_sync``      ``ring_clk``    segment, holding register, update
-                                           flag, ``ring_sdo``, and the
-                                           configuration receiver through its
-                                           own synchronizer
-=========================  ==============  ===================================
+==========================  ==============  ===================================
+Synchronizer                Clock           Resets
+==========================  ==============  ===================================
+``u_core_reset_sync``       ``clk``         input unit, line buffer control,
+                                            windows' and datapath's valid bits,
+                                            delay lines, output unit, and the
+                                            status receiver through its own
+                                            synchronizer
+``u_input_reset_sync``      ``clk``         forces ``s_axis_tready`` low
+``u_output_reset_sync``     ``clk``         forces ``m_axis_tvalid`` low
+``u_ring_reset_sync``       ``ring_clk``    segment, holding register, update
+                                            flag, and the configuration
+                                            receiver through its own
+                                            synchronizer
+``u_ring_port_reset_sync``  ``ring_clk``    forces ``ring_sdo`` low
+==========================  ==============  ===================================
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_sdo`` are the AND of their
 register with the inverse of a synchronized reset, so they fall with the

@@ -1,4 +1,6 @@
-module skd_reset_sync (
+module skd_reset_sync #(
+  parameter bit IMMEDIATE = 0
+) (
   input  logic clk,
   input  logic reset_n,
   input  logic scan_mode,
@@ -6,6 +8,7 @@ module skd_reset_sync (
 );
 
   logic [1:0] stage_n;
+  logic release_n;
 
   // asynchronous assertion, release after two edges
   always_ff @(posedge clk or negedge reset_n) begin
@@ -15,7 +18,23 @@ module skd_reset_sync (
       stage_n <= {stage_n[0], 1'b1};
   end
 
+  // Registers with a synchronous reset take it one edge later, so that both
+  // its assertion and its release reach them on a clock edge. Only the
+  // handshake outputs take the immediate form.
+  generate
+    if (IMMEDIATE) begin : immediate
+      assign release_n = stage_n[1];
+    end else begin : registered
+      logic held_n;
+
+      always_ff @(posedge clk)
+        held_n <= stage_n[1];
+
+      assign release_n = held_n;
+    end
+  endgenerate
+
   // scan bypass
-  assign reset = scan_mode ? !reset_n : !stage_n[1];
+  assign reset = scan_mode ? !reset_n : !release_n;
 
 endmodule

@@ -3,6 +3,7 @@ module skd_ring
 (
   input  logic clk,
   input  logic reset,
+  input  logic port_reset,
 
   input  logic ring_sdi,
   input  logic ring_shift,
@@ -44,7 +45,7 @@ module skd_ring
       segment <= {ring_sdi, segment[63:1]};
   end
 
-  assign ring_sdo = segment[0] && !reset;
+  assign ring_sdo = segment[0] && !port_reset;
 
   // holding register with the range clamps
   always_comb begin

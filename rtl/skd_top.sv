@@ -54,14 +54,18 @@ module skd_top (
   logic input_port_reset;
   logic output_port_reset;
 
-  skd_reset_sync u_input_reset_sync (
+  skd_reset_sync #(
+    .IMMEDIATE(1)
+  ) u_input_reset_sync (
     .clk(clk),
     .reset_n(rst_n),
     .scan_mode(scan_mode),
     .reset(input_port_reset)
   );
 
-  skd_reset_sync u_output_reset_sync (
+  skd_reset_sync #(
+    .IMMEDIATE(1)
+  ) u_output_reset_sync (
     .clk(clk),
     .reset_n(rst_n),
     .scan_mode(scan_mode),
@@ -75,6 +79,17 @@ module skd_top (
     .reset(ring_reset)
   );
 
+  logic ring_port_reset;
+
+  skd_reset_sync #(
+    .IMMEDIATE(1)
+  ) u_ring_port_reset_sync (
+    .clk(ring_clk),
+    .reset_n(ring_rst_n),
+    .scan_mode(scan_mode),
+    .reset(ring_port_reset)
+  );
+
   // configuration ring
   config_t holding;
   config_t pending_config;
@@ -86,6 +101,7 @@ module skd_top (
   skd_ring u_ring (
     .clk(ring_clk),
     .reset(ring_reset),
+    .port_reset(ring_port_reset),
     .ring_sdi(ring_sdi),
     .ring_shift(ring_shift),
     .ring_capture(ring_capture),

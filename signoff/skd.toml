@@ -40,7 +40,7 @@ reason = "scan mode bypasses the reset synchronizers, and both resets are held i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.update_flag*", "u_axis_in.status_flag*", "u_ring_reset_sync.stage_n*", "u_core_reset_sync.stage_n*"]
+from = ["u_ring.update_flag*", "u_axis_in.status_flag*", "u_ring_reset_sync.registered.held_n*", "u_core_reset_sync.registered.held_n*"]
 reason = "each flag toggles once for each word and passes two stages, and each side's synchronized reset reaches the other side through a plain two-stage synchronizer"
 
 [[crossing]]
