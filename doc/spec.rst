@@ -582,8 +582,11 @@ straps, at a pitch of 4.0 um, picks up the macro's M4 supply pins. A mesh of
 1.6 um straps on M8 and M9 at a pitch of 10.8 um covers the core, joins M5
 through via stacks and carries the block's supply pins on M9. The via arrays
 between M5 and M8 and between M8 and M9 use cut pitches of 0.078 um and
-0.114 um, since the defaults break the cut spacing rules of those layers. No
-supply shape lies on M1 to M5 inside the keep-out, because it has no rows.
+0.114 um, since the defaults break the cut spacing rules of those layers.
+Each stack from M5 to M8 keeps to eight rows of cuts, because a stack across
+the whole M8 strap leaves M6 pads over the layer's maximum width and the end
+cuts of V7 without M7 beyond them. No supply shape lies on M1 to M5 inside
+the keep-out, because it has no rows.
 
 The static drop limit is 3% of the supply on each rail, with 1.2 mW taken for
 each SRAM on top of the standard cells' power from the workload.
