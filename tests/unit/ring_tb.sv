@@ -14,6 +14,7 @@ module ring_tb;
   // device
   logic core_reset;
   logic ring_reset;
+  logic ring_port_reset;
   logic ring_sdi = 1'b0;
   logic ring_shift = 1'b0;
   logic ring_capture = 1'b0;
@@ -39,9 +40,19 @@ module ring_tb;
     .reset(ring_reset)
   );
 
+  skd_reset_sync #(
+    .IMMEDIATE(1)
+  ) u_ring_port_reset_sync (
+    .clk(ring_clk),
+    .reset_n(ring_rst_n),
+    .scan_mode(1'b0),
+    .reset(ring_port_reset)
+  );
+
   skd_ring u_ring (
     .clk(ring_clk),
     .reset(ring_reset),
+    .port_reset(ring_port_reset),
     .ring_sdi(ring_sdi),
     .ring_shift(ring_shift),
     .ring_capture(ring_capture),
@@ -113,7 +124,7 @@ module ring_tb;
       model_holding = DEFAULT_CONFIG;
       ring_in_reset = 1'b1;
       ring_edges_since_release = 0;
-    end else if (ring_edges_since_release < 2) begin
+    end else if (ring_edges_since_release < 3) begin
       ring_edges_since_release++;
     end else begin
       logic [63:0] segment_before;
@@ -129,7 +140,7 @@ module ring_tb;
 
   // comparison after each ring edge
   always @(negedge ring_clk) begin
-    if (ring_rst_n && ring_edges_since_release >= 2) begin
+    if (ring_rst_n && ring_edges_since_release >= 3) begin
       if (u_ring.segment !== model_segment || holding !== model_holding || ring_sdo !== model_segment[0]) begin
         if (errors < 10)
           $display("FAIL ring at %0t: segment %h holding %h, expected %h %h", $time, u_ring.segment, holding,
@@ -144,7 +155,7 @@ module ring_tb;
   config_t seen [$];
 
   always @(posedge ring_clk) begin
-    if (ring_rst_n && ring_edges_since_release >= 2 && ring_update) begin
+    if (ring_rst_n && ring_edges_since_release >= 3 && ring_update) begin
       fork
         begin
           repeat (4) @(posedge clk);
@@ -284,7 +295,7 @@ module ring_tb;
     // a ring reset alone in mid-operation, once with each value of the
     // update flag
     for (int flag = 0; flag < 2; flag++) begin
-      value = '{eps: 12'd7, clamp: 6'd8, strength: 6'd9, height: 12'd100, width: 13'd200};
+      value = '{eps: 12'd7, clamp: 6'd8, strength: 6'd9, height: 12'd100, width: 13'd201};
       write_segment({15'd0, value});
       ring_cycle(0, 0, 1, 0);
       if (update_flag != flag)
@@ -307,17 +318,21 @@ module ring_tb;
       expect_word("segment after ring reset", u_ring.segment, 64'd0);
     end
 
-    // operations at the first two edges after release are ignored
+    // operations at the first three edges after release are ignored, and the
+    // fourth edge acts
     #2 ring_rst_n = 1'b0;
     repeat (4) @(negedge ring_clk);
     ring_update = 1'b1;
     ring_capture = 1'b1;
     #3 ring_rst_n = 1'b1;
     repeat (3) @(negedge ring_clk);
+    expect_word("update at the first three edges", update_flag, 0);
+    expect_word("capture at the first three edges", u_ring.segment, 64'd0);
+    @(negedge ring_clk);
     ring_update = 1'b0;
     ring_capture = 1'b0;
-    expect_word("update at the third edge", update_flag, 1);
-    expect_word("capture at the third edge", u_ring.segment, {model_status, DEFAULT_CONFIG});
+    expect_word("update at the fourth edge", update_flag, 1);
+    expect_word("capture at the fourth edge", u_ring.segment, {model_status, DEFAULT_CONFIG});
 
     // a core reset alone clears the published status, not the configuration
     value = '{eps: 12'd11, clamp: 6'd12, strength: 6'd13, height: 12'd14, width: 13'd15};
