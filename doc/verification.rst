@@ -85,9 +85,10 @@ is low
 ``s_axis_tready`` and ``m_axis_tvalid`` are   their values
 low 10 ps after ``rst_n`` falls, and
 ``ring_sdo`` after ``ring_rst_n`` falls
-``s_axis_tready`` is low at the first two     the edge
+``s_axis_tready`` is low at the first three   the edge
 edges after ``rst_n`` rises and high at the
-fifth, or in scan mode high at the third
+sixth, so it rises within five cycles, or in
+scan mode high at the third
 ``ring_sdo`` is low at each ring edge of a    its value
 ring reset
 an offered ``m_axis`` beat stays unchanged    the changed beat
@@ -186,7 +187,8 @@ Verilator.
      - A core reset in six phases of a transfer (input beat at 0.1, 0.5 and
        0.95 of a cycle, output beat at 0.1 and 0.6, and an output beat held
        by the sink), each followed by a frame offered in the first cycle after
-       the release. An update before a core reset. A ring update in each of
+       the release, whose first beat must be taken at the fourth to sixth
+       edge. An update before a core reset. A ring update in each of
        the 16 cycles of a core reset. A core reset at six points of a frame's
        status transfer, after which the status reads zero. Both resets
        together in mid-frame. Both resets in scan mode, where the
@@ -201,8 +203,9 @@ Verilator.
        ring reset at each of eight ``clk`` cycles around an update's
        transfer, then a fresh write. A ring reset during a shift in three
        phases, with shift, capture or update held at the first three edges
-       after the release. A core reset alone keeps the holding register and
-       the pending configuration.
+       after the release, where it must be ignored, and a shift at the fourth
+       edge, which must act. A core reset alone keeps the holding register
+       and the pending configuration.
      - resets, review finding 6 and row 16
 
 Every run applies each reset at its minimum length at the start, and every
@@ -303,18 +306,36 @@ at most half of it, so J12_s fits 16 signed bits and the failure of finding 4
 cannot arise. The 15-bit fault shows that the runs reach the top of J12's
 range.
 
+The reset checks follow the rule of the interface specification that the
+fourth edge after a reset rises is the first that acts. On a scratch copy of
+the RTL whose synchronizers release after the second edge, as they did before
+the third stage was added, ``reset_ring`` fails in all three phases of the
+ring reset during a shift. The held shift acts at the third edge as well as
+the fourth, the held capture fills the segment, and the held update clamps the
+holding register to 16 x 8. ``reset_core`` passes on that copy, because TREADY
+then rises at the third edge and the first beat is taken at the fourth, which
+the rule allows. A copy whose synchronizers release two edges late fails
+``reset_core``, with TREADY still low at the sixth edge and the first beat
+after a reset taken at the seventh.
+
+The ring's unit bench (``tests/unit/ring_tb.sv``, run by
+``tests/unit/control.sh``) compares the segment and the holding register
+with a reference after every ring edge, from the fourth edge after a ring
+reset on. It fails on the early release above, and on a ``ring_sdo`` that is
+not forced low during a ring reset.
+
 Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 repeats the runs on each. In a run of ``signoff run signoff/skd.toml --only
-design,bench,coverage,mutants -j 4`` on the committed RTL with the present
-bench, the runs caught 27 of the 30 (90%, against a bar of 85%) and all 20 in
-control logic (100%, against 70%). The scan-mode resets of ``reset_core``
-catch an inverted scan bypass in ``skd_reset_sync``, and the timed status
-captures of ``malformed`` catch a status receiver that takes the word while
-its flag is unchanged. Both had survived the earlier bench, which caught 26
-of 30 and 19 of 20.
+bench,coverage,mutants -j 4`` on the RTL with the third reset synchronizer
+stage and the present bench, the runs caught 27 of the 30 (90%, against a bar
+of 85%) and all 20 in control logic (100%, against 70%). The scan-mode resets
+of ``reset_core`` catch an inverted scan bypass in ``skd_reset_sync``, and the
+timed status captures of ``malformed`` catch a status receiver that takes the
+word while its flag is unchanged. Both had survived the earlier bench, which
+caught 26 of 30 and 19 of 20.
 
 The three survivors change no output, but sign-off's proof does not finish on
 them within its time limit.
@@ -340,7 +361,7 @@ them within its time limit.
      - ``step_pack`` is read only together with ``step_valid``, and in every
        cycle in which ``step_valid`` is set it holds the value of that step.
 
-The same run covered all 649 lines and 271 branches of the RTL. Four points
+The same run covered all 651 lines and 271 branches of the RTL. Four points
 are excluded in the sign-off configuration, each with its reason: the clamp
 of the output at 4,095 in ``skd_normalize`` and the clamps of cos2t and sin2t
 above 1,024 in ``skd_steer``. The model tests direction bound and full scale
@@ -370,13 +391,14 @@ Netlist simulation
 
 All eleven runs passed on the synthesized netlist (61,514 cells) in the
 four-state simulator with the platform's cell models and ``-nospecify``,
-starting from X. That was the bench before the timed status captures and the
-scan-mode resets were added, which have run on the RTL only, in Verilator and
-in the four-state simulator. The platform's Verilog models clock their
-flip-flops through the delayed signals of ``$setuphold``, which Verilator does not
-drive, so Verilator cannot run the netlist with them. Sign-off builds its
-own cell models from Liberty for that. The routed netlist has not been
-simulated here.
+starting from X. That netlist was synthesized before the third stage of the
+reset synchronizers, and the bench had neither the timed status captures, the
+scan-mode resets nor the checks of the fourth edge after a reset. These have
+run on the RTL only, in Verilator and in the four-state simulator. The
+platform's Verilog models clock their flip-flops through the delayed signals
+of ``$setuphold``, which Verilator does not drive, so Verilator cannot run the
+netlist with them. Sign-off builds its own cell models from Liberty for that.
+The routed netlist has not been simulated here.
 
 Not covered here
 ----------------
