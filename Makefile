@@ -10,10 +10,11 @@ BENCH_RUNS := python3 -c 'import json; print(*json.load(open("design.json"))["be
 CORE_PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
 FLOW_SDC := $(call design,*d["flow"]["sdc"])
 
-# The SRAM takes the project's own model, and the clock gate cell the
-# platform's.
+# The SRAM takes the project's own model, and the clock gate and the reset
+# bypass cells the platform's.
 BENCH_MODELS := tb/models/fakeram_256x128.sv \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v
 
 SYNTH_NETLIST := $(BUILD)/synth/skd_top.v
 SIGNOFF_CONFIG := signoff/skd.toml

@@ -493,6 +493,9 @@ Scan and clock gating
 
 ``scan_out`` is tied low in the RTL, and the chains are stitched after
 placement. The reset synchronizers bypass their registers in scan mode. The
+bypass select is a library cell (``OAI22x1``) in the RTL, because synthesis
+builds a multiplexer with its consensus term, through which the reset pin
+would still reach the registers' data with ``scan_mode`` held low. The
 synchronizers of the crossings are ordinary registers, which are stitched
 like any other.
 

@@ -9,6 +9,7 @@ module skd_reset_sync #(
 
   logic [1:0] stage_n;
   logic release_n;
+  logic scan_mode_n;
 
   // asynchronous assertion, release after two edges
   always_ff @(posedge clk or negedge reset_n) begin
@@ -35,6 +36,17 @@ module skd_reset_sync #(
   endgenerate
 
   // scan bypass
-  assign reset = scan_mode ? !reset_n : !release_n;
+  // The select is a library cell, because synthesis builds a multiplexer with
+  // its consensus term, through which the reset pin would still reach the
+  // registers' data with scan_mode held low.
+  assign scan_mode_n = !scan_mode;
+
+  OAI22x1_ASAP7_75t_R u_bypass (
+    .A1(scan_mode_n),
+    .A2(reset_n),
+    .B1(scan_mode),
+    .B2(release_n),
+    .Y(reset)
+  );
 
 endmodule

@@ -12,7 +12,7 @@ if [ ${#benches[@]} -eq 0 ]; then
 fi
 
 rtl=$root/rtl
-models=("$root/tb/models/fakeram_256x128.sv" "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+models=("$root/tb/models/fakeram_256x128.sv" "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v")
 common=("$rtl/skd_pkg.sv" "$rtl/skd_clock_gate.sv" "$rtl/skd_sync.sv")
 
 declare -A sources
