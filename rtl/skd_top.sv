@@ -385,7 +385,9 @@ module skd_top (
     .out_data({result_tuser, result_tlast})
   );
 
-  assert property (@(posedge clk) disable iff (core_reset) result_side_valid == result_valid);
+  // The check waits for a known reset, since the synchronizer's third stage
+  // is unknown until the first edge.
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) result_side_valid == result_valid);
 
   // output
   skd_axis_out u_axis_out (
