@@ -2,6 +2,20 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD := build
 
+# content stamps
+# Stages depend on their sources through stamps that change only with the
+# sources' content, so a checkout laid anew redoes only the stages whose
+# inputs differ.
+STAMPS := $(BUILD)/stamps
+content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 RTL_FILES := $(call design,*d["files"])
 BENCH_TOP := $(call design,d["bench"]["top"])

@@ -55,25 +55,25 @@ pictures: runs/placed.png runs/routed.png runs/congestion.png
 
 # Synthesis results enter the flow as they are.  Each stage reruns when its
 # input or one of its own hooks changes, and leaves a database and a DEF.
-$(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(FLOW_SDC)
+$(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(call content,$(FLOW_SDC))
 	mkdir -p $(FLOW_RESULTS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOOR_HOOKS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call content,$(FLOOR_HOOKS))
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call content,$(PLACE_HOOKS))
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,$(CTS_HOOKS))
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,$(ROUTE_HOOKS))
 	$(ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_MK_DIR)/final_report.tcl
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(call content,$(FLOW_MK_DIR)/final_report.tcl)
 	$(ORFS) do-finish
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
@@ -103,7 +103,7 @@ CHECK_ROUTE = python3 scripts/check_route.py --drc $(FLOW_REPORTS)/5_route_drc.r
 
 route-checks: $(ROUTE_CHECKS)
 
-$(ROUTE_CHECKS): $(FLOW_RESULTS)/5_route.odb $(FLOW_MK_DIR)/route_checks.tcl
+$(ROUTE_CHECKS): $(FLOW_RESULTS)/5_route.odb $(call content,$(FLOW_MK_DIR)/route_checks.tcl)
 	$(ORFS) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/route_checks.tcl) RUN_LOG_NAME_STEM=5_route_checks \
 	  CHECK_REPORT=$(abspath $@) run > /dev/null
 

@@ -15,7 +15,7 @@ own-checks: check-cells scan-flush reset-state power-ratios
 own-checks-fail: check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails
 
 # simulation copy of the netlist
-$(CHECK_DIR)/netlist_sim.v: $(CHECK_NETLIST) scripts/sim_netlist.py
+$(CHECK_DIR)/netlist_sim.v: $(CHECK_NETLIST) $(call content,scripts/sim_netlist.py)
 	mkdir -p $(@D)
 	python3 scripts/sim_netlist.py $< $@
 
@@ -66,7 +66,7 @@ POWER_RUN = POWER_LIBS="$(TYPICAL_LIBS)" POWER_DB=$(CHECK_ODB) POWER_SDC=constra
   POWER_SCOPE=power_dump/bench/dut $(LAYOUT_RUN) scripts/power.tcl
 POWER_REPORTS = $(POWER_DIR)/workload.rpt $(POWER_DIR)/quarter.rpt $(POWER_DIR)/idle.rpt
 
-$(POWER_DIR)/typical.spef: $(CHECK_ODB) scripts/power.tcl
+$(POWER_DIR)/typical.spef: $(CHECK_ODB) $(call content,scripts/power.tcl)
 	mkdir -p $(@D)
 	rm -f $@
 	$(POWER_RUN) > $(POWER_DIR)/extract.log 2>&1 || { tail -20 $(POWER_DIR)/extract.log; exit 1; }
