@@ -36,7 +36,7 @@ reset-state-fails: $(CHECK_DIR)/netlist_sim.v $(RESET_STATE_BENCH)
 # activity for power
 # The bench runs on the final netlist and dumps the design's nets for the
 # whole run.
-$(POWER_DIR)/%.vcd: $(CHECK_DIR)/netlist_sim.v $(BENCH_FILES) tests/netlist/power_dump.sv
+$(POWER_DIR)/%.vcd: $(CHECK_DIR)/netlist_sim.v $(call content,$(BENCH_FILES) tests/netlist/power_dump.sv)
 	mkdir -p $(@D)
 	$(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) -nospecify --top power_dump --timescale 1ns/1ps --seed 1 \
 	  $< $(SRAM_MODEL) $(CELL_MODELS) $(BENCH_FILES) tests/netlist/power_dump.sv \

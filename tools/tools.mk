@@ -18,7 +18,7 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/fakeram_256x128.lib
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VTS="$(patsubst %VT,%,$(SYNTH_VTS))" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
