@@ -122,8 +122,10 @@ testbench's runs (doc/verification.rst) or a flow or sign-off run (runs/).
      - high
      - The ring reset reaches the core's receiver through a synchronizer on
        both assertion and release, so all bits reset at one ``clk`` edge.
-     - Sign-off crossings check (reset scheme of the receiver); bench run
-       ``reset_ring``.
+     - Sign-off crossings check (reset scheme of the receiver), which
+       passes in runs/signoff_2.rst once the core's and the ring's own
+       control registers also take their reset from a third synchronizer
+       stage; bench run ``reset_ring``.
    * - 17
      - An excess line arriving after a frame's status was published had no
        defined owner.

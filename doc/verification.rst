@@ -337,7 +337,11 @@ timed status captures of ``malformed`` catch a status receiver that takes the
 word while its flag is unchanged. Both had survived the earlier bench, which
 caught 26 of 30 and 19 of 20.
 
-The three survivors change no output, but sign-off's proof does not finish on
+The whole sign-off run of runs/signoff_2.rst, on the RTL whose scan bypass is
+a library cell, caught 26 of 30 (86.7%) and 20 of 20 in control logic. Its
+survivors are the three below and one in the new bypass cell.
+
+The four survivors change no output, but sign-off's proof does not finish on
 them within its time limit.
 
 .. list-table::
@@ -360,8 +364,16 @@ them within its time limit.
        loaded in every cycle
      - ``step_pack`` is read only together with ``step_valid``, and in every
        cycle in which ``step_valid`` is set it holds the value of that step.
+   * - ``skd_reset_sync.sv`` line 42, ``scan_mode_n`` of
+       ``u_input_reset_sync`` stuck at 0
+     - With ``scan_mode`` low the bypass cell then gives the OR of the
+       inverted pin and the inverted second stage. The pin clears both
+       stages asynchronously, so the second stage is low whenever the pin
+       is, and the OR equals the inverted stage alone. With ``scan_mode``
+       high both forms pass the inverted pin.
 
-The same run covered all 651 lines and 271 branches of the RTL. Four points
+The earlier run covered all 651 lines and 271 branches of the RTL, and the
+whole run all 650 lines and 269 branches of the RTL with the bypass cell. Four points
 are excluded in the sign-off configuration, each with its reason: the clamp
 of the output at 4,095 in ``skd_normalize`` and the clamps of cos2t and sin2t
 above 1,024 in ``skd_steer``. The model tests direction bound and full scale
@@ -380,7 +392,8 @@ Running
 ``make bench`` builds the bench in Verilator and runs every entry of
 design.json, and also runs it in the four-state simulator. To build by hand,
 pass the RTL files of design.json, ``tb/models/fakeram_256x128.sv``,
-``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``
+``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``,
+``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v``
 and ``tb/skd_tb.sv`` to ``verilator --binary --timing --timescale 1ns/1ps
 --top-module skd_tb``, and run the binary from the repository's root with,
 for example, ``+test=gaps +seed=2 +period_ns=0.7407``. After a change to the
@@ -398,6 +411,9 @@ run on the RTL only, in Verilator and in the four-state simulator. The
 platform's Verilog models clock their flip-flops through the delayed signals
 of ``$setuphold``, which Verilator does not drive, so Verilator cannot run the
 netlist with them. Sign-off builds its own cell models from Liberty for that.
+In the whole run of runs/signoff_2.rst its gate-level check passed all eleven
+runs on the synthesized and the final netlist of commit cc6feac, with the
+present bench.
 The routed netlist has not been simulated here.
 
 Not covered here
