@@ -8,7 +8,13 @@ ideal clocks and no wires, so those figures are estimates. The clock tree
 row gives the flow's own slack on placement estimates, and routing rows
 give sign-off's slack on the routed layout, with overflow in gcell edges
 left after global routing. Area counts the cells and the twelve SRAMs
-(16,511 um2 by their Liberty).
+(16,511 um2 by their Liberty). Sign-off rows take the SRAMs at their LEF
+outline (16,854 um2), as sign-off does, and hold at the fast corner.
+
+The overflow of the routing rows up to `pdn drc`_ is the last count that
+global routing printed during its congestion rounds. Its final congestion
+report, read for `signoff 2`_, also counts the last round, and for the
+layout of `pdn drc`_ it showed no overflow.
 
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC  Area (um2)  Cells
@@ -28,6 +34,7 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `routing`_ 5              routing     +15.6     0.0         +5.3   3         0    27,835      73,503
 `pdn drc`_                routing     +19.9     0.0         +6.7   3         0    27,788      72,459
 `signoff 1`_              sign-off    +20.0     0.0         +6.4   n/a       434  28,254      73,738
+`signoff 2`_              sign-off    +22.7     0.0         +3.2   0         0    28,069      71,654
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -37,3 +44,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _routing: routing.rst
 .. _pdn drc: pdn_drc.rst
 .. _signoff 1: signoff_1.rst
+.. _signoff 2: signoff_2.rst
