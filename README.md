@@ -12,38 +12,50 @@ and is configured over a register ring on its own 100 MHz clock.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the flow through
-routing, GDS and an ECO stage are complete at full size, and a first whole
-sign-off run has been made. Its misses and the fixes since are in
-`runs/signoff_1.rst`; what is still open stands in `signoff/pending`. The
-main open item is the reset crossing: the control registers take their
-synchronous reset from the synchronizer's stage that is cleared
-asynchronously, and a third, synchronous stage is to feed them. The
-sign-off command is the only judge of the design; where a figure below
-comes from one of the project's own scripts, the script is named.
+The design is signed off: the whole run of `signoff run signoff/skd.toml` on
+a clean checkout of commit cc6feac ended in SIGNOFF PASS, with 28 checks
+passed and six that had nothing to judge (`runs/signoff_2.rst`). The layout
+of that commit is the one pictured above. `signoff/pending` is empty. The
+sign-off command is the only judge of the design; where a figure below comes
+from one of the project's own scripts, the script is named.
+
+**RTL freeze** is declared at commit efed99c. Since then an RTL change needs
+a reason from a report, a review or a failing test, named in its commit
+message. Commit efed99c changed only an assertion after cc6feac, so its
+synthesized netlist and layout are those of the signed-off run.
 
 ## Targets
 
+Figures come from the layout of commit cc6feac, which `make gds` rebuilds
+unchanged at efed99c.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | slack >= 0 at 740.7 ps | +19.9 ps | sign-off slack, `runs/pdn_drc.rst` (commit 5861993) |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +6.7 ps | same run |
-| Throughput, minimum blanking | >= 1.0 pixel a cycle | 1.0 | sign-off bench, `runs/signoff_1.rst` |
+| Setup at SS, 5% OCV, 22 ps uncertainty | slack >= 0 at 740.7 ps | +22.7 ps | sign-off slack, `runs/signoff_2.rst` |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.2 ps | same run |
+| Throughput, minimum blanking | >= 1.0 pixel a cycle | 1.0 | sign-off bench and goals, same run |
 | Latency beyond three line times | <= 72 cycles | 51 | same run |
-| Starting utilization | 62% | 61.9% | floorplan report, `doc/spec.rst` Floorplan |
-| Placed cells | about 80,000 (planned) | 72,459 | `runs/pdn_drc.rst` |
-| SLVT share of cells | <= 35% | 27.0% | `scripts/check_cells.py`, `runs/routing.rst` layout |
-| Flip-flops behind clock gates | >= 90% | 96.6% | same script |
-| Idle power / full load | <= 15% | 7.9% | `scripts/power_ratios.py` on the routed layout of `runs/routing.rst` |
-| Quarter load / full load | <= 40% | 37.2% | same script |
-| Static IR drop per rail | <= 3% | 0.89% (VDD), 0.85% (VSS) | sign-off ir, `runs/pdn_drc.rst` |
-| Scan chains flush | 16 chains | 16 of 16 | `scripts/scan_flush.py`, layout of commit e23b75c |
-| DRC beyond stock blocks | none | none (98 of 486 windows) | sign-off drc, `runs/pdn_drc.rst` |
-| Reset crossing | sign-off crossings | open | `runs/signoff_1.rst` |
-| Sign-off verdict | SIGNOFF PASS | FAIL (first whole run) | `runs/signoff_1.rst` |
+| Starting utilization | 62% | 62.08% | `scripts/check_floorplan.py` on the final layout |
+| Placed cells | about 80,000 (planned) | 71,654 | sign-off placement, same run |
+| SLVT share of cells | <= 35% | 15.6% | `scripts/check_cells.py` on the final netlist |
+| Flip-flops behind clock gates | >= 90% | 96.5% | same script |
+| Idle power / full load | <= 15% | 8.1% | `scripts/power_ratios.py` on the routed layout, typical corner |
+| Quarter load / full load | <= 40% | 37.3% | same script |
+| Power, workload at TT | (none) | 72.1 mW, 19.8 mW of it in the SRAMs | sign-off power, same run |
+| Static IR drop per rail | <= 3% | 0.81% (VDD), 1.01% (VSS) | sign-off ir, same run |
+| Clock-pin slew at TT | <= 60 ps | 28.0 ps | sign-off clocks, same run |
+| Port register skew at SS | <= 37.0 ps | 18.9 ps | sign-off clocks, same run |
+| Scan chains flush | 16 chains | 16 of 16 | `scripts/scan_flush.py` on the final netlist |
+| Reset crossing | sign-off crossings | pass | sign-off crossings, same run |
+| DRC beyond stock blocks | none | none (98 of 486 windows) | sign-off drc, same run |
+| Line and branch coverage | >= 90% | 100%, 100% (four clamps excluded) | sign-off coverage, same run |
+| Mutants caught | >= 85%, control >= 70% | 86.7%, 100% | sign-off mutants, same run |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff_2.rst`, commit cc6feac |
 
-Figures that rest on the SRAM's typical-only timing view and its abstract
-model are estimates.
+The own scripts ran by `make checks` on the layout of commit efed99c. The
+constraints set no slew limit on clock paths, so the clock pin slew is judged
+by sign-off's clocks check alone. Figures that rest on the SRAM's
+typical-only timing view and its abstract model are estimates.
 
 ## Layout of the repository
 
