@@ -93,3 +93,27 @@ The four-state reset check of the RTL then failed on the assertion of the
 side channel at the first ``clk`` edge, where the core reset is still
 unknown. The assertion now waits for a known reset (commit efed99c), which
 changes no netlist.
+
+Run from a clean checkout
+-------------------------
+
+``make signoff`` in a fresh clone of commit 165a995 with an empty build
+folder rebuilt synthesis, the layout and the GDS, ran the whole sign-off and
+then the project's own checks, in 48 minutes on eight threads for the flow
+and four cores for sign-off. Sign-off gave SIGNOFF PASS with 29 checks
+passed, the record check now among them: every figure equalled the one in
+runs/signoff.csv. The layout was the same as that of cc6feac, and so were
+all figures above. The own checks passed with the figures below.
+
+========================================  =================================
+Own check                                 Result
+========================================  =================================
+SLVT share of cells                       15.6% of 71,654 (at most 35%)
+flip-flops behind a clock gate            96.5% of 14,233 (at least 90%)
+scan flush                                16 chains, 0 of 128 bits wrong
+                                          in each
+four-state reset, RTL and final netlist   pass
+idle and quarter load against full load   8.1% and 37.3% (at most 15% and
+                                          40%)
+floorplan and scan checks                 pass
+========================================  =================================

@@ -14,8 +14,10 @@ and is configured over a register ring on its own 100 MHz clock.
 
 The design is signed off: the whole run of `signoff run signoff/skd.toml` on
 a clean checkout of commit cc6feac ended in SIGNOFF PASS, with 28 checks
-passed and six that had nothing to judge (`runs/signoff_2.rst`). The layout
-of that commit is the one pictured above. `signoff/pending` is empty. The
+passed and six that had nothing to judge (`runs/signoff_2.rst`). `make
+signoff` in a fresh clone of commit 165a995 rebuilt the same layout, ended in
+SIGNOFF PASS with the record check passed too, and passed the project's own
+checks. The layout of that commit is the one pictured above. `signoff/pending` is empty. The
 sign-off command is the only judge of the design; where a figure below comes
 from one of the project's own scripts, the script is named.
 
