@@ -117,3 +117,17 @@ idle and quarter load against full load   8.1% and 37.3% (at most 15% and
                                           40%)
 floorplan and scan checks                 pass
 ========================================  =================================
+
+Known weaknesses
+----------------
+
+The worst hold slack, +3.2 ps at FF with the 8 ps of uncertainty, lies on
+scan stitches, where a ``QN`` drives the next flop's ``SI`` with no gate
+between, across two gated branches of the tree. A trial layout built with
+a hold margin of 10 ps in the flow (``HOLD_SLACK_MARGIN = 10``, variant
+``hold10``, not kept) gave +3.9 ps in sign-off's slack check and +25.2 ps of
+setup. The flow's own final report put the same path at +6.1 ps: the repair
+runs before detailed routing, and the routed clock wires move the skew of
+the two branches. More margin on these paths needs a hold ECO on the routed
+database with sign-off's parasitics (``make eco`` with a larger
+``ECO_HOLD_MARGIN``), which was not run, since every corner meets hold.
