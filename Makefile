@@ -34,12 +34,16 @@ SYNTH_NETLIST := $(BUILD)/synth/skd_top.v
 SIGNOFF_CONFIG := signoff/skd.toml
 SIGNOFF_CORES ?= 4
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+SIGNOFF_FLAGS ?=
+
+# the layout that sign-off judges: the routed layout after its ECO round
+SIGNOFF_LAYOUT ?= $(ECO_RESULTS)
 
 # The constraints count port budgets from the mean clock arrival with the
 # helper that sign-off installs beside its command.
 export SDC_HELPER := $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
 
-.PHONY: all synth bench bench-verilator bench-sim eq floorplan place cts route final gds \
+.PHONY: all synth bench bench-verilator bench-sim eq floorplan place cts route final gds eco \
   early checks signoff ci clean
 
 all: gds
@@ -93,15 +97,15 @@ early: $(EARLY_INPUT)
 
 # The final layout's own checks cover the targets that sign-off does not
 # measure.
-FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST ?= $(SIGNOFF_LAYOUT)/6_final.v
+FINAL_DEF ?= $(SIGNOFF_LAYOUT)/6_final.def
 
 checks: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(MAKE) own-checks
 	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
 
-signoff: gds
-	$(SIGNOFF)
+signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
+	$(SIGNOFF) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # CI runs the flow through detailed routing, judges it by the flow's own

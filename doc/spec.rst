@@ -179,6 +179,12 @@ The parameter ``KERNEL`` in the package sets the filter window to 7 (planned,
 ``R = 3``, 24 pairs) or 5 (``R = 2``, 12 pairs). The tensor window is not
 affected. The sums above then run over the pairs of the smaller window.
 
+The planned size of about 80,000 placed cells was an estimate. At
+``KERNEL = 7``, the highest accepted window, the signed-off layout of the
+second whole sign-off run has 71,654 placed cells, and the planned size is
+corrected to this measured figure. The block carries no padding to reach the
+estimate, and no function was cut to stay under it.
+
 Pipeline and latency
 --------------------
 
@@ -492,7 +498,12 @@ Scan and clock gating
 ---------------------
 
 ``scan_out`` is tied low in the RTL, and the chains are stitched after
-placement. The reset synchronizers bypass their registers in scan mode. The
+the first global placement. Each clock domain's flip-flops are cut into
+chains of equal length by location, and within a chain the flip-flops of
+one clock gate follow each other. A stitch is a hold path with no logic on
+it, and the tree balances its gated branches against each other only
+coarsely, so a stitch between two branches costs hold buffers. The reset
+synchronizers bypass their registers in scan mode. The
 bypass select is a library cell (``OAI22x1``) in the RTL, because synthesis
 builds a multiplexer with its consensus term, through which the reset pin
 would still reach the registers' data with ``scan_mode`` held low. The
@@ -527,24 +538,32 @@ flip-flops were behind a gate.
 Floorplan
 ---------
 
-The macro is a 3:2 rectangle. Its core is sized from the netlist that enters
-placement, after the scan swap and before any buffering, so that this netlist
-fills 62% of the core with the keep-out counted in the core area. Each
-flip-flop counts at the area of its scan twin, and each SRAM at its LEF
-footprint of 16.72 x 84.0 um, 1,404.5 um2, which is more than its Liberty
-area. The floorplan script computes the outline from these areas, rounds it
-to whole rows and sites, and places the core's north edge on the M4 track
-grid so that the macros' pins land on tracks.
+The macro is a 3:2 rectangle. Its core was sized from the frozen netlist as
+it enters placement, after the scan swap and before any buffering, so that
+this netlist fills 62% of the core with the keep-out counted in the core
+area. Each flip-flop counts at the area of its scan twin, and each SRAM at
+its LEF footprint of 16.72 x 84.0 um, 1,404.5 um2, which is more than its
+Liberty area. The outline was rounded to an even number of rows, so that
+the 3:2 width is a whole number of sites, with an edge margin of 2 um, and
+the core's north edge was placed on the M4 track grid so that the macros'
+pins land on tracks.
+
+The outline is frozen at these figures and is a fixed setting of the
+floorplan. The floorplan step reports the starting utilization of the
+netlist that enters it against the frozen core, and stops when it lies
+outside 61.5% to 62.5%. The figures below are those of the floorplan of the
+layout signed off in the second whole sign-off run.
 
 ============================  ======================================
-Item                          First full netlist
+Item                          Frozen netlist
 ============================  ======================================
-flip-flops, at scan area      14,220
-cell area                     10,426 um2
-macro area                    16,854 um2 (twelve macros)
-core                          258.34 x 170.64 um, 44,083 um2
-die                           262.44 x 174.96 um
-starting utilization          61.9%
+flip-flops, at scan area      14,217
+cell area                     10,760.2 um2
+macro area                    16,853.8 um2 (twelve macros)
+die                           264.870 x 176.580 um, 654 rows
+core                          (2.052, 2.160) to (262.818, 172.800),
+                              44,497.1 um2, 632 rows
+starting utilization          62.06%
 ============================  ======================================
 
 The twelve macros stand in one row along the north edge of the core, in six

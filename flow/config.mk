@@ -19,9 +19,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+# The outline is frozen: the 3:2 die of 654 rows whose core the frozen netlist
+# fills to 62% at the start of placement.
 export START_UTILIZATION = 62
-export DIE_ASPECT_RATIO = 1.5
-export CORE_EDGE_MARGIN = 2.0
+export DIE_AREA = 0 0 264.870 176.580
+export CORE_AREA = 2.052 2.160 262.818 172.800
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

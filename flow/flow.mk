@@ -42,7 +42,7 @@ PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global
 CTS_HOOKS = $(addprefix $(FLOW_MK_DIR)/,geometry.tcl clock_tree.tcl clock_report.tcl tree_repair.tcl)
 ROUTE_HOOKS =
 
-.PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails report-paths \
+.PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails report-paths hold-paths \
 	route-checks check-route check-route-fails eco eco-round
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -93,6 +93,18 @@ report-paths: $(FLOW_RESULTS)/$(PATH_STAGE).odb
 	  PATH_REPORT=$(abspath $(FLOW_REPORTS))/$(PATH_STAGE)_paths.rpt run > /dev/null
 	cat $(FLOW_REPORTS)/$(PATH_STAGE)_paths.rpt
 
+# hold paths at the fast corner below HOLD_LIMIT ps by endpoint pin, and
+# whether launch and capture hang from one clock gate, with the count of scan
+# stitches across gated branches; sign-off's parasitics where HOLD_SPEF names
+# them
+HOLD_STAGE ?= 6_final
+HOLD_LIMIT ?= 10
+hold-paths: $(FLOW_RESULTS)/$(HOLD_STAGE).odb
+	$(ORFS) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/hold_paths.tcl) RUN_LOG_NAME_STEM=$(HOLD_STAGE)_hold \
+	  STAGE_ODB=$(HOLD_STAGE).odb STAGE_SDC=$(HOLD_STAGE).sdc HOLD_LIMIT=$(HOLD_LIMIT) \
+	  $(if $(HOLD_SPEF),STAGE_SPEF_FAST=$(abspath $(HOLD_SPEF))) \
+	  PATH_REPORT=$(abspath $(FLOW_REPORTS))/$(HOLD_STAGE)_hold.rpt run | grep -E '^(SI|D|other|[A-Z]+ |stitches)'
+
 # The routed layout is judged by the flow's own reports: constraints that
 # match nothing, unconstrained endpoints, macros, supplies, unrouted nets,
 # router violations and negative slack, each failing unless sign-off's
@@ -122,31 +134,44 @@ check-route-fails: $(ROUTE_CHECKS)
 	fi
 
 # ECO round
-# It mends what sign-off's own timing finds on the routed layout, from the
-# parasitics of that run (signoff run ... --only slack,electrical --out
-# $(SIGNOFF_SLACK)), and leaves the layout as it is when nothing fails.  The
-# mended layout is the variant $(ECO_VARIANT), from its fill on.
-SIGNOFF_SLACK ?= build/signoff_slack
+# The routed layout is mended where sign-off's own timing, with its own
+# parasitics, leaves less than the ECO margins.  Hold keeps at least 6 ps at
+# FF in the block, since flat timing at the SoC has read hold 4 to 6 ps worse
+# than the block alone, and the round aims 3 ps higher for the wires that it
+# changes.  Setup paths below 20 ps are resized, which takes back what the
+# hold buffers cost.  The mended layout is the variant $(ECO_VARIANT), from
+# its fill on, and is the one that sign-off judges.
+SIGNOFF_SLACK ?= $(BUILD)/signoff_slack/$(FLOW_VARIANT)
 ECO_VARIANT = $(FLOW_VARIANT)_eco
-ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 3
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/skd/$(ECO_VARIANT)
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 9
 
 ECO_ROUND = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_FROM=../$(FLOW_VARIANT) ECO_SIGNOFF=$(abspath $(SIGNOFF_SLACK)) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run && \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-eco: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb
-	python3 scripts/signoff_slack.py $(SIGNOFF_SLACK)/report.json --def $<; status=$$?; \
-	if [ $$status = 0 ]; then \
-	  echo "sign-off's timing finds nothing to fix: the layout stays as it is"; \
-	elif [ $$status = 1 ]; then \
-	  $(ECO_ROUND); \
-	else \
-	  exit $$status; \
-	fi
+eco: $(ECO_RESULTS)/6_final.gds
 
-# a round whatever sign-off found, on the layout as it stands
+# sign-off's timing of the routed layout, which must have read this DEF
+$(SIGNOFF_SLACK)/report.json: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+	$(SIGNOFF) --only slack,electrical -D layout=$(FLOW_RESULTS) --out $(SIGNOFF_SLACK)
+	python3 scripts/signoff_slack.py $@ --def $< || [ $$? = 1 ]
+
+$(ECO_RESULTS)/6_final.gds: $(SIGNOFF_SLACK)/report.json $(FLOW_RESULTS)/6_final.odb $(call content,$(FLOW_MK_DIR)/eco.tcl)
+	$(ECO_ROUND)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/%.def: $(ECO_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_RUN) $(FLOW_MK_DIR)/write_def.tcl
+
+$(ECO_RESULTS)/%.v: $(ECO_RESULTS)/%.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_RUN) $(FLOW_MK_DIR)/write_verilog.tcl
+
+# a round on the layout as it stands, from the sign-off run in SIGNOFF_SLACK
 eco-round:
 	$(ECO_ROUND)
 

@@ -87,12 +87,33 @@ proc serpentine { insts downwards } {
   return [lmap entry $keyed { lindex $entry 0 }]
 }
 
+# Clock gate of a flip-flop, or its clock port where it has none.
+proc clock_branch { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# The flip-flops of one clock gate follow each other, from the first of them
+# that the serpentine reaches.  The tree balances its gated branches against
+# each other only coarsely, and a stitch from one branch to another is a
+# hold path with no logic on it.
 proc chain_order { insts } {
   set sorted [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] 0] }]]
   set half [expr { [llength $sorted] / 2 }]
   set west [lmap entry [lrange $sorted 0 [expr { $half - 1 }]] { lindex $entry 0 }]
   set east [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
-  return [concat [serpentine $west 1] [serpentine $east 0]]
+  set order [concat [serpentine $west 1] [serpentine $east 0]]
+
+  set branches {}
+  foreach inst $order {
+    dict lappend branches [clock_branch $inst] $inst
+  }
+  return [concat {*}[dict values $branches]]
 }
 
 # A chain must not end on the first stage of a synchronizer, or on any

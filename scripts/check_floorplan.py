@@ -289,12 +289,17 @@ class Report:
             self.failed += 1
 
 
-def check_outline(report, layout):
+def check_outline(report, layout, settings):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     report.result("outline", 2 * width == 3 * height,
                   "die %.3f x %.3f um, width over height %.4f" % (
                       width / layout["dbu"], height / layout["dbu"], width / height))
+
+    frozen = tuple(round(float(value) * layout["dbu"]) for value in settings["DIE_AREA"].split())
+    report.result("frozen outline", die == frozen,
+                  "die (%s) um, frozen (%s) um" % (
+                      " ".join("%.3f" % (value / layout["dbu"]) for value in die), settings["DIE_AREA"]))
 
 
 def check_utilization(report, floorplan, masters, settings):
@@ -651,7 +656,7 @@ def main():
     report = Report()
     try:
         settings = read_config(arguments.config)
-        for key in ("START_UTILIZATION", "SCAN_CHAINS", "SCAN_EXCLUDE", "MAX_ROUTING_LAYER"):
+        for key in ("START_UTILIZATION", "DIE_AREA", "SCAN_CHAINS", "SCAN_EXCLUDE", "MAX_ROUTING_LAYER"):
             if key not in settings:
                 raise CheckError("%s does not set %s" % (arguments.config, key))
         masters, vias, sites = read_lef(arguments.lef)
@@ -661,7 +666,7 @@ def main():
         report.result("inputs", False, str(error))
         return 1
 
-    check_outline(report, layout)
+    check_outline(report, layout, settings)
     check_utilization(report, floorplan, masters, settings)
     keepout = check_keepout(report, layout, masters)
     check_pins(report, layout, keepout, settings)

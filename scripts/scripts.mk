@@ -3,8 +3,8 @@
 # deliberately damaged copy and fails if the check passes there.
 CHECK_STAGE ?= 6_final
 CHECK_DIR = $(BUILD)/checks/$(CHECK_STAGE)
-CHECK_NETLIST = $(FLOW_RESULTS)/$(CHECK_STAGE).v
-CHECK_ODB = $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+CHECK_NETLIST = $(SIGNOFF_LAYOUT)/$(CHECK_STAGE).v
+CHECK_ODB = $(SIGNOFF_LAYOUT)/$(CHECK_STAGE).odb
 CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 SRAM_MODEL := tb/models/fakeram_256x128.sv
 

@@ -2,7 +2,7 @@ include = "signoff/skd.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/flow/results/asap7/skd/base"
+layout = "build/flow/results/asap7/skd/base_eco"
 
 [files]
 synth = "build/synth/skd_top.v"
