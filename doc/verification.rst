@@ -342,28 +342,42 @@ a library cell, caught 26 of 30 (86.7%) and 20 of 20 in control logic. Its
 survivors are the three below and one in the new bypass cell.
 
 The four survivors change no output, but sign-off's proof does not finish on
-them within its time limit.
+them within its time limit. Three of them are proved equal to the original
+RTL by the equivalence checker (``make survivors``), each within the smallest
+scope that holds its argument. A script writes the mutated copy from the RTL,
+synthesis builds a netlist of it, and the checker compares that netlist with
+the reference of the unchanged RTL. Only a proof counts, so a run that ends
+without an answer fails. For the fourth survivor the argument below stands,
+and it is an argument, not a proof.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 46 30
 
    * - Mutant
      - Why no output changes
+     - Equivalence proof
    * - ``skd_normalize.sv`` line 76, bit 0 of the last held dividend
        inverted
      - The divider then forms floor((2 num + 1) / den). den is 32,768 plus
        twice the sum of the weights, so it is even and never divides the odd
        2 num + 1, and the quotient is unchanged.
+     - Proved equal from a reset, with ``skd_accumulate`` and
+       ``skd_normalize`` together, so that den comes from its source (6 s).
    * - ``skd_steer.sv`` line 311, bit 4 of the low part of Dx 2^e rD stuck at
        0
      - The high part enters the sum shifted left by 7, so bits 6:0 of the
        sum are those of the low part. Clearing a set bit 4 changes no higher
        bit, and the shift right by 20 drops it.
+     - Proved equal at ``skd_steer`` from any start state (6 s).
    * - ``skd_axis_in.sv`` line 395, the step register of ``step_pack``
        loaded in every cycle
      - ``step_pack`` is read only together with ``step_valid``, and in every
        cycle in which ``step_valid`` is set it holds the value of that step.
+     - Not proved. With ``skd_line_buffer``, the only reader of
+       ``step_pack``, the checker ended without an answer after 785 s
+       (``make survivor-step_pack``), and with ``skd_axis_in`` alone and
+       ``step_valid && step_pack`` as its output after 591 s.
    * - ``skd_reset_sync.sv`` line 42, ``scan_mode_n`` of
        ``u_input_reset_sync`` stuck at 0
      - With ``scan_mode`` low the bypass cell then gives the OR of the
@@ -371,6 +385,21 @@ them within its time limit.
        stages asynchronously, so the second stage is low whenever the pin
        is, and the OR equals the inverted stage alone. With ``scan_mode``
        high both forms pass the inverted pin.
+     - Proved equal at ``skd_reset_sync`` with ``IMMEDIATE`` set, the form
+       of ``u_input_reset_sync``, from any start state (1 s).
+
+The proof of the dividend bit rests on one choice of synthesis. The lowest
+bit of the registered den only ever loads 0, and synthesis builds it as a
+constant, which takes its power-up value to be 0 as well. That value never
+reaches the divider, whose first stage loads den only after a valid sum has
+been written to it. Kept as a register of unknown power-up value, the same
+proof ended without an answer after about 800 s.
+
+The proofs were seen to fail. With bit 1 of the same dividend register
+inverted, a bit that carries num, the checker finds the netlist unequal
+(``make survivors-fails``, 27 s). With the mutant of ``skd_reset_sync`` in
+the registered form of the synchronizer, whose last stage the pin does not
+clear, it finds a difference as well.
 
 The earlier run covered all 651 lines and 271 branches of the RTL, and the
 whole run all 650 lines and 269 branches of the RTL with the bypass cell. Four points
@@ -415,6 +444,49 @@ In the whole run of runs/signoff_2.rst its gate-level check passed all eleven
 runs on the synthesized and the final netlist of commit cc6feac, with the
 present bench.
 The routed netlist has not been simulated here.
+
+Equivalence with the RTL
+------------------------
+
+Sign-off's rtl check compares the final netlist with the RTL register by
+register. On the signed-off layout it leaves 2,443 of its 44,400 compare
+points undecided, and these rest on 20,000 random cycles. All of them are
+register bits of the arithmetic.
+
+=================  ==================================================  ======
+Unit               Registers                                           Points
+=================  ==================================================  ======
+``u_tensor``       gradients, their squares and products, the box          718
+                   sum histories, J11, J22 and J12
+``u_steer``        products for D, the square root's remainders,           303
+                   the anisotropy and direction products, a, b and c
+``u_weights``      the weights and the pair products                     1,138
+``u_accumulate``   the group sums, num and den                             284
+Total                                                                    2,443
+=================  ==================================================  ======
+
+The project's equivalence job (``make eq`` with the final netlist) proves
+that the same netlist, from any power-up state and with ``scan_en`` held at
+0, acts at every output and every SRAM pin as the RTL does from some
+power-up state. It left no compare point open and passed in 22 s. The
+proof treats the registers of the netlist as a whole and does not pair them
+one by one. It therefore covers the registers above through what they drive
+at the outputs and the SRAM pins, and says nothing of a register bit that no
+output reads.
+
+Scan chain flush
+----------------
+
+``make scan-flush`` shifts a random pattern through each of the 16 chains of
+the final netlist in the four-state simulator, with the kit's cell models and
+no timing. Both clocks run at the 100 MHz shift rate with ``scan_en`` and
+``scan_mode`` high. Each chain must deliver its pattern after exactly the
+length that the flow's chain report gives, and every scan flip-flop of the
+netlist must lie on a chain. On the final netlist all 16 chains delivered
+128 of 128 bits: the 15 chains of 939 flip-flops on ``clk`` and the chain of
+132 on ``ring_clk``. The run takes about 3 s. With one scan link tied low
+(``make scan-flush-fails``) chain 13 gives 60 of 128 bits wrong, and the
+check fails.
 
 Not covered here
 ----------------

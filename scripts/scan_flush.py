@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -17,6 +18,8 @@ parser.add_argument("--chains", required=True, help="the flow's report of the st
 parser.add_argument("--bench", required=True)
 parser.add_argument("--models", nargs="+", required=True)
 parser.add_argument("--work", required=True)
+parser.add_argument("--simulate", required=True,
+                    help="the simulator's command, to which the sources and the chain lengths are added")
 parser.add_argument("--timeout", type=int, default=1800)
 arguments = parser.parse_args()
 
@@ -43,23 +46,20 @@ print(f"{len(lengths)} chains, {sum(lengths.values())} stages, {scan_flops} scan
 # shift simulation
 os.makedirs(arguments.work, exist_ok=True)
 copy = os.path.join(arguments.work, "netlist.v")
-image = os.path.join(arguments.work, "scan_flush.vvp")
 log = os.path.join(arguments.work, "scan_flush.log")
 write_copy(arguments.netlist, copy)
-with open(log, "w") as output:
-    compiled = subprocess.run(["iverilog", "-g2012", "-s", "scan_flush_tb", "-o", image, arguments.bench, copy]
-                              + arguments.models, stdout=output, stderr=subprocess.STDOUT)
-if compiled.returncode != 0:
-    print(open(log).read()[-3000:])
-    sys.exit(f"FAIL scan_flush: the simulation did not compile, see {log}")
 plusargs = [f"+length{number}={length}" for number, length in sorted(lengths.items())]
+command = shlex.split(arguments.simulate) + [arguments.bench, copy] + arguments.models + plusargs
 try:
-    with open(log, "a") as output:
-        subprocess.run(["vvp", "-n", image] + plusargs, stdout=output, stderr=subprocess.STDOUT,
-                       timeout=arguments.timeout)
+    with open(log, "w") as output:
+        simulated = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=arguments.timeout)
 except subprocess.TimeoutExpired:
     sys.exit(f"FAIL scan_flush: the simulation ran past {arguments.timeout} s, see {log}")
+except OSError as error:
+    sys.exit(f"FAIL scan_flush: the simulator did not start ({error})")
 text = open(log).read()
+if simulated.returncode != 0:
+    failures.append(f"the simulator exited with {simulated.returncode}, see {log}")
 
 # judge each chain
 seen = set()

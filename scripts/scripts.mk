@@ -32,24 +32,6 @@ check-cells-fails: $(CHECK_NETLIST)
 	  echo "the cell check failed the netlist of SLVT cells alone, as it must"; \
 	fi
 
-# scan chains
-# Every chain shifts a random pattern in shift mode, which must come out of
-# its scan output after exactly the chain's length.
-SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(FLOW_REPORTS)/3_scan_chains.rpt \
-  --bench tests/netlist/scan_flush_tb.sv --models $(CELL_MODELS) $(SRAM_MODEL)
-
-scan-flush: $(CHECK_NETLIST)
-	$(SCAN_FLUSH) --netlist $< --work $(CHECK_DIR)/scan_flush
-
-scan-flush-fails: $(CHECK_NETLIST)
-	mkdir -p $(CHECK_DIR)/scan_cut
-	python3 scripts/damage_netlist.py $< $(CHECK_DIR)/scan_cut/netlist.v --cut-scan
-	if $(SCAN_FLUSH) --netlist $(CHECK_DIR)/scan_cut/netlist.v --work $(CHECK_DIR)/scan_cut; then \
-	  echo "the scan flush passed a netlist with a cut chain"; exit 1; \
-	else \
-	  echo "the scan flush failed the netlist with a cut chain, as it must"; \
-	fi
-
 # power ratios
 # Standard-cell power of the routed layout at the typical corner, with
 # extracted parasitics and the activity of three bench runs on its netlist.
