@@ -33,6 +33,26 @@ reset-state-fails: $(CHECK_DIR)/netlist_sim.v $(RESET_STATE_BENCH)
 	  echo "the reset check failed the netlist with m_axis_tuser undriven, as it must"; \
 	fi
 
+# scan chains
+# Every chain shifts a random pattern in shift mode, which must come out of
+# its scan output after exactly the chain's length.
+SCAN_FLUSH_BENCH := tests/netlist/scan_flush_tb.sv
+SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(FLOW_REPORTS)/3_scan_chains.rpt \
+  --bench $(SCAN_FLUSH_BENCH) --models $(CELL_MODELS) $(SRAM_MODEL) \
+  --simulate "$(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) -nospecify --top scan_flush_tb --timescale 1ns/1ps --seed 1"
+
+scan-flush: $(CHECK_NETLIST) $(SCAN_FLUSH_BENCH)
+	$(SCAN_FLUSH) --netlist $< --work $(CHECK_DIR)/scan_flush
+
+scan-flush-fails: $(CHECK_NETLIST) $(SCAN_FLUSH_BENCH)
+	mkdir -p $(CHECK_DIR)/scan_cut
+	python3 scripts/damage_netlist.py $< $(CHECK_DIR)/scan_cut/netlist.v --cut-scan
+	if $(SCAN_FLUSH) --netlist $(CHECK_DIR)/scan_cut/netlist.v --work $(CHECK_DIR)/scan_cut; then \
+	  echo "the scan flush passed a netlist with a cut chain"; exit 1; \
+	else \
+	  echo "the scan flush failed the netlist with a cut chain, as it must"; \
+	fi
+
 # activity for power
 # The bench runs on the final netlist and dumps the design's nets for the
 # whole run.

@@ -88,3 +88,6 @@ bench-sim: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
 ifneq ($(wildcard tools/laypnr.mk),)
 include tools/laypnr.mk
 endif
+
+# mutant survivors
+include tools/survivors.mk
