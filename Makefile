@@ -62,6 +62,7 @@ endif
 # models that scripts.mk sets
 include scripts/scripts.mk
 include tools/checks.mk
+include scripts/pin_table.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)

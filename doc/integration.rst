@@ -4,9 +4,85 @@ Sardinia-SKD integration notes
 Sardinia-SKD is delivered as one flat hard macro, ``skd_top``, of which the
 SoC carries one instance. It sits between the color stage, which abuts its
 west edge, and tone mapping, which lies beyond its east edge. The
-configuration ring and the scan ports run along the north edge. These notes
-give the clocks, resets and port timing that the macro was closed against, so
-that the SoC's constraints can be written to match.
+configuration ring and the scan ports run along the north edge. The die is
+264.870 x 176.580 um, with the twelve line buffer SRAMs in a row along its
+north side, and its south-east corner is left free for the SoC's process
+monitor.
+
+These notes give what the SoC needs to place, connect, constrain and test the
+macro, as the macro was closed. Sign-off figures below are those of the
+signed-off layout, recorded in the run record "Second whole sign-off run".
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views`` from the final layout,
+the one that sign-off judged, and then checks them against each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - File
+     - Contents
+     - Made from
+   * - ``skd_top.gds``
+     - the merged layout
+     - a copy of the merged GDS that sign-off judged
+   * - ``skd_top.lef``
+     - the abstract: size, signal pins with their layer and shape, the
+       supply pins on M9, and obstructions by layer
+     - the final layout
+   * - ``skd_top_ss.lib``, ``skd_top_tt.lib``, ``skd_top_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+     - the final netlist and its parasitics, each model written with its
+       own corner alone loaded and with no driving cell on ``clk``
+   * - ``skd_top.v``
+     - the netlist
+     - the final layout
+   * - ``skd_top_pg.v``
+     - the netlist with the supply pins of every cell, for LVS
+     - the final layout
+   * - ``skd_top_slow.spef``, ``skd_top_fast.spef``
+     - parasitics at the slow and fast corners
+     - extraction of the final layout
+   * - ``skd_top_func.sdc``, ``skd_top_shift.sdc``
+     - the constraints of each mode, each complete in one file
+     - the project's constraints by mode
+   * - ``power/``
+     - power by group for the workload, quarter load and idle at TT, and for
+       the workload at SS, with the SRAM figures marked as estimates
+     - the final layout and its parasitics, with the activity of the bench's
+       runs on the final netlist
+
+``make views`` fails when any of the checks below fails.
+
+=============  ==============================================================
+Check          Passes when
+=============  ==============================================================
+Ports          every view names the same ports, with the same directions
+               and widths
+Timing models  each model, timed in a wrapper, agrees with flat timing of
+               the netlist and its parasitics within 5 ps
+Keep-out       the LEF has no pin and no obstruction on M1 to M5 inside the
+               keep-out
+Constraints    the slack under each stand-alone SDC lies within 1 ps of
+               sign-off's
+=============  ==============================================================
+
+.. figure from the release run: largest difference of each timing model against flat timing, by corner
+.. figure from the release run: largest slack difference of skd_top_func.sdc and skd_top_shift.sdc against sign-off
+
+Pins
+----
+
+Signal pins lie on M4 along the west and east edges and on M5 along the north
+edge. The south edge has none, and no pin lies beside the keep-out. The
+supply pins are straps on M9 over the core. The table below is generated
+from the final layout by ``make pin-table``.
+
+.. include:: pins.rst
 
 Clocks and modes
 ----------------
@@ -25,17 +101,42 @@ Clock         Functional period    Shift period    Reaches
 Every clock carries 22 ps of setup and 8 ps of hold uncertainty. Timing uses
 derates of 5% early and late on cells and nets at the slow (SS, 0.63 V,
 100 C) and fast corners, and 10% on the SRAM, whose only timing view is a
-typical one. Figures that rest on that view are estimates.
+typical one.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean arrival of each clock at the macro's
+registers, so the SoC balances its tree to that point. The macro's clock pin
+is a sink whose insertion delay is the mean arrival below, and the registers
+of the color stage and tone mapping should be clocked when the macro's
+registers are. After the clock tree is built, the constraints take the
+clock pin of the register nearest the mean arrival as the reference.
+
+======  ==========  ======================================================
+Corner  ``clk``     Source
+======  ==========  ======================================================
+SS      231.4 ps    sign-off, run record "Second whole sign-off run"
+======  ==========  ======================================================
+
+.. figure from the release run: TT and FF rows for clk, read from skd_top_tt.lib and skd_top_ff.lib
+.. figure from the release run: ring_clk insertion delay at SS, TT and FF, read from the timing models
+
+Sign-off took its figure with the constraints' driving cell on ``clk``, which
+the timing models leave out.
+
+The registers on port paths lie within 18.9 ps of the mean at SS, against a
+limit of 37.0 ps in sign-off's clock check. The SRAMs are clocked about
+30 ps ahead of the registers' mean at SS, which gives their inputs hold
+margin at the fast corner (run record "Clock tree of the placed layout").
+That offset stays inside the macro and does not move the balance point.
 
 Port budgets
 ------------
 
 Each port belongs to one interface, which fixes its edge and its budget. A
 budget is the external delay that the macro allows the SoC, and it applies to
-both directions on the interface. Budgets count from the mean arrival of the
-clock at the macro's registers, so the SoC should balance its tree to that
-point. The constraints find the register nearest the mean arrival after the
-clock tree is built and take its clock pin as the reference.
+both directions on the interface.
 
 ==================  ====================================  =====  ============  =============
 Interface           Ports                                 Edge   Clock         Budget (func)
@@ -71,10 +172,11 @@ Drivers and loads
 Every input is driven by a ``BUFx4_ASAP7_75t_R``, the clocks included. It
 stands for the port buffer of a neighbouring block or of the SoC's clock and
 test distribution, which a mid-size buffer represents without flattering the
-macro's input slew. Each port also carries a load for the wire that leaves
-it. The loads count 0.17 fF per um of signal wire, the mean of the
-platform's routing layers, and about 0.5 fF for the pin of the receiving
-buffer.
+macro's input slew. The timing models were written without a driving cell on
+``clk``, so the slew at that pin comes from the SoC's own clock tree. Each
+port also carries a load for the wire that leaves it. The loads count
+0.17 fF per um of signal wire, the mean of the platform's routing layers,
+and about 0.5 fF for the pin of the receiving buffer.
 
 =====================  =========  ====================================================
 Ports                  Load       Reason
@@ -89,12 +191,33 @@ Ports                  Load       Reason
 Resets
 ------
 
-Both resets are active low and asynchronous. Each asserts at once and is
-released inside the macro through a two-stage synchronizer on its own clock,
-so the SoC may release them at any time. Each clock domain also sees the
-other domain's reset through a plain two-stage synchronizer, so that both
-sides of each crossing clear together. The minimum lengths are given in the
-interface specification, section Resets.
+Both resets are active low and asynchronous. Each asserts at once at the
+handshake outputs (``s_axis_tready`` and ``m_axis_tvalid`` for ``rst_n``,
+``ring_sdo`` for ``ring_rst_n``) and is released inside the macro through
+synchronizers on its own clock, so the SoC may release it at any time. Both
+clocks must run while either reset is asserted. The lengths below are those
+of the interface specification, section Resets.
+
+==============  =========================  ===================================
+Reset           Minimum length             First clock edge that acts
+==============  =========================  ===================================
+``rst_n``       16 ``clk`` cycles          the fourth ``clk`` edge after the
+                                           pin rises
+``ring_rst_n``  4 ``ring_clk`` cycles      the fourth ``ring_clk`` edge after
+                                           the pin rises
+==============  =========================  ===================================
+
+At power-up both resets must be asserted together, each for at least its
+minimum length with both clocks running. They may then be released in either
+order, because the outcome of each reset alone is defined. A core reset keeps
+the configuration, which belongs to the ring's reset domain, and a ring update
+made while ``rst_n`` is still low reaches the pending configuration as usual.
+After ``rst_n`` rises, ``s_axis_tready`` rises within five ``clk`` cycles and
+the block waits for a TUSER beat.
+
+Each clock domain also sees the other domain's reset through a plain
+two-stage synchronizer, so that both sides of each crossing clear together.
+The reset pins are timed as follows.
 
 ==============  ===============  ===============================
 Reset           Synchronized to  Timing
@@ -106,7 +229,7 @@ Reset           Synchronized to  Timing
 ==============  ===============  ===============================
 
 In scan mode the synchronizers are bypassed, so a reset reaches the registers
-directly from its port.
+directly from its port. Both resets are held inactive while the chains shift.
 
 Crossings inside the macro
 --------------------------
@@ -118,12 +241,115 @@ core period from launch to capture and their hold checks are cut. The SoC
 needs no constraint between ``clk`` and ``ring_clk`` for these paths, and
 should declare the two clocks asynchronous at its own level.
 
+Supplies and power
+------------------
+
+The macro has one supply, ``VDD``, and its ground, ``VSS``, with no power
+switch. Both are brought out as straps on M9 over the core, as the pin table
+gives, and the SoC's grid connects to every strap of both nets. Inside the
+macro the standard-cell rails on M1 and M2 are tied by vertical M5 straps,
+which also pick up the SRAMs' M4 supply pins, and a mesh on M8 and M9 joins
+M5 through via stacks (the specification, section Power grid).
+
+Static drop
+~~~~~~~~~~~
+
+The limit of 3% of the supply on each rail covers the SoC and the macro
+together, because their drops add. Sign-off measured the macro's own drop
+inside its grid, with 1.2 mW taken for each SRAM on top of the standard
+cells' workload power. The SoC's drop up to the macro's M9 straps must stay
+within the rest.
+
+======  ============  =====  ================
+Rail    Macro's drop  Limit  Left for the SoC
+======  ============  =====  ================
+VDD     0.81%         3%     2.19%
+VSS     1.01%         3%     1.99%
+======  ============  =====  ================
+
+Power
+~~~~~
+
+The workload figure is sign-off's. The two ratios are standard-cell power of
+the routed layout at TT, with extracted parasitics and the activity of the
+bench's runs on the final netlist. The views' ``power/`` folder gives each
+run by group.
+
+==============================  ========  ======================================
+Figure                          Value     Source
+==============================  ========  ======================================
+workload at TT                  72.1 mW   sign-off power, with 19.8 mW of it in
+                                          the twelve SRAMs
+idle against full load, TT      8.1%      the project's power ratio check
+quarter load against full load  37.3%     the same check
+==============================  ========  ======================================
+
+.. figure from the release run: power/ totals by group for the workload, quarter load and idle at TT and the workload at SS
+
+Keep-out
+--------
+
+The keep-out is left to the SoC's process monitor. It is one fifth of the die
+width by one quarter of its height at the core's south-east corner, widened to
+the site and row grid, and it reaches the die's south and east edges. In the
+final layout it spans x = 209.844 to 264.870 um and y = 0 to 46.440 um.
+
+The macro has no cells, rows, taps or supply shapes there, and no wire on M1
+to M5. The SoC may place the monitor's cells there and route them on M1 to
+M5, entering from the south or east edge. It brings its own rows, taps and
+supply connection for them, because the macro's rails stop at the keep-out's
+west edge. Above M5 the area belongs to the macro. Its signal wires may cross
+the keep-out on M6 and M7, and its supply mesh, the M9 pins included, runs
+over it on M8 and M9.
+
 Scan
 ----
 
 The flip-flops are stitched into 16 chains after placement. Chains 0 to 14
-hold the ``clk`` registers and chain 15 the ``ring_clk`` registers, so no chain
-crosses a clock. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
-scan flops of the platform have only an inverting output, so a chain may
-invert the data that it shifts. ``scan_en`` reaches every scan flop and every
-clock gate's test enable through its own buffer tree.
+hold the ``clk`` registers and chain 15 the ``ring_clk`` registers, so no
+chain crosses a clock. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. The flip-flops of the reset synchronizers are not on a
+chain. ``scan_en`` reaches every scan flip-flop and every clock gate's test
+enable through its own buffer tree. While ``scan_en`` is high the SRAM clocks
+stay gated off.
+
+The platform's scan flip-flop has only an inverted output, and each stage
+feeds the next stage's scan input from it. Counted from ``scan_in[n]``, every
+even-numbered flip-flop of a chain therefore holds the complement of the bit
+that was shifted in, and a bit reaches ``scan_out[n]`` after as many shifts as
+the chain is long, inverted when that length is odd. The project's scan flush
+simulation checks this through every chain of the final netlist. The order of
+the flip-flops in a chain is that of the scan connections in ``skd_top.v``.
+
+.. include:: scan_chains.rst
+
+Estimates
+---------
+
+The SRAM has a single timing view, typical at 0.70 V and 25 C, which serves
+every corner, and an abstract layout. Figures that rest on either are
+estimates:
+
+* setup and hold at the SRAM pins at SS and FF, which carry twice the
+  derate of the cells,
+* the SRAMs' share of power, 19.8 mW of the workload at TT, and the SRAM
+  lines of the power reports,
+* the static drop, which takes 1.2 mW for each SRAM,
+* DRC and LVS of the SRAMs, which the layout holds only as abstracts.
+
+What the views leave out
+------------------------
+
+* The SRAM's layout. ``skd_top.gds`` places ``fakeram_256x128`` twelve times
+  as an empty cell, and the platform gives only its LEF abstract and its
+  Liberty.
+* The SRAM's simulation model. The platform's model ORs each write into the
+  stored word and starts as X, so a simulation of ``skd_top.v`` takes the
+  project's own model, ``tb/models/fakeram_256x128.sv``, as sign-off does.
+* Metal fill. The flow adds filler and tap cells only.
+* Constraints for capture at the test clock. Capture rests on the functional
+  timing at 740.7 ps, which is stricter, and on the shift mode's timing of the
+  reset bypass.
+* Test patterns and a test protocol. The views give the chains, their lengths
+  and their inversion.
+* Power at FF, and parasitics at the typical corner.
