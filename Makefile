@@ -63,6 +63,7 @@ endif
 include scripts/scripts.mk
 include tools/checks.mk
 include scripts/pin_table.mk
+include flow/views.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)

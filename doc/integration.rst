@@ -34,10 +34,14 @@ the one that sign-off judged, and then checks them against each other.
        supply pins on M9, and obstructions by layer
      - the final layout
    * - ``skd_top_ss.lib``, ``skd_top_tt.lib``, ``skd_top_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C)
+     - functional timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+       and FF (0.77 V, 0 C)
      - the final netlist and its parasitics, each model written with its
        own corner alone loaded and with no driving cell on ``clk``
+   * - ``skd_top_shift_ss.lib``, ``skd_top_shift_tt.lib``,
+       ``skd_top_shift_ff.lib``
+     - timing models of the shift mode, whose arcs and periods differ
+     - as the functional models
    * - ``skd_top.v``
      - the netlist
      - the final layout
@@ -47,14 +51,29 @@ the one that sign-off judged, and then checks them against each other.
    * - ``skd_top_slow.spef``, ``skd_top_fast.spef``
      - parasitics at the slow and fast corners
      - extraction of the final layout
-   * - ``skd_top_func.sdc``, ``skd_top_shift.sdc``
-     - the constraints of each mode, each complete in one file
-     - the project's constraints by mode
+   * - ``skd_top_func_ss.sdc`` to ``skd_top_shift_ff.sdc``
+     - the constraints of each mode at each corner, each complete in one
+       file
+     - the project's constraints by mode, read on the routed layout with
+       one corner loaded
    * - ``power/``
      - power by group for the workload, quarter load and idle at TT, and for
        the workload at SS, with the SRAM figures marked as estimates
      - the final layout and its parasitics, with the activity of the bench's
        runs on the final netlist
+
+The port budgets count from the mean clock arrival of the registers, which
+the constraints resolve to the clock pin of the register nearest that mean.
+That register differs between corners, so each mode has one file for each
+corner, as each corner is a session of its own in sign-off. The files of one
+mode differ only in these reference pins.
+
+The timing models carry the clock insertion delay of each clock pin and the
+setup, hold and clock-to-output arcs of the ports. The check of the views
+times them in a wrapper with the block's derates of 5%. The model writer propagates the slew of each
+path, while sign-off's timer takes the worst slew at a pin over all arcs
+into it, so a port path through a gate whose other input has a slow edge
+reads a few picoseconds better in the model than in flat timing.
 
 ``make views`` fails when any of the checks below fails.
 

@@ -1,0 +1,247 @@
+VIEWS_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# hand-off views of the routed layout that sign-off judges
+SIGNOFF_LAYOUT ?= $(FLOW_RESULTS)
+SIGNOFF_REPORT ?= $(BUILD)/signoff/skd/report.json
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func shift
+
+VIEWS_ODB = $(SIGNOFF_LAYOUT)/6_final.odb
+VIEWS_DEF = $(SIGNOFF_LAYOUT)/6_final.def
+VIEWS_NETLIST = $(VIEWS_DIR)/skd_top.v
+VIEWS_SPEF = $(VIEWS_DIR)/skd_top_slow.spef $(VIEWS_DIR)/skd_top_fast.spef
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/skd_top_$(mode)_$(corner).sdc))
+VIEWS_FUNC_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/skd_top_$(corner).lib)
+VIEWS_SHIFT_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/skd_top_shift_$(corner).lib)
+VIEWS_POWER = $(addprefix $(VIEWS_DIR)/power/,workload_tt.rpt quarter_tt.rpt idle_tt.rpt workload_ss.rpt)
+VIEWS_FILES = $(VIEWS_DIR)/skd_top.gds $(VIEWS_DIR)/skd_top.lef $(VIEWS_NETLIST) $(VIEWS_DIR)/skd_top_pg.v \
+	$(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_FUNC_MODELS) $(VIEWS_SHIFT_MODELS) $(VIEWS_POWER)
+
+VIEWS_OPENROAD = openroad -no_init -exit -threads $(VIEWS_THREADS)
+VIEWS_STA = sta -no_splash -exit -threads $(VIEWS_THREADS)
+
+# libraries of one corner (SS, TT or FF)
+# The clock gates' output arc holds only while ENA or SE is high, and the
+# timer passes no clock edge through a gate whose SE is held at 1, as
+# scan_en holds it in shift. Every register behind a gate would go untimed,
+# so the views read copies of the sequential libraries without that
+# condition.
+VIEWS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEWS_LIBERTY = $(VIEWS_WORK)/liberty
+VIEWS_SEQ_LIBS = $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,$(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+views_libs = $(foreach vt,LVT RVT SLVT, \
+  $(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(VIEWS_LIB_DIR)/fakeram_256x128.lib
+views_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# The slow and the typical corner read the slow parasitics, the fast corner
+# the fast ones.
+views_spef = $(VIEWS_DIR)/skd_top_$(if $(filter ff,$(1)),fast,slow).spef
+
+.PHONY: views check-views check-views-fails
+.SECONDARY: $(foreach run,workload quarter idle,$(VIEWS_WORK)/sim/power/$(run).vcd)
+
+views: check-views
+
+# The layout tool runs with the views' own thread count, which the flow
+# stages behind them do not inherit.
+$(VIEWS_FILES): private FLOW_THREADS = $(VIEWS_THREADS)
+
+$(VIEWS_LIBERTY)/%.lib: $(VIEWS_LIB_DIR)/%.lib $(call content,scripts/views_liberty.py)
+	mkdir -p $(@D)
+	python3 scripts/views_liberty.py < $< > $@
+
+# layout
+$(VIEWS_DIR)/skd_top.gds: $(SIGNOFF_LAYOUT)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/skd_top.lef: $(VIEWS_ODB) $(call content,$(VIEWS_SCRIPTS)/views_lef.tcl)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_ODB=$< VIEWS_LEF=$@ VIEWS_KEEPOUT=$(VIEWS_WORK)/keepout.txt \
+	  $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
+
+# netlists, with and without supplies
+$(VIEWS_NETLIST) $(VIEWS_DIR)/skd_top_pg.v &: $(VIEWS_ODB) $(call content,$(VIEWS_SCRIPTS)/views_netlist.tcl)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_ODB=$< VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_NETLIST_PG=$(VIEWS_DIR)/skd_top_pg.v \
+	  $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_netlist.tcl > $(VIEWS_WORK)/netlist.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/netlist.log; exit 1; }
+
+# parasitics
+# The layout tool's extraction gave 10% more capacitance than sign-off's, so
+# the open extractor runs the same rules on the DEF, as sign-off does. ASAP7's
+# rules hold one model, so the fast corner's file equals the slow one's.
+$(VIEWS_DIR)/skd_top_slow.spef: $(VIEWS_DEF) $(call content,$(VIEWS_SCRIPTS)/views_spef.tcl)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_LEFS="$(FLOW_LEFS)" VIEWS_DEF=$< VIEWS_SPEF=$@ VIEWS_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  VIEWS_RC_ESTIMATES=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 || { tail -20 $(VIEWS_WORK)/spef.log; exit 1; }
+
+$(VIEWS_DIR)/skd_top_fast.spef: $(VIEWS_DIR)/skd_top_slow.spef
+	cp $< $@
+
+# constraints by mode, resolved on the routed layout
+define views_sdc_rule
+$(VIEWS_DIR)/skd_top_$(1)_$(2).sdc: constraints/$(1).sdc constraints/skd.sdc $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SEQ_LIBS) \
+  $(call content,$(VIEWS_SCRIPTS)/views_sdc.tcl)
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_LIBS="$(call views_libs,$(call views_corner,$(2)))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call views_spef,$(2)) \
+	  VIEWS_CONSTRAINTS=constraints/$(1).sdc VIEWS_SDC=$$@ \
+	  $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/sdc_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
+
+# timing models, one session for each mode and corner
+VIEWS_MODEL = VIEWS_ODB=$(VIEWS_ODB) $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_model.tcl
+
+$(VIEWS_FUNC_MODELS): $(VIEWS_DIR)/skd_top_%.lib: $(VIEWS_DIR)/skd_top_func_%.sdc $(VIEWS_SPEF) $(VIEWS_ODB) $(VIEWS_SEQ_LIBS) \
+  $(call content,$(VIEWS_SCRIPTS)/views_model.tcl)
+	VIEWS_LIBS="$(call views_libs,$(call views_corner,$*))" VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$< \
+	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_func_$*.sdc VIEWS_LIBRARY=skd_top_$* VIEWS_MODEL=$@ \
+	  $(VIEWS_MODEL) > $(VIEWS_WORK)/model_func_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_func_$*.log; exit 1; }
+
+$(VIEWS_SHIFT_MODELS): $(VIEWS_DIR)/skd_top_shift_%.lib: $(VIEWS_DIR)/skd_top_shift_%.sdc $(VIEWS_SPEF) $(VIEWS_ODB) $(VIEWS_SEQ_LIBS) \
+  $(call content,$(VIEWS_SCRIPTS)/views_model.tcl)
+	VIEWS_LIBS="$(call views_libs,$(call views_corner,$*))" VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$< \
+	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_shift_$*.sdc VIEWS_LIBRARY=skd_top_shift_$* VIEWS_MODEL=$@ \
+	  $(VIEWS_MODEL) > $(VIEWS_WORK)/model_shift_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_shift_$*.log; exit 1; }
+
+# power
+# The simulator's rule for the activity dumps is used once more, on the
+# netlist of the layout that sign-off judges and in a folder of the views.
+# In that second run the simulator's rule comes first and is the one taken.
+VIEWS_SIM = $(VIEWS_WORK)/sim
+
+$(VIEWS_SIM)/power/%.vcd: $(SIGNOFF_LAYOUT)/6_final.v
+	$(MAKE) --no-print-directory CHECK_DIR=$(VIEWS_SIM) CHECK_NETLIST=$< $@
+
+VIEWS_POWER_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/skd_top_slow.spef \
+  VIEWS_SCOPE=power_dump/bench/dut $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_power.tcl
+VIEWS_POWER_INPUTS = $(VIEWS_ODB) $(VIEWS_SEQ_LIBS) $(VIEWS_DIR)/skd_top_slow.spef \
+  $(call content,$(VIEWS_SCRIPTS)/views_power.tcl)
+
+$(VIEWS_DIR)/power/%_tt.rpt: $(VIEWS_SIM)/power/%.vcd $(VIEWS_DIR)/skd_top_func_tt.sdc $(VIEWS_POWER_INPUTS)
+	mkdir -p $(@D)
+	VIEWS_LIBS="$(call views_libs,TT)" VIEWS_SDC=$(VIEWS_DIR)/skd_top_func_tt.sdc VIEWS_ACTIVITY=$< VIEWS_REPORT=$@ VIEWS_TITLE="$* run at the typical corner" \
+	  $(VIEWS_POWER_RUN) > $(VIEWS_WORK)/power_$*_tt.log 2>&1 || { tail -20 $(VIEWS_WORK)/power_$*_tt.log; exit 1; }
+
+$(VIEWS_DIR)/power/%_ss.rpt: $(VIEWS_SIM)/power/%.vcd $(VIEWS_DIR)/skd_top_func_ss.sdc $(VIEWS_POWER_INPUTS)
+	mkdir -p $(@D)
+	VIEWS_LIBS="$(call views_libs,SS)" VIEWS_SDC=$(VIEWS_DIR)/skd_top_func_ss.sdc VIEWS_ACTIVITY=$< VIEWS_REPORT=$@ VIEWS_TITLE="$* run at the slow corner" \
+	  $(VIEWS_POWER_RUN) > $(VIEWS_WORK)/power_$*_ss.log 2>&1 || { tail -20 $(VIEWS_WORK)/power_$*_ss.log; exit 1; }
+
+# check of the views
+# The layout tool's timer gave 6.1 ps of setup slack where sign-off's gave
+# 22.7 ps, so the timing of the check runs in the open timer that sign-off
+# uses.
+VIEWS_CHECK = $(VIEWS_WORK)/check
+VIEWS_CASES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_SLACK = $(foreach case,$(VIEWS_CASES),$(VIEWS_CHECK)/slack_$(case).txt)
+VIEWS_PORT_SLACK = $(foreach case,$(VIEWS_CASES),$(VIEWS_CHECK)/model_$(case).txt $(VIEWS_CHECK)/flat_$(case).txt)
+
+views_mode = $(word 1,$(subst _, ,$(1)))
+views_case_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_CHECK)/slack_%.txt: $(VIEWS_DIR)/skd_top_%.sdc $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SEQ_LIBS) $(call content,$(VIEWS_SCRIPTS)/views_slack.tcl)
+	mkdir -p $(@D)
+	VIEWS_LIBS="$(call views_libs,$(call views_corner,$(call views_case_corner,$*)))" VIEWS_NETLIST=$(VIEWS_NETLIST) \
+	  VIEWS_SDC=$< VIEWS_SPEF=$(call views_spef,$(call views_case_corner,$*)) \
+	  VIEWS_REPORT=$@ $(VIEWS_STA) $(VIEWS_SCRIPTS)/views_slack.tcl > $(VIEWS_CHECK)/slack_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/slack_$*.log; exit 1; }
+
+# wrapper with a register at each port, clocked by the port's clock
+# The flat run puts the same registers into the netlist, and into the
+# parasitics of the port's wire, which in a wrapper of the netlist would end
+# at the block's port and be lost.
+$(VIEWS_CHECK)/wrapper_%.v $(VIEWS_CHECK)/wrapper_%.sdc $(VIEWS_CHECK)/ports_%.txt: \
+  $(VIEWS_DIR)/skd_top_%_ss.sdc $(VIEWS_NETLIST) $(call content,scripts/views_wrapper.py scripts/views_ports.py)
+	mkdir -p $(@D)
+	python3 scripts/views_wrapper.py --netlist $(VIEWS_NETLIST) --sdc $< --verilog $(VIEWS_CHECK)/wrapper_$*.v \
+	  --constraints $(VIEWS_CHECK)/wrapper_$*.sdc --ports $(VIEWS_CHECK)/ports_$*.txt
+
+$(VIEWS_CHECK)/flat_%.v $(VIEWS_CHECK)/flat_%_slow.spef $(VIEWS_CHECK)/flat_%_fast.spef: $(VIEWS_CHECK)/ports_%.txt \
+  $(VIEWS_NETLIST) $(VIEWS_SPEF) $(call content,scripts/views_flat.py)
+	python3 scripts/views_flat.py --netlist $(VIEWS_NETLIST) --ports $< --verilog $(VIEWS_CHECK)/flat_$*.v \
+	  --spef $(VIEWS_DIR)/skd_top_slow.spef $(VIEWS_CHECK)/flat_$*_slow.spef \
+	  --spef $(VIEWS_DIR)/skd_top_fast.spef $(VIEWS_CHECK)/flat_$*_fast.spef
+
+# port slack in the wrapper, with the model and with the netlist
+define views_port_rules
+$(VIEWS_CHECK)/model_$(1)_$(2).txt: $(VIEWS_DIR)/skd_top_$(if $(filter shift,$(1)),shift_)$(2).lib \
+  $(VIEWS_CHECK)/wrapper_$(1).v $(VIEWS_SEQ_LIBS) $(call content,$(VIEWS_SCRIPTS)/views_wrapper.tcl)
+	VIEWS_BLOCK=model VIEWS_MODEL=$$< VIEWS_WRAPPER=$(VIEWS_CHECK)/wrapper_$(1).v VIEWS_REPORT=$$@ \
+	  $(call views_wrapper_run,$(1),$(2)) > $(VIEWS_CHECK)/model_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/model_$(1)_$(2).log; exit 1; }
+
+$(VIEWS_CHECK)/flat_$(1)_$(2).txt: $(VIEWS_CHECK)/flat_$(1).v $(VIEWS_CHECK)/wrapper_$(1).sdc $(VIEWS_SEQ_LIBS) \
+  $(call content,$(VIEWS_SCRIPTS)/views_wrapper.tcl)
+	VIEWS_BLOCK=flat VIEWS_WRAPPER=$(VIEWS_CHECK)/flat_$(1).v \
+	  VIEWS_SPEF=$(VIEWS_CHECK)/flat_$(1)_$(if $(filter ff,$(2)),fast,slow).spef VIEWS_REPORT=$$@ \
+	  $(call views_wrapper_run,$(1),$(2)) > $(VIEWS_CHECK)/flat_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/flat_$(1)_$(2).log; exit 1; }
+endef
+
+views_wrapper_run = VIEWS_WRAPPER_SDC=$(VIEWS_CHECK)/wrapper_$(1).sdc VIEWS_PORTS=$(VIEWS_CHECK)/ports_$(1).txt \
+  VIEWS_LIBS="$(call views_libs,$(call views_corner,$(2)))" $(VIEWS_STA) $(VIEWS_SCRIPTS)/views_wrapper.tcl
+
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_port_rules,$(mode),$(corner)))))
+
+CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_CHECK) --keepout $(VIEWS_WORK)/keepout.txt \
+  --signoff $(SIGNOFF_REPORT) --layout-def $(VIEWS_DEF) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
+
+.SECONDARY: $(foreach mode,$(VIEWS_MODES),$(addprefix $(VIEWS_CHECK)/, \
+  wrapper_$(mode).v wrapper_$(mode).sdc ports_$(mode).txt flat_$(mode).v flat_$(mode)_slow.spef flat_$(mode)_fast.spef))
+
+check-views: $(VIEWS_FILES) $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
+	$(CHECK_VIEWS)
+
+# Each damaged copy must fail its own part of the check.
+VIEWS_FAILS = $(VIEWS_WORK)/fails
+VIEWS_DAMAGE = python3 scripts/views_damage.py
+
+check-views-fails: $(VIEWS_FILES) $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
+	rm -rf $(VIEWS_FAILS)
+	mkdir -p $(VIEWS_FAILS)
+
+	$(VIEWS_DAMAGE) rename-pin ring_sdi ring_sdx < $(VIEWS_DIR)/skd_top_ss.lib > $(VIEWS_FAILS)/skd_top_ss.lib
+	if $(CHECK_VIEWS) --only ports --replace $(VIEWS_FAILS)/skd_top_ss.lib > $(VIEWS_FAILS)/renamed.log; then \
+	  echo "the check passed a model with ring_sdi renamed"; exit 1; \
+	fi
+	grep 'FAIL ports skd_top_ss.lib.*ring_sdi' $(VIEWS_FAILS)/renamed.log
+	echo "the check failed the model with ring_sdi renamed, as it must"
+
+	$(VIEWS_DAMAGE) shift-arc s_axis_tvalid setup_rising 10 < $(VIEWS_DIR)/skd_top_ss.lib > $(VIEWS_FAILS)/shifted_ss.lib
+	VIEWS_BLOCK=model VIEWS_MODEL=$(VIEWS_FAILS)/shifted_ss.lib VIEWS_WRAPPER=$(VIEWS_CHECK)/wrapper_func.v \
+	  VIEWS_REPORT=$(VIEWS_FAILS)/model_func_ss.txt $(call views_wrapper_run,func,ss) > $(VIEWS_FAILS)/model_func_ss.log 2>&1
+	if $(CHECK_VIEWS) --only wrapper --replace $(VIEWS_FAILS)/model_func_ss.txt > $(VIEWS_FAILS)/shifted.log; then \
+	  echo "the check passed a model with an arc shifted by 10 ps"; exit 1; \
+	fi
+	grep 'FAIL wrapper func ss s_axis_tvalid setup' $(VIEWS_FAILS)/shifted.log
+	echo "the check failed the model with an arc shifted by 10 ps, as it must"
+
+	$(VIEWS_DAMAGE) obstruct M3 $(VIEWS_WORK)/keepout.txt < $(VIEWS_DIR)/skd_top.lef > $(VIEWS_FAILS)/skd_top.lef
+	if $(CHECK_VIEWS) --only keepout --replace $(VIEWS_FAILS)/skd_top.lef > $(VIEWS_FAILS)/obstructed.log; then \
+	  echo "the check passed an abstract with an M3 obstruction in the keep-out"; exit 1; \
+	fi
+	grep 'FAIL keepout obstruction M3' $(VIEWS_FAILS)/obstructed.log
+	echo "the check failed the abstract with an M3 obstruction in the keep-out, as it must"
+
+	$(VIEWS_DAMAGE) period clk 700 < $(VIEWS_DIR)/skd_top_func_ss.sdc > $(VIEWS_FAILS)/skd_top_func_ss.sdc
+	VIEWS_LIBS="$(call views_libs,SS)" VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SDC=$(VIEWS_FAILS)/skd_top_func_ss.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/skd_top_slow.spef VIEWS_REPORT=$(VIEWS_FAILS)/slack_func_ss.txt \
+	  $(VIEWS_STA) $(VIEWS_SCRIPTS)/views_slack.tcl > $(VIEWS_FAILS)/slack_func_ss.log 2>&1
+	if $(CHECK_VIEWS) --only slack --replace $(VIEWS_FAILS)/slack_func_ss.txt > $(VIEWS_FAILS)/period.log; then \
+	  echo "the check passed constraints with a 700 ps clock"; exit 1; \
+	fi
+	grep 'FAIL slack func ss setup' $(VIEWS_FAILS)/period.log
+	echo "the check failed the constraints with a 700 ps clock, as it must"

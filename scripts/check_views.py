@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import sys
+
+import views_ports
+
+PORT_LIMIT_PS = 5.0
+SLACK_LIMIT_PS = 1.0
+KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4", "M5"}
+SUPPLY_LAYER = "M9"
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def fail(self, part, text):
+        self.failures += 1
+        print(f"FAIL {part} {text}")
+
+    def note(self, part, text):
+        print(f"note {part} {text}")
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def compare_ports(check, view, ports, reference):
+    for name in sorted(set(reference) - set(ports)):
+        check.fail("ports", f"{view}: missing {name}")
+    for name in sorted(set(ports) - set(reference)):
+        check.fail("ports", f"{view}: {name} is not a port of the netlist")
+    for name in sorted(set(ports) & set(reference)):
+        if ports[name] != reference[name]:
+            check.fail("ports", f"{view}: {name} is {ports[name]}, the netlist has {reference[name]}")
+    have = views_ports.widths(ports)
+    want = views_ports.widths(reference)
+    for base in sorted(set(have) & set(want)):
+        if have[base][1] != want[base][1]:
+            check.fail("ports", f"{view}: {base} has {have[base][1]} bits, the netlist {want[base][1]}")
+
+
+def check_ports(check, files, modes):
+    reference = views_ports.verilog_ports(files["skd_top.v"], "skd_top")
+    print(f"netlist: {len(reference)} port bits, {len(views_ports.widths(reference))} ports")
+
+    size, pins, shapes, _ = views_ports.lef_ports(files["skd_top.lef"], "skd_top")
+    signals = {name: pin["direction"] for name, pin in pins.items() if pin["use"] in ("SIGNAL", "CLOCK")}
+    compare_ports(check, "skd_top.lef", signals, reference)
+    layers = {}
+    for name, layer, _ in shapes:
+        layers.setdefault(name, set()).add(layer)
+    for name in sorted(signals):
+        if not layers.get(name):
+            check.fail("ports", f"skd_top.lef: pin {name} has no shape")
+    for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        if supply not in pins or pins[supply]["use"] != use:
+            check.fail("ports", f"skd_top.lef: no {use.lower()} pin {supply}")
+        elif layers.get(supply) != {SUPPLY_LAYER}:
+            check.fail("ports", f"skd_top.lef: {supply} lies on {sorted(layers.get(supply, []))}, not on {SUPPLY_LAYER} alone")
+    used = sorted({layer for name in signals for layer in layers.get(name, [])})
+    print(f"skd_top.lef: {size[0]} x {size[1]} um, signal pins on {' '.join(used)}, supplies on {SUPPLY_LAYER}")
+
+    supplied = views_ports.verilog_ports(files["skd_top_pg.v"], "skd_top")
+    for supply in ("VDD", "VSS"):
+        if supply not in supplied:
+            check.fail("ports", f"skd_top_pg.v: no supply port {supply}")
+    compare_ports(check, "skd_top_pg.v", {k: v for k, v in supplied.items() if k not in ("VDD", "VSS")}, reference)
+
+    for name in sorted(files):
+        if name.endswith(".lib"):
+            compare_ports(check, name, views_ports.liberty_ports(files[name], "skd_top"), reference)
+
+    directions = {
+        "set_input_delay": "input", "set_driving_cell": "input", "create_clock": "input", "set_case_analysis": "input",
+        "set_output_delay": "output",
+    }
+    for name in sorted(files):
+        if not name.endswith(".sdc"):
+            continue
+        used = views_ports.sdc_ports(files[name])
+        for port in sorted(used):
+            if port not in reference:
+                check.fail("ports", f"{name}: names {port}, which is not a port of the netlist")
+                continue
+            for command in sorted(used[port]):
+                if directions.get(command, reference[port]) != reference[port]:
+                    check.fail("ports", f"{name}: {command} on {port}, which is an {reference[port]}")
+        for port in sorted(set(reference) - set(used)):
+            check.note("ports", f"{name}: {port} is not named")
+        print(f"{name}: {len(used)} ports named")
+
+
+def check_keepout(check, files):
+    size, pins, shapes, obstructions = views_ports.lef_ports(files["skd_top.lef"], "skd_top")
+    width, height = size
+    boxes = [(width - width / 5, 0.0, width, height / 4)]
+    try:
+        for line in open(files["keepout"]):
+            if line.strip():
+                boxes.append(tuple(float(value) for value in line.split()))
+    except OSError as error:
+        check.fail("keepout", f"no keep-out from the layout: {error}")
+    if len(boxes) < 2:
+        check.fail("keepout", "the layout names no keep-out")
+    for box in boxes:
+        print(f"keep-out: {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} um, no pin or obstruction on M1 to M5")
+    for name, layer, shape in shapes:
+        if layer in KEEPOUT_LAYERS and any(overlaps(shape, box) for box in boxes):
+            check.fail("keepout", f"pin {name} {layer} at {shape}")
+    for layer, shape in obstructions:
+        if layer in KEEPOUT_LAYERS and any(overlaps(shape, box) for box in boxes):
+            check.fail("keepout", f"obstruction {layer} at {shape}")
+
+
+def read_port_slack(path):
+    slack = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) != 3:
+            raise ValueError(f"{path}: unread line: {line.rstrip()}")
+        slack[words[0]] = [None if word == "none" else float(word) for word in words[1:]]
+    if not slack:
+        raise ValueError(f"{path}: no port")
+    return slack
+
+
+def check_wrapper(check, files, modes, corners):
+    print(f"port slack, model against netlist in the wrapper (limit {PORT_LIMIT_PS} ps)")
+    for mode in modes:
+        for corner in corners:
+            model = read_port_slack(files[f"model_{mode}_{corner}.txt"])
+            flat = read_port_slack(files[f"flat_{mode}_{corner}.txt"])
+            for port in sorted(set(model) ^ set(flat)):
+                check.fail("wrapper", f"{mode} {corner} {port} is timed in one run only")
+            worst = {"setup": (0.0, ""), "hold": (0.0, "")}
+            untimed = []
+            for port in sorted(set(model) & set(flat)):
+                for index, side in enumerate(("setup", "hold")):
+                    a, b = model[port][index], flat[port][index]
+                    if a is None and b is None:
+                        if side == "setup":
+                            untimed.append(port)
+                        continue
+                    if a is None or b is None:
+                        check.fail("wrapper", f"{mode} {corner} {port} {side} has a path with "
+                                   f"{'the netlist' if a is None else 'the model'} alone")
+                        continue
+                    difference = a - b
+                    if abs(difference) > abs(worst[side][0]):
+                        worst[side] = (difference, port)
+                    if abs(difference) > PORT_LIMIT_PS:
+                        check.fail("wrapper", f"{mode} {corner} {port} {side} model {a:.2f} netlist {b:.2f} ps")
+            print(f"  {mode} {corner}: {len(model)} ports, worst setup {worst['setup'][0]:+.2f} ps ({worst['setup'][1]}), "
+                  f"worst hold {worst['hold'][0]:+.2f} ps ({worst['hold'][1]})")
+            if untimed:
+                check.note("wrapper", f"{mode} {corner}: no path in either run: {' '.join(untimed)}")
+
+
+def check_slack(check, files, modes, corners, report, layout):
+    data = json.load(open(report))
+    figures = data.get("figures", {})
+    digest = hashlib.sha256(open(layout, "rb").read()).hexdigest()
+    judged = [path for path, value in data.get("inputs", {}).items() if value == digest]
+    if not judged:
+        check.fail("slack", f"{report} is not of the layout {layout}")
+    print(f"fresh sessions against sign-off's report (limit {SLACK_LIMIT_PS} ps)")
+    for mode in modes:
+        for corner in corners:
+            found = {}
+            for line in open(files[f"slack_{mode}_{corner}.txt"]):
+                words = line.split()
+                if len(words) != 2 or words[0] not in ("setup", "hold"):
+                    raise ValueError(f"slack_{mode}_{corner}.txt: unread line: {line.rstrip()}")
+                found[words[0]] = float(words[1])
+            for side in ("setup", "hold"):
+                key = f"{side}_slack_{mode}_{corner.upper()}_ns"
+                if side not in found:
+                    check.fail("slack", f"{mode} {corner} {side}: the fresh session gave none")
+                    continue
+                if key not in figures:
+                    check.fail("slack", f"{mode} {corner} {side}: sign-off's report has no {key}")
+                    continue
+                signoff = figures[key] * 1000.0
+                difference = found[side] - signoff
+                print(f"  {mode} {corner} {side}: {found[side]:.2f} ps, sign-off {signoff:.2f} ps, {difference:+.2f} ps")
+                if abs(difference) > SLACK_LIMIT_PS:
+                    check.fail("slack", f"{mode} {corner} {side} {found[side]:.2f} ps against sign-off's {signoff:.2f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--keepout", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--layout-def", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--only", action="append", choices=("ports", "keepout", "wrapper", "slack"))
+    parser.add_argument("--replace", action="append", default=[])
+    args = parser.parse_args()
+
+    files = {"keepout": args.keepout}
+    for name in ["skd_top.lef", "skd_top.v", "skd_top_pg.v"]:
+        files[name] = os.path.join(args.views, name)
+    for mode in args.modes:
+        for corner in args.corners:
+            files[f"skd_top_{mode}_{corner}.sdc"] = os.path.join(args.views, f"skd_top_{mode}_{corner}.sdc")
+            model = f"skd_top_{'shift_' if mode != 'func' else ''}{corner}.lib"
+            files[model] = os.path.join(args.views, model)
+            for kind in ("model", "flat", "slack"):
+                files[f"{kind}_{mode}_{corner}.txt"] = os.path.join(args.work, f"{kind}_{mode}_{corner}.txt")
+    for path in args.replace:
+        name = os.path.basename(path)
+        if name not in files:
+            sys.exit(f"--replace {path}: no view or result of that name")
+        print(f"{name} is replaced by {path}")
+        files[name] = path
+
+    parts = args.only or ["ports", "keepout", "wrapper", "slack"]
+    check = Check()
+    try:
+        if "ports" in parts:
+            check_ports(check, files, args.modes)
+        if "keepout" in parts:
+            check_keepout(check, files)
+        if "wrapper" in parts:
+            check_wrapper(check, files, args.modes, args.corners)
+        if "slack" in parts:
+            check_slack(check, files, args.modes, args.corners, args.signoff, args.layout_def)
+    except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
+        check.fail("read", str(error))
+
+    if check.failures:
+        print(f"VIEWS FAIL: {check.failures} failures in {' '.join(parts)}")
+        sys.exit(1)
+    print(f"VIEWS PASS: {' '.join(parts)}")
+
+
+if __name__ == "__main__":
+    main()
