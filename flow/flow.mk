@@ -212,9 +212,9 @@ runs/placed.png: $(PLACED_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_MK_DIR)/picture.tcl
 	convert $(FLOW_REPORTS)/placed.png -resize 900x -colors 16 $@
 
-# The routed picture is drawn from the GDS, M2 to M7, since the layout
-# viewer leaves out wires at the scale of the whole die.
-runs/routed.png: $(FLOW_RESULTS)/6_final.gds
+# The routed picture is drawn from the GDS that sign-off judges, M2 to M7,
+# since the layout viewer leaves out wires at the scale of the whole die.
+runs/routed.png: $(SIGNOFF_LAYOUT)/6_final.gds
 	mkdir -p $(FLOW_REPORTS)
 	GDS_FILE=$< LAYER_PROPERTIES=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_LAYERS="20 30 40 50 60 70" \
 	  IMAGE_FILE=$(abspath $(FLOW_REPORTS)/routed.png) $(PYTHON_EXE) $(FLOW_MK_DIR)/picture_gds.py
