@@ -11,7 +11,7 @@ monitor.
 
 These notes give what the SoC needs to place, connect, constrain and test the
 macro, as the macro was closed. Sign-off figures below are those of the
-signed-off layout, recorded in the run record "Second whole sign-off run".
+signed-off layout, recorded in the run record "Third whole sign-off run".
 
 Hand-off views
 --------------
@@ -90,8 +90,13 @@ Constraints    the slack under each stand-alone SDC lies within 1 ps of
                sign-off's
 =============  ==============================================================
 
-.. figure from the release run: largest difference of each timing model against flat timing, by corner
-.. figure from the release run: largest slack difference of skd_top_func.sdc and skd_top_shift.sdc against sign-off
+In the release run the constraints of every mode and corner gave sign-off's
+worst slack within 0.46 ps. The timing models agreed with flat timing
+within 5 ps at every port except ``m_axis_tvalid``, ``ring_update``,
+``scan_in[10]`` and ``scan_in[15]``, where they differ by up to 11.2 ps
+(``m_axis_tvalid`` setup at SS, 11.2 ps better in the model). The check
+therefore fails. The SoC should time these four ports flat, or allow 12 ps
+of margin on them.
 
 Pins
 ----
@@ -132,19 +137,20 @@ of the color stage and tone mapping should be clocked when the macro's
 registers are. After the clock tree is built, the constraints take the
 clock pin of the register nearest the mean arrival as the reference.
 
-======  ==========  ======================================================
-Corner  ``clk``     Source
-======  ==========  ======================================================
-SS      231.4 ps    sign-off, run record "Second whole sign-off run"
-======  ==========  ======================================================
+======  ==========  ============
+Corner  ``clk``     ``ring_clk``
+======  ==========  ============
+SS      235.5 ps    145.8 ps
+TT      180.9 ps    111.5 ps
+FF      151.9 ps    93.6 ps
+======  ==========  ============
 
-.. figure from the release run: TT and FF rows for clk, read from skd_top_tt.lib and skd_top_ff.lib
-.. figure from the release run: ring_clk insertion delay at SS, TT and FF, read from the timing models
-
+The figures are the mean arrival of each clock at its registers in
+functional mode, as sign-off measured them in the third whole run.
 Sign-off took its figure with the constraints' driving cell on ``clk``, which
 the timing models leave out.
 
-The registers on port paths lie within 18.9 ps of the mean at SS, against a
+The registers on port paths lie within 12.7 ps of the mean at SS, against a
 limit of 37.0 ps in sign-off's clock check. The SRAMs are clocked about
 30 ps ahead of the registers' mean at SS, which gives their inputs hold
 margin at the fast corner (run record "Clock tree of the placed layout").
@@ -282,8 +288,8 @@ within the rest.
 ======  ============  =====  ================
 Rail    Macro's drop  Limit  Left for the SoC
 ======  ============  =====  ================
-VDD     0.81%         3%     2.19%
-VSS     1.01%         3%     1.99%
+VDD     0.87%         3%     2.13%
+VSS     0.84%         3%     2.16%
 ======  ============  =====  ================
 
 Power
@@ -297,13 +303,26 @@ run by group.
 ==============================  ========  ======================================
 Figure                          Value     Source
 ==============================  ========  ======================================
-workload at TT                  72.1 mW   sign-off power, with 19.8 mW of it in
+workload at TT                  72.3 mW   sign-off power, with 19.8 mW of it in
                                           the twelve SRAMs
 idle against full load, TT      8.1%      the project's power ratio check
 quarter load against full load  37.3%     the same check
 ==============================  ========  ======================================
 
-.. figure from the release run: power/ totals by group for the workload, quarter load and idle at TT and the workload at SS
+The views' power reports of the release run give, by group:
+
+============================  =========  =======  ==========  ==========  =======
+Run                           Registers  Logic    Clock tree  SRAMs       Total
+============================  =========  =======  ==========  ==========  =======
+workload, TT                  24.5 mW    16.8 mW  11.2 mW     5.4 mW      57.9 mW
+quarter load, TT              8.2 mW     5.4 mW   6.2 mW      2.7 mW      22.4 mW
+idle, TT                      0.7 mW     0.1 mW   3.7 mW      1.6 mW      5.9 mW
+workload, SS                  20.4 mW    14.8 mW  9.6 mW      5.4 mW      50.1 mW
+============================  =========  =======  ==========  ==========  =======
+
+The SRAM column is what the SRAM's Liberty gives and is an estimate.
+Sign-off's workload figure adds the 1.2 mW for each SRAM that the
+specification assumes, which makes 72.3 mW.
 
 Keep-out
 --------

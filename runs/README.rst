@@ -35,6 +35,10 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `pdn drc`_                routing     +19.9     0.0         +6.7   3         0    27,788      72,459
 `signoff 1`_              sign-off    +20.0     0.0         +6.4   n/a       434  28,254      73,738
 `signoff 2`_              sign-off    +22.7     0.0         +3.2   0         0    28,069      71,654
+`hold closure`_ stitched  routing     +9.5      0.0         +2.7   0         0    n/a         70,931
+`hold closure`_ ECO       routing     +21.6     0.0         +11.2  n/a       0    n/a         71,843
+`signoff 3`_              sign-off    +21.6     0.0         +11.2  0         0    28,084      71,843
+`release 1.0`_            sign-off    +21.6     0.0         +11.2  0         0    28,084      71,843
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -45,3 +49,6 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _pdn drc: pdn_drc.rst
 .. _signoff 1: signoff_1.rst
 .. _signoff 2: signoff_2.rst
+.. _hold closure: hold_closure.rst
+.. _signoff 3: signoff_3.rst
+.. _release 1.0: release_1.rst
