@@ -78,3 +78,5 @@ for { set pair 0 } { $pair < $pairs } { incr pair } {
   utl::info FLW 932 "line $pair: [$first getName] MY and [$second getName] R0 at x [microns $x] um"
   set x [expr { $x + $pair_width }]
 }
+
+source $::env(FLOW_DIR)/north_pins.tcl

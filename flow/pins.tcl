@@ -56,32 +56,5 @@ foreach name $east {
   incr index
 }
 
-# north edge
-# The chains of the first clock in SCAN_CHAINS take its registers in strips
-# of the core from west to east, each strip with its scan_in and scan_out
-# pins above it.  The ring ports, the test controls and the other chains sit
-# in the middle.
-set chains [lindex $::env(SCAN_CHAINS) 1]
-set strip [expr { double([$core dx]) / $chains }]
-set wanted {}
-foreach name $north {
-  set x [expr { ([$core xMin] + [$core xMax]) / 2 }]
-  if { [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] && $chain < $chains } {
-    set x [expr { [$core xMin] + ($chain + 0.5) * $strip }]
-    if { $direction == "in" } {
-      set x [expr { $x - $pitch }]
-    } else {
-      set x [expr { $x + $pitch }]
-    }
-  }
-  lappend wanted [list $name [expr { round($x) }]]
-}
-set wanted [lsort -integer -index 1 [lsort -dictionary -index 0 $wanted]]
-set last [expr { [$core xMin] - $pitch }]
-foreach entry $wanted {
-  lassign $entry name x
-  set x [expr { max($x, $last + $pitch) }]
-  place_pin -pin_name $name -layer M5 -location [list [microns $x] [microns [$die yMax]]] \
-    -force_to_die_boundary
-  set last $x
-}
+# The north pins are placed with the macro row, above its gaps
+# (north_pins.tcl).
