@@ -590,8 +590,18 @@ Pins                                  Edge
 ``clk``                               west, middle
 ``rst_n``, ``s_axis_*``               west
 ``m_axis_*``                          east, above the keep-out
-``ring_*``, ``scan_*``                north
+``ring_*``, ``scan_*``                north, above the gaps of the macro row
 ====================================  =======================================
+
+The macro row covers the north edge of the core, so the north pins stand
+above its pin channels and its two ends, in the order of the chains' strips
+from west to east, with the ring ports and test controls in the middle. Every
+port that switches has a buffer fixed in the row beside its pin, and its wire
+carries no other cell, so that the timing model's pin capacitance is that of
+a few microns of wire. The inputs of each reset synchronizer's bypass cell
+other than the synchronizer's own output are driven by a buffer beside the
+cell, because a slow edge there slows the handshake outputs in sign-off's
+timing but not in the timing model.
 
 Signals route on M1 to M7. M8 and M9 carry only the supplies.
 
