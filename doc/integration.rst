@@ -11,7 +11,7 @@ monitor.
 
 These notes give what the SoC needs to place, connect, constrain and test the
 macro, as the macro was closed. Sign-off figures below are those of the
-signed-off layout, recorded in the run record "Third whole sign-off run".
+signed-off layout, recorded in the run record "Fourth whole sign-off run".
 
 Hand-off views
 --------------
@@ -70,10 +70,15 @@ mode differ only in these reference pins.
 
 The timing models carry the clock insertion delay of each clock pin and the
 setup, hold and clock-to-output arcs of the ports. The check of the views
-times them in a wrapper with the block's derates of 5%. The model writer propagates the slew of each
-path, while sign-off's timer takes the worst slew at a pin over all arcs
-into it, so a port path through a gate whose other input has a slow edge
-reads a few picoseconds better in the model than in flat timing.
+times them in a wrapper with the block's derates of 5%. Every port that
+switches has its buffer in the row beside its pin, so each input's pin
+capacitance in the models is that of a few microns of wire (1.13 fF at most
+at SS), and the SoC's driver sees the load that the model gives it. The
+model writer propagates the slew of each path, while sign-off's timer takes
+the worst slew at a pin over all arcs into it. Where a gate on a port path
+has another input with a slow edge, flat timing then reads later than the
+model, so the reset bypass cells on the handshake outputs have their other
+inputs driven by buffers of their own.
 
 ``make views`` fails when any of the checks below fails.
 
@@ -91,19 +96,20 @@ Constraints    the slack under each stand-alone SDC lies within 1 ps of
 =============  ==============================================================
 
 In the release run the constraints of every mode and corner gave sign-off's
-worst slack within 0.46 ps. The timing models agreed with flat timing
-within 5 ps at every port except ``m_axis_tvalid``, ``ring_update``,
-``scan_in[10]`` and ``scan_in[15]``, where they differ by up to 11.2 ps
-(``m_axis_tvalid`` setup at SS, 11.2 ps better in the model). The check
-therefore fails. The SoC should time these four ports flat, or allow 12 ps
-of margin on them.
+worst slack within 0.58 ps, and the timing models agreed with flat timing
+within 4.8 ps at every port and corner. The largest difference is the hold
+of ``ring_update`` at SS, where the model is 4.8 ps pessimistic, and every
+other port lies within 0.8 ps.
 
 Pins
 ----
 
 Signal pins lie on M4 along the west and east edges and on M5 along the north
-edge. The south edge has none, and no pin lies beside the keep-out. The
-supply pins are straps on M9 over the core. The table below is generated
+edge, where they stand above the pin channels and the two ends of the
+macro row. The south edge has none, and no pin lies beside the keep-out.
+Each port that switches has its buffer in the row beside its pin, so the
+wire between them is a few microns long. The supply pins are straps on M9
+over the core. The table below is generated
 from the final layout by ``make pin-table``.
 
 .. include:: pins.rst
@@ -140,17 +146,17 @@ clock pin of the register nearest the mean arrival as the reference.
 ======  ==========  ============
 Corner  ``clk``     ``ring_clk``
 ======  ==========  ============
-SS      235.5 ps    145.8 ps
-TT      180.9 ps    111.5 ps
-FF      151.9 ps    93.6 ps
+SS      243.9 ps    138.6 ps
+TT      187.2 ps    104.2 ps
+FF      157.1 ps    86.0 ps
 ======  ==========  ============
 
 The figures are the mean arrival of each clock at its registers in
-functional mode, as sign-off measured them in the third whole run.
+functional mode, as sign-off measured them in the fourth whole run.
 Sign-off took its figure with the constraints' driving cell on ``clk``, which
 the timing models leave out.
 
-The registers on port paths lie within 12.7 ps of the mean at SS, against a
+The registers on port paths lie within 11.5 ps of the mean at SS, against a
 limit of 37.0 ps in sign-off's clock check. The SRAMs are clocked about
 30 ps ahead of the registers' mean at SS, which gives their inputs hold
 margin at the fast corner (run record "Clock tree of the placed layout").
@@ -288,8 +294,8 @@ within the rest.
 ======  ============  =====  ================
 Rail    Macro's drop  Limit  Left for the SoC
 ======  ============  =====  ================
-VDD     0.87%         3%     2.13%
-VSS     0.84%         3%     2.16%
+VDD     0.77%         3%     2.23%
+VSS     0.76%         3%     2.24%
 ======  ============  =====  ================
 
 Power
@@ -303,9 +309,9 @@ run by group.
 ==============================  ========  ======================================
 Figure                          Value     Source
 ==============================  ========  ======================================
-workload at TT                  72.3 mW   sign-off power, with 19.8 mW of it in
+workload at TT                  71.6 mW   sign-off power, with 19.8 mW of it in
                                           the twelve SRAMs
-idle against full load, TT      8.1%      the project's power ratio check
+idle against full load, TT      7.9%      the project's power ratio check
 quarter load against full load  37.3%     the same check
 ==============================  ========  ======================================
 
@@ -314,15 +320,15 @@ The views' power reports of the release run give, by group:
 ============================  =========  =======  ==========  ==========  =======
 Run                           Registers  Logic    Clock tree  SRAMs       Total
 ============================  =========  =======  ==========  ==========  =======
-workload, TT                  24.5 mW    16.8 mW  11.2 mW     5.4 mW      57.9 mW
-quarter load, TT              8.2 mW     5.4 mW   6.2 mW      2.7 mW      22.4 mW
-idle, TT                      0.7 mW     0.1 mW   3.7 mW      1.6 mW      5.9 mW
-workload, SS                  20.4 mW    14.8 mW  9.6 mW      5.4 mW      50.1 mW
+workload, TT                  24.7 mW    16.0 mW  11.1 mW     5.4 mW      57.2 mW
+quarter load, TT              8.2 mW     5.1 mW   6.1 mW      2.7 mW      22.1 mW
+idle, TT                      0.7 mW     0.1 mW   3.6 mW      1.6 mW      5.8 mW
+workload, SS                  20.5 mW    14.0 mW  9.5 mW      5.4 mW      49.5 mW
 ============================  =========  =======  ==========  ==========  =======
 
 The SRAM column is what the SRAM's Liberty gives and is an estimate.
 Sign-off's workload figure adds the 1.2 mW for each SRAM that the
-specification assumes, which makes 72.3 mW.
+specification assumes, which makes 71.6 mW.
 
 Keep-out
 --------

@@ -38,7 +38,10 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `hold closure`_ stitched  routing     +9.5      0.0         +2.7   0         0    n/a         70,931
 `hold closure`_ ECO       routing     +21.6     0.0         +11.2  n/a       0    n/a         71,843
 `signoff 3`_              sign-off    +21.6     0.0         +11.2  0         0    28,084      71,843
-`release 1.0`_            sign-off    +21.6     0.0         +11.2  0         0    28,084      71,843
+`release run 1`_          sign-off    +21.6     0.0         +11.2  0         0    28,084      71,843
+`views models`_           routing     +19.2     0.0         +3.9   0         0    n/a         n/a
+`signoff 4`_              sign-off    +20.6     0.0         +11.2  0         0    27,932      70,602
+`release 1.0`_            sign-off    +20.6     0.0         +11.2  0         0    27,932      70,602
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -51,4 +54,7 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _signoff 2: signoff_2.rst
 .. _hold closure: hold_closure.rst
 .. _signoff 3: signoff_3.rst
-.. _release 1.0: release_1.rst
+.. _release run 1: release_1.rst
+.. _views models: views_models.rst
+.. _signoff 4: signoff_4.rst
+.. _release 1.0: release_2.rst

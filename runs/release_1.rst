@@ -1,8 +1,10 @@
-Release 1.0 run
-===============
+First release run
+=================
 
-Release 1.0 is commit 5124ea3. On a fresh clone of that commit with an empty
-build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt synthesis,
+This run was made for release 1.0 on commit 5124ea3. Its views failed their
+check, so release 1.0 moved to a later commit (runs/release_2.rst).
+
+On a fresh clone of that commit with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt synthesis,
 the layout, the ECO round and the GDS, ran the whole sign-off with the
 release bars and then the project's own checks, in 53 minutes. ``make
 views`` followed in the same clone and took 19 minutes.
