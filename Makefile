@@ -20,7 +20,8 @@ design = $(shell python3 -c 'import json; d = json.load(open("design.json")); pr
 RTL_FILES := $(call design,*d["files"])
 BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design,*d["bench"]["files"])
-BENCH_RUNS := python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
+BENCH_DESIGN ?= design.json
+BENCH_RUNS = python3 -c 'import json; print(*json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"], sep="\n")'
 CORE_PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
 FLOW_SDC := $(call design,*d["flow"]["sdc"])
 
@@ -38,6 +39,14 @@ SIGNOFF_FLAGS ?=
 
 # the layout that sign-off judges: the routed layout after its ECO round
 SIGNOFF_LAYOUT ?= $(ECO_RESULTS)
+SIGNOFF_REPORT ?= $(BUILD)/signoff/skd/report.json
+
+# The hand-off views are those of release 1.1, the ECO's layout, whose
+# activity comes from the patched bench.
+VIEWS_LAYOUT ?= $(BYPASS_RESULTS)
+VIEWS_REPORT ?= $(BUILD)/signoff/skd_eco/report.json
+VIEWS_BENCH_FILES ?= $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+VIEWS_BENCH_DEFINES ?= $(ECO_BENCH_DEFINES)
 
 # The constraints count port budgets from the mean clock arrival with the
 # helper that sign-off installs beside its command.
@@ -48,10 +57,12 @@ export SDC_HELPER := $(realpath $(dir $(realpath $(shell command -v signoff)))..
 
 all: gds
 
+include eco/eco.mk
 include tools/tools.mk
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+include flow/bypass.mk
 else
 floorplan place cts route final gds:
 	@echo "the physical flow (flow/flow.mk) is not in this checkout" >&2
@@ -71,14 +82,16 @@ synth: $(SYNTH_NETLIST)
 # bench
 # Verilator builds the bench as sign-off does, and each run of design.json
 # passes only with BENCH PASS and no BENCH FAIL.
-VERILATOR_DIR := $(BUILD)/bench/verilator
+VERILATOR_DIR ?= $(BUILD)/bench/verilator
+BENCH_RTL ?= $(RTL_FILES)
+BENCH_DEFINES ?=
 
 bench: bench-verilator bench-sim
 
-bench-verilator: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
+bench-verilator: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
 	mkdir -p $(VERILATOR_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module $(BENCH_TOP) --Mdir $(VERILATOR_DIR) \
-	  $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(VERILATOR_DIR)/build.log 2>&1 \
+	  $(addprefix +define+,$(BENCH_DEFINES)) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(VERILATOR_DIR)/build.log 2>&1 \
 	  || { tail -20 $(VERILATOR_DIR)/build.log; exit 1; }
 	$(BENCH_RUNS) | while read -r run; do \
 	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
@@ -106,9 +119,28 @@ checks: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(MAKE) own-checks
 	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
 
-signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
-	$(SIGNOFF) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
+# Release 1.0 is signed off first, then the ECO of release 1.1 on its layout,
+# and the own checks of each layout follow.
+BYPASS_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+BYPASS_CHECKS = SIGNOFF_LAYOUT=$(BYPASS_RESULTS) CHECK_DIR=$(BUILD)/checks/bypass \
+  CHECK_RTL="$(ECO_RTL_FILES)" CHECK_BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" \
+  CHECK_BENCH_DEFINES="$(ECO_BENCH_DEFINES)"
+
+.PHONY: signoff-release signoff-bypass checks-bypass
+
+signoff: signoff-release signoff-bypass
 	$(MAKE) checks
+	$(MAKE) checks-bypass
+
+signoff-release: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
+	$(SIGNOFF) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
+
+signoff-bypass: $(BYPASS_RESULTS)/6_final.gds $(BYPASS_RESULTS)/6_final.def $(ECO_SYNTH_NETLIST) $(ECO_DESIGN)
+	signoff run $(BYPASS_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(BYPASS_RESULTS) $(BYPASS_SIGNOFF_FLAGS)
+
+checks-bypass: $(BYPASS_RESULTS)/6_final.v $(BYPASS_RESULTS)/6_final.def $(ECO_DESIGN)
+	$(MAKE) checks $(BYPASS_CHECKS)
+	$(MAKE) eco-eq ECO_EQ_NETLIST=$(BYPASS_RESULTS)/6_final.v
 
 # CI runs the flow through detailed routing, judges it by the flow's own
 # reports, and proves the routed netlist, which the flow names as FLOW_NETLIST.
@@ -117,6 +149,9 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-src eco-model eco-bench
+	signoff run $(BYPASS_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
+	$(MAKE) eco-eq
 	$(MAKE) synth
 	$(MAKE) route check-route
 	$(MAKE) early

@@ -76,6 +76,16 @@ configuration is copied to the holding register, ``WIDTH`` is clamped to 16
 to 4,096 and ``HEIGHT`` to 8 to 4,095, so a capture reads back the values in
 use. Status bits written by a shift are ignored by an update.
 
+A frame whose ``STRENGTH`` is 0 gives the 7x7 box mean in release 1.0 and is
+passed through unchanged in release 1.1, so that the filter can be switched
+off without changing the stream's timing. In release 1.1 each output pixel of
+such a frame equals the input pixel at its position, border pixels included,
+and latency, throughput, framing, TUSER, TLAST, backpressure and status are
+as for any other frame. The block decodes the case for each pixel from the
+coefficients a = c = 0, which occur exactly at ``STRENGTH = 0``, so a strength
+written between frames applies from the next frame's first pixel at any
+blanking. The specification gives the arithmetic in section Zero strength.
+
 Ring operations
 ~~~~~~~~~~~~~~~
 

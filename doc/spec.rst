@@ -154,6 +154,35 @@ Each pair adds its two pixels first::
 
   pp(dx, dy) = P(x+dx, y+dy) + P(x-dx, y-dy)              13-bit unsigned
 
+Zero strength
+~~~~~~~~~~~~~
+
+``STRENGTH = 0`` gives ``a = b = c = 0``. The two releases treat such a
+frame differently:
+
+=======  ==========================================================
+Release  Output at ``STRENGTH = 0``
+=======  ==========================================================
+1.0      the 7x7 box mean, since every ``q`` is 0 and every weight 32,768
+1.1      the centre pixel ``P(x, y)``, at every position, borders included
+=======  ==========================================================
+
+In release 1.1 a step whose ``a`` and ``c`` are both 0 has bit 12 set in
+each of its terms ``a * k^2`` and ``c * k^2`` (``k = 1 .. R``). With
+``b = 0`` every pair then has ``q >= 4,096`` and ``w = 0``, and so does each
+product ``w * pp``. The sums are ``num = 32768 * P(x, y)`` and
+``den = 32768``, and the normalization gives
+``floor((65536 * P + 32768) / 65536) = P`` exactly.
+
+The decode is exact because for ``STRENGTH >= 1`` the larger of
+``1024 + an_cos`` and ``1024 - an_cos`` is at least 1,024, so the larger of
+``a`` and ``c`` is at least 16. ``a = c = 0`` thus holds exactly when
+``STRENGTH = 0``, and every other strength gives the release 1.0 result bit
+for bit. The decision is taken for each step from the coefficients that
+travel with it, so a frame is either filtered or passed whole at any
+blanking. Latency, throughput, framing and flow control are the same in both
+releases.
+
 Accumulation
 ~~~~~~~~~~~~
 

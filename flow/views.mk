@@ -1,16 +1,18 @@
 VIEWS_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
-# hand-off views of the routed layout that sign-off judges
-SIGNOFF_LAYOUT ?= $(FLOW_RESULTS)
-SIGNOFF_REPORT ?= $(BUILD)/signoff/skd/report.json
+# hand-off views of the routed layout that sign-off judges, checked against
+# sign-off's report of it
+ifeq ($(and $(VIEWS_LAYOUT),$(VIEWS_REPORT)),)
+$(error VIEWS_LAYOUT or VIEWS_REPORT is not set: the top Makefile names the layout and the report)
+endif
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 
-VIEWS_ODB = $(SIGNOFF_LAYOUT)/6_final.odb
-VIEWS_DEF = $(SIGNOFF_LAYOUT)/6_final.def
+VIEWS_ODB = $(VIEWS_LAYOUT)/6_final.odb
+VIEWS_DEF = $(VIEWS_LAYOUT)/6_final.def
 VIEWS_NETLIST = $(VIEWS_DIR)/skd_top.v
 VIEWS_SPEF = $(VIEWS_DIR)/skd_top_slow.spef $(VIEWS_DIR)/skd_top_fast.spef
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/skd_top_$(mode)_$(corner).sdc))
@@ -50,16 +52,21 @@ views_spef = $(VIEWS_DIR)/skd_top_$(if $(filter ff,$(1)),fast,slow).spef
 
 views: check-views
 
+# release 1.0's abstract, written by the same script from its routed layout
+# after the ECO round, against which the views' abstract is checked
+RELEASE_LAYOUT ?= $(FLOW_WORK)/results/asap7/skd/base_eco
+VIEWS_RELEASE = $(VIEWS_DIR)/release
+
 # The layout tool runs with the views' own thread count, which the flow
 # stages behind them do not inherit.
-$(VIEWS_FILES): private FLOW_THREADS = $(VIEWS_THREADS)
+$(VIEWS_FILES) $(VIEWS_RELEASE)/skd_top.lef: private FLOW_THREADS = $(VIEWS_THREADS)
 
 $(VIEWS_LIBERTY)/%.lib: $(VIEWS_LIB_DIR)/%.lib $(call content,scripts/views_liberty.py)
 	mkdir -p $(@D)
 	python3 scripts/views_liberty.py < $< > $@
 
 # layout
-$(VIEWS_DIR)/skd_top.gds: $(SIGNOFF_LAYOUT)/6_final.gds
+$(VIEWS_DIR)/skd_top.gds: $(VIEWS_LAYOUT)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -67,6 +74,11 @@ $(VIEWS_DIR)/skd_top.lef: $(VIEWS_ODB) $(call content,$(VIEWS_SCRIPTS)/views_lef
 	mkdir -p $(@D) $(VIEWS_WORK)
 	VIEWS_ODB=$< VIEWS_LEF=$@ VIEWS_KEEPOUT=$(VIEWS_WORK)/keepout.txt \
 	  $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
+
+$(VIEWS_RELEASE)/skd_top.lef: $(RELEASE_LAYOUT)/6_final.odb $(call content,$(VIEWS_SCRIPTS)/views_lef.tcl)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_ODB=$< VIEWS_LEF=$@ VIEWS_KEEPOUT=$(@D)/keepout.txt \
+	  $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_lef.tcl > $(VIEWS_WORK)/release_lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/release_lef.log; exit 1; }
 
 # netlists, with and without supplies
 $(VIEWS_NETLIST) $(VIEWS_DIR)/skd_top_pg.v &: $(VIEWS_ODB) $(call content,$(VIEWS_SCRIPTS)/views_netlist.tcl)
@@ -122,8 +134,9 @@ $(VIEWS_SHIFT_MODELS): $(VIEWS_DIR)/skd_top_shift_%.lib: $(VIEWS_DIR)/skd_top_sh
 # In that second run the simulator's rule comes first and is the one taken.
 VIEWS_SIM = $(VIEWS_WORK)/sim
 
-$(VIEWS_SIM)/power/%.vcd: $(SIGNOFF_LAYOUT)/6_final.v
-	$(MAKE) --no-print-directory CHECK_DIR=$(VIEWS_SIM) CHECK_NETLIST=$< $@
+$(VIEWS_SIM)/power/%.vcd: $(VIEWS_LAYOUT)/6_final.v
+	$(MAKE) --no-print-directory CHECK_DIR=$(VIEWS_SIM) CHECK_NETLIST=$< \
+	  CHECK_BENCH_FILES="$(VIEWS_BENCH_FILES)" CHECK_BENCH_DEFINES='$(VIEWS_BENCH_DEFINES)' $@
 
 VIEWS_POWER_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/skd_top_slow.spef \
   VIEWS_SCOPE=power_dump/bench/dut $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_power.tcl
@@ -197,19 +210,20 @@ views_wrapper_run = VIEWS_WRAPPER_SDC=$(VIEWS_CHECK)/wrapper_$(1).sdc VIEWS_PORT
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_port_rules,$(mode),$(corner)))))
 
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_CHECK) --keepout $(VIEWS_WORK)/keepout.txt \
-  --signoff $(SIGNOFF_REPORT) --layout-def $(VIEWS_DEF) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
+  --release-lef $(VIEWS_RELEASE)/skd_top.lef --release-keepout $(VIEWS_RELEASE)/keepout.txt \
+  --signoff $(VIEWS_REPORT) --layout-def $(VIEWS_DEF) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
 
 .SECONDARY: $(foreach mode,$(VIEWS_MODES),$(addprefix $(VIEWS_CHECK)/, \
   wrapper_$(mode).v wrapper_$(mode).sdc ports_$(mode).txt flat_$(mode).v flat_$(mode)_slow.spef flat_$(mode)_fast.spef))
 
-check-views: $(VIEWS_FILES) $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
+check-views: $(VIEWS_FILES) $(VIEWS_RELEASE)/skd_top.lef $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
 	$(CHECK_VIEWS)
 
 # Each damaged copy must fail its own part of the check.
 VIEWS_FAILS = $(VIEWS_WORK)/fails
 VIEWS_DAMAGE = python3 scripts/views_damage.py
 
-check-views-fails: $(VIEWS_FILES) $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
+check-views-fails: $(VIEWS_FILES) $(VIEWS_RELEASE)/skd_top.lef $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
 	rm -rf $(VIEWS_FAILS)
 	mkdir -p $(VIEWS_FAILS)
 
@@ -235,6 +249,37 @@ check-views-fails: $(VIEWS_FILES) $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
 	fi
 	grep 'FAIL keepout obstruction M3' $(VIEWS_FAILS)/obstructed.log
 	echo "the check failed the abstract with an M3 obstruction in the keep-out, as it must"
+
+	mkdir -p $(VIEWS_FAILS)/grown $(VIEWS_FAILS)/moved $(VIEWS_FAILS)/widened $(VIEWS_FAILS)/shrunk
+	$(VIEWS_DAMAGE) obstruct-free M6 $(VIEWS_RELEASE)/skd_top.lef < $(VIEWS_DIR)/skd_top.lef \
+	  | $(VIEWS_DAMAGE) obstruct-free M7 $(VIEWS_RELEASE)/skd_top.lef > $(VIEWS_FAILS)/grown/skd_top.lef
+	if $(CHECK_VIEWS) --only release --replace $(VIEWS_FAILS)/grown/skd_top.lef > $(VIEWS_FAILS)/grown.log; then \
+	  echo "the check passed an abstract with obstructions on M6 and M7 over area that release 1.0 leaves free"; exit 1; \
+	fi
+	grep 'FAIL release obstruction M6' $(VIEWS_FAILS)/grown.log
+	grep 'FAIL release obstruction M7' $(VIEWS_FAILS)/grown.log
+	echo "the check failed the abstract with obstructions on M6 and M7 over area that release 1.0 leaves free, as it must"
+
+	$(VIEWS_DAMAGE) move-pin ring_sdi 0.216 < $(VIEWS_DIR)/skd_top.lef > $(VIEWS_FAILS)/moved/skd_top.lef
+	if $(CHECK_VIEWS) --only release --replace $(VIEWS_FAILS)/moved/skd_top.lef > $(VIEWS_FAILS)/moved.log; then \
+	  echo "the check passed an abstract with ring_sdi moved by 0.216 um"; exit 1; \
+	fi
+	grep 'FAIL release pin ring_sdi shape' $(VIEWS_FAILS)/moved.log
+	echo "the check failed the abstract with ring_sdi moved by 0.216 um, as it must"
+
+	$(VIEWS_DAMAGE) widen 0.054 < $(VIEWS_DIR)/skd_top.lef > $(VIEWS_FAILS)/widened/skd_top.lef
+	if $(CHECK_VIEWS) --only release --replace $(VIEWS_FAILS)/widened/skd_top.lef > $(VIEWS_FAILS)/widened.log; then \
+	  echo "the check passed an abstract widened by 0.054 um"; exit 1; \
+	fi
+	grep 'FAIL release SIZE' $(VIEWS_FAILS)/widened.log
+	echo "the check failed the abstract widened by 0.054 um, as it must"
+
+	$(VIEWS_DAMAGE) shrink-keepout 0.216 < $(VIEWS_WORK)/keepout.txt > $(VIEWS_FAILS)/shrunk/keepout.txt
+	if $(CHECK_VIEWS) --only release --replace $(VIEWS_FAILS)/shrunk/keepout.txt > $(VIEWS_FAILS)/shrunk.log; then \
+	  echo "the check passed a keep-out narrowed by 0.216 um"; exit 1; \
+	fi
+	grep 'FAIL release keep-out' $(VIEWS_FAILS)/shrunk.log
+	echo "the check failed the keep-out narrowed by 0.216 um, as it must"
 
 	$(VIEWS_DAMAGE) period clk 700 < $(VIEWS_DIR)/skd_top_func_ss.sdc > $(VIEWS_FAILS)/skd_top_func_ss.sdc
 	VIEWS_LIBS="$(call views_libs,SS)" VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SDC=$(VIEWS_FAILS)/skd_top_func_ss.sdc \

@@ -3,8 +3,10 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import sys
 
+import views_abstract
 import views_ports
 
 PORT_LIMIT_PS = 5.0
@@ -100,7 +102,7 @@ def check_keepout(check, files):
     width, height = size
     boxes = [(width - width / 5, 0.0, width, height / 4)]
     try:
-        for line in open(files["keepout"]):
+        for line in open(files["keepout.txt"]):
             if line.strip():
                 boxes.append(tuple(float(value) for value in line.split()))
     except OSError as error:
@@ -115,6 +117,94 @@ def check_keepout(check, files):
     for layer, shape in obstructions:
         if layer in KEEPOUT_LAYERS and any(overlaps(shape, box) for box in boxes):
             check.fail("keepout", f"obstruction {layer} at {shape}")
+
+
+def read_keepout(path):
+    boxes = set()
+    for line in open(path):
+        if line.strip():
+            words = line.split()
+            if len(words) != 4:
+                raise ValueError(f"{path}: unread line: {line.rstrip()}")
+            boxes.add(tuple(views_abstract.number(word) for word in words))
+    return boxes
+
+
+def shape_text(abstract, layer, shape):
+    kind, mask, values = shape
+    coordinates = " ".join(str(abstract.microns(value)) for value in values)
+    return f"{layer} {kind}{f' MASK {mask}' if mask else ''} {coordinates}"
+
+
+def check_release(check, files):
+    lef = views_abstract.Abstract(files["skd_top.lef"], "skd_top")
+    release = views_abstract.Abstract(files["release/skd_top.lef"], "skd_top")
+    print(f"abstract against release 1.0's ({files['release/skd_top.lef']})")
+    if lef.units != release.units:
+        check.fail("release", f"database units {lef.units} per um, release 1.0 {release.units}")
+        return
+
+    for keyword in sorted(set(lef.properties) | set(release.properties)):
+        have, want = lef.properties.get(keyword), release.properties.get(keyword)
+        if have != want:
+            check.fail("release", f"{keyword} {words_text(have)}, release 1.0 {words_text(want)}")
+    print(f"  outline: {', '.join(f'{keyword} {words_text(release.properties[keyword])}' for keyword in sorted(release.properties))}")
+
+    for name in sorted(set(release.pins) - set(lef.pins)):
+        check.fail("release", f"pin {name} of release 1.0 is missing")
+    for name in sorted(set(lef.pins) - set(release.pins)):
+        check.fail("release", f"pin {name} is not in release 1.0")
+    shapes = 0
+    for name in sorted(set(lef.pins) & set(release.pins)):
+        have, want = lef.pins[name], release.pins[name]
+        for keyword in sorted(set(have["attributes"]) | set(want["attributes"])):
+            if have["attributes"].get(keyword) != want["attributes"].get(keyword):
+                check.fail("release", f"pin {name} {keyword} {words_text(have['attributes'].get(keyword))}, "
+                           f"release 1.0 {words_text(want['attributes'].get(keyword))}")
+        if have["ports"] != want["ports"]:
+            ours = {shape for port in have["ports"] for shape in port}
+            theirs = {shape for port in want["ports"] for shape in port}
+            for layer, shape in sorted(ours - theirs):
+                check.fail("release", f"pin {name} shape {shape_text(lef, layer, shape)} is not in release 1.0")
+            for layer, shape in sorted(theirs - ours):
+                check.fail("release", f"pin {name} shape {shape_text(release, layer, shape)} of release 1.0 is missing")
+            if ours == theirs:
+                check.fail("release", f"pin {name} groups its shapes into ports unlike release 1.0")
+        shapes += sum(len(port) for port in want["ports"])
+    print(f"  pins: {len(release.pins)} in release 1.0 with {shapes} shapes, compared in direction, use, layers and shapes")
+
+    keepout, release_keepout = read_keepout(files["keepout.txt"]), read_keepout(files["release/keepout.txt"])
+    if not release_keepout:
+        check.fail("release", "release 1.0's layout names no keep-out")
+    if keepout != release_keepout:
+        check.fail("release", f"keep-out {words_text(sorted(keepout))} um, release 1.0 {words_text(sorted(release_keepout))} um")
+    print(f"  keep-out: {words_text(sorted(release_keepout))} um in release 1.0")
+
+    # exact integer geometry in the abstract's database units
+    print("  obstructions by layer in um2, against the area of the outline that release 1.0 leaves free")
+    print(f"    {'layer':6} {'abstract':>15} {'release 1.0':>15} {'free in 1.0':>15} {'newly covered':>15}")
+    outline = release.outline()
+    for layer in sorted(set(lef.obstructions) | set(release.obstructions), key=layer_order):
+        ours, theirs = lef.region(layer), release.region(layer)
+        free = views_abstract.db.Region(outline) - theirs
+        over = ours - theirs
+        areas = [release.square_microns(region.area()) for region in (ours, theirs, free, over)]
+        print(f"    {layer:6} " + " ".join(f"{area:15.6f}" for area in areas))
+        if not over.is_empty():
+            bounds = over.bbox()
+            corners = " ".join(str(release.microns(value)) for value in (bounds.left, bounds.bottom, bounds.right, bounds.top))
+            check.fail("release", f"obstruction {layer} covers {areas[3]:.6f} um2 that release 1.0 leaves free, within {corners}")
+
+
+def words_text(statements):
+    if not statements:
+        return "none"
+    return ", ".join(" ".join(str(word) for word in statement) for statement in statements)
+
+
+def layer_order(layer):
+    found = re.fullmatch(r"M(\d+)", layer)
+    return (1, int(found.group(1)), "") if found else (0, 0, layer)
 
 
 def read_port_slack(path):
@@ -199,13 +289,15 @@ def main():
     parser.add_argument("--keepout", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--layout-def", required=True)
+    parser.add_argument("--release-lef", required=True)
+    parser.add_argument("--release-keepout", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--only", action="append", choices=("ports", "keepout", "wrapper", "slack"))
+    parser.add_argument("--only", action="append", choices=("ports", "keepout", "release", "wrapper", "slack"))
     parser.add_argument("--replace", action="append", default=[])
     args = parser.parse_args()
 
-    files = {"keepout": args.keepout}
+    files = {"keepout.txt": args.keepout, "release/skd_top.lef": args.release_lef, "release/keepout.txt": args.release_keepout}
     for name in ["skd_top.lef", "skd_top.v", "skd_top_pg.v"]:
         files[name] = os.path.join(args.views, name)
     for mode in args.modes:
@@ -222,13 +314,15 @@ def main():
         print(f"{name} is replaced by {path}")
         files[name] = path
 
-    parts = args.only or ["ports", "keepout", "wrapper", "slack"]
+    parts = args.only or ["ports", "keepout", "release", "wrapper", "slack"]
     check = Check()
     try:
         if "ports" in parts:
             check_ports(check, files, args.modes)
         if "keepout" in parts:
             check_keepout(check, files)
+        if "release" in parts:
+            check_release(check, files)
         if "wrapper" in parts:
             check_wrapper(check, files, args.modes, args.corners)
         if "slack" in parts:

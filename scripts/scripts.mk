@@ -2,7 +2,7 @@
 # Each check fails on a miss. Each *-fails target runs a check on a
 # deliberately damaged copy and fails if the check passes there.
 CHECK_STAGE ?= 6_final
-CHECK_DIR = $(BUILD)/checks/$(CHECK_STAGE)
+CHECK_DIR ?= $(BUILD)/checks/$(CHECK_STAGE)
 CHECK_NETLIST = $(SIGNOFF_LAYOUT)/$(CHECK_STAGE).v
 CHECK_ODB = $(SIGNOFF_LAYOUT)/$(CHECK_STAGE).odb
 CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)

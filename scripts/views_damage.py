@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 import re
 import sys
+from decimal import Decimal
+
+import views_abstract
 
 
 def rename_pin(text, old, new):
@@ -29,15 +32,63 @@ def shift_arc(text, pin, kind, picoseconds):
     return text[:arc] + block + text[block_end:]
 
 
+def add_obstruction(text, layer, corners):
+    shape = f"    LAYER {layer} ;\n      RECT {corners} ;\n"
+    damaged, count = re.subn(r"\n  OBS\n", lambda found: found.group(0) + shape, text, count=1)
+    if count != 1:
+        sys.exit("the abstract has no OBS section")
+    return damaged
+
+
 def obstruct(text, layer, keepout):
     box = [float(value) for value in open(keepout).readline().split()]
     centre_x = (box[0] + box[2]) / 2
     centre_y = (box[1] + box[3]) / 2
-    shape = f"    LAYER {layer} ;\n      RECT {centre_x - 1:.3f} {centre_y - 1:.3f} {centre_x + 1:.3f} {centre_y + 1:.3f} ;\n"
-    damaged, count = re.subn(r"(\n  OBS\n)", r"\1" + shape.replace("\\", "\\\\"), text, count=1)
+    return add_obstruction(text, layer, f"{centre_x - 1:.3f} {centre_y - 1:.3f} {centre_x + 1:.3f} {centre_y + 1:.3f}")
+
+
+def obstruct_free(text, layer, release_lef):
+    release = views_abstract.Abstract(release_lef, "skd_top")
+    free = views_abstract.db.Region(release.outline()) - release.region(layer)
+    pieces = [piece for polygon in free.each_merged() for piece in polygon.decompose_trapezoids()]
+    if not pieces:
+        sys.exit(f"release 1.0 leaves no area free on {layer}")
+    piece = max(pieces, key=lambda piece: (piece.area(), piece.bbox().left, piece.bbox().bottom)).bbox()
+    half = release.units // 2
+    centre = piece.center()
+    box = views_abstract.db.Box(max(piece.left, centre.x - half), max(piece.bottom, centre.y - half),
+                                min(piece.right, centre.x + half), min(piece.top, centre.y + half))
+    corners = " ".join(str(release.microns(value)) for value in (box.left, box.bottom, box.right, box.top))
+    return add_obstruction(text, layer, corners)
+
+
+def move_pin(text, pin, microns):
+    start = text.find(f"\n  PIN {pin}\n")
+    end = text.find(f"\n  END {pin}\n", start)
+    found = None
+    if 0 <= start < end:
+        found = re.compile(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)").search(text, start, end)
+    if not found:
+        sys.exit(f"pin {pin} has no rectangle")
+    x1, y1, x2, y2 = (Decimal(value) for value in found.groups())
+    step = Decimal(microns)
+    return text[:found.start()] + f"RECT {x1 + step} {y1} {x2 + step} {y2}" + text[found.end():]
+
+
+def widen(text, microns):
+    damaged, count = re.subn(r"(\n  SIZE )(\S+)", lambda found: f"{found.group(1)}{Decimal(found.group(2)) + Decimal(microns)}",
+                             text, count=1)
     if count != 1:
-        sys.exit("the abstract has no OBS section")
+        sys.exit("the abstract has no SIZE")
     return damaged
+
+
+def shrink_keepout(text, microns):
+    words = text.split("\n", 1)[0].split()
+    if len(words) != 4:
+        sys.exit("the keep-out file has no box")
+    words[0] = str(Decimal(words[0]) + Decimal(microns))
+    return " ".join(words) + "\n" + text.split("\n", 1)[1]
 
 
 def period(text, clock, picoseconds):
@@ -56,6 +107,14 @@ def main():
         text = shift_arc(text, values[0], values[1], float(values[2]))
     elif kind == "obstruct":
         text = obstruct(text, *values)
+    elif kind == "obstruct-free":
+        text = obstruct_free(text, *values)
+    elif kind == "move-pin":
+        text = move_pin(text, *values)
+    elif kind == "widen":
+        text = widen(text, *values)
+    elif kind == "shrink-keepout":
+        text = shrink_keepout(text, *values)
     elif kind == "period":
         text = period(text, values[0], values[1])
     else:
