@@ -5,15 +5,18 @@ SIM_CHECK_THREADS ?= 2
 RESET_STATE_BENCH := tests/netlist/reset_state_tb.sv
 RESET_STATE = $(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) --top reset_state_tb --timescale 1ns/1ps --seed 1
 RESET_STATE_NETLIST = $(RESET_STATE) -nospecify $(SRAM_MODEL) $(CELL_MODELS) $(RESET_STATE_BENCH)
-RTL_CHECK_DIR := $(BUILD)/checks/rtl
+RTL_CHECK_DIR = $(CHECK_DIR)/rtl
+CHECK_RTL ?= $(RTL_FILES)
+CHECK_BENCH_FILES ?= $(BENCH_FILES)
+CHECK_BENCH_DEFINES ?=
 
 .PHONY: reset-state reset-state-rtl reset-state-netlist reset-state-fails
 
 reset-state: reset-state-rtl reset-state-netlist
 
-reset-state-rtl: $(RTL_FILES) $(BENCH_MODELS) $(RESET_STATE_BENCH)
+reset-state-rtl: $(CHECK_RTL) $(BENCH_MODELS) $(RESET_STATE_BENCH)
 	mkdir -p $(RTL_CHECK_DIR)
-	$(RESET_STATE) $(RTL_FILES) $(BENCH_MODELS) $(RESET_STATE_BENCH) > $(RTL_CHECK_DIR)/reset_state.log 2>&1 \
+	$(RESET_STATE) $(CHECK_RTL) $(BENCH_MODELS) $(RESET_STATE_BENCH) > $(RTL_CHECK_DIR)/reset_state.log 2>&1 \
 	  || { grep -v ': warning:' $(RTL_CHECK_DIR)/reset_state.log | tail -20; exit 1; }
 	grep '^RESET STATE PASS' $(RTL_CHECK_DIR)/reset_state.log
 
@@ -56,10 +59,10 @@ scan-flush-fails: $(CHECK_NETLIST) $(SCAN_FLUSH_BENCH)
 # activity for power
 # The bench runs on the final netlist and dumps the design's nets for the
 # whole run.
-$(POWER_DIR)/%.vcd: $(CHECK_DIR)/netlist_sim.v $(call content,$(BENCH_FILES) tests/netlist/power_dump.sv)
+$(POWER_DIR)/%.vcd: $(CHECK_DIR)/netlist_sim.v $(call content,$(CHECK_BENCH_FILES) tests/netlist/power_dump.sv)
 	mkdir -p $(@D)
 	$(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) -nospecify --top power_dump --timescale 1ns/1ps --seed 1 \
-	  $< $(SRAM_MODEL) $(CELL_MODELS) $(BENCH_FILES) tests/netlist/power_dump.sv \
+	  $(addprefix +define+,$(CHECK_BENCH_DEFINES)) $< $(SRAM_MODEL) $(CELL_MODELS) $(CHECK_BENCH_FILES) tests/netlist/power_dump.sv \
 	  +test=$* +period_ns=$(CORE_PERIOD_NS) +activity=$@.partial > $(@D)/$*.log 2>&1 \
 	  || { grep -v ': warning:' $(@D)/$*.log | tail -20; exit 1; }
 	grep -q '^BENCH PASS' $(@D)/$*.log && ! grep -q 'BENCH FAIL' $(@D)/$*.log \

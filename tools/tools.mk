@@ -18,13 +18,21 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/fakeram_256x128.lib
 
-$(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
+define synthesize
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VTS="$(patsubst %VT,%,$(SYNTH_VTS))" \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(1)" SYNTH_SDC=$(FLOW_SDC) \
 	  $(SYNTHESIZER) --run-record $(@D)/run.json tools/synth.tcl $(@D) > $(@D)/synth.log 2>&1 \
 	  || (tail -20 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $(@D)/synth.log
+endef
+
+$(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
+	$(call synthesize,$(RTL_FILES))
+
+# the patched copy of release 1.1
+$(ECO_SYNTH_NETLIST): $(call content,$(ECO_RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
+	$(call synthesize,$(ECO_RTL_FILES))
 
 # equivalence
 comma := ,
@@ -37,15 +45,16 @@ space := $(empty) $(empty)
 # compared in functional use. With two clocks the pulse rule must be off, so
 # the crossings rest on sign-off's own check. Where the reference holds open
 # values, the netlist may take any of them.
-EQ_DIR := $(BUILD)/eq
+EQ_DIR ?= $(BUILD)/eq
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(BUILD)/synth/stages
+EQ_RTL ?= $(RTL_FILES)
 
 eq: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTHESIZER) ref --top skd_top $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1
 	python3 tools/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	printf '%s\n' \
@@ -70,14 +79,14 @@ eq: $(EQ_NETLIST)
 # simulation
 # The simulator runs the bench in four states, once for each run of
 # design.json.
-SIM_DIR := $(BUILD)/bench/sim
+SIM_DIR ?= $(BUILD)/bench/sim
 
-bench-sim: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
+bench-sim: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
 	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(SIM_DIR)/files.f
+	printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(SIM_DIR)/files.f
 	$(BENCH_RUNS) | while read -r run; do \
 	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
-	  $(SIMULATOR) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 $$run +period_ns=$(CORE_PERIOD_NS) \
+	  $(SIMULATOR) sim $(addprefix +define+,$(BENCH_DEFINES)) -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 $$run +period_ns=$(CORE_PERIOD_NS) \
 	    > $(SIM_DIR)/$$name.log 2>&1 || { tail -20 $(SIM_DIR)/$$name.log; exit 1; }; \
 	  grep -q '^BENCH PASS' $(SIM_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log \
 	    || { tail -20 $(SIM_DIR)/$$name.log; exit 1; }; \
