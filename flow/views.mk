@@ -114,16 +114,16 @@ endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
 
 # timing models, one session for each mode and corner
-VIEWS_MODEL = VIEWS_ODB=$(VIEWS_ODB) $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_model.tcl
+VIEWS_MODEL = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SETUP=$(LAYOUT_MODEL_SETUP) $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_model.tcl
 
 $(VIEWS_FUNC_MODELS): $(VIEWS_DIR)/skd_top_%.lib: $(VIEWS_DIR)/skd_top_func_%.sdc $(VIEWS_SPEF) $(VIEWS_ODB) $(VIEWS_SEQ_LIBS) \
-  $(call content,$(VIEWS_SCRIPTS)/views_model.tcl)
+  $(call content,$(VIEWS_SCRIPTS)/views_model.tcl $(LAYOUT_MODEL_SETUP))
 	VIEWS_LIBS="$(call views_libs,$(call views_corner,$*))" VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$< \
 	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_func_$*.sdc VIEWS_LIBRARY=skd_top_$* VIEWS_MODEL=$@ \
 	  $(VIEWS_MODEL) > $(VIEWS_WORK)/model_func_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_func_$*.log; exit 1; }
 
 $(VIEWS_SHIFT_MODELS): $(VIEWS_DIR)/skd_top_shift_%.lib: $(VIEWS_DIR)/skd_top_shift_%.sdc $(VIEWS_SPEF) $(VIEWS_ODB) $(VIEWS_SEQ_LIBS) \
-  $(call content,$(VIEWS_SCRIPTS)/views_model.tcl)
+  $(call content,$(VIEWS_SCRIPTS)/views_model.tcl $(LAYOUT_MODEL_SETUP))
 	VIEWS_LIBS="$(call views_libs,$(call views_corner,$*))" VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$< \
 	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_shift_$*.sdc VIEWS_LIBRARY=skd_top_shift_$* VIEWS_MODEL=$@ \
 	  $(VIEWS_MODEL) > $(VIEWS_WORK)/model_shift_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_shift_$*.log; exit 1; }

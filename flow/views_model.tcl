@@ -4,6 +4,11 @@ foreach library $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
+# the tool's own settings for models
+if { [info exists ::env(VIEWS_SETUP)] && $::env(VIEWS_SETUP) != "" } {
+  source $::env(VIEWS_SETUP)
+}
+
 # The model is written without the ports' outside loads and without a driving
 # cell on the clock ports. An input's load would count into its pin
 # capacitance, and the clock driver's delay into every arc, and the SoC adds
