@@ -104,35 +104,41 @@ global_route -start_incremental
 
 # decode
 # Each coefficient's 11 bits are ORed in groups of four, a NOR3 of its groups
-# is high when it is 0, and an AND2 of the two gives pass.
-set source_x 0
-set source_y 0
-foreach source $sources {
-  lassign [pin_xy [iterm_of [lindex $source 2] D]] x y
-  set source_x [expr { $source_x + $x / 22.0 }]
-  set source_y [expr { $source_y + $y / 22.0 }]
+# is high when it is 0, and an AND2 of the two gives pass. Each group stands
+# at the centre of its four flops, each NOR3 at the centre of its groups,
+# and the AND2 at the centre of the NOR3s and the six bit-12 flops.
+proc centre_of { insts } {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $insts] }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $insts] }]
+  }
+  return [list [expr { round($x) }] [expr { round($y) }]]
 }
-set source_x [expr { round($source_x) }]
-set source_y [expr { round($source_y) }]
 
 set distance 0
 set rerouted {}
 set zeros {}
+set nors {}
 foreach term {a c} {
-  set bits [lmap source [lsearch -all -inline -index 0 $sources $term] { [iterm_of [lindex $source 2] D] getNet }]
+  set flops [lmap source [lsearch -all -inline -index 0 $sources $term] { lindex $source 2 }]
+  set cells {}
   set groups {}
   foreach first {0 4 8} {
-    set inputs [lrange $bits $first [expr { $first + 3 }]]
-    set cell [new_cell OR[llength $inputs]x1_ASAP7_75t_SL pass_through_${term}_group_$first]
+    set members [lrange $flops $first [expr { $first + 3 }]]
+    set cell [new_cell OR[llength $members]x1_ASAP7_75t_SL pass_through_${term}_group_$first]
     set output [new_net pass_through_${term}_any_$first]
-    foreach pin {A B C D} net $inputs {
-      if { $net != "" } {
-        [iterm_of $cell $pin] connect $net
+    foreach pin {A B C D} flop $members {
+      if { $flop != "" } {
+        [iterm_of $cell $pin] connect [[iterm_of $flop D] getNet]
       }
     }
     [iterm_of $cell Y] connect $output
     lappend groups $output
-    set distance [expr { $distance + [place_near $cell $source_x $source_y] }]
+    lappend cells $cell
+    set distance [expr { $distance + [place_near $cell {*}[centre_of $members]] }]
   }
   set cell [new_cell NOR3x1_ASAP7_75t_SL pass_through_${term}_nor]
   set output [new_net pass_through_${term}_zero]
@@ -141,7 +147,8 @@ foreach term {a c} {
   }
   [iterm_of $cell Y] connect $output
   lappend zeros $output
-  set distance [expr { $distance + [place_near $cell $source_x $source_y] }]
+  lappend nors $cell
+  set distance [expr { $distance + [place_near $cell {*}[centre_of $cells]] }]
   # The nets of a and c keep their wires, and the router joins the new pins
   # to them. Rerouted whole, they left the release's obstructions on M4 to
   # M6.
@@ -151,7 +158,7 @@ set pass [new_net pass_through]
 [iterm_of $decode A] connect [lindex $zeros 0]
 [iterm_of $decode B] connect [lindex $zeros 1]
 [iterm_of $decode Y] connect $pass
-set distance [expr { $distance + [place_near $decode $source_x $source_y] }]
+set distance [expr { $distance + [place_near $decode {*}[centre_of [concat $nors [lmap target $targets { lindex $target 2 }]]]] }]
 
 # bit-12 gates
 # Each gate stands beside its flop, and the flop's D moves from the old term

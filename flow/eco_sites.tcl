@@ -1,7 +1,8 @@
 # free sites
 # Each row's fillers are kept in x order as slots. A new cell takes the run
-# of slots of one threshold voltage nearest its target that is wide enough,
-# in that voltage, and the fillers in it are removed. What the run leaves
+# of slots of one threshold voltage nearest its target, within six rows or
+# farther where those have none, that is wide enough in that voltage, and
+# the fillers in it are removed. What the run leaves
 # over is filled again with the run's own fillers. Each implant layer then
 # covers exactly the area that it covered before, so the abstract's
 # obstructions do not grow.
@@ -37,7 +38,10 @@ proc place_near { inst target_x target_y } {
   }
   set target_row [expr { [$core yMin] + round(double($target_y - [$core yMin] - $row_height / 2) / $row_height) * $row_height }]
   set best {}
-  for { set reach 0 } { $reach <= 40 && $best == {} } { incr reach 4 } {
+  foreach reach {6 20 40} {
+    if { $best != {} } {
+      break
+    }
     for { set offset -$reach } { $offset <= $reach } { incr offset } {
       set y [expr { $target_row + $offset * $row_height }]
       if { ![dict exists $slots $y] } {

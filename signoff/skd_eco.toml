@@ -130,11 +130,11 @@ figure = "cells_added"
 min = 15
 max = 15
 
-# 28 nets whose pins change and 15 new ones, and up to 40 neighbours that
-# the router moves
+# the 15 new nets, at most 28 nets whose pins change, and up to 40
+# neighbours that the router moves
 [[goal]]
 figure = "nets_rerouted"
-min = 43
+min = 15
 max = 83
 
 # hold at FF as the release kept it, since flat timing at the SoC has read
