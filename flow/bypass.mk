@@ -77,3 +77,10 @@ $(BYPASS_RESULTS)/%.def: $(BYPASS_RESULTS)/%.odb
 
 $(BYPASS_RESULTS)/%.v: $(BYPASS_RESULTS)/%.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_RUN) $(FLOW_MK_DIR)/write_verilog.tcl
+
+# the new cells among the release's, around the weight array's stage-1 terms
+runs/eco_bypass.png: $(BYPASS_RESULTS)/6_final.def $(call content,$(FLOW_MK_DIR)/picture_eco.tcl)
+	mkdir -p $(FLOW_REPORTS)
+	PICTURE_LEFS="$(FLOW_LEFS)" DEF_FILE=$< PICTURE_AREA="154 25 173 42" IMAGE_FILE=$(abspath $(FLOW_REPORTS)/eco_bypass.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_MK_DIR)/picture_eco.tcl
+	convert $(FLOW_REPORTS)/eco_bypass.png -resize 700x -colors 16 $@
