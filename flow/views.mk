@@ -101,14 +101,23 @@ $(VIEWS_DIR)/skd_top_fast.spef: $(VIEWS_DIR)/skd_top_slow.spef
 	cp $< $@
 
 # constraints by mode, resolved on the routed layout
+# The port budgets count from the register nearest the mean clock arrival.
+# Registers within a femtosecond of the mean differ by up to 1 ps in their
+# derated arrival, and the layout tool, OpenSTA and sign-off each took
+# another one on the release 1.1 layout at FF. Each file therefore takes the
+# register that sign-off's session took, so the SoC gets the constraints
+# that were signed off.
+views_signoff_sdc = $(dir $(VIEWS_REPORT))timing/$(1)/$(call views_corner,$(2))/effective.sdc
+
 define views_sdc_rule
 $(VIEWS_DIR)/skd_top_$(1)_$(2).sdc: constraints/$(1).sdc constraints/skd.sdc $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SEQ_LIBS) \
-  $(call content,$(VIEWS_SCRIPTS)/views_sdc.tcl)
+  $(VIEWS_REPORT) $(call content,$(VIEWS_SCRIPTS)/views_sdc.tcl scripts/views_reference.py)
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_LIBS="$(call views_libs,$(call views_corner,$(2)))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call views_spef,$(2)) \
 	  VIEWS_CONSTRAINTS=constraints/$(1).sdc VIEWS_SDC=$$@ \
 	  $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/sdc_$(1)_$(2).log; exit 1; }
+	python3 scripts/views_reference.py $(call views_signoff_sdc,$(1),$(2)) $$@ >> $(VIEWS_WORK)/sdc_$(1)_$(2).log
 endef
 
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
