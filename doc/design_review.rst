@@ -134,3 +134,83 @@ testbench's runs (doc/verification.rst) or a flow or sign-off run (runs/).
        of the frame that the TUSER starts, whatever the blanking.
      - Bench run ``malformed`` (nine lines of a frame of eight with long
        gaps).
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1, the pass-through at ``STRENGTH = 0`` made as a
+functional ECO on the release 1.0 layout, was reviewed once, with the
+requirements, the plan and the released implementation, for cases in which
+the ECO gives a wrong result or cannot pass sign-off against the release
+layout. Its findings are numbered 15 to 20 in that review's own order,
+apart from rows 15 to 17 above. The runs named are recorded in
+runs/eco_bypass.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The pair products are formed from the stage-2 weight register, so
+       forcing only the output weights of a flat field of 100 gives
+       den = 32,768 and num = 32,768 x 4,900, and the output clamps to
+       4,095.
+     - high
+     - Bit 12 of the stage-1 terms a k^2 and c k^2 is set on a step with
+       a = c = 0, so q is 4,096 or more before stage 2 and the weight and
+       both product parts are 0.
+     - Bench run ``bypass`` of the patched copy (a flat field of 100 and a
+       frame of random pixels at ``STRENGTH = 0``, each output compared
+       with its input beat as well as with the model); model test
+       ``test_strength_zero_passes_through``.
+   * - 16
+     - A flag loaded at the frame marker never loads, and one taken from
+       the steering's ``STRENGTH`` copy changes one step before the last
+       pixel of the frame leaves stage 2.
+     - high
+     - The weight array decodes a = c = 0 for each step, which holds
+       exactly when ``STRENGTH = 0``.
+     - Bench run ``bypass`` (``STRENGTH`` 16, 0, 16 with no vertical
+       blanking, each TUSER beat taken while the frame ahead is flushed);
+       model test ``test_pass_through_follows_each_frame``. The runs
+       ``config``, ``arith`` and ``bypass`` fail with the decode removed
+       and with it inverted (``make eco-bench-fails``).
+   * - 17
+     - One more flip-flop in a chain breaks the scan flush's count and the
+       chain table.
+     - medium
+     - The decode is combinational: 9 decode cells and 6 OR gates, and no
+       flip-flop.
+     - Scan flush of the ECO netlist through all 16 chains; sign-off's
+       frozen clock tree.
+   * - 18
+     - The release's ECO round, with a setup margin of 20 ps against
+       +20.6 ps of slack, resizes and moves start cells and removes start
+       buffers.
+     - medium
+     - The ECO stage locks every start cell and keeps it from repair,
+       repairs hold on new nets alone and never setup, and removes only
+       the fill that the new cells stand on.
+     - Sign-off's frozen check (placement and clock tree kept) and the
+       goals cells_moved, cells_resized and cells_removed of 0.
+   * - 19
+     - The lock rule was read as requiring a locked limits file for the
+       ECO.
+     - rejected
+     - No change: ``signoff/skd_eco.toml`` includes the locked limits of
+       the release, and the ECO's own targets stay in it as goals.
+     - Sign-off's lock check of ``skd_eco``.
+   * - 20
+     - The abstract's obstructions follow the wires, so a new wire outside
+       the release's obstruction would change the LEF that the SoC holds.
+     - low
+     - The ECO routes with blockages over the area that release 1.0's
+       abstract leaves free, and each stage's abstract is compared with
+       release 1.0's.
+     - The comparison after each ECO stage and in ``make views``, which
+       fails on a damaged copy with a rectangle added on M6 and M7.

@@ -10,8 +10,41 @@ north side, and its south-east corner is left free for the SoC's process
 monitor.
 
 These notes give what the SoC needs to place, connect, constrain and test the
-macro, as the macro was closed. Sign-off figures below are those of the
-signed-off layout, recorded in the run record "Fourth whole sign-off run".
+macro, as the macro was closed. Sign-off figures below are those of release
+1.0, recorded in the run record "Fourth whole sign-off run", and release 1.1
+keeps them within the rounding given, except where the next section says
+otherwise.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one function. A frame whose ``STRENGTH`` is 0 is passed
+through unchanged, border pixels included, where release 1.0 gave the 7x7
+box mean. Every other ``STRENGTH`` gives release 1.0's output bit for bit,
+and latency, throughput, framing, backpressure, status and the ring are as
+before. The interface specification gives the rule.
+
+The change is a functional ECO on the release 1.0 layout (run record
+"Release 1.1: pass-through at STRENGTH = 0"). Fifteen cells were added in
+fill sites near the weight array's stage-1 terms, and no cell of release 1.0
+was moved, resized or removed. For the SoC:
+
+* The abstract keeps release 1.0's outline, pins, pin shapes and keep-out,
+  and its obstructions cover no area on any layer that release 1.0's leaves
+  free. The abstract already placed in the SoC floorplan stands, and routing
+  that the SoC laid over the macro's free area stays clear.
+* Clock arrivals, port budgets and the clock tree are unchanged. Sign-off's
+  slack is +20.6 ps of setup at SS and +11.2 ps of hold at FF, as in release
+  1.0, and FF setup reads 181.1 ps against 181.6 ps.
+* Power on the workload is 71.63 mW, 0.003 mW above release 1.0, and the
+  static drop is unchanged at 0.77%.
+* The scan chains, their lengths and order are unchanged, since the ECO adds
+  no flip-flop.
+* The views are written again from the ECO layout. The timing models are now
+  written without the layout tool's joint-input timing, which had made the
+  ``ring_update`` hold arc 4.8 ps pessimistic at SS, and each constraint file
+  takes the reference register that sign-off's session took for the port
+  budgets.
 
 Hand-off views
 --------------
@@ -93,13 +126,21 @@ Keep-out       the LEF has no pin and no obstruction on M1 to M5 inside the
                keep-out
 Constraints    the slack under each stand-alone SDC lies within 1 ps of
                sign-off's
+Release 1.0    the LEF has release 1.0's outline, pins and keep-out, and no
+               obstruction over area that release 1.0's leaves free
 =============  ==============================================================
 
-In the release run the constraints of every mode and corner gave sign-off's
-worst slack within 0.58 ps, and the timing models agreed with flat timing
-within 4.8 ps at every port and corner. The largest difference is the hold
-of ``ring_update`` at SS, where the model is 4.8 ps pessimistic, and every
-other port lies within 0.8 ps.
+For release 1.1 the check also compares the abstract with release 1.0's:
+outline, pins and keep-out must be equal, and no obstruction may cover area
+on any layer that release 1.0's leaves free. On the release 1.1 layout the
+constraints of every mode and corner gave sign-off's worst slack within
+0.01 ps, since each file takes the reference register that sign-off's
+session took, and the timing models agreed with flat timing within 2.6 ps
+at every port and corner (``ring_sdo`` hold at SS). In release 1.0 the
+constraints came within 0.58 ps and the models within 4.8 ps, at
+``ring_update`` hold at SS, where the layout tool's joint-input timing gave
+an AO32 a delay below every arc of its table (run record "Timing models
+against flat timing").
 
 Pins
 ----

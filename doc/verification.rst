@@ -494,3 +494,50 @@ Not covered here
 Scan shift is verified by its own simulation, not by this bench. The macro
 model's overwrite (finding 1) is shown by the comparisons above, not by a
 separate test of two writes to one address.
+
+Release 1.1
+-----------
+
+Release 1.1 passes a frame with ``STRENGTH = 0`` through. Its RTL, model,
+case generator, bench and unit vectors are a patch (``eco/bypass.patch``)
+on the release 1.0 sources, which ``make eco-src`` applies to a copy in
+``build/eco/src``. The copy's cases are written there by its own generator
+from the patched model. Of the release's cases only ``config`` and
+``arith`` change, in their ``STRENGTH = 0`` frames (frame 2 of ``config``
+and frame 4 of ``arith``) and in those frames' flags. ``make eco-src``
+lists the changed and new files.
+
+The bench of the copy reads the copy's cases through the define
+``CASE_FOLDER`` and has a twelfth run, ``bypass``:
+
+* a 16 x 8 flat field of 100 and a 16 x 8 frame of random pixels, both at
+  ``STRENGTH = 0``;
+* three 48 x 24 frames at ``STRENGTH`` 16, 0 and 16, the last two sent with
+  one idle cycle after the frame before, so that each TUSER beat waits at
+  the head of the input FIFO while the frame ahead is flushed, and each
+  ``STRENGTH`` written during the frame before.
+
+Every frame at ``STRENGTH = 0`` carries a flag in its frame record, and for
+such a frame the bench also compares each output pixel with the input beat
+at the same position, border pixels included, independently of the model.
+The ``bypass`` run fails if a TUSER beat of an unblanked frame was taken
+after the frame ahead was flushed, if the input never stalled, or if not
+every pass-through output was compared.
+
+The model tests add four cases at the boundary between ``STRENGTH`` 0 and
+1: pass-through of flat, random and binary frames at several clamp and eps
+settings and both window sizes; the larger of a and c at least 16 for
+``STRENGTH`` 1 to 63 over every anisotropy and direction; ``STRENGTH = 1``
+frames equal to the release 1.0 arithmetic and not passed through; and a
+stream at ``STRENGTH`` 16, 0, 16. In the unit vectors of the weight array
+the vectors with a = c = 0 now expect the release 1.1 weights.
+
+``make eco-bench`` runs the twelve runs of the copy in Verilator and in the
+four-state simulator, and ``make eco-model`` runs the model tests.
+``make eco-bench-fails`` builds two damaged copies of the patched weight
+array, one with the decode removed and one with it inverted, and passes
+only when the runs ``config``, ``arith`` and ``bypass`` fail on each. The
+results are recorded in runs/eco_bypass.rst. With the decode removed or
+inverted the ``bypass`` run stops at its twentieth error inside its second
+frame, before the unblanked frames, so those two damaged copies do not
+show the frame boundary itself.
