@@ -44,6 +44,7 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `release 1.0`_            sign-off    +20.6     0.0         +11.2  0         0    27,932      70,602
 `eco bypass`_ AND at D    routing     +1.4      0.0         +11.2  n/a       n/a  n/a         71,035
 `eco bypass`_             sign-off    +20.6     0.0         +11.2  n/a       0    27,933      70,617
+`release 1.1`_            sign-off    +20.6     0.0         +11.2  0         0    27,933      70,617
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -61,3 +62,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _signoff 4: signoff_4.rst
 .. _release 1.0: release_2.rst
 .. _eco bypass: eco_bypass.rst
+.. _release 1.1: release_3.rst

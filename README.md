@@ -12,7 +12,7 @@ and is configured over a register ring on its own 100 MHz clock.
 
 ## Status
 
-**Release 1.1** passes a frame with `STRENGTH` = 0 through unchanged, where
+Release 1.1 passes a frame with `STRENGTH` = 0 through unchanged, where
 release 1.0 gave the 7x7 box mean; every other strength gives release 1.0's
 output bit for bit. It is made as a functional ECO on the routed layout of
 release 1.0, whose abstract, pins and outline the SoC holds: fifteen cells
@@ -27,11 +27,15 @@ make applies to a copy in the build.
 `signoff/skd_eco.toml`, which includes the same locked limits and freezes
 ports, pins, pin order, outline, placement and clock tree against the
 release layout, and then runs the project's own checks on both layouts.
-The closing run of the ECO, `make signoff-bypass
+**Release 1.1** is commit 5bc4959. On a fresh clone of that commit with an
+empty build folder, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF
+PASS for both configurations, 29 checks passed for release 1.0 and 30 for
+the ECO, the record check among them and nothing open, and the own checks
+passed on both layouts, in 61 minutes. `make views` then passed its check
+(`runs/release_3.rst`). The closing run of the ECO, `make signoff-bypass
 BYPASS_SIGNOFF_FLAGS=--record` in the working build of commit d3192b8,
-ended in SIGNOFF PASS with 29 checks passed, and its figures stand in
-`runs/signoff.csv` beside release 1.0's. A release run of both on a fresh
-clone has not been made for 1.1 yet.
+wrote the skd_eco figures of `runs/signoff.csv` beside release 1.0's, and
+the release run reproduced every one of them.
 
 **Release 1.0** is commit 58378c8. On a fresh clone of that commit with an
 empty build folder, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF
@@ -58,9 +62,10 @@ with no padding and no cut of function.
 
 ## Targets
 
-Figures come from the closing sign-off run of release 1.1 on the ECO layout
-of commit d3192b8 (`runs/eco_bypass.rst`), with release 1.0's from its release
-run on commit 58378c8 (`runs/release_2.rst`).
+Figures come from the release run of 1.1 on commit 5bc4959
+(`runs/release_3.rst`), which equal those of the closing run on the ECO
+layout of commit d3192b8 (`runs/eco_bypass.rst`), with release 1.0's from
+its release run on commit 58378c8 (`runs/release_2.rst`).
 
 | Target | Limit | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
@@ -86,7 +91,7 @@ run on commit 58378c8 (`runs/release_2.rst`).
 | DRC beyond stock blocks | none | none (98 of 486 windows) | none | sign-off drc |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants caught | >= 85%, control >= 70% | 86.7%, 100% | 86.7%, 100% | sign-off mutants |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`skd_eco`) | SIGNOFF PASS (`skd`) | `runs/eco_bypass.rst`, `runs/release_2.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`skd_eco`), release bars | SIGNOFF PASS (`skd`), release bars | `runs/release_3.rst`, `runs/release_2.rst` |
 
 The own scripts ran by `make checks` and `make checks-bypass` on the same
 layouts. The constraints set no slew limit on clock paths, so the clock pin
@@ -109,8 +114,8 @@ each view and its use, and what changed for the SoC in release 1.1.
 | Timing models | `skd_top_{ss,tt,ff}.lib` (func), `skd_top_shift_{ss,tt,ff}.lib` |
 | Power | `power/workload_tt.rpt`, `quarter_tt.rpt`, `idle_tt.rpt`, `workload_ss.rpt` |
 
-On the release 1.1 layout of commit d3192b8, with the views of commit
-a6143d7, every part of the check passed (`runs/eco_bypass.rst`). The
+In the release run of 1.1 every part of the check passed
+(`runs/release_3.rst`). The
 abstract has release 1.0's outline, pins and keep-out and no obstruction
 over area that release 1.0's leaves free. Each mode's constraints gave
 sign-off's slack within 0.01 ps at every corner, and the timing models
@@ -120,8 +125,6 @@ agreed with flat timing in a register wrapper within 2.6 ps, against the
 
 ## Open items
 
-* A release run of 1.1 on a fresh clone, with the record compared, has not
-  been made.
 * The ECO removed 16 fill and decap cells and refilled what they left with
   one-site fillers, so their decap is not replaced.
 * Mutant survivor `step_pack` in `skd_axis_in` is argued to change no
