@@ -178,8 +178,9 @@ runs/eco_bypass.rst.
      - Bench run ``bypass`` (``STRENGTH`` 16, 0, 16 with no vertical
        blanking, each TUSER beat taken while the frame ahead is flushed);
        model test ``test_pass_through_follows_each_frame``. The runs
-       ``config``, ``arith`` and ``bypass`` fail with the decode removed
-       and with it inverted (``make eco-bench-fails``).
+       ``config``, ``arith`` and ``bypass`` fail with the decode removed,
+       inverted, or taken from the step before, the last at the first
+       pixel after a change of strength (``make eco-bench-fails``).
    * - 17
      - One more flip-flop in a chain breaks the scan flush's count and the
        chain table.

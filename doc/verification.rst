@@ -534,10 +534,11 @@ the vectors with a = c = 0 now expect the release 1.1 weights.
 
 ``make eco-bench`` runs the twelve runs of the copy in Verilator and in the
 four-state simulator, and ``make eco-model`` runs the model tests.
-``make eco-bench-fails`` builds two damaged copies of the patched weight
-array, one with the decode removed and one with it inverted, and passes
-only when the runs ``config``, ``arith`` and ``bypass`` fail on each. The
-results are recorded in runs/eco_bypass.rst. With the decode removed or
-inverted the ``bypass`` run stops at its twentieth error inside its second
-frame, before the unblanked frames, so those two damaged copies do not
-show the frame boundary itself.
+``make eco-bench-fails`` builds three damaged copies of the patched weight
+array, one with the decode removed, one with it inverted and one that takes
+the decision of the step before, and passes only when the runs ``config``,
+``arith`` and ``bypass`` fail on each. The late decision errs only at the
+first pixel after a change of strength, and each run caught it there. With
+the decode removed or inverted the ``bypass`` run stops at its twentieth
+error inside its second frame, before the unblanked frames. The results are
+recorded in runs/eco_bypass.rst.

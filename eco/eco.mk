@@ -52,8 +52,10 @@ eco-bench: $(ECO_DESIGN)
 	$(MAKE) bench $(ECO_BENCH) VERILATOR_DIR=$(ECO_BUILD)/bench/verilator SIM_DIR=$(ECO_BUILD)/bench/sim
 
 # The cases of the bypass must fail on a copy whose weight array has lost the
-# decode, and on one whose decode is inverted.
-ECO_FAULTS := removed inverted
+# decode, on one whose decode is inverted, and on one that takes the
+# decision of the step before, which errs only at the first pixel after a
+# change of strength.
+ECO_FAULTS := removed inverted late
 ECO_FAULT_RUNS := config arith bypass
 
 eco-bench-fails: $(ECO_DESIGN)

@@ -191,10 +191,15 @@ run printed::
   compared 1408 outputs of pass-through frames with their input beats
 
 ``make eco-bench-fails`` failed the runs ``config``, ``arith`` and
-``bypass`` on both damaged copies, for example::
+``bypass`` on each of its three damaged copies (2 min), for example::
 
   decode removed: bypass failed, as it must: ERROR at 1689.790 ns, cycle 2284: output 128 (frame 1, pixel 0): got data 087e ...
   decode inverted: config failed, as it must: ERROR at 935.730 ns, cycle 1265: output 0 (frame 0, pixel 0): got data 0619 ...
+  decode late: bypass failed, as it must: ERROR at 2621.450 ns, cycle 3543: output 256 (frame 2, pixel 0): got data 0648 ...
+  decode late: config failed, as it must: ERROR at 3749.210 ns, cycle 5067: output 3072 (frame 2, pixel 0): got data 0443 ...
+
+The late copy takes the decision of the step before, as a flag held between
+steps would, and errs only at the first pixel after a change of strength.
 
 Views
 -----
@@ -231,7 +236,7 @@ Not run or open
   gives no counterexample.
 * With the decode removed or inverted the ``bypass`` run stops at its
   twentieth error in its second frame, before the unblanked frames. A
-  decision one step late was seen failing at the first pixel of each frame
-  after a change, in a scratch copy outside the make targets.
+  decision one step early, the other half of finding 16, cannot be built
+  from the step's own coefficients and was not tried.
 * The decap of the 16 removed cells is not replaced.
 * Sign-off's DRC ran on 98 of the 486 windows, as for release 1.0.
