@@ -49,7 +49,8 @@
       "+test=sizes",
       "+test=arith",
       "+test=reset_core",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=bypass"
     ]
   },
   "spec": "doc/spec.rst",

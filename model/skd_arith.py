@@ -92,7 +92,11 @@ def pair_offsets(radius):
 
 
 def weight(a, b, c, dx, dy):
-    q = max(a * dx * dx + 2 * b * dx * dy + c * dy * dy, 0)
+    return weight_of_q(a * dx * dx + 2 * b * dx * dy + c * dy * dy)
+
+
+def weight_of_q(q):
+    q = max(q, 0)
     q4 = q >> 4
     n = q4 >> 4
     f = q4 & 15
@@ -101,13 +105,22 @@ def weight(a, b, c, dx, dy):
     return TABLE[f] >> n
 
 
+def pair_weight(a, b, c, dx, dy):
+    """Weight of a pixel pair. A step with a = c = 0, which holds exactly at STRENGTH = 0,
+    has bit 12 of its a k^2 and c k^2 terms set, so with b = 0 every q is at least 4,096
+    and every weight is 0, and the frame passes through."""
+    if a == 0 and c == 0:
+        return weight_of_q(4096 * (dx != 0) + 4096 * (dy != 0) + 2 * b * dx * dy)
+    return weight(a, b, c, dx, dy)
+
+
 def filter_pixel(grid, x, y, config, radius=3):
     j11, j22, j12 = tensor(grid, x, y)
     a, b, c, _ = steer(j11, j22, j12, config["strength"], config["clamp"], config["eps"])
     num = CENTRE_WEIGHT * grid(x, y)
     den = CENTRE_WEIGHT
     for dx, dy in pair_offsets(radius):
-        w = weight(a, b, c, dx, dy)
+        w = pair_weight(a, b, c, dx, dy)
         pp = grid(x + dx, y + dy) + grid(x - dx, y - dy)
         num += w * pp
         den += 2 * w

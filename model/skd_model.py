@@ -287,8 +287,11 @@ def steer_fast(j11, j22, j12, config):
     return a, b, c
 
 
-def weight_fast(a, b, c, dx, dy):
+def weight_fast(a, b, c, dx, dy, passed=None):
     q = a * dx * dx + 2 * b * dx * dy + c * dy * dy
+    if passed is not None:
+        # bit 12 of the a and c terms of a pass-through step
+        q = q + passed * (4096 * (dx != 0) + 4096 * (dy != 0))
     negative = int(np.count_nonzero(q < 0))
     q = np.maximum(q, 0)
     q4 = q >> 4
@@ -311,9 +314,11 @@ def filter_frame_fast(frame, config, radius=3, counters=None):
 
     num = skd_arith.CENTRE_WEIGHT * frame
     den = np.full_like(frame, skd_arith.CENTRE_WEIGHT)
+    # pass-through at STRENGTH = 0
+    passed = (a == 0) & (c == 0)
     negative = 0
     for dx, dy in skd_arith.pair_offsets(radius):
-        w, count = weight_fast(a, b, c, dx, dy)
+        w, count = weight_fast(a, b, c, dx, dy, passed)
         negative += count
         num = num + w * (at(dx, dy) + at(-dx, -dy))
         den = den + 2 * w

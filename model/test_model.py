@@ -186,13 +186,118 @@ def test_q_saturates_at_zero():
     assert w.tolist() == [32768] and negative == 1
 
 
-def test_strength_zero_is_box_filter():
+def release_one_frame(frame, config, radius=3):
+    """The filter as release 1.0 computed it, with every pair weight taken from q."""
+    grid = skd_arith.replicated(frame)
+    out = []
+    for y in range(len(frame)):
+        row = []
+        for x in range(len(frame[0])):
+            j11, j22, j12 = skd_arith.tensor(grid, x, y)
+            a, b, c, _ = skd_arith.steer(j11, j22, j12, config.strength, config.clamp, config.eps)
+            num = skd_arith.CENTRE_WEIGHT * grid(x, y)
+            den = skd_arith.CENTRE_WEIGHT
+            for dx, dy in skd_arith.pair_offsets(radius):
+                w = skd_arith.weight(a, b, c, dx, dy)
+                num += w * (grid(x + dx, y + dy) + grid(x - dx, y - dy))
+                den += 2 * w
+            row.append(min((2 * num + den) // (2 * den), 4095))
+        out.append(row)
+    return out
+
+
+def test_release_one_strength_zero_was_box_mean():
     rng = np.random.default_rng(5)
     frame = rng.integers(0, 4096, size=(8, 16))
-    out = skd_model.filter_frame_fast(frame, small_config(strength=0))
+    out = np.array(release_one_frame(frame.tolist(), small_config(strength=0)))
     padded = np.pad(frame, 3, mode="edge")
     box = sum(padded[3 + dy:11 + dy, 3 + dx:19 + dx] for dy in range(-3, 4) for dx in range(-3, 4))
     assert (out == (2 * box + 49) // 98).all()
+
+
+def test_strength_zero_passes_through():
+    rng = np.random.default_rng(21)
+    frames = [np.full((8, 16), value) for value in (0, 100, 4095)]
+    frames += [rng.integers(0, 4096, size=(8, 16)), rng.integers(0, 4096, size=(11, 19)),
+               (rng.integers(0, 2, size=(9, 17)) * 4095)]
+    configs = [small_config(strength=0), small_config(strength=0, clamp=63, eps=0),
+               small_config(strength=0, clamp=0, eps=4095)]
+    for frame in frames:
+        for config in configs:
+            for radius in (3, 2):
+                # every position, the borders included
+                assert (skd_model.filter_frame_fast(frame, config, radius) == frame).all()
+                assert skd_arith.filter_frame(frame.tolist(), config.arith(), radius) == frame.tolist()
+    # q saturated at zero still gives no pair weight
+    a, b, c = 0, -15, 0
+    assert a * 9 + 2 * b * 6 + c * 4 < 0
+    assert skd_arith.pair_weight(a, b, c, 3, 2) == 0
+
+
+def test_strength_one_keeps_a_or_c_at_sixteen():
+    # every anisotropy up to the largest clamp against every cos2t
+    an = np.arange(0, 63 * 16 + 1, dtype=np.int64)[:, None]
+    cos2t = np.arange(-1024, 1025, dtype=np.int64)[None, :]
+    an_cos = (an * cos2t) >> 10
+    assert an_cos.min() == -1008 and an_cos.max() == 1008
+    for strength in range(0, 64):
+        a = (strength * (1024 + an_cos)) >> 6
+        c = (strength * (1024 - an_cos)) >> 6
+        if strength == 0:
+            assert (a == 0).all() and (c == 0).all()
+        else:
+            assert np.maximum(a, c).min() >= 16
+    # at the clamp one of the two vanishes at STRENGTH = 1, so both are decoded
+    j = 25 * 16380 * 16380
+    for j11, j22, j12 in ((j, 0, 0), (0, j, 0), (j, j, 0), (j, j, j), (j, j, -j)):
+        for clamp_field, eps_field in ((63, 0), (48, 16), (0, 4095)):
+            a, b, c, _ = skd_arith.steer(j11, j22, j12, 1, clamp_field, eps_field)
+            assert max(a, c) >= 16
+            a, b, c, _ = skd_arith.steer(j11, j22, j12, 0, clamp_field, eps_field)
+            assert (a, b, c) == (0, 0, 0)
+    a, _, c, _ = skd_arith.steer(j, 0, 0, 1, 63, 0)
+    assert (a, c) == (31, 0)
+    a, _, c, _ = skd_arith.steer(0, j, 0, 1, 63, 0)
+    assert (a, c) == (0, 31)
+
+
+def test_strength_one_filters_as_release_one():
+    rng = np.random.default_rng(23)
+    config = small_config(strength=1, clamp=63, eps=0)
+    vertical = np.where(np.arange(16) >= 8, 3900, 100)[None, :] + rng.integers(0, 196, size=(12, 16))
+    horizontal = np.where(np.arange(12) >= 6, 3900, 100)[:, None] + rng.integers(0, 196, size=(12, 16))
+    for frame in (rng.integers(0, 4096, size=(8, 16)), vertical, horizontal):
+        out = skd_model.filter_frame_fast(frame, config)
+        expected = release_one_frame(frame.tolist(), config)
+        assert out.tolist() == expected
+        assert skd_arith.filter_frame(frame.tolist(), config.arith()) == expected
+        assert (out != frame).any()
+    # steps at the edges with one of a and c at 0 are filtered
+    for frame, first, second in ((vertical, 0, 2), (horizontal, 2, 0)):
+        coefficients = skd_model.steer_fast(*skd_model.tensor_fast(frame), config)
+        one_sided = (coefficients[first] > 0) & (coefficients[second] == 0)
+        assert one_sided.any()
+        out = skd_model.filter_frame_fast(frame, config)
+        assert (out[one_sided] != frame[one_sided]).any()
+
+
+def test_pass_through_follows_each_frame():
+    rng = np.random.default_rng(25)
+    pictures = [rng.integers(0, 4096, size=(8, 16)) for _ in range(3)]
+    stream = Stream(small_config())
+    for picture, strength in zip(pictures, (16, 0, 16)):
+        stream.update(small_config(strength=strength))
+        for data, tuser, tlast in frame_beats(picture.tolist()):
+            stream.beat(data, tuser, tlast)
+    frames = stream.frames
+    assert [frame.config.strength for frame in frames] == [16, 0, 16]
+    outputs = [frame.filtered() for frame in frames]
+    assert (outputs[1] == pictures[1]).all()
+    for number in (0, 2):
+        assert outputs[number].tolist() == release_one_frame(pictures[number].tolist(), frames[number].config)
+        # the first and the last pixel, next to the pass-through frame, are filtered
+        assert outputs[number][0, 0] != pictures[number][0, 0]
+        assert outputs[number][-1, -1] != pictures[number][-1, -1]
 
 
 def test_fast_path_matches_arithmetic():
@@ -257,8 +362,9 @@ def test_output_never_exceeds_full_scale():
     assert (2 * num) // den == 8190
     assert (2 * num + den) // (2 * den) == 4095
     frame = [[4095] * 16 for _ in range(8)]
-    config = small_config(strength=0, eps=0)
+    config = small_config(strength=1, eps=0)
     assert (skd_model.filter_frame_fast(frame, config) == 4095).all()
+    assert release_one_frame(frame, small_config(strength=0, eps=0)) == frame
 
 
 # configuration

@@ -88,11 +88,21 @@ module skd_weights #(
   logic [12:0] pair_sum_1 [PAIRS];
   logic [11:0] centre [1:LATENCY];
 
+  // A step whose a and c are both 0 belongs to a frame with STRENGTH = 0,
+  // since for STRENGTH of 1 or more the larger of a and c is at least 16, and
+  // its b is 0. Bit 12 of its a and c terms is set, which puts q at 4,096 or
+  // more for every pair, so every pair weight is 0 and so is each part of the
+  // products formed from it. The frame is passed through, and the decision
+  // travels with the step.
+  logic pass_through;
+
+  assign pass_through = a == '0 && c == '0;
+
   for (genvar k = 1; k <= RADIUS; k++) begin : g_square_term
     always_ff @(posedge clk)
       if (valid[0]) begin
-        a_term[k] <= a * 15'(k * k);
-        c_term[k] <= c * 15'(k * k);
+        a_term[k] <= a * 15'(k * k) | 15'(pass_through) << 12;
+        c_term[k] <= c * 15'(k * k) | 15'(pass_through) << 12;
       end
   end
 

@@ -42,6 +42,7 @@ FLAG_HOLDING = 2
 FLAG_WAIT = 4
 FLAG_STATUS_BEFORE = 8
 FLAG_STATUS_AFTER = 16
+FLAG_PASS_THROUGH = 32
 
 
 def frame_blanking(width):
@@ -134,6 +135,8 @@ class Case:
         if reset:
             self.stream.core_reset()
         written = config.word() if written is None else written
+        if config.strength == 0:
+            flags |= FLAG_PASS_THROUGH
         self.stream.update(Config.from_word(written))
         started = len(self.stream.frames)
         first_beat = len(self.beats)
@@ -180,6 +183,12 @@ class Case:
                 assert frame.complete, f"{self.name}: frame {number} is not complete"
                 words = skd_model.output_words(frame)
                 status = frame.status.word()
+            if record["flags"] & FLAG_PASS_THROUGH:
+                # the testbench compares these outputs with the input beats one by one
+                assert record["limit"] is None and status & 15 == 0, f"{self.name}: frame {number} is malformed"
+                assert record["beats"] == len(words), f"{self.name}: frame {number} has extra beats"
+                inputs = [self.beats[record["first_beat"] + k][3] & 0xFFF for k in range(len(words))]
+                assert [word & 0xFFF for word in words] == inputs, f"{self.name}: frame {number} is filtered"
             record["status"] = status
             record["first_output"] = len(self.outputs)
             record["outputs"] = len(words)
@@ -225,6 +234,10 @@ def config(width, height, strength=16, clamp=48, eps=16):
 
 def whole(pixels):
     return lambda case: case.image(pixels)
+
+
+def unblanked(pixels):
+    return lambda case: case.image(pixels, gap=0)
 
 
 # cases
@@ -470,6 +483,42 @@ def reset_ring():
     return case
 
 
+def bypass():
+    case = Case("bypass", 9)
+    case.frame(config(16, 8, 0), whole(np.full((8, 16), 100)), note="flat field")
+    case.frame(config(16, 8, 0, 63, 0), whole(noise(8, 16, 900)), note="random pixels")
+    # Without vertical blanking each TUSER waits at the head of the input FIFO
+    # while the frame before is flushed, so a pass-through decision that is
+    # taken at the frame marker, or one step early, shows at a frame's first or
+    # last pixel.
+    run = [config(48, 24, 16), config(48, 24, 0), config(48, 24, 16)]
+    for number, setting in enumerate(run):
+        pixels = textured(24, 48, 910 + number, number)
+        if number == 0:
+            case.frame(setting, whole(pixels), note="filtered, written before the run")
+        else:
+            case.frame(setting, unblanked(pixels), action=ACTION_WRITE_DURING,
+                       note="no vertical blanking before it")
+        # the wrong decision changes both corners
+        if setting.strength == 0:
+            wrong = box_mean(pixels)
+        else:
+            wrong = pixels
+        expected = skd_model.filter_frame_fast(pixels, setting)
+        for x, y in ((0, 0), (47, 23)):
+            assert expected[y, x] != wrong[y, x], f"bypass: frame {number} pixel ({x}, {y})"
+    return case
+
+
+def box_mean(pixels):
+    """The 7 x 7 mean rounded half up, which release 1.0 gave at STRENGTH = 0."""
+    height, width = pixels.shape
+    padded = np.pad(pixels, 3, mode="edge")
+    total = sum(padded[3 + dy:3 + dy + height, 3 + dx:3 + dx + width]
+                for dy in range(-3, 4) for dx in range(-3, 4))
+    return (2 * total + 49) // 98
+
+
 def whole_head(pixels):
     """Lines 0 to 3 of a tall frame; the output line 0 depends on them alone."""
     def source(case):
@@ -479,7 +528,7 @@ def whole_head(pixels):
 
 
 def main():
-    builders = [workload, gaps, malformed, settings_case, sizes, arith, reset_core, reset_ring]
+    builders = [workload, gaps, malformed, settings_case, sizes, arith, reset_core, reset_ring, bypass]
     total = 0
     for builder in builders:
         case = builder()

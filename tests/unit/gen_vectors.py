@@ -302,8 +302,10 @@ def weights_vectors(folder, rng, count, strip):
         accumulate_out = []
         saturated = 0
         vanished = 0
+        passed = 0
         for _ in range(count):
             a, b, c = random_coefficients(rng, strip)
+            passed += a == 0 and c == 0
             window = random_window(rng, kernel)
             pixel = lambda dx, dy: window[dx + radius][dy + radius]  # noqa: E731
             fields = [(gap_choice(rng), 8), (a, 11), (b, 11), (c, 11)]
@@ -314,7 +316,7 @@ def weights_vectors(folder, rng, count, strip):
             weights = []
             products = []
             for dx, dy in pairs:
-                w = skd_arith.weight(a, b, c, dx, dy)
+                w = skd_arith.pair_weight(a, b, c, dx, dy)
                 pp = pixel(dx, dy) + pixel(-dx, -dy)
                 weights.append(w)
                 products.append(w * pp)
@@ -344,6 +346,7 @@ def weights_vectors(folder, rng, count, strip):
         write_records(folder, f"accumulate_out_k{kernel}", accumulate_out)
         counts[f"k{kernel}_saturated_offsets"] = saturated
         counts[f"k{kernel}_zero_weights"] = vanished
+        counts[f"k{kernel}_pass_through"] = passed
     return counts
 
 

@@ -7,6 +7,7 @@ rtl=$root/rtl
 jobs=${JOBS:-2}
 
 python3 "$root/tests/unit/gen_vectors.py" --out "$out/vectors" "$@"
+mkdir -p "$out/sim"
 
 steer_files="$rtl/skd_sqrt.sv $rtl/skd_recip.sv $rtl/skd_steer.sv"
 chain_files="$rtl/skd_tensor.sv $steer_files $rtl/skd_weights.sv $rtl/skd_accumulate.sv $rtl/skd_normalize.sv"
