@@ -41,12 +41,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LAYOUT ?= $(ECO_RESULTS)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/skd/report.json
 
-# The hand-off views are those of release 1.1, the ECO's layout, whose
-# activity comes from the patched bench.
-VIEWS_LAYOUT ?= $(BYPASS_RESULTS)
-VIEWS_REPORT ?= $(BUILD)/signoff/skd_eco/report.json
-VIEWS_BENCH_FILES ?= $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-VIEWS_BENCH_DEFINES ?= $(ECO_BENCH_DEFINES)
+# The hand-off views are those of the layout that sign-off judges.
+VIEWS_LAYOUT ?= $(SIGNOFF_LAYOUT)
+VIEWS_REPORT ?= $(SIGNOFF_REPORT)
+VIEWS_BENCH_FILES ?= $(BENCH_FILES)
+VIEWS_BENCH_DEFINES ?=
 
 # The constraints count port budgets from the mean clock arrival with the
 # helper that sign-off installs beside its command.
@@ -57,12 +56,10 @@ export SDC_HELPER := $(realpath $(dir $(realpath $(shell command -v signoff)))..
 
 all: gds
 
-include eco/eco.mk
 include tools/tools.mk
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
-include flow/bypass.mk
 else
 floorplan place cts route final gds:
 	@echo "the physical flow (flow/flow.mk) is not in this checkout" >&2
@@ -119,28 +116,9 @@ checks: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(MAKE) own-checks
 	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
 
-# Release 1.0 is signed off first, then the ECO of release 1.1 on its layout,
-# and the own checks of each layout follow.
-BYPASS_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-BYPASS_CHECKS = SIGNOFF_LAYOUT=$(BYPASS_RESULTS) CHECK_DIR=$(BUILD)/checks/bypass \
-  CHECK_RTL="$(ECO_RTL_FILES)" CHECK_BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" \
-  CHECK_BENCH_DEFINES='$(ECO_BENCH_DEFINES)'
-
-.PHONY: signoff-release signoff-bypass checks-bypass
-
-signoff: signoff-release signoff-bypass
-	$(MAKE) checks
-	$(MAKE) checks-bypass
-
-signoff-release: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
+signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
 	$(SIGNOFF) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
-
-signoff-bypass: $(BYPASS_RESULTS)/6_final.gds $(BYPASS_RESULTS)/6_final.def $(ECO_SYNTH_NETLIST) $(ECO_DESIGN)
-	signoff run $(BYPASS_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(BYPASS_RESULTS) $(BYPASS_SIGNOFF_FLAGS)
-
-checks-bypass: $(BYPASS_RESULTS)/6_final.v $(BYPASS_RESULTS)/6_final.def $(ECO_DESIGN)
-	$(MAKE) checks $(BYPASS_CHECKS)
-	$(MAKE) eco-eq ECO_EQ_NETLIST=$(BYPASS_RESULTS)/6_final.v
+	$(MAKE) checks
 
 # CI runs the flow through detailed routing, judges it by the flow's own
 # reports, and proves the routed netlist, which the flow names as FLOW_NETLIST.
@@ -149,9 +127,6 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-src eco-model eco-bench
-	signoff run $(BYPASS_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
-	$(MAKE) eco-eq
 	$(MAKE) synth
 	$(MAKE) route check-route
 	$(MAKE) early

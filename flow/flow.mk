@@ -51,7 +51,7 @@ cts: $(FLOW_RESULTS)/4_cts.def
 route: $(FLOW_RESULTS)/5_route.def
 final: $(FLOW_RESULTS)/6_final.def
 gds: $(FLOW_RESULTS)/6_final.gds
-pictures: runs/placed.png runs/routed.png runs/congestion.png runs/eco_bypass.png
+pictures: runs/placed.png runs/routed.png runs/congestion.png
 
 # Synthesis results enter the flow as they are.  Each stage reruns when its
 # input or one of its own hooks changes, and leaves a database and a DEF.

@@ -1,144 +1,0 @@
-include = "signoff/skd.limits.toml"
-design = "build/eco/design.json"
-
-# release 1.1
-# The bypass at STRENGTH = 0 is an ECO on the release 1.0 layout. Its design
-# is the patched copy of the sources, and its netlist for equivalence the
-# synthesis of that copy. The rest repeats the release's configuration.
-[vars]
-layout = "build/flow/results/asap7/skd/bypass"
-
-[files]
-synth = "build/eco/synth/skd_top.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# line buffer memory
-# The platform's model ORs each write into the stored word and starts as X, so
-# the project's own model stands for the macro.
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset asserts at once and is released through a two-stage synchronizer on its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.update_flag*", "u_axis_in.status_flag*", "u_ring_reset_sync.registered.held_n*", "u_core_reset_sync.registered.held_n*"]
-reason = "each flag toggles once for each word and passes two stages, and each side's synchronized reset reaches the other side through a plain two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.holding*", "u_axis_in.status_word*"]
-reason = "each word stays still while its flag passes the synchronizer, and is captured only when the flag has changed"
-
-# unused pixel bits
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
-reason = "the interface specification ignores bits 15:12 of the 16-bit input TDATA"
-
-[[allow]]
-what = "constant_output"
-names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]"]
-reason = "the interface specification drives bits 15:12 of the 16-bit output TDATA at 0"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched into 16 chains after the first global placement"
-
-# scan ports in functional use
-# The specification gives them no budget, since they carry no data in that
-# mode; they keep the 370 ps of the pixel output side.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.37]
-
-# port drivers and loads
-[[timing.port]]
-name = ["clk", "rst_n", "s_axis_*", "m_axis_*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = ["ring_*", "scan_*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# unreachable clamps
-[[coverage.exclude]]
-module = "skd_normalize"
-text = ["rounded > 14'd4095"]
-reason = "num weights 12-bit pixels by the weights that den sums, so it is at most 4095 den, floor(2 num / den) is at most 8190 and the rounded quotient never exceeds 4095"
-
-[[coverage.exclude]]
-module = "skd_steer"
-text = ["cos_shifted > 13'sd1024", "sin_shifted > 13'sd1024"]
-reason = "D = floor(sqrt(Dx^2 + Dy^2)) is at least |Dx| and |Dy|, and for every D below 2^17 the product (D * 2^e * rD) >> 20 is at most 1024, so cos2t and sin2t never reach the upper clamp"
-
-# the release 1.0 layout
-[frozen]
-start = "build/flow/results/asap7/skd/base_eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the SoC holds release 1.0's abstract, pins and outline, and its timing rests on the release's placement and clock tree"
-
-# The check leaves fill cells out of its comparison, and an exception that
-# matches no change fails it, so the fillers that the new cells replace are
-# listed in the ECO's report instead.
-
-# the ECO's own targets
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# 9 decode cells and 6 gates on bit 12 of the a and c terms
-[[goal]]
-figure = "cells_added"
-min = 15
-max = 15
-
-# the 15 new nets, at most 28 nets whose pins change, and up to 40
-# neighbours that the router moves
-[[goal]]
-figure = "nets_rerouted"
-min = 15
-max = 83
-
-# hold at FF as the release kept it, since flat timing at the SoC has read
-# hold 4 to 6 ps worse than the block alone
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.006
