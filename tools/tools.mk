@@ -30,10 +30,6 @@ endef
 $(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
 	$(call synthesize,$(RTL_FILES))
 
-# the patched copy of release 1.1
-$(ECO_SYNTH_NETLIST): $(call content,$(ECO_RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
-	$(call synthesize,$(ECO_RTL_FILES))
-
 # equivalence
 comma := ,
 empty :=
