@@ -1,4 +1,5 @@
 import argparse
+import json
 import re
 import sys
 
@@ -12,6 +13,11 @@ parser.add_argument("--idle", required=True, help="power report of the idle run"
 parser.add_argument("--max-quarter-percent", type=float, default=40.0)
 parser.add_argument("--max-idle-percent", type=float, default=15.0)
 parser.add_argument("--min-annotated-percent", type=float, default=95.0)
+parser.add_argument("--max-quarter-mw", type=float, default=17.4)
+parser.add_argument("--max-idle-mw", type=float, default=3.9)
+parser.add_argument("--run0", help="run 0's figures (JSON with quarter_mw)")
+parser.add_argument("--record", help="write this layout's figures as run 0's (JSON), and judge nothing")
+parser.add_argument("--max-quarter-of-run0-percent", type=float, default=90.0)
 arguments = parser.parse_args()
 
 failures = []
@@ -40,15 +46,46 @@ idle, idle_macros, idle_annotated = cell_power("idle", arguments.idle)
 if full <= 0.0:
     sys.exit("FAIL power_ratios: the full-load run gives no standard-cell power")
 
-print(f"{'run':12s} {'cells (mW)':>10s} {'macros (mW)':>11s} {'annotated':>9s} {'of full':>7s} {'limit':>5s}")
-print(f"{'full load':12s} {1e3 * full:10.3f} {1e3 * full_macros:11.3f} {full_annotated:8.1f}% {100.0:6.1f}%")
-for name, power, macros, annotated, limit in (
-        ("quarter load", quarter, quarter_macros, quarter_annotated, arguments.max_quarter_percent),
-        ("idle", idle, idle_macros, idle_annotated, arguments.max_idle_percent)):
+# run 0's figures, recorded from its layout
+if arguments.record:
+    figures = {"generated_by": "scripts/power_ratios.py --record", "full_mw": round(1e3 * full, 3),
+               "quarter_mw": round(1e3 * quarter, 3), "idle_mw": round(1e3 * idle, 3)}
+    with open(arguments.record, "w") as out:
+        json.dump(figures, out, indent=2)
+        out.write("\n")
+    print(json.dumps(figures))
+    sys.exit(0)
+# run 0's quarter-load figure
+if not arguments.run0:
+    sys.exit("FAIL power_ratios: no run 0 figures given (--run0)")
+run0_quarter = None
+try:
+    run0_quarter = float(json.load(open(arguments.run0))["quarter_mw"])
+except (OSError, ValueError, KeyError, TypeError) as error:
+    failures.append(f"run 0's quarter-load figure can't be read from {arguments.run0}: {error}")
+if run0_quarter is not None and run0_quarter <= 0.0:
+    failures.append(f"run 0's quarter-load figure in {arguments.run0} is {run0_quarter:g} mW")
+    run0_quarter = None
+
+print(f"{'run':12s} {'cells (mW)':>10s} {'limit (mW)':>10s} {'macros (mW)':>11s} {'annotated':>9s} {'of full':>7s} {'limit':>5s}")
+print(f"{'full load':12s} {1e3 * full:10.3f} {'':>10s} {1e3 * full_macros:11.3f} {full_annotated:8.1f}% {100.0:6.1f}%")
+for name, power, macros, annotated, limit, limit_mw in (
+        ("quarter load", quarter, quarter_macros, quarter_annotated, arguments.max_quarter_percent,
+         arguments.max_quarter_mw),
+        ("idle", idle, idle_macros, idle_annotated, arguments.max_idle_percent, arguments.max_idle_mw)):
     percent = 100.0 * power / full
-    print(f"{name:12s} {1e3 * power:10.3f} {1e3 * macros:11.3f} {annotated:8.1f}% {percent:6.1f}% {limit:4g}%")
+    print(f"{name:12s} {1e3 * power:10.3f} {limit_mw:10.1f} {1e3 * macros:11.3f} {annotated:8.1f}% {percent:6.1f}% {limit:4g}%")
     if percent > limit:
         failures.append(f"{name} standard-cell power is {percent:.1f}% of full load, above {limit:g}%")
+    if 1e3 * power > limit_mw:
+        failures.append(f"{name} standard-cell power is {1e3 * power:.3f} mW, above {limit_mw:g} mW")
+if run0_quarter is not None:
+    percent = 100.0 * 1e3 * quarter / run0_quarter
+    print(f"quarter load is {percent:.1f}% of run 0's {run0_quarter:.3f} mW "
+          f"(limit {arguments.max_quarter_of_run0_percent:g}%)")
+    if percent > arguments.max_quarter_of_run0_percent:
+        failures.append(f"quarter-load standard-cell power is {percent:.1f}% of run 0's, "
+                        f"above {arguments.max_quarter_of_run0_percent:g}%")
 
 for failure in failures:
     print(f"FAIL power_ratios: {failure}")

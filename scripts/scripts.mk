@@ -9,10 +9,10 @@ CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5
 SRAM_MODEL := tb/models/fakeram_256x128.sv
 
 .PHONY: own-checks own-checks-fail scan-flush scan-flush-fails check-cells check-cells-fails \
-  power-ratios power-ratios-fails
+  power-ratios power-ratios-fails power-run0 power-groups check-arrivals check-arrivals-fails references
 
-own-checks: check-cells scan-flush reset-state power-ratios
-own-checks-fail: check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails
+own-checks: check-cells scan-flush reset-state power-ratios check-arrivals
+own-checks-fail: check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails check-arrivals-fails
 
 # simulation copy of the netlist
 $(CHECK_DIR)/netlist_sim.v: $(CHECK_NETLIST) $(call content,scripts/sim_netlist.py)
@@ -53,18 +53,153 @@ $(POWER_DIR)/typical.spef: $(CHECK_ODB) $(call content,scripts/power.tcl)
 	rm -f $@
 	$(POWER_RUN) > $(POWER_DIR)/extract.log 2>&1 || { tail -20 $(POWER_DIR)/extract.log; exit 1; }
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(POWER_DIR)/typical.spef
-	POWER_ACTIVITY=$< POWER_REPORT=$@ $(POWER_RUN) > $(POWER_DIR)/$*_power.log 2>&1 \
-	  || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
+# With POWER_SPEF_RULE=estimate the reports take a stage's estimated wires.
+POWER_PARASITICS = $(if $(filter estimate,$(POWER_SPEF_RULE)),$(call content,scripts/power.tcl),$(POWER_DIR)/typical.spef)
+
+$(POWER_DIR)/%.rpt $(POWER_DIR)/%.tsv &: $(POWER_DIR)/%.vcd $(POWER_PARASITICS)
+	POWER_ACTIVITY=$< POWER_REPORT=$(POWER_DIR)/$*.rpt POWER_INSTANCES=$(POWER_DIR)/$*.tsv \
+	  $(if $(POWER_ESTIMATE),POWER_ESTIMATE=$(POWER_ESTIMATE)) $(POWER_RUN) > $(POWER_DIR)/$*_power.log 2>&1 || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
+
+# power by group and unit of each run, from the same sessions' instance tables
+power-groups: $(POWER_REPORTS) $(CHECK_NETLIST)
+	for run in workload quarter idle; do \
+	  python3 scripts/power_groups.py --netlist $(CHECK_NETLIST) --lef $(FLOW_LEFS) --instances $(POWER_DIR)/$$run.tsv \
+	    --power-report $(POWER_DIR)/$$run.rpt --run $$run --csv $(POWER_DIR)/groups_$$run.csv || exit 1; \
+	done
+
+# Run 0 is the first layout of release 1.1's function with release 1.1's flow.
+POWER_RUN0 ?= reference/power_run0.json
+
+# run 0's figures, written once from its layout (make power-run0 with
+# SIGNOFF_LAYOUT naming it)
+power-run0: $(POWER_REPORTS)
+	python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.rpt --quarter $(POWER_DIR)/quarter.rpt \
+	  --idle $(POWER_DIR)/idle.rpt --record $(POWER_RUN0)
 
 power-ratios: $(POWER_REPORTS)
 	python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.rpt --quarter $(POWER_DIR)/quarter.rpt \
-	  --idle $(POWER_DIR)/idle.rpt
+	  --idle $(POWER_DIR)/idle.rpt --run0 $(POWER_RUN0)
 
 power-ratios-fails: $(POWER_REPORTS)
 	if python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.rpt --quarter $(POWER_DIR)/quarter.rpt \
-	  --idle $(POWER_DIR)/workload.rpt; then \
-	  echo "the power check passed an idle run with the full load's activity"; exit 1; \
-	else \
-	  echo "the power check failed the idle run with the full load's activity, as it must"; \
+	  --idle $(POWER_DIR)/workload.rpt --run0 $(POWER_RUN0) > $(POWER_DIR)/fails.log; then \
+	  cat $(POWER_DIR)/fails.log; echo "the power check passed an idle run with the full load's activity"; exit 1; \
 	fi
+	cat $(POWER_DIR)/fails.log
+	grep -q 'FAIL power_ratios: idle standard-cell power is 100.0% of full load' $(POWER_DIR)/fails.log
+	echo "the power check failed the idle run with the full load's activity, as it must"
+
+# mean clock arrival at the registers
+# Each corner is timed in a session of its own, on the parasitics that the
+# views extract from the layout's DEF with sign-off's rules, against the
+# arrivals of release 1.1.
+ARRIVAL_CORNERS := ss tt ff
+arrival_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+arrival_libs = $(foreach vt,LVT RVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x128.lib
+
+# extraction and one measurement a corner of the layout in folder $(2), in folder $(1)
+define arrival_rules
+$(1)/skd_top.spef: $(2)/6_final.def $(call content,flow/views_spef.tcl)
+	mkdir -p $(1)
+	VIEWS_LEFS="$$(FLOW_LEFS)" VIEWS_DEF=$(2)/6_final.def VIEWS_SPEF=$$@ \
+	  VIEWS_RC_RULES=$$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_RC_ESTIMATES=$$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  $$(VIEWS_OPENROAD) flow/views_spef.tcl > $(1)/spef.log 2>&1 || { tail -20 $(1)/spef.log; exit 1; }
+
+$(1)/arrivals_%.txt: $(1)/skd_top.spef $(2)/6_final.odb $(call content,scripts/clock_arrivals.tcl)
+	rm -f $$@
+	ARRIVAL_LIBS="$$(call arrival_libs,$$(call arrival_corner,$$*))" ARRIVAL_DB=$(2)/6_final.odb \
+	  ARRIVAL_SPEF=$(1)/skd_top.spef ARRIVAL_SDC=constraints/func.sdc ARRIVAL_CORNER=$$* ARRIVAL_REPORT=$$@ \
+	  $$(LAYOUT_RUN) scripts/clock_arrivals.tcl > $(1)/arrivals_$$*.log 2>&1 || { tail -20 $(1)/arrivals_$$*.log; exit 1; }
+endef
+
+ARRIVAL_DIR = $(CHECK_DIR)/arrivals
+ARRIVAL_REPORTS = $(foreach corner,$(ARRIVAL_CORNERS),$(ARRIVAL_DIR)/arrivals_$(corner).txt)
+ARRIVAL_REFERENCE ?= reference/clock_arrivals.json
+$(eval $(call arrival_rules,$(ARRIVAL_DIR),$(SIGNOFF_LAYOUT)))
+
+check-arrivals: $(ARRIVAL_REPORTS)
+	python3 scripts/check_arrivals.py --reference $(ARRIVAL_REFERENCE) --measured $^
+
+# The damaged copy moves every reference arrival 6 ps later.
+check-arrivals-fails: $(ARRIVAL_REPORTS)
+	mkdir -p $(ARRIVAL_DIR)/shifted
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  [r[c].update({k: v + 6.0 for k, v in r[c].items()}) for c in ("clk", "ring_clk")]; \
+	  json.dump(r, open(sys.argv[2], "w"), indent=2)' $(ARRIVAL_REFERENCE) $(ARRIVAL_DIR)/shifted/clock_arrivals.json
+	if python3 scripts/check_arrivals.py --reference $(ARRIVAL_DIR)/shifted/clock_arrivals.json \
+	  --measured $^ > $(ARRIVAL_DIR)/shifted/check.log; then \
+	  cat $(ARRIVAL_DIR)/shifted/check.log; echo "the arrival check passed a reference shifted by 6 ps"; exit 1; \
+	fi
+	cat $(ARRIVAL_DIR)/shifted/check.log
+	grep -q 'FAIL check_arrivals: clk at ss arrives' $(ARRIVAL_DIR)/shifted/check.log
+	echo "the arrival check failed the reference shifted by 6 ps, as it must"
+
+# references of releases 1.0 and 1.1
+# Each release is built from its own commit, and these rules read its build
+# folder: release 1.0's pins, outline and abstract, release 1.1's clock
+# arrivals and its power by group. The quarter-load and idle tables come
+# from the own power run on release 1.1's layout with the activity of its
+# views' simulations, and the full-load table from its sign-off.
+RELEASE10_BUILD ?=
+RELEASE11_BUILD ?=
+RELEASE11_LAYOUT = $(RELEASE11_BUILD)/flow/results/asap7/skd/bypass
+RELEASE11_SIGNOFF = $(RELEASE11_BUILD)/signoff/skd_eco
+REFERENCE_WORK = $(BUILD)/references
+REFERENCE_ARRIVALS = $(foreach corner,$(ARRIVAL_CORNERS),$(REFERENCE_WORK)/arrivals/arrivals_$(corner).txt)
+$(eval $(call arrival_rules,$(REFERENCE_WORK)/arrivals,$(RELEASE11_LAYOUT)))
+
+REFERENCE_POWER = $(REFERENCE_WORK)/power
+REFERENCE_POWER_RUN = POWER_LIBS="$(TYPICAL_LIBS)" POWER_DB=$(RELEASE11_LAYOUT)/6_final.odb POWER_SDC=constraints/func.sdc \
+  POWER_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules POWER_SPEF=$(REFERENCE_POWER)/typical.spef \
+  POWER_SCOPE=power_dump/bench/dut $(LAYOUT_RUN) scripts/power.tcl
+POWER_GROUPS = python3 scripts/power_groups.py --netlist $(RELEASE11_LAYOUT)/6_final.v --lef $(FLOW_LEFS)
+
+$(REFERENCE_POWER)/typical.spef: $(RELEASE11_LAYOUT)/6_final.odb $(call content,scripts/power.tcl)
+	mkdir -p $(@D)
+	rm -f $@
+	$(REFERENCE_POWER_RUN) > $(REFERENCE_POWER)/extract.log 2>&1 || { tail -20 $(REFERENCE_POWER)/extract.log; exit 1; }
+
+$(REFERENCE_POWER)/%.tsv $(REFERENCE_POWER)/%.rpt &: $(RELEASE11_BUILD)/views/work/sim/power/%.vcd $(REFERENCE_POWER)/typical.spef
+	POWER_ACTIVITY=$< POWER_REPORT=$(REFERENCE_POWER)/$*.rpt POWER_INSTANCES=$(REFERENCE_POWER)/$*.tsv \
+	  $(REFERENCE_POWER_RUN) > $(REFERENCE_POWER)/$*.log 2>&1 || { tail -20 $(REFERENCE_POWER)/$*.log; exit 1; }
+
+references: $(REFERENCE_ARRIVALS) $(REFERENCE_POWER)/quarter.tsv $(REFERENCE_POWER)/idle.tsv \
+  $(call content,scripts/extract_references.py scripts/power_groups.py)
+	test -n "$(RELEASE10_BUILD)" -a -n "$(RELEASE11_BUILD)" || { echo "set RELEASE10_BUILD and RELEASE11_BUILD"; exit 1; }
+	python3 scripts/extract_references.py --release10-build $(RELEASE10_BUILD) --release11-build $(RELEASE11_BUILD) \
+	  --arrivals $(REFERENCE_ARRIVALS) --out reference
+	$(POWER_GROUPS) --instances $(RELEASE11_SIGNOFF)/power/instances.tsv --signoff-report $(RELEASE11_SIGNOFF)/report.json \
+	  --run workload --csv $(REFERENCE_POWER)/workload.csv | tee $(REFERENCE_POWER)/workload.txt
+	for run in quarter idle; do \
+	  $(POWER_GROUPS) --instances $(REFERENCE_POWER)/$$run.tsv --power-report $(REFERENCE_POWER)/$$run.rpt \
+	    --run $$run --csv $(REFERENCE_POWER)/$$run.csv | tee $(REFERENCE_POWER)/$$run.txt || exit 1; \
+	done
+	awk 'FNR > 1 || NR == 1' $(addprefix $(REFERENCE_POWER)/,workload.csv quarter.csv idle.csv) > reference/power_groups_1.1.csv
+
+# power of a stage before routing
+# Each idea is judged at placement and after the clock tree with the
+# workload's activity: the bench runs on the stage's netlist, and the power
+# reports take the wires that the placement estimates. The figures are
+# printed, not judged, since no target applies before routing.
+STAGE ?= 4_cts
+STAGE_POWER_DIR = $(BUILD)/stage_power/$(FLOW_VARIANT)/$(STAGE)
+
+.PHONY: stage-power
+
+stage-power: $(FLOW_RESULTS)/$(STAGE).v $(FLOW_RESULTS)/$(STAGE).odb
+	$(MAKE) $(addprefix $(STAGE_POWER_DIR)/power/,workload.rpt quarter.rpt idle.rpt) CHECK_STAGE=$(STAGE) \
+	  SIGNOFF_LAYOUT=$(FLOW_RESULTS) CHECK_DIR=$(STAGE_POWER_DIR) \
+	  POWER_SPEF_RULE=estimate POWER_ESTIMATE=$(FLOW_HOME)/platforms/asap7/setRC.tcl
+	python3 scripts/power_ratios.py --full $(STAGE_POWER_DIR)/power/workload.rpt \
+	  --quarter $(STAGE_POWER_DIR)/power/quarter.rpt --idle $(STAGE_POWER_DIR)/power/idle.rpt --run0 $(POWER_RUN0) \
+	  > $(STAGE_POWER_DIR)/power.txt || true
+	python3 scripts/power_groups.py --netlist $(FLOW_RESULTS)/$(STAGE).v --lef $(FLOW_LEFS) \
+	  --instances $(STAGE_POWER_DIR)/power/workload.tsv --power-report $(STAGE_POWER_DIR)/power/workload.rpt \
+	  --run workload --csv $(STAGE_POWER_DIR)/groups_workload.csv >> $(STAGE_POWER_DIR)/power.txt
+	cat $(STAGE_POWER_DIR)/power.txt
