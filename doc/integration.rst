@@ -65,7 +65,7 @@ the one that sign-off judged, and then checks them against each other.
    * - ``skd_top.lef``
      - the abstract: size, signal pins with their layer and shape, the
        supply pins on M9, and obstructions by layer
-     - the final layout
+     - the final layout, with the cover of M1 to M7 drawn over the outline
    * - ``skd_top_ss.lib``, ``skd_top_tt.lib``, ``skd_top_ff.lib``
      - functional timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
        and FF (0.77 V, 0 C)
@@ -126,9 +126,27 @@ Keep-out       the LEF has no pin and no obstruction on M1 to M5 inside the
                keep-out
 Constraints    the slack under each stand-alone SDC lies within 1 ps of
                sign-off's
-Release 1.0    the LEF has release 1.0's outline, pins and keep-out, and no
-               obstruction over area that release 1.0's leaves free
+Release 1.0    the LEF has release 1.0's outline, pins, pin shapes and
+               keep-out
+Cover          the LEF's obstructions cover every point of the outline on M1
+               to M7, except M1 to M5 over release 1.0's keep-out, which
+               they leave free, and on every other layer they cover no area
+               that release 1.0's leaves free
+Clock arrival  the mean arrival of each clock at the flip-flops lies within
+               the reference's band (5 ps) of release 1.1's, in each mode and
+               at each corner
 =============  ==============================================================
+
+From release 1.2 on, the abstract covers M1 to M7 over the whole outline,
+less M1 to M5 over the keep-out, with one or two rectangles a layer. M8 and
+M9 keep the obstructions drawn from the supply straps, and the pins are
+those of the layout. The check writes the area that this newly covers on
+each layer, against release 1.0's abstract, as a table
+(``newly_covered.rst`` in the check's folder). Release 1.0's abstract and
+keep-out, and release 1.1's mean clock arrivals with their band, are
+committed in ``reference/``. The mean arrival is taken over the flip-flops'
+clock pins, without the SRAMs, as the mean of the early and late arrivals,
+whose 5% derates cancel.
 
 For release 1.1 the check also compares the abstract with release 1.0's:
 outline, pins and keep-out must be equal, and no obstruction may cover area

@@ -52,14 +52,16 @@ views_spef = $(VIEWS_DIR)/skd_top_$(if $(filter ff,$(1)),fast,slow).spef
 
 views: check-views
 
-# release 1.0's abstract, written by the same script from its routed layout
-# after the ECO round, against which the views' abstract is checked
-RELEASE_LAYOUT ?= $(FLOW_WORK)/results/asap7/skd/base_eco
-VIEWS_RELEASE = $(VIEWS_DIR)/release
+# references of the releases that the SoC holds: release 1.0's abstract and
+# keep-out, and release 1.1's mean clock arrivals with their band
+VIEWS_REFERENCE_LEF ?= reference/release_1.0_abstract.lef
+VIEWS_REFERENCE_KEEPOUT ?= reference/release_1.0_keepout.txt
+VIEWS_ARRIVALS ?= reference/clock_arrivals.json
+VIEWS_REFERENCES = $(VIEWS_REFERENCE_LEF) $(VIEWS_REFERENCE_KEEPOUT) $(VIEWS_ARRIVALS)
 
 # The layout tool runs with the views' own thread count, which the flow
 # stages behind them do not inherit.
-$(VIEWS_FILES) $(VIEWS_RELEASE)/skd_top.lef: private FLOW_THREADS = $(VIEWS_THREADS)
+$(VIEWS_FILES): private FLOW_THREADS = $(VIEWS_THREADS)
 
 $(VIEWS_LIBERTY)/%.lib: $(VIEWS_LIB_DIR)/%.lib $(call content,scripts/views_liberty.py)
 	mkdir -p $(@D)
@@ -70,15 +72,17 @@ $(VIEWS_DIR)/skd_top.gds: $(VIEWS_LAYOUT)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/skd_top.lef: $(VIEWS_ODB) $(call content,$(VIEWS_SCRIPTS)/views_lef.tcl)
+# Release 1.2 and later layouts cover M1 to M7 over the whole outline, less
+# M1 to M5 over the keep-out, which the SoC routes to its process monitor.
+# The layout tool's abstract, whose obstructions follow the wires, gives the
+# pins, the outline, the other layers and the keep-out.
+$(VIEWS_DIR)/skd_top.lef: $(VIEWS_ODB) $(call content,$(VIEWS_SCRIPTS)/views_lef.tcl scripts/views_cover.py scripts/views_abstract.py)
 	mkdir -p $(@D) $(VIEWS_WORK)
-	VIEWS_ODB=$< VIEWS_LEF=$@ VIEWS_KEEPOUT=$(VIEWS_WORK)/keepout.txt \
+	VIEWS_ODB=$< VIEWS_LEF=$(VIEWS_WORK)/wires.lef VIEWS_KEEPOUT=$(VIEWS_WORK)/keepout.txt \
 	  $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
-
-$(VIEWS_RELEASE)/skd_top.lef: $(RELEASE_LAYOUT)/6_final.odb $(call content,$(VIEWS_SCRIPTS)/views_lef.tcl)
-	mkdir -p $(@D) $(VIEWS_WORK)
-	VIEWS_ODB=$< VIEWS_LEF=$@ VIEWS_KEEPOUT=$(@D)/keepout.txt \
-	  $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_lef.tcl > $(VIEWS_WORK)/release_lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/release_lef.log; exit 1; }
+	python3 scripts/views_cover.py $(VIEWS_WORK)/wires.lef --keepout $(VIEWS_WORK)/keepout.txt > $@.partial 2>> $(VIEWS_WORK)/lef.log \
+	  || { tail -5 $(VIEWS_WORK)/lef.log; rm -f $@.partial; exit 1; }
+	mv $@.partial $@
 
 # netlists, with and without supplies
 $(VIEWS_NETLIST) $(VIEWS_DIR)/skd_top_pg.v &: $(VIEWS_ODB) $(call content,$(VIEWS_SCRIPTS)/views_netlist.tcl)
@@ -219,20 +223,25 @@ views_wrapper_run = VIEWS_WRAPPER_SDC=$(VIEWS_CHECK)/wrapper_$(1).sdc VIEWS_PORT
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_port_rules,$(mode),$(corner)))))
 
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_CHECK) --keepout $(VIEWS_WORK)/keepout.txt \
-  --release-lef $(VIEWS_RELEASE)/skd_top.lef --release-keepout $(VIEWS_RELEASE)/keepout.txt \
+  --release-lef $(VIEWS_REFERENCE_LEF) --release-keepout $(VIEWS_REFERENCE_KEEPOUT) --arrivals $(VIEWS_ARRIVALS) \
   --signoff $(VIEWS_REPORT) --layout-def $(VIEWS_DEF) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
 
 .SECONDARY: $(foreach mode,$(VIEWS_MODES),$(addprefix $(VIEWS_CHECK)/, \
   wrapper_$(mode).v wrapper_$(mode).sdc ports_$(mode).txt flat_$(mode).v flat_$(mode)_slow.spef flat_$(mode)_fast.spef))
 
-check-views: $(VIEWS_FILES) $(VIEWS_RELEASE)/skd_top.lef $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
-	$(CHECK_VIEWS)
+# The table of the area that the abstract newly covers against release 1.0's
+# is written for the integration notes.
+check-views: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
+	$(CHECK_VIEWS) --cover-table $(VIEWS_CHECK)/newly_covered.rst
 
-# Each damaged copy must fail its own part of the check.
+# Each damaged copy must fail its own part of the check. A clock arrival
+# within the band lies more than the band from one of two references shifted
+# by 6 ps either way, so each clock, mode and corner must fail against one of
+# them at least.
 VIEWS_FAILS = $(VIEWS_WORK)/fails
 VIEWS_DAMAGE = python3 scripts/views_damage.py
 
-check-views-fails: $(VIEWS_FILES) $(VIEWS_RELEASE)/skd_top.lef $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
+check-views-fails: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
 	rm -rf $(VIEWS_FAILS)
 	mkdir -p $(VIEWS_FAILS)
 
@@ -258,16 +267,26 @@ check-views-fails: $(VIEWS_FILES) $(VIEWS_RELEASE)/skd_top.lef $(VIEWS_SLACK) $(
 	fi
 	grep 'FAIL keepout obstruction M3' $(VIEWS_FAILS)/obstructed.log
 	echo "the check failed the abstract with an M3 obstruction in the keep-out, as it must"
-
-	mkdir -p $(VIEWS_FAILS)/grown $(VIEWS_FAILS)/moved $(VIEWS_FAILS)/widened $(VIEWS_FAILS)/shrunk
-	$(VIEWS_DAMAGE) obstruct-free M6 $(VIEWS_RELEASE)/skd_top.lef < $(VIEWS_DIR)/skd_top.lef \
-	  | $(VIEWS_DAMAGE) obstruct-free M7 $(VIEWS_RELEASE)/skd_top.lef > $(VIEWS_FAILS)/grown/skd_top.lef
-	if $(CHECK_VIEWS) --only release --replace $(VIEWS_FAILS)/grown/skd_top.lef > $(VIEWS_FAILS)/grown.log; then \
-	  echo "the check passed an abstract with obstructions on M6 and M7 over area that release 1.0 leaves free"; exit 1; \
+	if $(CHECK_VIEWS) --only cover --replace $(VIEWS_FAILS)/skd_top.lef > $(VIEWS_FAILS)/obstructed_cover.log; then \
+	  echo "the cover check passed an abstract with an M3 obstruction in the keep-out"; exit 1; \
 	fi
-	grep 'FAIL release obstruction M6' $(VIEWS_FAILS)/grown.log
-	grep 'FAIL release obstruction M7' $(VIEWS_FAILS)/grown.log
-	echo "the check failed the abstract with obstructions on M6 and M7 over area that release 1.0 leaves free, as it must"
+	grep 'FAIL cover M3 has an obstruction of .* over the keep-out' $(VIEWS_FAILS)/obstructed_cover.log
+	echo "the cover check failed the abstract with an M3 obstruction in the keep-out, as it must"
+
+	mkdir -p $(VIEWS_FAILS)/holed $(VIEWS_FAILS)/grown $(VIEWS_FAILS)/moved $(VIEWS_FAILS)/widened $(VIEWS_FAILS)/shrunk
+	$(VIEWS_DAMAGE) hole M6 < $(VIEWS_DIR)/skd_top.lef > $(VIEWS_FAILS)/holed/skd_top.lef
+	if $(CHECK_VIEWS) --only cover --replace $(VIEWS_FAILS)/holed/skd_top.lef > $(VIEWS_FAILS)/holed.log; then \
+	  echo "the check passed an abstract with a hole in the M6 cover"; exit 1; \
+	fi
+	grep 'FAIL cover M6 leaves 1.000000 um2 within .* uncovered' $(VIEWS_FAILS)/holed.log
+	echo "the check failed the abstract with a hole in the M6 cover, as it must"
+
+	$(VIEWS_DAMAGE) obstruct-free M8 $(VIEWS_REFERENCE_LEF) < $(VIEWS_DIR)/skd_top.lef > $(VIEWS_FAILS)/grown/skd_top.lef
+	if $(CHECK_VIEWS) --only cover --replace $(VIEWS_FAILS)/grown/skd_top.lef > $(VIEWS_FAILS)/grown.log; then \
+	  echo "the check passed an abstract with an M8 obstruction over area that release 1.0 leaves free"; exit 1; \
+	fi
+	grep 'FAIL cover M8 is not a covered layer and newly covers' $(VIEWS_FAILS)/grown.log
+	echo "the check failed the abstract with an M8 obstruction over area that release 1.0 leaves free, as it must"
 
 	$(VIEWS_DAMAGE) move-pin ring_sdi 0.216 < $(VIEWS_DIR)/skd_top.lef > $(VIEWS_FAILS)/moved/skd_top.lef
 	if $(CHECK_VIEWS) --only release --replace $(VIEWS_FAILS)/moved/skd_top.lef > $(VIEWS_FAILS)/moved.log; then \
@@ -299,3 +318,15 @@ check-views-fails: $(VIEWS_FILES) $(VIEWS_RELEASE)/skd_top.lef $(VIEWS_SLACK) $(
 	fi
 	grep 'FAIL slack func ss setup' $(VIEWS_FAILS)/period.log
 	echo "the check failed the constraints with a 700 ps clock, as it must"
+
+	mkdir -p $(VIEWS_FAILS)/later $(VIEWS_FAILS)/earlier
+	$(VIEWS_DAMAGE) shift-arrivals 6 < $(VIEWS_ARRIVALS) > $(VIEWS_FAILS)/later/clock_arrivals.json
+	$(VIEWS_DAMAGE) shift-arrivals -6 < $(VIEWS_ARRIVALS) > $(VIEWS_FAILS)/earlier/clock_arrivals.json
+	for shift in later earlier; do \
+	  $(CHECK_VIEWS) --only arrivals --replace $(VIEWS_FAILS)/$$shift/clock_arrivals.json > $(VIEWS_FAILS)/arrivals_$$shift.log; \
+	done; \
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do for clock in clk ring_clk; do \
+	  cat $(VIEWS_FAILS)/arrivals_later.log $(VIEWS_FAILS)/arrivals_earlier.log | grep "FAIL arrivals $$mode $$corner $$clock " \
+	    || { echo "the check passed $$clock at $$mode $$corner against references 6 ps later and earlier"; exit 1; }; \
+	done; done; done
+	echo "the check failed clock arrivals against references 6 ps later and earlier, as it must"

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
+import json
 import re
 import sys
+import tempfile
 from decimal import Decimal
 
 import views_abstract
+import views_cover
 
 
 def rename_pin(text, old, new):
@@ -62,6 +65,33 @@ def obstruct_free(text, layer, release_lef):
     return add_obstruction(text, layer, corners)
 
 
+def hole(text, layer):
+    with tempfile.NamedTemporaryFile("w", suffix=".lef") as copy:
+        copy.write(text)
+        copy.flush()
+        abstract = views_abstract.Abstract(copy.name, "skd_top")
+    centre = abstract.outline().center()
+    half = abstract.units // 2
+    square = views_abstract.db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
+    region = abstract.region(layer)
+    if not (views_abstract.db.Region(square) - region).is_empty():
+        sys.exit(f"{layer} does not cover the square of 1 um at the centre")
+    return views_cover.replace_layers(text, abstract, {layer: region - views_abstract.db.Region(square)})
+
+
+def shift_arrivals(text, picoseconds):
+    reference = json.loads(text)
+    shifted = 0
+    for values in reference.values():
+        if isinstance(values, dict):
+            for corner in values:
+                values[corner] = round(values[corner] + picoseconds, 4)
+                shifted += 1
+    if not shifted:
+        sys.exit("the reference has no arrival")
+    return json.dumps(reference) + "\n"
+
+
 def move_pin(text, pin, microns):
     start = text.find(f"\n  PIN {pin}\n")
     end = text.find(f"\n  END {pin}\n", start)
@@ -109,6 +139,10 @@ def main():
         text = obstruct(text, *values)
     elif kind == "obstruct-free":
         text = obstruct_free(text, *values)
+    elif kind == "hole":
+        text = hole(text, *values)
+    elif kind == "shift-arrivals":
+        text = shift_arrivals(text, float(values[0]))
     elif kind == "move-pin":
         text = move_pin(text, *values)
     elif kind == "widen":
