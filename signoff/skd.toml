@@ -9,6 +9,35 @@ synth = "build/synth/skd_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# release 1.2's targets
+# The SoC holds release 1.0's outline, ports, pins, pin shapes and pin order,
+# so the layout is compared with release 1.0's (reference/release_1.0_pins.def,
+# which holds its die, rows, pins and the twelve SRAMs that stand in the
+# frozen floorplan). Sign-off's frozen check has no keep-out item; the
+# floorplan check and the views' check hold the keep-out.
+[frozen]
+start = "reference/release_1.0_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout in release 1.0's outline, with its ports, pins, pin shapes and pin order, which the SoC holds"
+
+# Standard-cell power at full load (the workload's activity, TT) is 10% below
+# release 1.1's 51.9 mW, since the 4K30 video call, the SoC's longest use
+# case, needs the margin at quarter load that release 1.1 lacks.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 46.6
+
+# Setup at SS and hold at FF, in both modes, keep 6 ps in hand, since flat
+# timing at the SoC has read hold 4 to 6 ps worse than the block alone.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # modes
 [[mode]]
 name = "func"
