@@ -41,6 +41,8 @@ for kernel in 7 5; do
   bench datapath_k$kernel datapath_tb $kernel $chain_files "$root/tests/unit/datapath_tb.sv"
 done
 
+JOBS=$jobs "$root/tests/unit/delay.sh" "$rtl/skd_delay.sv" "$out/sim/delay" || failures=$((failures + 1))
+
 if [ "$failures" -ne 0 ]; then
   echo "$failures unit benches failed"
   exit 1
