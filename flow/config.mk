@@ -66,6 +66,9 @@ export SRAM_CLOCK_ADVANCE = 50
 export SRAM_GATE_CELL = ICGx5_ASAP7_75t_SL
 export SRAM_BRANCH_BUFFER = BUFx12_ASAP7_75t_SL
 export SRAM_TAP_REACH = 120
+# The ECO round trims each clock's mean arrival to release 1.1's with
+# buffers of the tree's threshold on the root net.
+export CLOCK_TRIM_CELLS = $(foreach size,2 3 4 6f 8,BUFx$(size)_ASAP7_75t_SL)
 export CLOCK_REPORT_PORTS = s_axis_* m_axis_* ring_sdi ring_shift ring_capture ring_update ring_sdo
 export FLOW_CONSTRAINTS = $(FLOW_SDC)
 

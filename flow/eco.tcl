@@ -16,6 +16,130 @@ proc worst_slacks { } {
 }
 lassign [worst_slacks] setup_before hold_before
 
+# clock arrival trim
+# The SoC balanced its tree to release 1.1's mean clock arrival at the
+# registers, and port budgets count from it, so each clock keeps that mean
+# within the reference's band at SS, TT and FF. A new tree can come out early
+# by some picoseconds once routed. The net from the clock port to the tree's
+# first buffer takes buffers of the tree's own kind one at a time, each of
+# the size that brings the mean at the slow and the fast corner, with
+# sign-off's parasitics, nearest the reference, while that gets nearer. Each
+# stands beside the first buffer and drives only it, so the tree's wires stay
+# as they were and the trim adds the buffers' own delay. A tree that comes
+# out late loses the second buffer of its root, where the first drives it
+# alone; one that is still late is reported and left as it is, for the
+# arrival check to judge.
+set ::clock_tree_built 1
+source $::env(SDC_HELPER)
+set trim_cells [split $::env(CLOCK_TRIM_CELLS)]
+
+proc reference_arrival { clock corner } {
+  set text [read [open $::env(CLOCK_ARRIVALS)]]
+  if { ![regexp "\"$clock\":\\s*\\{(\[^\}\]*)\\}" $text -> block] \
+    || ![regexp "\"$corner\":\\s*(-?\[0-9.\]+)" $block -> value] } {
+    utl::error FLW 980 "no reference arrival of $clock at $corner in $::env(CLOCK_ARRIVALS)"
+  }
+  return $value
+}
+
+proc arrival_gap { clock } {
+  set worst 0.0
+  foreach {scene corner} {slow ss fast ff} {
+    set gap [expr { [mean_clock_arrival $clock $scene] - [reference_arrival $clock $corner] }]
+    if { abs($gap) > abs($worst) } {
+      set worst $gap
+    }
+  }
+  return $worst
+}
+
+# the port's net and the tree's first buffer, which the port drives alone
+proc root_net { clock } {
+  set block [ord::get_db_block]
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [llength $loads] != 1 } {
+    utl::error FLW 981 "the $clock port drives [llength $loads] cells, not the tree's first buffer alone"
+  }
+  return [list [lindex $loads 0] $net]
+}
+
+# the buffer that a buffer drives alone, if any
+proc single_load { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          lappend loads [$load getInst]
+        }
+      }
+      if { [llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]] } {
+        return [lindex $loads 0]
+      }
+    }
+  }
+  return {}
+}
+
+proc arrival_gaps { clock } {
+  set gaps {}
+  foreach {scene corner} {slow ss fast ff} {
+    lappend gaps [format "%s %+.1f" $corner [expr { [mean_clock_arrival $clock $scene] - [reference_arrival $clock $corner] }]]
+  }
+  return [join $gaps ", "]
+}
+
+set trim_report {}
+foreach clock {clk ring_clk} {
+  set gap [arrival_gap $clock]
+  lappend trim_report "$clock: before the trim [arrival_gaps $clock] ps from the reference"
+  set added 0
+  lassign [root_net $clock] root_buffer net
+  # A late tree whose first buffer drives a second one alone loses the
+  # second; if that leaves it early, buffers are added as below.
+  set next [single_load $root_buffer]
+  if { $gap > 0.0 && $next != {} } {
+    set name [$next getName]
+    remove_buffers [list $name]
+    set gap [arrival_gap $clock]
+    lappend trim_report "$clock: $name removed: [arrival_gaps $clock] ps"
+  }
+  set x [expr { [$block dbuToMicrons [[$root_buffer getBBox] xMin]] }]
+  set y [expr { [$block dbuToMicrons [[$root_buffer getBBox] yMin]] }]
+  while { $gap < 0.0 && $added < 8 } {
+    set name clock_trim_${clock}_$added
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $trim_cells 0] \
+      -location [list $x $y] -buffer_name $name -net_name $name]
+    set best_cell {}
+    set best_gap $gap
+    foreach cell $trim_cells {
+      replace_cell $buffer $cell
+      set trial [arrival_gap $clock]
+      lappend trim_report "$clock: trial $added $cell: [arrival_gaps $clock] ps"
+      if { abs($trial) < abs($best_gap) } {
+        set best_cell $cell
+        set best_gap $trial
+      }
+    }
+    if { $best_cell == {} } {
+      remove_buffers [list [get_full_name $buffer]]
+      break
+    }
+    replace_cell $buffer $best_cell
+    set gap $best_gap
+    incr added
+    lappend trim_report "$clock: [get_full_name $buffer] $best_cell"
+  }
+  lappend trim_report "$clock: $added trim buffer(s), [arrival_gaps $clock] ps from the reference"
+}
+
 # Cells that the repair leaves as they are stay where they stand while the
 # new and resized ones are legalized.
 set masters {}
@@ -61,6 +185,9 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 lassign [worst_slacks] setup_after hold_after
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+foreach line $trim_report {
+  puts $report "clock trim                $line"
+}
 puts $report [format "cells added or resized    %d" $changed]
 puts $report [format "setup at the slow corner  %8.2f ps before (sign-off's wires), %8.2f ps after (extracted)" \
   $setup_before $setup_after]

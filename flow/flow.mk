@@ -146,10 +146,13 @@ ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/skd/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 9
+# release 1.1's mean clock arrivals, which the round's clock trim aims at
+CLOCK_ARRIVALS ?= reference/clock_arrivals.json
 
 ECO_ROUND = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_FROM=../$(FLOW_VARIANT) ECO_SIGNOFF=$(abspath $(SIGNOFF_SLACK)) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run && \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  CLOCK_ARRIVALS=$(abspath $(CLOCK_ARRIVALS)) run && \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
@@ -160,7 +163,8 @@ $(SIGNOFF_SLACK)/report.json: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_fina
 	$(SIGNOFF) --only slack,electrical -D layout=$(FLOW_RESULTS) --out $(SIGNOFF_SLACK)
 	python3 scripts/signoff_slack.py $@ --def $< || [ $$? = 1 ]
 
-$(ECO_RESULTS)/6_final.gds: $(SIGNOFF_SLACK)/report.json $(FLOW_RESULTS)/6_final.odb $(call content,$(FLOW_MK_DIR)/eco.tcl)
+$(ECO_RESULTS)/6_final.gds: $(SIGNOFF_SLACK)/report.json $(FLOW_RESULTS)/6_final.odb \
+  $(call content,$(FLOW_MK_DIR)/eco.tcl $(CLOCK_ARRIVALS))
 	$(ECO_ROUND)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
