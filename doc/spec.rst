@@ -555,7 +555,7 @@ line buffer current       6         last step of a slot
 words
 tensor and filter         2         a step
 windows
-delay line stages         27 + 12   a step in the stage before
+delay line rows           27 + 12   a step that writes the row
 macro clocks              12        an access, held off by ``scan_en``
 ========================  ========  ====================================
 
@@ -690,7 +690,7 @@ Stage  Work
 =====  ======================================================================
 1      gx and gy for rows 1 to 5
 2      gx^2 and gy^2, and gx * gy in two parts split at bit 8 of gy
-3      column sums of the three products, shifted into a history of five
+3      column sums of the three products, written in turn into five rows
 4      J11, J22 and J12 as sums of the five column sums
 =====  ======================================================================
 
@@ -719,7 +719,7 @@ Stage      Work
 4          Dx^2 and J12_s^2, each in three parts split at bit 9
 5          R = Dx^2 + 4 J12_s^2
 6          e = 18 - ceil(bitlen(R) / 2) and the radicand R * 4^e
-7          Dx * 2^e and Dy * 2^e
+7          Dx * 2^e and Dy * 2^e, held in a circular buffer of 11 rows
 7 to 15    square root of R * 4^e, nine digits, the leading six by stage 12
 12         mask of the root bits below D's length
 13 to 19   rD = floor((2^24 - 1) / Dn), seven digits

@@ -195,22 +195,49 @@ module skd_steer (
   );
 
   // stage 7: direction terms scaled like the root, so cos2t and sin2t take a fixed shift
-  logic signed [18:0] dx_scaled [7:19];
-  logic signed [18:0] dy_scaled [7:19];
+  logic signed [18:0] dx_scaled_7;
+  logic signed [18:0] dy_scaled_7;
 
   always_ff @(posedge clk)
     if (valid[6]) begin
-      dx_scaled[7] <= 19'(dx[6]) <<< scale_s[6];
-      dy_scaled[7] <= 19'(j12_s[6]) <<< (scale_s[6] + 5'd1);
+      dx_scaled_7 <= 19'(dx[6]) <<< scale_s[6];
+      dy_scaled_7 <= 19'(j12_s[6]) <<< (scale_s[6] + 5'd1);
     end
 
-  for (genvar s = 8; s <= 19; s++) begin : g_direction
+  // stages 8 to 18: direction terms in a circular buffer
+  // Each step writes one row, and stage 19 reads the row written eleven steps
+  // before. The read select moves only on a read.
+  localparam int DIRECTION_ROWS = 11;
+  localparam logic [3:0] DIRECTION_LAST = 4'(DIRECTION_ROWS - 1);
+
+  logic [3:0] direction_write;
+  logic [3:0] direction_read;
+  logic [DIRECTION_ROWS-1:0][37:0] direction_row;
+  logic signed [18:0] dx_scaled_19;
+  logic signed [18:0] dy_scaled_19;
+
+  always_ff @(posedge clk)
+    if (reset)
+      direction_write <= '0;
+    else if (valid[7])
+      direction_write <= direction_write == DIRECTION_LAST ? '0 : direction_write + 4'd1;
+
+  always_ff @(posedge clk)
+    if (reset)
+      direction_read <= '0;
+    else if (valid[18])
+      direction_read <= direction_read == DIRECTION_LAST ? '0 : direction_read + 4'd1;
+
+  for (genvar r = 0; r < DIRECTION_ROWS; r++) begin : g_direction
     always_ff @(posedge clk)
-      if (valid[s-1]) begin
-        dx_scaled[s] <= dx_scaled[s-1];
-        dy_scaled[s] <= dy_scaled[s-1];
-      end
+      if (valid[7] && direction_write == 4'(r))
+        direction_row[r] <= {dx_scaled_7, dy_scaled_7};
   end
+
+  // stage 19
+  always_ff @(posedge clk)
+    if (valid[18])
+      {dx_scaled_19, dy_scaled_19} <= direction_row[direction_read];
 
   // stages 3 to 11: reciprocal of the trace
   logic [17:0] trace_reciprocal [11:16];
@@ -310,10 +337,10 @@ module skd_steer (
 
   always_ff @(posedge clk)
     if (valid[19]) begin
-      cos_high_20 <= dx_scaled[19] * $signed({1'b0, root_reciprocal_19[12:7]});
-      cos_low_20 <= dx_scaled[19] * $signed({1'b0, root_reciprocal_19[6:0]});
-      sin_high_20 <= dy_scaled[19] * $signed({1'b0, root_reciprocal_19[12:7]});
-      sin_low_20 <= dy_scaled[19] * $signed({1'b0, root_reciprocal_19[6:0]});
+      cos_high_20 <= dx_scaled_19 * $signed({1'b0, root_reciprocal_19[12:7]});
+      cos_low_20 <= dx_scaled_19 * $signed({1'b0, root_reciprocal_19[6:0]});
+      sin_high_20 <= dy_scaled_19 * $signed({1'b0, root_reciprocal_19[12:7]});
+      sin_low_20 <= dy_scaled_19 * $signed({1'b0, root_reciprocal_19[6:0]});
     end
 
   // stage 21: cos2t and sin2t

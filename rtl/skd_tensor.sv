@@ -59,9 +59,14 @@ module skd_tensor (
   end
 
   // stage 3: column sums, with the four before them
+  // Stage 4 adds the five rows in any order, so the newest five column sums
+  // are written in turn and only one row is clocked a step. After a core
+  // reset the rows hold older sums until five are written, and no produced
+  // pixel reads a sum of those steps.
   logic signed [33:0] xx_column;
   logic signed [33:0] yy_column;
   logic signed [33:0] xy_column;
+  logic [2:0] history_write;
   logic [30:0] xx_history [5];
   logic [30:0] yy_history [5];
   logic signed [31:0] xy_history [5];
@@ -78,18 +83,17 @@ module skd_tensor (
   end
 
   always_ff @(posedge clk)
-    if (valid[2]) begin
-      xx_history[0] <= xx_column[30:0];
-      yy_history[0] <= yy_column[30:0];
-      xy_history[0] <= xy_column[31:0];
-    end
+    if (reset)
+      history_write <= '0;
+    else if (valid[2])
+      history_write <= history_write == 3'd4 ? '0 : history_write + 3'd1;
 
-  for (genvar k = 1; k < 5; k++) begin : g_history
+  for (genvar k = 0; k < 5; k++) begin : g_history
     always_ff @(posedge clk)
-      if (valid[2]) begin
-        xx_history[k] <= xx_history[k-1];
-        yy_history[k] <= yy_history[k-1];
-        xy_history[k] <= xy_history[k-1];
+      if (valid[2] && history_write == 3'(k)) begin
+        xx_history[k] <= xx_column[30:0];
+        yy_history[k] <= yy_column[30:0];
+        xy_history[k] <= xy_column[31:0];
       end
   end
 
