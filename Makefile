@@ -125,8 +125,18 @@ signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
 CI_FLOW_STAGE ?= route
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
+# unit benches, the delay line's among them, and the damaged copies of the
+# delay line that its bench must fail
+UNIT_JOBS ?= 4
+
+.PHONY: unit
+unit:
+	JOBS=$(UNIT_JOBS) bash tests/unit/run.sh
+	JOBS=$(UNIT_JOBS) bash tests/unit/delay_fails.sh
+
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(MAKE) unit
 	$(MAKE) synth
 	$(MAKE) route check-route
 	$(MAKE) early
