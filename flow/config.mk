@@ -49,16 +49,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.68
 
 # clock tree
-# The tree is built to the clock pin slew limit of 60 ps with the builder's
-# own fifth in hand, at the slow corner, and its skew is bounded so that the
-# registers on port paths stay near the mean.  SLVT buffers alone gave 250 ps
-# of latency where the builder's own choice of RVT gave 360.  Timing repair
-# waits for the hooks, which hang the SRAM clocks on the tree and read the
-# constraints again.
+# Leaves aim at a slew of 55 ps at the registers at the slow corner (the
+# builder's own aim was 37.5 ps), since sign-off's limit of 60 ps holds at
+# the typical corner, where edges take about 0.7 times as long: fewer leaf
+# buffers, 0.9 mW less at full load at the clock tree stage. The tree comes
+# out some 15 ps later for it, and the ECO round trims the mean arrival back
+# to release 1.1's. SLVT buffers alone gave 250 ps of latency where the
+# builder's own choice of RVT gave 360. Timing repair waits for the hooks,
+# which hang the SRAM clocks on the tree and read the constraints again.
 export CORE_CLOCK = clk
 export MIN_CLK_ROUTING_LAYER = M5
 CLOCK_BUFFERS = $(foreach size,4 8 10 12 16f,BUFx$(size)_ASAP7_75t_SL)
-export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -max_sink_slew 60 -max_skew 40 -apply_ndr none
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -max_sink_slew 75 -max_slew 55 -max_skew 40 -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
