@@ -34,7 +34,13 @@ set_reset_inputs {rst_n ring_rst_n}
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set gate_cell ICGx2_ASAP7_75t_$flop_vt
 unset_dont_use [list $gate_cell ICGx1_ASAP7_75t_R]
-set_clock_gating -cells $gate_cell -min_bits 4
+# A gate holds up to 128 register bits, for which layout builds a subtree
+# behind the gate. Left to cost and drive, synthesis split each enable into
+# gates of 12 to 15 bits (555 gates), and every gate's clock pin stood on the
+# tree that runs in every cycle. With 128, 123 gates: at the clock tree stage
+# the tree's power fell by about a quarter at full load and a third at idle
+# (runs/power_recovery.rst).
+set_clock_gating -cells $gate_cell -min_bits 4 -max_bits 128
 
 read_sdc -read_dir [file dirname $::env(SDC_HELPER)] $::env(SYNTH_SDC)
 
