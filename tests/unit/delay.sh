@@ -35,8 +35,8 @@ for set in "${sets[@]}"; do
   for seed in $seeds; do
     log=$build/$name.seed$seed.log
     if "$build/$name/Vdelay_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 +seed="$seed" \
-        < /dev/null > "$log" 2>&1 && grep -q "items passed, 0 failed" "$log"; then
-      echo "pass delay $name seed $seed: $(grep -o '[0-9]* items passed' "$log")"
+        < /dev/null > "$log" 2>&1 && grep -q "items compared, 0 failed" "$log"; then
+      echo "pass delay $name seed $seed: $(grep -o '[0-9]* items compared' "$log")"
       passed=$((passed + 1))
     else
       echo "FAIL delay $name seed $seed"

@@ -251,7 +251,7 @@ module delay_tb #(
                section_cycles[sections[index]], section_items[sections[index]], section_errors[sections[index]]);
     $display("delay: STAGES %0d BITS %0d seed %0d: %0d cycles, %0d compared, %0d unclaimed after scan or before reset",
              STAGES, BITS, seed, cycle_count, cycles_compared, unclaimed);
-    $display("delay: %0d items passed, %0d failed", items_compared, errors);
+    $display("delay: %0d items compared, %0d failed", items_compared, errors);
     if (section_unclaimed["scan shift"] == 0)
       $fatal(1, "delay: the scan section left no cycle unclaimed");
     foreach (sections[index])
