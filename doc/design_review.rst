@@ -215,3 +215,92 @@ runs/eco_bypass.rst.
        release 1.0's.
      - The comparison after each ECO stage and in ``make views``, which
        fails on a damaged copy with a rectangle added on M6 and M7.
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, a new layout of release 1.1's function with less
+standard-cell power in the held outline, was read once with the
+requirements and the released implementation, for cases in which release
+1.2 misses a target or breaks what must stay fixed. Its findings are
+numbered 21 to 25. The runs named are recorded in runs/power_recovery.rst
+and runs/release_4.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A new tree moves the mean clock arrival at the registers, to which
+       the SoC balanced its tree and from which every port budget counts;
+       the block's sign-off passes while the SoC loses the shift at its
+       inputs.
+     - high
+     - The mean arrival of each clock at SS, TT and FF is held within 5 ps
+       of release 1.1's. The ECO round trims it on the routed layout with
+       sign-off's parasitics: buffers on the port's net for an early tree,
+       the root's second buffer removed for a late one. Tree choices are
+       compared at the clock tree stage and judged after the trim.
+     - ``make check-arrivals`` in the own checks and the views' arrival
+       part, each seen failing on references shifted by 6 ps. Run 0 (the
+       release 1.1 flow on the folded sources) came out 10.2 ps early at
+       SS and failed it; the trim took that layout within 2.8 ps.
+   * - 22
+     - A new route covers area on M2 to M7 that release 1.0's per-wire
+       abstract leaves free and where the SoC may route.
+     - high
+     - From release 1.2 the abstract covers M1 to M7 over the whole macro,
+       less M1 to M5 over the keep-out; the integration notes give the area
+       newly covered on each layer, which the SoC clears at the 1.2 drop.
+     - The views' check against release 1.0's committed abstract and
+       keep-out (pins, pin shapes, outline and keep-out equal, cover
+       complete), which fails damaged copies with a hole on M6, an
+       obstruction over the keep-out on M3 and a moved pin.
+   * - 23
+     - Release 1.0 derived from the new sources is not release 1.0: it
+       would carry the new delay line and tree settings, and the locked
+       release 1.1 bench fails its STRENGTH = 0 frames.
+     - high
+     - The main line holds the design under work; release 1.0 rebuilds
+       from 58378c8 and release 1.1 from 5bc4959. Release 1.0's pins,
+       outline, SRAMs, abstract and keep-out, and release 1.1's clock
+       arrivals and power by group, are committed in reference/ with the
+       script that extracted them.
+     - The README's release table, sign-off's frozen check against
+       release 1.0's pins and outline, and the release run of release 1.2
+       on a fresh clone.
+   * - 24
+     - A cut in activity-driven power gives about a third of itself at
+       quarter load, so quarter load misses 17.4 mW while full load meets
+       its target, and a read multiplexer whose select moves every cycle
+       switches in the idle cycles too.
+     - medium
+     - An idle target of 3.9 mW, so the tree ahead of the gates is cut as
+       well: gates hold up to 128 bits, so 123 gates stand on the running
+       tree instead of 555 (709 gates in all before, with the instantiated
+       ones). Each circular buffer's read select moves only on a read.
+     - ``make power-ratios`` on each candidate, with quarter-load and idle
+       figures in mW beside full load and the quarter-load figure against
+       90% of run 0's.
+   * - 25
+     - A read multiplexer of 87 bits and 27 rows costs about 0.4 points of
+       utilization against the floorplan check's band of 62 +- 0.5, and a
+       second such change leaves the band.
+     - medium
+     - Each change was sized by a trial synthesis first. The three circular
+       buffers together cost 70 um2 (0.15 points), since the shift
+       registers' inverters went with them; fewer, larger clock gates paid
+       back 117 um2.
+     - The floorplan check on each candidate: starting utilization 61.96%
+       at the candidate's floorplan.
+   * - 
+     - Sign-off's frozen check has no keep-out item.
+     - minor
+     - The keep-out is held by the floorplan check and the views' check.
+     - ``scripts/check_floorplan.py`` and the views' keep-out and cover
+       parts.

@@ -560,9 +560,48 @@ macro clocks              12        an access, held off by ``scan_en``
 ========================  ========  ====================================
 
 Other registers with an enable, such as the packer, the step register and the
-counters, are written so that synthesis infers their gates. An idle block
+counters, are written so that synthesis infers their gates. A gate holds up
+to 128 register bits, and layout builds a subtree behind it. An idle block
 clocks only its control registers. In trial synthesis 96.6% of the 14,229
-flip-flops were behind a gate.
+flip-flops were behind a gate (release 1.0).
+
+Power
+-----
+
+Standard-cell power is read from the routed layout with extracted
+parasitics at the typical corner, with the activity of the bench's runs on
+the final netlist: full load is the run ``workload``, quarter load the run
+``quarter`` (one valid pixel in four) and idle the run ``idle``. Sign-off
+gives full load (``power_mw`` less ``macro_power_mw``); the own power run
+gives all three.
+
+============================  ===========  ================================
+Figure                        Release 1.1  Release 1.2 target
+============================  ===========  ================================
+full load (sign-off)          51.9 mW      at most 46.6 mW
+quarter load                  19.4 mW      at most 17.4 mW, and at most
+                                           90% of run 0's
+idle                          4.2 mW       at most 3.9 mW
+quarter load, idle / full     37.3%, 7.9%  at most 40%, 15%
+============================  ===========  ================================
+
+What sets the power in release 1.2:
+
+- Chains that only carry data from stage to stage are circular buffers: the
+  delay line (27 rows of 87 bits), the tensor's column sums (5 rows of 94
+  bits, all read at once) and the steering's direction terms of stages 8
+  to 18 (11 rows of 38 bits). A valid step writes one row through that
+  row's gate, where a shift register clocked every stage. The read select
+  moves only on a read, so it holds still while the output side's valid
+  bit is 0. The valid bits stay a shift register, and every latency is
+  unchanged.
+- A clock gate holds up to 128 register bits, so fewer gates stand on the
+  part of the tree that runs in every cycle.
+- The tree is built of SLVT buffers, whose leaves aim at 55 ps of slew at
+  the registers at SS. Its trunks take a double-width rule on M5 to M7.
+- The mean clock arrival at the registers is held within 5 ps of release
+  1.1's at SS, TT and FF (integration notes, section Clock insertion
+  delay): the ECO round after routing trims it on the port's net.
 
 Floorplan
 ---------
@@ -581,19 +620,21 @@ The outline is frozen at these figures and is a fixed setting of the
 floorplan. The floorplan step reports the starting utilization of the
 netlist that enters it against the frozen core, and stops when it lies
 outside 61.5% to 62.5%. The figures below are those of the floorplan of the
-layout signed off in the second whole sign-off run.
+layout signed off in the second whole sign-off run (frozen netlist), and of
+release 1.2's netlist in the same outline.
 
-============================  ======================================
-Item                          Frozen netlist
-============================  ======================================
-flip-flops, at scan area      14,217
-cell area                     10,760.2 um2
-macro area                    16,853.8 um2 (twelve macros)
-die                           264.870 x 176.580 um, 654 rows
-core                          (2.052, 2.160) to (262.818, 172.800),
-                              44,497.1 um2, 632 rows
-starting utilization          62.06%
-============================  ======================================
+============================  ====================  ====================
+Item                          Frozen netlist        Release 1.2
+============================  ====================  ====================
+flip-flops, at scan area      14,217                14,246
+cell area                     10,760.2 um2          10,714.6 um2
+macro area                    16,853.8 um2          16,853.8 um2
+die (654 rows)                264.870 x 176.580 um  264.870 x 176.580 um
+core (632 rows)               44,497.1 um2          44,497.1 um2
+starting utilization          62.06%                61.96%
+============================  ====================  ====================
+
+The core runs from (2.052, 2.160) to (262.818, 172.800) um.
 
 The twelve macros stand in one row along the north edge of the core, in six
 pairs, one pair a line and the lines in cascade order from west to east. The

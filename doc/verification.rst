@@ -498,10 +498,13 @@ separate test of two writes to one address.
 Release 1.1
 -----------
 
-Release 1.1 passes a frame with ``STRENGTH = 0`` through. Its RTL, model,
-case generator, bench and unit vectors are a patch (``eco/bypass.patch``)
-on the release 1.0 sources, which ``make eco-src`` applies to a copy in
-``build/eco/src``. The copy's cases are written there by its own generator
+Release 1.1 passes a frame with ``STRENGTH = 0`` through. In release 1.1
+(commit 5bc4959) its RTL, model, case generator, bench and unit vectors
+were a patch (``eco/bypass.patch``) on the release 1.0 sources, which
+``make eco-src`` applied to a copy in ``build/eco/src``. From release 1.2
+the patch is folded into the sources, and the bench and cases are locked
+as release 1.1 left them, so the ``make eco-*`` targets named below belong
+to that commit. The copy's cases are written there by its own generator
 from the patched model. Of the release's cases only ``config`` and
 ``arith`` change, in their ``STRENGTH = 0`` frames (frame 2 of ``config``
 and frame 4 of ``arith``) and in those frames' flags. ``make eco-src``
@@ -542,3 +545,46 @@ first pixel after a change of strength, and each run caught it there. With
 the decode removed or inverted the ``bypass`` run stops at its twentieth
 error inside its second frame, before the unblanked frames. The results are
 recorded in runs/eco_bypass.rst.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's function bit for bit: the bench
+(``tb/skd_tb.sv``), the SRAM model and the cases are locked as release 1.1
+left them, and sign-off's lock check compares them with the locked copies.
+Its RTL changes are the three circular buffers of the specification's
+section Power. They are judged by:
+
+- the locked bench, all twelve runs, in Verilator and the four-state
+  simulator (``make bench``), and sign-off's bench, coverage and mutant
+  checks;
+- the delay line's unit bench ``tests/unit/delay_tb.sv``, written from the
+  delay's behaviour at its ports before the circular buffer was written and
+  run on the shift register first. It compares ``out_valid`` every cycle
+  and ``out_data`` whenever ``out_valid`` is 1 with a reference queue, at
+  five parameter sets (27 x 87, 12 x 2, 4 x 0, 5 x 3, 1 x 1) and two seeds,
+  in sections for pointer wrap (full load for 20 times the depth), stall
+  (gaps around the depth), bubbles (random and periodic valid patterns),
+  reset in a frame (one to depth + 3 cycles, with data in flight), valid
+  during reset, and scan shift (``scan_en`` high with random traffic, then
+  a reset, after which traffic must come out right). Each section must
+  compare items, and the run fails on none;
+- ``tests/unit/delay_fails.sh``, which builds damaged copies and passes only
+  when each fails the unit bench on both parameter sets and seeds: one
+  stage too many, a data bit dropped, reset ignored (wrappers at the
+  ports), and, edited inside the circular buffer, the read pointer not
+  reset, the read or write pointer moving every cycle, one row too few, and
+  every row written on each step. A copy that scrambles the outputs only
+  while the bench claims nothing must pass, and a copy that does not build
+  counts as broken;
+- the tensor and steering unit benches of ``tests/unit/run.sh``, which
+  cover the other two buffers at both window sizes.
+
+``make unit`` runs the unit benches and the damaged copies, and CI runs it.
+
+The own checks of the release add the absolute power figures (quarter load
+at most 17.4 mW and 90% of run 0's, idle at most 3.9 mW, beside the ratios)
+and the mean clock arrivals at SS, TT and FF within 5 ps of release 1.1's
+(``make check-arrivals``, which fails on a reference shifted by 6 ps). The
+views' check holds the same arrivals and compares the abstract with release
+1.0's.
