@@ -12,97 +12,109 @@ and is configured over a register ring on its own 100 MHz clock.
 
 ## Status
 
-Release 1.1 passes a frame with `STRENGTH` = 0 through unchanged, where
-release 1.0 gave the 7x7 box mean; every other strength gives release 1.0's
-output bit for bit. It is made as a functional ECO on the routed layout of
-release 1.0, whose abstract, pins and outline the SoC holds: fifteen cells
-in freed fill sites, no cell of release 1.0 moved, resized or removed, and
-an abstract that covers nothing that release 1.0's leaves free
-(`runs/eco_bypass.rst`). The release 1.0 sources stay as they are. The
-RTL, model, case and bench changes are the patch `eco/bypass.patch`, which
-make applies to a copy in the build.
+The main line holds **release 1.2**: release 1.1's function, bit for bit,
+laid out anew in release 1.0's outline with release 1.0's pins and release
+1.1's mean clock arrival, and with less standard-cell power. The chains
+that only carry data (the delay line, the tensor's column sums and the
+steering's direction terms) are circular buffers, clock gates hold up to
+128 bits, the tree's leaves aim at 55 ps of slew, and the ECO round trims
+the mean clock arrival to release 1.1's (`runs/power_recovery.rst`). The
+bench and cases are locked as release 1.1 left them.
 
-`make signoff` builds release 1.0's layout and signs it off with
-`signoff/skd.toml`, then makes the ECO and signs it off with
-`signoff/skd_eco.toml`, which includes the same locked limits and freezes
-ports, pins, pin order, outline, placement and clock tree against the
-release layout, and then runs the project's own checks on both layouts.
-**Release 1.1** is commit 5bc4959. On a fresh clone of that commit with an
-empty build folder, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF
-PASS for both configurations, 29 checks passed for release 1.0 and 30 for
-the ECO, the record check among them and nothing open, and the own checks
-passed on both layouts, in 61 minutes. `make views` then passed its check
-(`runs/release_3.rst`). The closing run of the ECO, `make signoff-bypass
-BYPASS_SIGNOFF_FLAGS=--record` in the working build of commit d3192b8,
-wrote the skd_eco figures of `runs/signoff.csv` beside release 1.0's, and
-the release run reproduced every one of them.
+`make signoff` builds the layout from the sources and signs it off with
+`signoff/skd.toml`, which includes the locked limits, holds release 1.2's
+goals (standard-cell power at full load, setup and hold of 6 ps) and keeps
+ports, pins, pin order and outline against release 1.0's reference in
+`reference/`; then the project's own checks run. The closing run, `make
+signoff SIGNOFF_FLAGS=--record` in the working build of commit d275434,
+ended in SIGNOFF PASS with 29 checks passed and wrote the figures of
+`runs/signoff.csv`. The release run is recorded in `runs/release_4.rst`.
+The sign-off command is the only judge of the design; where a figure below
+comes from one of the project's own scripts, the script is named.
 
-**Release 1.0** is commit 58378c8. On a fresh clone of that commit with an
-empty build folder, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF
-PASS with 29 checks passed, the record check among them, and nothing open
-under the release bars (`runs/release_2.rst`). The layout pictured above is
-that of release 1.0. The sign-off command is the only judge of the design;
-where a figure below comes from one of the project's own scripts, the
-script is named.
+### Releases
 
-**RTL freeze** is declared at commit efed99c. Since then an RTL change needs
-a reason from a report, a review or a failing test, named in its commit
-message. The release 1.0 RTL has not changed since. The release 1.1 change
-stands in `eco/bypass.patch`, for the requirement of the SoC's preview path
-given in the integration notes.
+Each release is rebuilt from its own commit, in a fresh clone with an empty
+build folder. What changed for the SoC at each drop is in the integration
+notes.
 
-**Outline.** The die is frozen at 264.87 x 176.58 um (654 rows), which the
-frozen netlist fills to 62.06% at the start of placement, and the locked
-limits hold it as a goal. The specification gives its derivation.
+| Release | Commit | What changed | Rebuild | Run record |
+|---|---|---|---|---|
+| 1.0 | 58378c8 | the denoiser as specified, first signed-off layout | `make signoff SIGNOFF_FLAGS=--release`, then `make views` | `runs/release_2.rst` |
+| 1.1 | 5bc4959 | pass-through at `STRENGTH` = 0, as a functional ECO of 15 cells on release 1.0's layout | `make signoff SIGNOFF_FLAGS=--release` (both layouts), then `make views` | `runs/release_3.rst`, `runs/eco_bypass.rst` |
+| 1.2 | see `runs/release_4.rst` | release 1.1's function in a new layout with 18% less standard-cell power, release 1.0's outline and pins, release 1.1's clock arrival, an abstract that covers M1 to M7 | `make signoff SIGNOFF_FLAGS=--release`, then `make views` | `runs/release_4.rst`, `runs/power_recovery.rst` |
+
+The main line can no longer build release 1.1's ECO stage, which worked on
+release 1.0's layout: its patch, stage and configuration (`eco/`,
+`flow/bypass.mk`, `signoff/skd_eco.toml`) are in commit 5bc4959, and their
+run records stay in `runs/` (the `skd_eco` rows of `runs/signoff.csv`
+among them). The references that release 1.2 is compared against are
+committed in `reference/` with the script that extracted them from the
+builds of 58378c8 and 5bc4959.
+
+**RTL freeze** was declared at commit efed99c. Since then an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message. Release 1.2's RTL changes are the three circular buffers,
+for the causes that sign-off's instance power report named.
+
+**Outline.** The die is frozen at 264.87 x 176.58 um (654 rows). Release
+1.2's netlist fills it to 61.96% at the start of placement (62.06% in
+release 1.0), and the locked limits hold the die as a goal.
 
 **Planned size.** The statement of work estimated about 80,000 placed
-cells. At `KERNEL = 7`, the highest accepted window, the block has 70,617
-in release 1.1, and the planned size is corrected to the measured figure,
-with no padding and no cut of function.
+cells. At `KERNEL = 7`, the highest accepted window, release 1.2 has 69,562,
+and the planned size is corrected to the measured figure, with no padding
+and no cut of function.
 
 ## Targets
 
-Figures come from the release run of 1.1 on commit 5bc4959
-(`runs/release_3.rst`), which equal those of the closing run on the ECO
-layout of commit d3192b8 (`runs/eco_bypass.rst`), with release 1.0's from
-its release run on commit 58378c8 (`runs/release_2.rst`).
+The release 1.2 figures come from its closing run (working build of
+d275434, `make signoff SIGNOFF_FLAGS=--record`), those of release 1.1 from
+its release run on commit 5bc4959 (`runs/release_3.rst`). The release run
+of 1.2 is compared with them in `runs/release_4.rst`.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run |
+| Target | Limit | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | slack >= 0 at 740.7 ps | +20.6 ps | +20.6 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty, func and shift | slack >= 0 (ECO goal >= 6 ps) | +11.2 ps | +11.2 ps | sign-off slack |
+| Standard-cell power, full load, TT | <= 46.6 mW (goal) | 42.57 mW | 51.87 mW | sign-off power, goals |
+| Standard-cell power, quarter load | <= 17.4 mW and <= 90% of run 0's | 15.56 mW, 80.1% | 19.55 mW | `scripts/power_ratios.py` (own power run) |
+| Standard-cell power, idle | <= 3.9 mW | 3.03 mW | 4.17 mW | same script |
+| Quarter load / full load | <= 40% | 36.2% | 37.3% | same script |
+| Idle / full load | <= 15% | 7.0% | 7.9% | same script |
+| Mean clock arrival, clk, SS / TT / FF | within 5 ps of 243.9 / 187.2 / 157.1 ps | -1.6 / -2.1 / -2.3 ps | reference | `scripts/check_arrivals.py` |
+| Mean clock arrival, ring_clk | within 5 ps of 138.6 / 104.2 / 86.0 ps | -1.8 / -1.1 / -0.4 ps | reference | same script |
+| Setup at SS, 5% OCV, 22 ps uncertainty | slack >= 6 ps (goal) | +21.3 ps | +20.6 ps | sign-off slack, goals |
+| Hold at FF, 8 ps uncertainty, func and shift | slack >= 6 ps (goal) | +10.9 ps | +11.2 ps | sign-off slack, goals |
 | Throughput, minimum blanking | >= 1.0 pixel a cycle | 1.0 | 1.0 | sign-off bench and goals |
 | Latency beyond three line times | <= 72 cycles | 51 | 51 | sign-off bench and goals |
-| Pass-through at STRENGTH = 0 | output equals input | 1,408 of 1,408 pixels, run `bypass` | box mean (as specified for 1.0) | sign-off bench |
-| Outline | 3:2, die 46,700 to 46,800 um2 | 46,771 um2, unchanged | 264.87 x 176.58 um, 46,771 um2 | sign-off goals, frozen |
-| Pins, pin order, placement, clock tree | unchanged from release 1.0 | 0 changes, 15 cells added | n/a | sign-off frozen |
-| Abstract against release 1.0 | no new obstruction area | 0 um2 on every layer | n/a | `scripts/check_views.py`, `make views` |
-| Starting utilization | 62% | 62.08% | 62.08% | `scripts/check_floorplan.py` |
-| Placed cells | about 80,000 (planned), corrected | 70,617 | 70,602 | sign-off placement |
-| SLVT share of cells | <= 35% | 17.5% | 17.5% | `scripts/check_cells.py` |
-| Flip-flops behind clock gates | >= 90% | 96.5% | 96.5% | same script |
-| Idle power / full load | <= 15% | 7.9% | 7.9% | `scripts/power_ratios.py`, typical corner |
-| Quarter load / full load | <= 40% | 37.3% | 37.3% | same script |
-| Power, workload at TT | (none) | 71.63 mW, 19.8 mW in the SRAMs | 71.63 mW | sign-off power |
-| Static IR drop per rail | <= 3% | 0.77% | 0.77% (VDD), 0.76% (VSS) | sign-off ir |
-| Clock-pin slew at TT | <= 60 ps | 26.3 ps | 26.3 ps | sign-off clocks |
-| Port register skew at SS | <= 37.0 ps | 11.5 ps | 11.5 ps | sign-off clocks |
+| Pass-through at STRENGTH = 0 | output equals input | 1,408 of 1,408 pixels, run `bypass` | same | sign-off bench (locked bench) |
+| Outline | 3:2, die 46,700 to 46,800 um2 | 46,771 um2 | 46,771 um2 | sign-off goals |
+| Ports, pins, pin order, outline | release 1.0's | 4 of 4 kept | kept | sign-off frozen |
+| Abstract | M1 to M7 covered, less M1 to M5 over the keep-out; pins and outline of 1.0 | see `runs/release_4.rst` | per-wire, no new area | `scripts/check_views.py`, `make views` |
+| Starting utilization | 62% +- 0.5 | 61.96% | 62.08% | floorplan report, `scripts/check_floorplan.py` |
+| Placed cells | about 80,000 (planned), corrected | 69,562 | 70,617 | sign-off placement |
+| SLVT share of cells | <= 35% | 16.8% | 17.5% | `scripts/check_cells.py` |
+| Flip-flops behind clock gates | >= 90% | 96.3% | 96.5% | same script |
+| Static IR drop per rail | <= 3% | 0.82% (VDD), 0.61% (VSS) | 0.77% | sign-off ir |
+| Clock-pin slew at TT | <= 60 ps | 39.1 ps | 26.3 ps | sign-off clocks |
+| Port register skew at SS | <= 37.0 ps | 16.1 ps | 11.5 ps | sign-off clocks |
 | Scan chains flush | 16 chains | 16 of 16 | 16 of 16 | `scripts/scan_flush.py` in the four-state simulator |
 | DRC beyond stock blocks | none | none (98 of 486 windows) | none | sign-off drc |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants caught | >= 85%, control >= 70% | 86.7%, 100% | 86.7%, 100% | sign-off mutants |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`skd_eco`), release bars | SIGNOFF PASS (`skd`), release bars | `runs/release_3.rst`, `runs/release_2.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, release bars | `runs/release_4.rst`, `runs/release_3.rst` |
 
-The own scripts ran by `make checks` and `make checks-bypass` on the same
-layouts. The constraints set no slew limit on clock paths, so the clock pin
+Release 1.1's quarter-load and idle figures are the own power run on its
+layout (`reference/power_groups_1.1.csv`); the plan's 19.4 and 4.2 mW came
+from the views' reports. The own scripts ran by `make checks` on the same
+layout. The constraints set no slew limit on clock paths, so the clock pin
 slew is judged by sign-off's clocks check alone. Figures that rest on the
 SRAM's typical-only timing view and its abstract model are estimates.
 
 ## Hand-off views
 
-`make views`, after `make signoff`, writes the views of the release 1.1
-layout into `build/views` and checks them. The integration notes describe
-each view and its use, and what changed for the SoC in release 1.1.
+`make views`, after `make signoff`, writes the views of the layout that
+sign-off judged into `build/views` and checks them. The integration notes
+describe each view and its use, and what changes for the SoC at each drop.
 
 | View | Files |
 |---|---|
@@ -114,36 +126,33 @@ each view and its use, and what changed for the SoC in release 1.1.
 | Timing models | `skd_top_{ss,tt,ff}.lib` (func), `skd_top_shift_{ss,tt,ff}.lib` |
 | Power | `power/workload_tt.rpt`, `quarter_tt.rpt`, `idle_tt.rpt`, `workload_ss.rpt` |
 
-In the release run of 1.1 every part of the check passed
-(`runs/release_3.rst`). The
-abstract has release 1.0's outline, pins and keep-out and no obstruction
-over area that release 1.0's leaves free. Each mode's constraints gave
-sign-off's slack within 0.01 ps at every corner, and the timing models
-agreed with flat timing in a register wrapper within 2.6 ps, against the
-5 ps allowed. Tools and the steps that open tools take over are given in
-`tools/README.rst`.
+The check compares the abstract with release 1.0's committed abstract and
+keep-out (pins, pin shapes, outline and keep-out equal, the cover complete),
+holds the mean clock arrivals in their band, and times the models and the
+constraints against flat timing. Tools and the steps that open tools take
+over are given in `tools/README.rst`.
 
 ## Open items
 
-* The ECO removed 16 fill and decap cells and refilled what they left with
-  one-site fillers, so their decap is not replaced.
 * Mutant survivor `step_pack` in `skd_axis_in` is argued to change no
   output, but the equivalence checker ended without an answer, so it stays
   an argument. The other three survivors are proved equal
   (`doc/verification.rst`).
 * Sign-off's rtl check leaves part of its compare points on random cycles.
-  The project's equivalence job proves the final netlist of each layout at
-  every output and SRAM pin with no point open (`make eq`, `make eco-eq`).
+  The project's equivalence job proves the final netlist at every output
+  and SRAM pin with no point open (`make eq`).
 * SRAM timing and power rest on a typical-only view and an abstract model,
   so those figures are estimates. DRC is judged on the windows that
   sign-off draws, 98 of 486.
+* Free-running registers (the delay lines' valid bits, the pointers, the
+  configuration crossing's word) were not gated; they take about 0.7 mW at
+  idle together.
 
-Closed in release 1.1: the cause of the 4.8 ps model difference at
-`ring_update` was found and the models are written without it
-(`runs/views_models.rst`), the rise of the clock skew from 22.2 to 31.4 ps
-between the third and fourth whole runs is traced to the tree that the
-builder made on the new placement (`runs/clock_tree.rst`), and the views'
-constraints take sign-off's reference registers.
+Closed in release 1.2: the clock arrival is held by a trim in the ECO round
+and checked in the own checks and the views; the abstract changes once to
+a full cover, checked against release 1.0's; the 16 fill and decap cells
+that release 1.1's ECO removed are no item of release 1.2, whose layout is
+new and filled by the flow.
 
 ## Layout of the repository
 
@@ -153,7 +162,7 @@ constraints take sign-off's reference registers.
 | `tb/` | the self-checking testbench and the SRAM's simulation model |
 | `model/` | the bit-exact Python reference model and its tests |
 | `tests/` | the case generator and its cases, and unit benches |
-| `eco/` | the release 1.1 patch on the sources, and the make rules that apply it to a copy |
+| `reference/` | the references of releases 1.0 and 1.1 that release 1.2 is compared against, with `README.rst`; generated |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's constraints |
 | `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree and routing scripts |
 | `tools/` | everything that names the synthesis, simulation, placement and equivalence tools: see `tools/README.rst` |
@@ -169,22 +178,22 @@ Verilator, Python 3, the tools listed in `tools/README.rst`, and the machine's
 sign-off command `signoff`, which is the project's sign-off.
 
     make bench      # the testbench in Verilator and in the four-state simulator
+    make unit       # the unit benches and the delay line's damaged copies
     make synth      # synthesis
     make place      # floorplan, power grid, scan and placement
     make route      # clock tree and routing
     make gds        # the merged GDS
-    make eco        # sign-off's timing of the routed layout, and the ECO round
-    make eco-bench  # the release 1.1 copy's bench in both simulators
-    make bypass     # the release 1.1 ECO on the release 1.0 layout
-    make signoff    # everything from a clean checkout, then both sign-offs and the own checks
-    make views      # the hand-off views of the release 1.1 layout, and their check
+    make eco        # sign-off's timing of the routed layout, the ECO round and its clock trim
+    make signoff    # everything from a clean checkout, then sign-off and the own checks
+    make views      # the hand-off views of the layout, and their check
+    make stage-power STAGE=4_cts   # power of a stage before routing, with the workload's activity
+    make references RELEASE10_BUILD=... RELEASE11_BUILD=...   # the files of reference/
 
 The test command, which CI runs, is
 
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the
-release 1.1 copy's model tests, bench and sign-off's checks of its bench,
-coverage and mutants, the equivalence of the copy's synthesis, synthesis,
-the flow at full size through routing, the early sign-off run on the placed
-design, the floorplan check and the equivalence check.
+unit benches and the delay line's damaged copies, synthesis, the flow at
+full size through routing, the early sign-off run on the placed design, the
+floorplan check and the equivalence check.
