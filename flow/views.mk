@@ -234,6 +234,11 @@ CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS
 check-views: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_SLACK) $(VIEWS_PORT_SLACK)
 	$(CHECK_VIEWS) --cover-table $(VIEWS_CHECK)/newly_covered.rst
 
+# The integration notes include the table of the release's views.
+.PHONY: newly-covered
+newly-covered: check-views
+	cp $(VIEWS_CHECK)/newly_covered.rst doc/newly_covered.rst
+
 # Each damaged copy must fail its own part of the check. A clock arrival
 # within the band lies more than the band from one of two references shifted
 # by 6 ps either way, so each clock, mode and corner must fail against one of

@@ -208,9 +208,9 @@ def check_cover(check, files, table):
     for box in keepout:
         free.insert(box)
     outline = views_abstract.db.Region(lef.outline())
-    print(f"cover of M1 to M7 over the outline, less {' '.join(sorted(views_cover.KEEPOUT_LAYERS, key=layer_order))} "
-          f"over the keep-out")
-    for layer in views_cover.COVER_LAYERS:
+    print(f"cover of M1 to M7 and the implant layers over the outline, less "
+          f"{' '.join(sorted(views_cover.KEEPOUT_LAYERS, key=layer_order))} over the keep-out")
+    for layer in views_cover.ALL_COVER_LAYERS:
         have = lef.region(layer)
         want = views_cover.cover(lef, layer, keepout)
         missing = want - have
@@ -222,14 +222,15 @@ def check_cover(check, files, table):
             check.fail("cover", f"{layer} has an obstruction of {region_text(lef, have - outline)} outside the outline")
         print(f"  {layer}: {lef.square_microns(have.area())} um2 covered, {lef.square_microns(missing.area())} um2 missing")
 
-    # Layers other than M1 to M7 keep release 1.0's obstructions, so each
-    # may cover no area that release 1.0 leaves free.
-    layers = sorted(set(lef.obstructions) | set(release.obstructions) | set(views_cover.COVER_LAYERS), key=layer_order)
+    # Layers other than M1 to M7 and the implants (M8, M9 and any other)
+    # keep release 1.0's obstructions, so each may cover no area that
+    # release 1.0 leaves free.
+    layers = sorted(set(lef.obstructions) | set(release.obstructions) | set(views_cover.ALL_COVER_LAYERS), key=layer_order)
     rows = []
     for layer in layers:
         ours, theirs = lef.region(layer), release.region(layer)
         over = ours - theirs
-        if layer not in views_cover.COVER_LAYERS and not over.is_empty():
+        if layer not in views_cover.ALL_COVER_LAYERS and not over.is_empty():
             check.fail("cover", f"{layer} is not a covered layer and newly covers {region_text(lef, over)}")
         rows.append((layer, *(lef.square_microns(region.area()) for region in (theirs, ours, over))))
 

@@ -5,8 +5,15 @@ import sys
 
 import views_abstract
 
+# Signal layers are covered over the whole outline, less M1 to M5 over the
+# keep-out. The threshold implant layers follow the cells in the layout
+# tool's abstract and would change with each layout, so they too are
+# covered over the outline, less the keep-out, where the SoC places its
+# monitor: the abstract then stays the same from layout to layout.
 COVER_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
-KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
+IMPLANT_LAYERS = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP"]
+KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"] + IMPLANT_LAYERS
+ALL_COVER_LAYERS = COVER_LAYERS + IMPLANT_LAYERS
 
 db = views_abstract.db
 
@@ -110,10 +117,10 @@ def main():
             if tuple(statement[-2:]) != (0, 0):
                 sys.exit(f"views_cover.py: {keyword} {' '.join(map(str, statement))} is not at 0 0")
     keepout = read_keepout(args.keepout, abstract)
-    regions = {layer: cover(abstract, layer, keepout) for layer in COVER_LAYERS}
+    regions = {layer: cover(abstract, layer, keepout) for layer in ALL_COVER_LAYERS}
     text = open(args.wires).read()
     sys.stdout.write(replace_layers(text, abstract, regions, args.macro))
-    for layer in COVER_LAYERS:
+    for layer in ALL_COVER_LAYERS:
         area = abstract.square_microns(regions[layer].area())
         print(f"{layer}: {len(rectangles(regions[layer]))} rectangles, {area} um2", file=sys.stderr)
 
