@@ -255,8 +255,10 @@ and runs/release_4.rst.
        abstract leaves free and where the SoC may route.
      - high
      - From release 1.2 the abstract covers M1 to M7 over the whole macro,
-       less M1 to M5 over the keep-out; the integration notes give the area
-       newly covered on each layer, which the SoC clears at the 1.2 drop.
+       less M1 to M5 over the keep-out, and the threshold implant layers
+       over the macro less the keep-out, since they too follow the cells;
+       the integration notes give the area newly covered on each layer,
+       which the SoC clears at the 1.2 drop.
      - The views' check against release 1.0's committed abstract and
        keep-out (pins, pin shapes, outline and keep-out equal, cover
        complete), which fails damaged copies with a hole on M6, an

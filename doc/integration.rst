@@ -12,8 +12,60 @@ monitor.
 These notes give what the SoC needs to place, connect, constrain and test the
 macro, as the macro was closed. Sign-off figures below are those of release
 1.0, recorded in the run record "Fourth whole sign-off run", and release 1.1
-keeps them within the rounding given, except where the next section says
-otherwise.
+keeps them within the rounding given, except where the next sections say
+otherwise. Release 1.2 is a new layout; what changes for the SoC at its drop
+is given first.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's function bit for bit, and its ports, pins,
+pin shapes, pin order, outline, keep-out, constraints and port budgets. It
+is a new layout with less standard-cell power (run records "Power recovery
+(release 1.2)" and "Release 1.2"). For the SoC:
+
+* **Abstract.** The abstract now covers M1 to M7 over the whole outline,
+  less M1 to M5 over the keep-out, which stays free for the SoC's process
+  monitor; the threshold implant layers are covered in the same way. Pins,
+  pin shapes and outline equal release 1.0's. The table below gives, for
+  each layer, the area that the new abstract covers and release 1.0's left
+  free, which the SoC clears of its own routing at the 1.2 drop. M8 and M9
+  are unchanged. Later layouts keep this abstract.
+
+.. include:: newly_covered.rst
+
+* **Power** by group, standard cells at TT (mW), release 1.1 against 1.2:
+
+  ===================  ==========  ==========  =========  =========  ======  ======
+  Group                Full, 1.1   Full, 1.2   Quarter,   Quarter,   Idle,   Idle,
+                                               1.1        1.2        1.1     1.2
+  ===================  ==========  ==========  =========  =========  ======  ======
+  Registers            24.71       19.35       8.35       6.66       0.69    0.74
+  Clock gates          1.31        0.37        0.90       0.26       0.36    0.14
+  Tree buffers         9.82        6.61        5.09       3.45       3.06    2.10
+  Hold buffers         0.28        0.25        0.09       0.09       0.00    0.00
+  Other logic          15.76       15.99       5.12       5.10       0.06    0.05
+  Standard cells       51.87       42.57       19.55      15.56      4.17    3.03
+  ===================  ==========  ==========  =========  =========  ======  ======
+
+  Full load is sign-off's instance report; quarter load and idle are the
+  project's own power run. The SRAMs' share (Liberty 5.35 mW at full load,
+  and 1.2 mW each by the specification) is unchanged.
+* **Clock arrivals.** The mean arrival at the registers stays within 5 ps
+  of release 1.1's, to which the SoC balanced its tree: ``clk`` 242.3,
+  185.1 and 154.8 ps and ``ring_clk`` 136.8, 103.1 and 85.6 ps at SS, TT
+  and FF, against 243.9, 187.2 and 157.1 and 138.6, 104.2 and 86.0 ps.
+  The port budgets count from the mean as before.
+* **Scan.** The 16 chains hold 14,246 flip-flops (29 more, the circular
+  buffers' pointers): chain 0 has 940 and does not invert, chains 1 to 14
+  have 941 and invert, chain 15 has 132 (table below). Patterns made for
+  release 1.1's chains do not apply.
+* **Views.** Every view is written again from the new layout: netlist,
+  parasitics, constraints and timing models. In the working build of the
+  closing run the constraints gave sign-off's slack within 0.01 ps in every
+  mode and corner, and the models agreed with flat timing within 1.2 ps
+  (``ring_sdo`` hold at SS); the release run is recorded in the run record
+  "Release 1.2".
 
 Release 1.1
 -----------
@@ -138,9 +190,12 @@ Clock arrival  the mean arrival of each clock at the flip-flops lies within
 =============  ==============================================================
 
 From release 1.2 on, the abstract covers M1 to M7 over the whole outline,
-less M1 to M5 over the keep-out, with one or two rectangles a layer. M8 and
-M9 keep the obstructions drawn from the supply straps, and the pins are
-those of the layout. The check writes the area that this newly covers on
+less M1 to M5 over the keep-out, with one or two rectangles a layer. The
+threshold implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP), which the
+layout tool draws from the cells and which would change with each layout,
+are covered over the outline less the keep-out in the same way. M8 and M9
+keep the obstructions drawn from the supply straps, and the pins are those
+of the layout. The check writes the area that this newly covers on
 each layer, against release 1.0's abstract, as a table
 (``newly_covered.rst`` in the check's folder). Release 1.0's abstract and
 keep-out, and release 1.1's mean clock arrivals with their band, are

@@ -167,11 +167,11 @@ this layout are recorded in runs/release_4.rst.
 Group               Cells   Full      Full      Quarter   Idle
                             sign-off  own       own       own
 ==================  ======  ========  ========  ========  ======
-Registers           14,262            19.540    6.661     0.735
-Clock gates         277               0.374     0.255     0.143
-Tree buffers        911               6.589     3.452     2.102
-Hold buffers        2,732             0.255     0.085     0.000
-Other logic         51,380            16.228    5.104     0.049
+Registers           14,262  19.346    19.540    6.661     0.735
+Clock gates         277     0.371     0.374     0.255     0.143
+Tree buffers        911     6.605     6.589     3.452     2.102
+Hold buffers        2,732   0.253     0.255     0.085     0.000
+Other logic         51,380  15.991    16.228    5.104     0.049
 Standard cells              42.566    42.986    15.556    3.030
 ==================  ======  ========  ========  ========  ======
 
@@ -183,7 +183,10 @@ u_filter_window 2.06, u_column_delay 1.67 (7.11 in run 0), u_line_buffer
 1.60, u_tensor_window 0.93, u_axis_in 0.91, u_axis_out 0.89, the rest 0.36.
 
 Sign-off's partial run (``--only power,slack,clocks,electrical``) passed
-all four checks: setup +21.3 ps at SS, hold +10.9 ps at FF. Mean clock
+all four checks: setup +21.3 ps at SS, hold +10.9 ps at FF. The whole
+closing run on the same layout (``make signoff SIGNOFF_FLAGS=--record``)
+gave the same figures and SIGNOFF PASS with 29 checks passed; the sign-off
+column above is its instance report. Mean clock
 arrivals: ``clk`` -1.6, -2.1 and -2.3 ps and ``ring_clk`` -1.8, -1.1 and
 -0.4 ps at SS, TT and FF.
 
