@@ -341,6 +341,11 @@ The whole sign-off run of runs/signoff_2.rst, on the RTL whose scan bypass is
 a library cell, caught 26 of 30 (86.7%) and 20 of 20 in control logic. Its
 survivors are the three below and one in the new bypass cell.
 
+The closing run of release 1.2 (runs/release_4.rst) left the same four
+survivors, the steering's now at line 338 of its changed source, and ``make
+survivor-steer_product`` proved the steering's survivor equal again on the
+changed source (EQUIVALENT, exit 0). The other three sources did not change.
+
 The four survivors change no output, but sign-off's proof does not finish on
 them within its time limit. Three of them are proved equal to the original
 RTL by the equivalence checker (``make survivors``), each within the smallest
