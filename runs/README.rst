@@ -47,6 +47,7 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `release 1.1`_            sign-off    +20.6     0.0         +11.2  0         0    27,933      70,617
 `power recovery`_ run 0   routing     +20.6     0.0         +6.1   n/a       n/a  n/a         n/a
 `power recovery`_ cand 1  sign-off    +21.3     0.0         +10.9  0         0    27,987      69,562
+`release 1.2`_            sign-off    +21.3     0.0         +10.9  0         0    27,987      69,562
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -66,3 +67,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _eco bypass: eco_bypass.rst
 .. _release 1.1: release_3.rst
 .. _power recovery: power_recovery.rst
+.. _release 1.2: release_4.rst

@@ -28,7 +28,13 @@ ports, pins, pin order and outline against release 1.0's reference in
 `reference/`; then the project's own checks run. The closing run, `make
 signoff SIGNOFF_FLAGS=--record` in the working build of commit d275434,
 ended in SIGNOFF PASS with 29 checks passed and wrote the figures of
-`runs/signoff.csv`. The release run is recorded in `runs/release_4.rst`.
+`runs/signoff.csv`. **Release 1.2** is commit bd01af3. On a fresh clone of
+that commit with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
+ended in SIGNOFF PASS with 30 checks passed, the record check among them
+and nothing open, and the own checks passed, in 44 minutes; `make views`
+then passed its check in 13 minutes (`runs/release_4.rst`). The release
+run rebuilt the closing run's layout exactly (same DEF and netlist
+checksums).
 The sign-off command is the only judge of the design; where a figure below
 comes from one of the project's own scripts, the script is named.
 
@@ -42,7 +48,7 @@ notes.
 |---|---|---|---|---|
 | 1.0 | 58378c8 | the denoiser as specified, first signed-off layout | `make signoff SIGNOFF_FLAGS=--release`, then `make views` | `runs/release_2.rst` |
 | 1.1 | 5bc4959 | pass-through at `STRENGTH` = 0, as a functional ECO of 15 cells on release 1.0's layout | `make signoff SIGNOFF_FLAGS=--release` (both layouts), then `make views` | `runs/release_3.rst`, `runs/eco_bypass.rst` |
-| 1.2 | see `runs/release_4.rst` | release 1.1's function in a new layout with 18% less standard-cell power, release 1.0's outline and pins, release 1.1's clock arrival, an abstract that covers M1 to M7 | `make signoff SIGNOFF_FLAGS=--release`, then `make views` | `runs/release_4.rst`, `runs/power_recovery.rst` |
+| 1.2 | bd01af3 | release 1.1's function in a new layout with 18% less standard-cell power, release 1.0's outline and pins, release 1.1's clock arrival, an abstract that covers M1 to M7 | `make signoff SIGNOFF_FLAGS=--release`, then `make views` | `runs/release_4.rst`, `runs/power_recovery.rst` |
 
 The main line can no longer build release 1.1's ECO stage, which worked on
 release 1.0's layout: its patch, stage and configuration (`eco/`,
@@ -68,10 +74,10 @@ and no cut of function.
 
 ## Targets
 
-The release 1.2 figures come from its closing run (working build of
-d275434, `make signoff SIGNOFF_FLAGS=--record`), those of release 1.1 from
-its release run on commit 5bc4959 (`runs/release_3.rst`). The release run
-of 1.2 is compared with them in `runs/release_4.rst`.
+The release 1.2 figures come from its release run on commit bd01af3
+(`runs/release_4.rst`), which equal those of its closing run in the working
+build of d275434; those of release 1.1 from its release run on commit
+5bc4959 (`runs/release_3.rst`).
 
 | Target | Limit | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -89,7 +95,8 @@ of 1.2 is compared with them in `runs/release_4.rst`.
 | Pass-through at STRENGTH = 0 | output equals input | 1,408 of 1,408 pixels, run `bypass` | same | sign-off bench (locked bench) |
 | Outline | 3:2, die 46,700 to 46,800 um2 | 46,771 um2 | 46,771 um2 | sign-off goals |
 | Ports, pins, pin order, outline | release 1.0's | 4 of 4 kept | kept | sign-off frozen |
-| Abstract | M1 to M7 covered, less M1 to M5 over the keep-out; pins and outline of 1.0 | see `runs/release_4.rst` | per-wire, no new area | `scripts/check_views.py`, `make views` |
+| Abstract | M1 to M7 covered, less M1 to M5 over the keep-out; pins and outline of 1.0 | pass: cover complete, 85 pins and outline equal; newly covered M1 to M7 4,594 to 36,817 um2 a layer | per-wire, no new area | `scripts/check_views.py`, `make views` |
+| Timing models against flat timing | within 5 ps | 1.20 ps | 2.60 ps | same |
 | Starting utilization | 62% +- 0.5 | 61.96% | 62.08% | floorplan report, `scripts/check_floorplan.py` |
 | Placed cells | about 80,000 (planned), corrected | 69,562 | 70,617 | sign-off placement |
 | SLVT share of cells | <= 35% | 16.8% | 17.5% | `scripts/check_cells.py` |
@@ -101,7 +108,7 @@ of 1.2 is compared with them in `runs/release_4.rst`.
 | DRC beyond stock blocks | none | none (98 of 486 windows) | none | sign-off drc |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants caught | >= 85%, control >= 70% | 86.7%, 100% | 86.7%, 100% | sign-off mutants |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, release bars | `runs/release_4.rst`, `runs/release_3.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed, release bars | SIGNOFF PASS, release bars | `runs/release_4.rst`, `runs/release_3.rst` |
 
 Release 1.1's quarter-load and idle figures are the own power run on its
 layout (`reference/power_groups_1.1.csv`); the plan's 19.4 and 4.2 mW came
