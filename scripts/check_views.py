@@ -247,7 +247,8 @@ def check_cover(check, files, table):
     print(f"obstructions by layer against release 1.0's abstract (outline {outline_area} um2)")
     for line in text:
         print(f"  {line}")
-    others = [layer for layer, *_ in rows if not re.fullmatch(r"M\d+", layer)]
+    others = [layer for layer, *_ in rows if not re.fullmatch(r"M\d+", layer)
+              and layer not in views_cover.ALL_COVER_LAYERS]
     print(f"  other layers, held to release 1.0's obstructions: {' '.join(others) or 'none'}")
     if table:
         with open(table, "w") as written:
