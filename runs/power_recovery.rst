@@ -127,8 +127,7 @@ um2, 123 inferred gates).
 
 - The RTL change (circular buffers) took 6.6 mW off at full load beyond the
   gate and slew settings, and 1.8 mW at quarter load; at idle it added
-  0.37 mW, from the pointers and the read selects' registers, which stay
-  ungated.
+  0.37 mW at this stage, whose cause was not examined.
 - Gates of up to 64 or 128 bits cut the tree by 1.4 mW at full load and by
   0.9 to 1.3 mW at idle, and paid back the area of the circular buffers.
 - The slew aim of 55 ps cut another 0.4 to 0.9 mW but made the tree 13 to
@@ -189,6 +188,36 @@ gave the same figures and SIGNOFF PASS with 29 checks passed; the sign-off
 column above is its instance report. Mean clock
 arrivals: ``clk`` -1.6, -2.1 and -2.3 ps and ``ring_clk`` -1.8, -1.1 and
 -0.4 ps at SS, TT and FF.
+
+By unit
+-------
+
+Standard-cell power by unit, mW, from the own runs of run 0 (0) and of the
+candidate, which is the release layout (1). A unit takes its registers and
+gates, the tree buffers that clock them, and the logic whose outputs reach
+its registers first.
+
+=====================  ======  ======  =======  =======  ======  ======
+Unit                   Full 0  Full 1  Quart 0  Quart 1  Idle 0  Idle 1
+=====================  ======  ======  =======  =======  ======  ======
+u_weights              13.53   12.73   4.68     3.97     0.64    0.10
+u_steer                12.45   10.94   4.60     3.83     0.83    0.52
+u_tensor               7.70    6.42    2.61     2.03     0.29    0.09
+u_column_delay         7.28    1.67    2.48     0.80     0.24    0.33
+u_accumulate           2.40    2.39    0.80     0.76     0.07    0.03
+u_normalize            2.13    2.09    0.75     0.72     0.10    0.10
+u_filter_window        1.90    2.06    0.65     0.70     0.09    0.09
+u_line_buffer          1.62    1.60    0.89     0.84     0.55    0.50
+u_axis_in              0.95    0.91    0.69     0.67     0.52    0.53
+u_axis_out             0.91    0.89    0.62     0.60     0.45    0.44
+u_tensor_window        0.86    0.93    0.29     0.30     0.03    0.01
+the rest               0.37    0.36    0.36     0.35     0.31    0.31
+=====================  ======  ======  =======  =======  ======  ======
+
+The delay line fell from 7.28 to 1.67 mW at full load. At idle it rose from
+0.24 to 0.33 mW; the cause was not examined. The weight array and the
+tensor lost most of their idle power with the larger gates, which put fewer
+gate clock pins and leaf buffers on the part of the tree that runs at idle.
 
 Not run
 -------
