@@ -130,3 +130,5 @@ and ``CI=true``, passed in 875 s: the lock matched, sign-off's design,
 bench, coverage and mutant checks, the unit benches and the delay line's
 damaged copies, synthesis, the flow through routing, the early sign-off run,
 the floorplan check and the equivalence of the routed netlist.
+The same dry run on commit 4071f38 (the documents of this record before
+this paragraph) passed in 853 s.
