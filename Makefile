@@ -32,14 +32,25 @@ BENCH_MODELS := tb/models/fakeram_256x128.sv \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v
 
 SYNTH_NETLIST := $(BUILD)/synth/skd_top.v
+
+# Each layout is signed off at two points: the main line at 1.35 GHz
+# (signoff/skd.toml) and the 1.5 GHz speed grade (signoff/skd_1500.toml),
+# which differ in the period of clk. design_1500.json is generated from
+# design.json by scripts/design_point.py (make design-points).
 SIGNOFF_CONFIG := signoff/skd.toml
+SPEED_CONFIG := signoff/skd_1500.toml
+SPEED_DESIGN := design_1500.json
+SPEED_PERIOD_NS := 0.6666
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SPEED_CONFIG)
 SIGNOFF_CORES ?= 4
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+SIGNOFF_SPEED := signoff run $(SPEED_CONFIG) -j $(SIGNOFF_CORES)
 SIGNOFF_FLAGS ?=
 
 # the layout that sign-off judges: the routed layout after its ECO round
 SIGNOFF_LAYOUT ?= $(ECO_RESULTS)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/skd/report.json
+SPEED_REPORT ?= $(BUILD)/signoff/skd_1500/report.json
 
 # The hand-off views are those of the layout that sign-off judges.
 VIEWS_LAYOUT ?= $(SIGNOFF_LAYOUT)
@@ -52,7 +63,7 @@ VIEWS_BENCH_DEFINES ?=
 export SDC_HELPER := $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
 
 .PHONY: all synth bench bench-verilator bench-sim eq floorplan place cts route final gds eco \
-  early checks signoff ci clean
+  early checks signoff ci clean design-points check-design-points
 
 all: gds
 
@@ -116,9 +127,19 @@ checks: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(MAKE) own-checks
 	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
 
+# Sign-off judges the layout at both points, one run at a time, and only
+# then do the own checks run.
 signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
 	$(SIGNOFF) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_SPEED) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+
+# the speed grade's design description, generated from design.json
+design-points:
+	python3 scripts/design_point.py --period-ns $(SPEED_PERIOD_NS) design.json $(SPEED_DESIGN)
+
+check-design-points:
+	python3 scripts/design_point.py --check --period-ns $(SPEED_PERIOD_NS) design.json $(SPEED_DESIGN)
 
 # CI runs the flow through detailed routing, judges it by the flow's own
 # reports, and proves the routed netlist, which the flow names as FLOW_NETLIST.
@@ -135,7 +156,9 @@ unit:
 	JOBS=$(UNIT_JOBS) bash tests/unit/delay_fails.sh
 
 ci:
+	$(MAKE) check-design-points
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF_SPEED) --only lock,design,bench --out $(BUILD)/signoff/skd_1500_ci
 	$(MAKE) unit
 	$(MAKE) synth
 	$(MAKE) route check-route

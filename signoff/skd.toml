@@ -1,24 +1,7 @@
-include = "signoff/skd.limits.toml"
+# The main line at 1.35 GHz (740.7 ps), judged against the limits that
+# release 1.2 was signed off against, with release 1.2's goals.
+include = ["signoff/skd.limits.toml", "signoff/skd_common.toml"]
 design = "design.json"
-
-[vars]
-layout = "build/flow/results/asap7/skd/base_eco"
-
-[files]
-synth = "build/synth/skd_top.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
-
-# release 1.2's targets
-# The SoC holds release 1.0's outline, ports, pins, pin shapes and pin order,
-# so the layout is compared with release 1.0's (reference/release_1.0_pins.def,
-# which holds its die, rows, pins and the twelve SRAMs that stand in the
-# frozen floorplan). Sign-off's frozen check has no keep-out item; the
-# floorplan check and the views' check hold the keep-out.
-[frozen]
-start = "reference/release_1.0_pins.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a new layout in release 1.0's outline, with its ports, pins, pin shapes and pin order, which the SoC holds"
 
 # Standard-cell power at full load (the workload's activity, TT) is 10% below
 # release 1.1's 51.9 mW, since the 4K30 video call, the SoC's longest use
@@ -38,90 +21,12 @@ min = 0.006
 figure = "hold_slack_ns"
 min = 0.006
 
-# modes
+# modes; the constraints take the core period from core_period (ps)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { core_period = "740.7" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# line buffer memory
-# The platform's model ORs each write into the stored word and starts as X, so
-# the project's own model stands for the macro.
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset asserts at once and is released through a two-stage synchronizer on its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.update_flag*", "u_axis_in.status_flag*", "u_ring_reset_sync.registered.held_n*", "u_core_reset_sync.registered.held_n*"]
-reason = "each flag toggles once for each word and passes two stages, and each side's synchronized reset reaches the other side through a plain two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.holding*", "u_axis_in.status_word*"]
-reason = "each word stays still while its flag passes the synchronizer, and is captured only when the flag has changed"
-
-# unused pixel bits
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
-reason = "the interface specification ignores bits 15:12 of the 16-bit input TDATA"
-
-[[allow]]
-what = "constant_output"
-names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]"]
-reason = "the interface specification drives bits 15:12 of the 16-bit output TDATA at 0"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched into 16 chains after the first global placement"
-
-# scan ports in functional use
-# The specification gives them no budget, since they carry no data in that
-# mode; they keep the 370 ps of the pixel output side.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.37]
-
-# port drivers and loads
-[[timing.port]]
-name = ["clk", "rst_n", "s_axis_*", "m_axis_*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = ["ring_*", "scan_*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# unreachable clamps
-[[coverage.exclude]]
-module = "skd_normalize"
-text = ["rounded > 14'd4095"]
-reason = "num weights 12-bit pixels by the weights that den sums, so it is at most 4095 den, floor(2 num / den) is at most 8190 and the rounded quotient never exceeds 4095"
-
-[[coverage.exclude]]
-module = "skd_steer"
-text = ["cos_shifted > 13'sd1024", "sin_shifted > 13'sd1024"]
-reason = "D = floor(sqrt(Dx^2 + Dy^2)) is at least |Dx| and |Dy|, and for every D below 2^17 the product (D * 2^e * rD) >> 20 is at most 1024, so cos2t and sin2t never reach the upper clamp"
