@@ -42,7 +42,7 @@ PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global
 CTS_HOOKS = $(addprefix $(FLOW_MK_DIR)/,geometry.tcl clock_tree.tcl clock_report.tcl tree_repair.tcl)
 ROUTE_HOOKS =
 
-.PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails report-paths hold-paths \
+.PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails report-paths path-causes hold-paths \
 	route-checks check-route check-route-fails eco eco-round
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -92,6 +92,15 @@ report-paths: $(FLOW_RESULTS)/$(PATH_STAGE).odb
 	  STAGE_ODB=$(PATH_STAGE).odb STAGE_SDC=$(PATH_SDC) PATH_COUNT=20000 PATH_LIST=40 \
 	  PATH_REPORT=$(abspath $(FLOW_REPORTS))/$(PATH_STAGE)_paths.rpt run > /dev/null
 	cat $(FLOW_REPORTS)/$(PATH_STAGE)_paths.rpt
+
+# setup paths of a stage below PATH_SLACK_MAX ps at the slow corner, the worst
+# of each endpoint, by unit, logic depth and cause, with the worst in full
+PATH_SLACK_MAX ?= 0
+path-causes: $(FLOW_RESULTS)/$(PATH_STAGE).odb
+	$(ORFS) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/path_detail.tcl) RUN_LOG_NAME_STEM=$(PATH_STAGE)_detail \
+	  STAGE_ODB=$(PATH_STAGE).odb STAGE_SDC=$(PATH_SDC) PATH_COUNT=30000 PATH_SLACK_MAX=$(PATH_SLACK_MAX) \
+	  PATH_REPORT=$(abspath $(FLOW_REPORTS))/$(PATH_STAGE)_detail.rpt run > /dev/null
+	python3 scripts/path_causes.py $(FLOW_REPORTS)/$(PATH_STAGE)_detail.rpt
 
 # hold paths at the fast corner below HOLD_LIMIT ps by endpoint pin, and
 # whether launch and capture hang from one clock gate, with the count of scan
