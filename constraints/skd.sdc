@@ -10,8 +10,13 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 
 # clocks
+# The core period (ps) is the mode's: sign-off's configurations set
+# core_period to 740.7 (1.35 GHz, signoff/skd.toml) or 666.6 (the 1.5 GHz
+# speed grade, signoff/skd_1500.toml), and shift sets the test clock. The
+# flow, which sets none, closes the speed grade's 666.6 ps, so that one
+# layout meets both points.
 if {![info exists core_period]} {
-  set core_period 740.7
+  set core_period 666.6
 }
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

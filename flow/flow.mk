@@ -167,9 +167,11 @@ ECO_ROUND = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath $(FLOW_MK_D
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-# sign-off's timing of the routed layout, which must have read this DEF
+# sign-off's timing of the routed layout, which must have read this DEF, at
+# the speed grade's point (666.6 ps), which binds setup; hold does not depend
+# on the period
 $(SIGNOFF_SLACK)/report.json: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF) --only slack,electrical -D layout=$(FLOW_RESULTS) --out $(SIGNOFF_SLACK)
+	$(SIGNOFF_SPEED) --only slack,electrical -D layout=$(FLOW_RESULTS) --out $(SIGNOFF_SLACK)
 	python3 scripts/signoff_slack.py $@ --def $< || [ $$? = 1 ]
 
 $(ECO_RESULTS)/6_final.gds: $(SIGNOFF_SLACK)/report.json $(FLOW_RESULTS)/6_final.odb \
