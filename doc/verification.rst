@@ -593,3 +593,95 @@ and the mean clock arrivals at SS, TT and FF within 5 ps of release 1.1's
 (``make check-arrivals``, which fails on a reference shifted by 6 ps). The
 views' check holds the same arrivals and compares the abstract with release
 1.0's.
+
+Release 1.3
+-----------
+
+Each layout of the main line is judged at two points, 1.35 GHz (740.7 ps)
+and 1.5 GHz (666.6 ps). ``make checks`` runs the own checks of the final
+layout. Only the power check depends on the period, so it alone runs at both
+points. The others read the netlist or the layout, count cycles in a
+simulation with zero-delay cells, or clock the design at the shift rate, and
+run once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 22 22
+
+   * - Check
+     - Bar
+     - Points
+     - Damaged copy that must fail
+   * - ``check-cells``
+     - SLVT at most 35% of cells, at least 90% of flip-flops behind a clock
+       gate
+     - once, from the netlist
+     - every cell SLVT
+   * - ``scan-flush``
+     - each of the 16 chains delivers its pattern after exactly its length
+     - once, at the 100 MHz shift rate
+     - one scan link tied low
+   * - ``reset-state``
+     - no control output unknown after reset, on the RTL and the netlist
+     - once, with ``clk`` at 740.7 ps
+     - ``m_axis_tuser`` undriven
+   * - ``power-ratios``
+     - quarter load and idle at most 40% and 15% of full load, and at most
+       12.9 and 2.9 pJ a cycle, with quarter load at most 90% of run 0's
+       energy a cycle
+     - both
+     - the idle run replaced by the full load's, and every power figure
+       doubled
+   * - ``check-arrivals``
+     - mean clock arrival at the registers within 5 ps of release 1.1's at
+       SS, TT and FF
+     - once, with the constraints at 740.7 ps
+     - the reference moved 6 ps later
+   * - ``check-floorplan``
+     - outline, utilization, keep-out, pins, macros, scan chains and layers
+     - once, from the DEF
+     - ``clk`` moved to the south edge
+
+At each point the three power runs of the bench (``workload``, ``quarter``
+and ``idle``) are simulated on the final netlist with ``clk`` at that point's
+period, and the power session reads the functional constraints with
+``core_period`` set to the same period. The session fails if ``clk`` has any
+other period. Both points read one extraction. The check prints the
+standard-cell power of each run and its energy a cycle (power times period).
+The quarter-load and idle bars are energies, because release 1.2's bars of
+17.4 and 3.9 mW hold only at 740.7 ps. Run 0's quarter load (19.427 mW,
+simulated at 740.7 ps) is compared as 14.390 pJ a cycle.
+
+The period in the power session's constraints changes the figures, even
+though the simulation annotates every pin. The idle run simulated at 666.6 ps gave 3.347 mW with
+the constraints at 666.6 ps and 3.030 mW with them at 740.7 ps, and its
+clock and sequential groups grew by about 11%, the ratio of the two periods.
+The other checks were tried at 666.6 ps on the same layout: the mean
+arrivals equal those at 740.7 ps at all three corners, and the reset check
+passes on the RTL and the netlist.
+
+``make checks`` on release 1.2's layout (commit bd01af3) passed and printed
+these figures:
+
+================================  ================  ================  ==============
+Run                               740.7 ps          666.6 ps          Limit
+================================  ================  ================  ==============
+full load                         42.986 mW,        47.192 mW,
+                                  31.840 pJ         31.458 pJ
+quarter load                      15.556 mW,        17.181 mW,        12.9 pJ, 40%
+                                  11.523 pJ, 36.2%  11.453 pJ, 36.4%
+idle                              3.030 mW,         3.347 mW,         2.9 pJ, 15%
+                                  2.244 pJ, 7.0%    2.231 pJ, 7.1%
+quarter load against run 0        80.1%             79.6%             90%
+================================  ================  ================  ==============
+
+Sign-off's full load at 740.7 ps on that layout is 42.57 mW (31.5 pJ), from
+its own extraction and activity. The simulator rounds each half period to
+1 ps, so the runs clock at 740 and 666 ps, and the energies are given at the
+nominal periods. The same run gave 16.8% SLVT cells, 96.3% of flip-flops
+behind gates, 16 of 16 chains flushed, both reset checks passing, arrivals
+within 2.3 ps of release 1.1's and the floorplan check passing.
+``make power-ratios-fails`` failed both damaged copies at both points. With
+every figure doubled the ratios stay at 36.2% and 7.0% (36.4% and 7.1% at
+666.6 ps), and the energies fail at 23.0 and 4.5 pJ (22.9 and 4.5 pJ), as
+does the comparison with run 0.

@@ -7,8 +7,10 @@ read_db $::env(ARRIVAL_DB)
 read_spef $::env(ARRIVAL_SPEF)
 
 # The constraints measure the mean arrival of the built tree with the
-# procedure that sets the port budgets.
+# procedure that sets the port budgets. The arrival does not depend on the
+# period of clk, but the constraints take one, so the session names it.
 set ::clock_tree_built 1
+set core_period [format %.1f [expr {1000.0 * $::env(ARRIVAL_PERIOD_NS)}]]
 read_sdc $::env(ARRIVAL_SDC)
 
 set report [open $::env(ARRIVAL_REPORT) w]

@@ -3,7 +3,16 @@ foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
 read_db $::env(POWER_DB)
+
+# The constraints take the period of clk in ps from core_period, as each
+# sign-off point's mode sets it, so the session never falls back on the
+# constraints' own default.
+set core_period [format %.1f [expr {1000.0 * $::env(POWER_PERIOD_NS)}]]
 read_sdc $::env(POWER_SDC)
+set clock_period [get_property [get_clocks clk] period]
+if { abs($clock_period - $core_period) > 0.05 } {
+  error "clk has a period of $clock_period, not the $core_period ps of POWER_PERIOD_NS"
+}
 
 # parasitics
 # A stage before routing takes the wires that its placement estimates, with

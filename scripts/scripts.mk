@@ -32,10 +32,17 @@ check-cells-fails: $(CHECK_NETLIST)
 	  echo "the cell check failed the netlist of SLVT cells alone, as it must"; \
 	fi
 
-# power ratios
+# power at both sign-off points
 # Standard-cell power of the routed layout at the typical corner, with
 # extracted parasitics and the activity of three bench runs on its netlist.
-POWER_DIR = $(CHECK_DIR)/power
+# Each point's runs clock the bench at its period, and its power session
+# takes its constraints at that period. Both points read one extraction.
+POWER_POINTS := 1350 1500
+POWER_PERIOD_NS_1350 = $(CORE_PERIOD_NS)
+POWER_PERIOD_NS_1500 = $(SPEED_PERIOD_NS)
+POWER_DIR_1350 = $(CHECK_DIR)/power
+POWER_DIR_1500 = $(CHECK_DIR)/power_1500
+POWER_DIR = $(POWER_DIR_1350)
 TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
@@ -46,19 +53,28 @@ TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT, \
 POWER_RUN = POWER_LIBS="$(TYPICAL_LIBS)" POWER_DB=$(CHECK_ODB) POWER_SDC=constraints/func.sdc \
   POWER_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules POWER_SPEF=$(POWER_DIR)/typical.spef \
   POWER_SCOPE=power_dump/bench/dut $(LAYOUT_RUN) scripts/power.tcl
-POWER_REPORTS = $(POWER_DIR)/workload.rpt $(POWER_DIR)/quarter.rpt $(POWER_DIR)/idle.rpt
+point_reports = $(addprefix $(POWER_DIR_$(1))/,workload.rpt quarter.rpt idle.rpt)
+POWER_REPORTS = $(call point_reports,1350)
 
+# The extraction does not depend on the period, and the session reads the
+# constraints at the first point's.
 $(POWER_DIR)/typical.spef: $(CHECK_ODB) $(call content,scripts/power.tcl)
 	mkdir -p $(@D)
 	rm -f $@
-	$(POWER_RUN) > $(POWER_DIR)/extract.log 2>&1 || { tail -20 $(POWER_DIR)/extract.log; exit 1; }
+	POWER_PERIOD_NS=$(POWER_PERIOD_NS_1350) $(POWER_RUN) > $(POWER_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/extract.log; exit 1; }
 
 # With POWER_SPEF_RULE=estimate the reports take a stage's estimated wires.
 POWER_PARASITICS = $(if $(filter estimate,$(POWER_SPEF_RULE)),$(call content,scripts/power.tcl),$(POWER_DIR)/typical.spef)
 
-$(POWER_DIR)/%.rpt $(POWER_DIR)/%.tsv &: $(POWER_DIR)/%.vcd $(POWER_PARASITICS)
-	POWER_ACTIVITY=$< POWER_REPORT=$(POWER_DIR)/$*.rpt POWER_INSTANCES=$(POWER_DIR)/$*.tsv \
-	  $(if $(POWER_ESTIMATE),POWER_ESTIMATE=$(POWER_ESTIMATE)) $(POWER_RUN) > $(POWER_DIR)/$*_power.log 2>&1 || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
+# reports of one point, in folder $(1) at period $(2) ns
+define power_rules
+$(1)/%.rpt $(1)/%.tsv &: $(1)/%.vcd $$(POWER_PARASITICS)
+	POWER_ACTIVITY=$$< POWER_REPORT=$(1)/$$*.rpt POWER_INSTANCES=$(1)/$$*.tsv POWER_PERIOD_NS=$(2) \
+	  $$(if $$(POWER_ESTIMATE),POWER_ESTIMATE=$$(POWER_ESTIMATE)) $$(POWER_RUN) > $(1)/$$*_power.log 2>&1 \
+	  || { tail -20 $(1)/$$*_power.log; exit 1; }
+endef
+$(foreach point,$(POWER_POINTS),$(eval $(call power_rules,$(POWER_DIR_$(point)),$(POWER_PERIOD_NS_$(point)))))
 
 # power by group and unit of each run, from the same sessions' instance tables
 power-groups: $(POWER_REPORTS) $(CHECK_NETLIST)
@@ -67,33 +83,69 @@ power-groups: $(POWER_REPORTS) $(CHECK_NETLIST)
 	    --power-report $(POWER_DIR)/$$run.rpt --run $$run --csv $(POWER_DIR)/groups_$$run.csv || exit 1; \
 	done
 
-# Run 0 is the first layout of release 1.1's function with release 1.1's flow.
+# Run 0 is the first layout of release 1.1's function with release 1.1's
+# flow, simulated at 740.7 ps. Its record predates the period key, so the
+# period is named here.
 POWER_RUN0 ?= reference/power_run0.json
+POWER_RUN0_PERIOD_NS := 0.7407
 
 # run 0's figures, written once from its layout (make power-run0 with
 # SIGNOFF_LAYOUT naming it)
 power-run0: $(POWER_REPORTS)
-	python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.rpt --quarter $(POWER_DIR)/quarter.rpt \
-	  --idle $(POWER_DIR)/idle.rpt --record $(POWER_RUN0)
+	python3 scripts/power_ratios.py --period-ns $(POWER_PERIOD_NS_1350) --full $(POWER_DIR)/workload.rpt \
+	  --quarter $(POWER_DIR)/quarter.rpt --idle $(POWER_DIR)/idle.rpt --record $(POWER_RUN0)
 
-power-ratios: $(POWER_REPORTS)
-	python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.rpt --quarter $(POWER_DIR)/quarter.rpt \
-	  --idle $(POWER_DIR)/idle.rpt --run0 $(POWER_RUN0)
+# ratios and energies of one point; $(2) replaces the reports' folder
+power_ratios = python3 scripts/power_ratios.py --period-ns $(POWER_PERIOD_NS_$(1)) \
+  --full $(or $(2),$(POWER_DIR_$(1)))/workload.rpt --quarter $(or $(2),$(POWER_DIR_$(1)))/quarter.rpt \
+  --idle $(or $(2),$(POWER_DIR_$(1)))/idle.rpt --run0 $(POWER_RUN0) --run0-period-ns $(POWER_RUN0_PERIOD_NS)
 
-power-ratios-fails: $(POWER_REPORTS)
-	if python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.rpt --quarter $(POWER_DIR)/quarter.rpt \
-	  --idle $(POWER_DIR)/workload.rpt --run0 $(POWER_RUN0) > $(POWER_DIR)/fails.log; then \
-	  cat $(POWER_DIR)/fails.log; echo "the power check passed an idle run with the full load's activity"; exit 1; \
+# Both points are judged and printed before the verdict.
+power-ratios: $(foreach point,$(POWER_POINTS),$(call point_reports,$(point)))
+	status=0; \
+	$(foreach point,$(POWER_POINTS),$(call power_ratios,$(point)) || status=1;) \
+	exit $$status
+
+# Two damaged copies at each point: an idle run with the full load's
+# activity must fail the idle ratio, and every power figure doubled, which
+# holds the ratios, must fail both energies a cycle.
+DOUBLE_POWER = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  text, count = re.subn(r"\d\.\d+e[-+]\d+", lambda figure: f"{2.0 * float(figure.group()):.6e}", text); \
+  count or sys.exit(f"no power figure in {sys.argv[1]}"); open(sys.argv[2], "w").write(text)'
+
+power-ratios-fails: $(foreach point,$(POWER_POINTS),$(call point_reports,$(point)))
+	$(foreach point,$(POWER_POINTS),$(call power_ratios_fail,$(point)))
+
+define power_ratios_fail
+	mkdir -p $(POWER_DIR_$(1))/idle_full $(POWER_DIR_$(1))/doubled
+	cp $(POWER_DIR_$(1))/workload.rpt $(POWER_DIR_$(1))/idle_full/workload.rpt
+	cp $(POWER_DIR_$(1))/quarter.rpt $(POWER_DIR_$(1))/idle_full/quarter.rpt
+	cp $(POWER_DIR_$(1))/workload.rpt $(POWER_DIR_$(1))/idle_full/idle.rpt
+	if $(call power_ratios,$(1),$(POWER_DIR_$(1))/idle_full) > $(POWER_DIR_$(1))/idle_full/check.log; then \
+	  cat $(POWER_DIR_$(1))/idle_full/check.log; echo "the power check passed an idle run with the full load's activity"; exit 1; \
 	fi
-	cat $(POWER_DIR)/fails.log
-	grep -q 'FAIL power_ratios: idle standard-cell power is 100.0% of full load' $(POWER_DIR)/fails.log
+	cat $(POWER_DIR_$(1))/idle_full/check.log
+	grep -q 'FAIL power_ratios: idle standard-cell power is 100.0% of full load' $(POWER_DIR_$(1))/idle_full/check.log
 	echo "the power check failed the idle run with the full load's activity, as it must"
+	for run in workload quarter idle; do \
+	  $(DOUBLE_POWER) $(POWER_DIR_$(1))/$$run.rpt $(POWER_DIR_$(1))/doubled/$$run.rpt || exit 1; \
+	done
+	if $(call power_ratios,$(1),$(POWER_DIR_$(1))/doubled) > $(POWER_DIR_$(1))/doubled/check.log; then \
+	  cat $(POWER_DIR_$(1))/doubled/check.log; echo "the power check passed every power figure doubled"; exit 1; \
+	fi
+	cat $(POWER_DIR_$(1))/doubled/check.log
+	grep -q 'FAIL power_ratios: quarter load standard-cell energy is .* pJ a cycle, above 12.9 pJ' $(POWER_DIR_$(1))/doubled/check.log
+	grep -q 'FAIL power_ratios: idle standard-cell energy is .* pJ a cycle, above 2.9 pJ' $(POWER_DIR_$(1))/doubled/check.log
+	echo "the power check failed every power figure doubled on both energies a cycle, as it must"
+
+endef
 
 # mean clock arrival at the registers
 # Each corner is timed in a session of its own, on the parasitics that the
 # views extract from the layout's DEF with sign-off's rules, against the
 # arrivals of release 1.1.
 ARRIVAL_CORNERS := ss tt ff
+ARRIVAL_PERIOD_NS = $(POWER_PERIOD_NS_1350)
 arrival_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 arrival_libs = $(foreach vt,LVT RVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -114,7 +166,8 @@ $(1)/skd_top.spef: $(2)/6_final.def $(call content,flow/views_spef.tcl)
 $(1)/arrivals_%.txt: $(1)/skd_top.spef $(2)/6_final.odb $(call content,scripts/clock_arrivals.tcl)
 	rm -f $$@
 	ARRIVAL_LIBS="$$(call arrival_libs,$$(call arrival_corner,$$*))" ARRIVAL_DB=$(2)/6_final.odb \
-	  ARRIVAL_SPEF=$(1)/skd_top.spef ARRIVAL_SDC=constraints/func.sdc ARRIVAL_CORNER=$$* ARRIVAL_REPORT=$$@ \
+	  ARRIVAL_PERIOD_NS=$$(ARRIVAL_PERIOD_NS) ARRIVAL_SPEF=$(1)/skd_top.spef ARRIVAL_SDC=constraints/func.sdc \
+	  ARRIVAL_CORNER=$$* ARRIVAL_REPORT=$$@ \
 	  $$(LAYOUT_RUN) scripts/clock_arrivals.tcl > $(1)/arrivals_$$*.log 2>&1 || { tail -20 $(1)/arrivals_$$*.log; exit 1; }
 endef
 
@@ -155,7 +208,10 @@ REFERENCE_ARRIVALS = $(foreach corner,$(ARRIVAL_CORNERS),$(REFERENCE_WORK)/arriv
 $(eval $(call arrival_rules,$(REFERENCE_WORK)/arrivals,$(RELEASE11_LAYOUT)))
 
 REFERENCE_POWER = $(REFERENCE_WORK)/power
-REFERENCE_POWER_RUN = POWER_LIBS="$(TYPICAL_LIBS)" POWER_DB=$(RELEASE11_LAYOUT)/6_final.odb POWER_SDC=constraints/func.sdc \
+# release 1.1's views simulated its runs at 740.7 ps
+RELEASE11_PERIOD_NS := 0.7407
+REFERENCE_POWER_RUN = POWER_PERIOD_NS=$(RELEASE11_PERIOD_NS) \
+  POWER_LIBS="$(TYPICAL_LIBS)" POWER_DB=$(RELEASE11_LAYOUT)/6_final.odb POWER_SDC=constraints/func.sdc \
   POWER_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules POWER_SPEF=$(REFERENCE_POWER)/typical.spef \
   POWER_SCOPE=power_dump/bench/dut $(LAYOUT_RUN) scripts/power.tcl
 POWER_GROUPS = python3 scripts/power_groups.py --netlist $(RELEASE11_LAYOUT)/6_final.v --lef $(FLOW_LEFS)
@@ -196,9 +252,7 @@ stage-power: $(FLOW_RESULTS)/$(STAGE).v $(FLOW_RESULTS)/$(STAGE).odb
 	$(MAKE) $(addprefix $(STAGE_POWER_DIR)/power/,workload.rpt quarter.rpt idle.rpt) CHECK_STAGE=$(STAGE) \
 	  SIGNOFF_LAYOUT=$(FLOW_RESULTS) CHECK_DIR=$(STAGE_POWER_DIR) \
 	  POWER_SPEF_RULE=estimate POWER_ESTIMATE=$(FLOW_HOME)/platforms/asap7/setRC.tcl
-	python3 scripts/power_ratios.py --full $(STAGE_POWER_DIR)/power/workload.rpt \
-	  --quarter $(STAGE_POWER_DIR)/power/quarter.rpt --idle $(STAGE_POWER_DIR)/power/idle.rpt --run0 $(POWER_RUN0) \
-	  > $(STAGE_POWER_DIR)/power.txt || true
+	$(call power_ratios,1350,$(STAGE_POWER_DIR)/power) > $(STAGE_POWER_DIR)/power.txt || true
 	python3 scripts/power_groups.py --netlist $(FLOW_RESULTS)/$(STAGE).v --lef $(FLOW_LEFS) \
 	  --instances $(STAGE_POWER_DIR)/power/workload.tsv --power-report $(STAGE_POWER_DIR)/power/workload.rpt \
 	  --run workload --csv $(STAGE_POWER_DIR)/groups_workload.csv >> $(STAGE_POWER_DIR)/power.txt

@@ -3,7 +3,7 @@
 # the kit's models without their timing.
 SIM_CHECK_THREADS ?= 2
 RESET_STATE_BENCH := tests/netlist/reset_state_tb.sv
-RESET_STATE = $(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) --top reset_state_tb --timescale 1ns/1ps --seed 1
+RESET_STATE = $(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) --top reset_state_tb --timescale 1ns/1ps --seed 1 +period_ns=$(CORE_PERIOD_NS)
 RESET_STATE_NETLIST = $(RESET_STATE) -nospecify $(SRAM_MODEL) $(CELL_MODELS) $(RESET_STATE_BENCH)
 RTL_CHECK_DIR = $(CHECK_DIR)/rtl
 CHECK_RTL ?= $(RTL_FILES)
@@ -57,14 +57,17 @@ scan-flush-fails: $(CHECK_NETLIST) $(SCAN_FLUSH_BENCH)
 	fi
 
 # activity for power
-# The bench runs on the final netlist and dumps the design's nets for the
-# whole run.
-$(POWER_DIR)/%.vcd: $(CHECK_DIR)/netlist_sim.v $(call content,$(CHECK_BENCH_FILES) tests/netlist/power_dump.sv)
-	mkdir -p $(@D)
-	$(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) -nospecify --top power_dump --timescale 1ns/1ps --seed 1 \
-	  $(addprefix +define+,$(CHECK_BENCH_DEFINES)) $< $(SRAM_MODEL) $(CELL_MODELS) $(CHECK_BENCH_FILES) tests/netlist/power_dump.sv \
-	  +test=$* +period_ns=$(CORE_PERIOD_NS) +activity=$@.partial > $(@D)/$*.log 2>&1 \
-	  || { grep -v ': warning:' $(@D)/$*.log | tail -20; exit 1; }
-	grep -q '^BENCH PASS' $(@D)/$*.log && ! grep -q 'BENCH FAIL' $(@D)/$*.log \
-	  || { grep -v ': warning:' $(@D)/$*.log | tail -20; exit 1; }
-	mv $@.partial $@
+# The bench runs on the final netlist at the period of each sign-off point
+# and dumps the design's nets for the whole run.
+define power_activity_rules
+$(1)/%.vcd: $$(CHECK_DIR)/netlist_sim.v $$(call content,$$(CHECK_BENCH_FILES) tests/netlist/power_dump.sv)
+	mkdir -p $$(@D)
+	$$(SIMULATOR) sim --threads $$(SIM_CHECK_THREADS) -nospecify --top power_dump --timescale 1ns/1ps --seed 1 \
+	  $$(addprefix +define+,$$(CHECK_BENCH_DEFINES)) $$< $$(SRAM_MODEL) $$(CELL_MODELS) $$(CHECK_BENCH_FILES) tests/netlist/power_dump.sv \
+	  +test=$$* +period_ns=$(2) +activity=$$@.partial > $$(@D)/$$*.log 2>&1 \
+	  || { grep -v ': warning:' $$(@D)/$$*.log | tail -20; exit 1; }
+	grep -q '^BENCH PASS' $$(@D)/$$*.log && ! grep -q 'BENCH FAIL' $$(@D)/$$*.log \
+	  || { grep -v ': warning:' $$(@D)/$$*.log | tail -20; exit 1; }
+	mv $$@.partial $$@
+endef
+$(foreach point,$(POWER_POINTS),$(eval $(call power_activity_rules,$(POWER_DIR_$(point)),$(POWER_PERIOD_NS_$(point)))))
