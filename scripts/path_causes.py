@@ -75,8 +75,9 @@ def parse(path):
                 launch = float(m.group(2))
                 in_data = True
                 continue
-            if "input external delay" in line and launch is None:
-                launch = float(line.split()[1])
+            if "input external delay" in line:
+                # an input port launches at the clock's arrival plus its budget
+                launch = float(line.split("^")[0].split("v ")[0].split()[-1])
                 in_data = True
                 continue
             if "data arrival time" in line:
