@@ -306,3 +306,60 @@ and runs/release_4.rst.
      - The keep-out is held by the floorplan check and the views' check.
      - ``scripts/check_floorplan.py`` and the views' keep-out and cover
        parts.
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, the 1.5 GHz speed grade of release 1.1's function
+in the held slot, was read once with the requirements and the released
+implementation, for cases in which release 1.3 breaks the locked bench,
+leaves the utilization band or breaks the rebuild of an older release. Its
+findings are numbered 26 to 28. The runs named are recorded in
+runs/speed_grade.rst and runs/release_5.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Each cycle added between the step register and the output moves the
+       locked bench's estimate of a frame's status publication one period
+       later; at 666.6 ps a few added cycles fail its early status window
+       (10 ns + T to 30 ns - T), and the SoC's firmware reads the same
+       timing.
+     - high
+     - No cycle is added: the step-to-output latency stays 43 cycles and
+       the latency 51 cycles beyond three line times. Run 0 failed no path
+       after the flow's repair, so the RTL is release 1.2's and no logic
+       moved between stages.
+     - The locked bench at 666.6 ps in ``signoff run
+       signoff/skd_1500.toml`` (lock, design, bench in CI; the whole run
+       in the release run): latency 51, one pixel a cycle, status windows
+       passed.
+   * - 27
+     - A capture register for each SRAM, added stages with their delay-line
+       rows, or radix-2 recurrences each exceed the 242 um2 that the held
+       outline leaves below the floorplan check's 62.5%.
+     - high
+     - The budget was divided before any change (runs/speed_grade.rst):
+       synthesis at 666.6 ps takes 214 um2 (61.96 to 62.44%), and no
+       structural change was made, since run 0 failed no path.
+     - The floorplan check on the layout: starting utilization 62.44%.
+   * - 28
+     - With the period of the one locked limits file changed to 666.6 ps,
+       release 1.2's own commit fails the lock comparison, and judged at
+       666.6 ps its +21.3 ps becomes about -52.8 ps.
+     - medium
+     - A second locked limits file, equal except for the functional period
+       of ``clk``, judges the speed grade (``signoff/skd_1500.toml``);
+       ``signoff/skd.toml`` keeps release 1.2's limits and goals. Each
+       main-line layout is signed off at both points; older releases are
+       rebuilt from their own commits and judged by the limits committed
+       with them.
+     - Both configurations in the release run of release 1.3; the README's
+       release table names each release's clock and limits.
