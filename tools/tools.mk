@@ -89,6 +89,21 @@ bench-sim: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
 	  echo "$$name: pass"; \
 	done
 
+# The line buffer's unit bench in four states, where read data that the
+# macro model leaves unknown shows as unknown instead of a random value.
+UNIT_SIM_DIR ?= $(BUILD)/line_buffer/four_state
+LINE_BUFFER_SOURCE ?= rtl/skd_line_buffer.sv
+LINE_BUFFER_UNIT_FILES = rtl/skd_pkg.sv rtl/skd_clock_gate.sv rtl/skd_sram.sv tb/models/fakeram_256x128.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(LINE_BUFFER_SOURCE) \
+  tests/unit/line_buffer_tb.sv
+
+.PHONY: unit-sim
+unit-sim: $(LINE_BUFFER_UNIT_FILES)
+	mkdir -p $(UNIT_SIM_DIR)
+	$(SIMULATOR) sim $(LINE_BUFFER_UNIT_FILES) --top line_buffer_tb --timescale 1ns/1ps --seed 1 +seed=1 \
+	  > $(UNIT_SIM_DIR)/line_buffer.log 2>&1 || { grep -v ': warning:' $(UNIT_SIM_DIR)/line_buffer.log | tail -20; exit 1; }
+	grep 'steps compared, 0 failed' $(UNIT_SIM_DIR)/line_buffer.log
+
 # place and route
 ifneq ($(wildcard tools/laypnr.mk),)
 include tools/laypnr.mk
