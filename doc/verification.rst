@@ -420,6 +420,71 @@ inverted, ``malformed`` reads the new status at the early captures of frames
 ``reset_core`` finds ``s_axis_tready`` still low at the third edge and an
 empty segment after the capture at the first ring edge.
 
+The sign-off run of the speed grade at 666.6 ps (runs/speed_grade.rst)
+caught 19 of the 20 control mutants. The survivor holds ``read_pending[1]``
+of ``skd_line_buffer`` (line 223) at 1, which keeps the clock gate of line
+1's next word open in every cycle. The next word then follows the macro's
+output after a read instead of holding the read data, and the macro model
+makes that output unknown at the macro's next access. Line 1 writes the
+row's last word at the first right border step, after the read of word 0 at
+the first step of the last slot. Where both words lie in the first macro
+(widths up to 2,560), the next word is unknown from the third cycle after
+that step, and without a stall the row's last step, which moves it into the
+current word, comes two cycles after it. The mutant therefore changes a
+column only when a step stalls between the first right border step and the
+row's last step, or at widths of 10n + 1, whose last slot has four steps and
+whose cascade at the fourth step writes line 2 from the next word after it
+has become unknown.
+
+The locked cases have no width of 10n + 1, and a right border step stalls
+only when no credit is left. On a copy of the RTL with the mutant, the twelve
+runs of the locked bench in Verilator, built as ``make bench-verilator``
+builds it, all passed at 666.6 ps. At 740.7 ps ``gaps`` failed with 13
+errors at both seeds (with seed 1, outputs 96 to 108 of frame 2, which is
+48 x 16), and the other runs passed. A monitor in a scratch copy of the
+line buffer counted the cycles in which a step stalled between the first
+right border step and the row's last step: 49 with seed 1 and 149 with
+seed 2 at 740.7 ps, all in ``gaps``, and none in any run at 666.6 ps. The
+traffic of ``gaps`` differs in cycles between the two periods (its input
+stalled for 1,701 and 1,415 cycles with seed 1). The bench times its resets
+and its configuration writes on ``ring_clk`` in nanoseconds, and draws its
+gaps and TREADY phases per beat and per cycle from one seed, so the long
+TREADY-low phases that use up the credits meet the right border at one
+period and miss it at the other. Sign-off's mutant check runs the locked
+bench alone, so it still counts this mutant as a survivor at 666.6 ps.
+
+The line buffer's unit bench (``tests/unit/line_buffer_tb.sv``, run by
+``tests/unit/line_buffer.sh``) reaches both cases directly. It drives
+``skd_line_buffer`` with its twelve macros and the project's macro model,
+with steps laid out as the specification's access schedule and row selection
+give them and the step register held between steps, and compares every row
+of the column of every step with the pixel that the steps of that row and
+column brought. Its sections cover every length of the last slot (widths 16
+to 26, 29, 30, 31, 33, 40, 41 and 99 to 101), zero, all-ones, striped,
+checkered and ramp pixels, a stall before each step of a slot in turn,
+stalls between the last word's write and the row's last step, random stalls,
+widths that reach the second macro (2,560, 2,561, 2,570, 2,571, 2,600 and
+4,096), width changes between frames at the minimum blanking, and frames cut
+by a reset of one to four cycles. Registers and memories start random in
+Verilator, and ``make unit-sim`` runs seed 1 in the four-state simulator,
+where an unknown column fails. A run also fails when a section compares no
+step, or when no stall falls inside a slot or after the last word's write.
+Each seed compares about 515,000 steps in about 2 s. ``scan_en`` stays low
+and no step is taken in a reset cycle, so neither case is covered.
+
+On the survivor's copy the bench fails 28,035 and 32,950 of 517,075 and
+515,154 steps at seeds 1 and 2, first at width 21 without a stall, and at
+the other widths in the sections with stalls. In the four-state simulator it
+fails 34,476 steps, the first of them unknown.
+``tests/unit/line_buffer_fails.sh`` builds six damaged copies and passes
+only when each fails at both seeds: the survivor's gate held open, the macro
+half of a read taken one cycle late, line 1's current word loaded in every
+cycle, the top row taking the select of the row below, the completed word
+without its own pixel bypassed, and the cascade writing at the packed word's
+address (which errs only at widths of 10n + 3). A copy that passes, does not
+build or gives no result line counts as wrong. ``make unit`` runs the bench,
+the damaged copies and the four-state run, and CI runs it.
+
 Running
 -------
 

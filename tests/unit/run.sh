@@ -42,6 +42,7 @@ for kernel in 7 5; do
 done
 
 JOBS=$jobs "$root/tests/unit/delay.sh" "$rtl/skd_delay.sv" "$out/sim/delay" || failures=$((failures + 1))
+JOBS=$jobs "$root/tests/unit/line_buffer.sh" "$rtl/skd_line_buffer.sv" "$out/sim/line_buffer" || failures=$((failures + 1))
 
 if [ "$failures" -ne 0 ]; then
   echo "$failures unit benches failed"
