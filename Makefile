@@ -52,9 +52,11 @@ SIGNOFF_LAYOUT ?= $(ECO_RESULTS)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/skd/report.json
 SPEED_REPORT ?= $(BUILD)/signoff/skd_1500/report.json
 
-# The hand-off views are those of the layout that sign-off judges.
+# The hand-off views are those of the layout that sign-off judges, at both
+# points.
 VIEWS_LAYOUT ?= $(SIGNOFF_LAYOUT)
 VIEWS_REPORT ?= $(SIGNOFF_REPORT)
+VIEWS_SPEED_REPORT ?= $(SPEED_REPORT)
 VIEWS_BENCH_FILES ?= $(BENCH_FILES)
 VIEWS_BENCH_DEFINES ?=
 

@@ -102,7 +102,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the final layout,
-the one that sign-off judged, and then checks them against each other.
+the one that sign-off judged, and then checks them against each other and
+against sign-off's report of each point. The layout is signed off at two
+points, which differ only in the functional period of ``clk``: the main
+line at 740.7 ps (1.35 GHz) and the speed grade at 666.6 ps (1.5 GHz). The
+layout, abstract, netlists and parasitics serve both. The functional
+constraints and timing models are written for each point, and those of the
+speed grade carry ``1500`` in their names. Scan shift clocks ``clk`` at the
+10 ns test rate at both points, so its constraints and models are written
+once and serve both.
 
 .. list-table::
    :header-rows: 1
@@ -119,13 +127,19 @@ the one that sign-off judged, and then checks them against each other.
        supply pins on M9, and obstructions by layer
      - the final layout, with the cover of M1 to M7 drawn over the outline
    * - ``skd_top_ss.lib``, ``skd_top_tt.lib``, ``skd_top_ff.lib``
-     - functional timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
-       and FF (0.77 V, 0 C)
-     - the final netlist and its parasitics, each model written with its
-       own corner alone loaded and with no driving cell on ``clk``
+     - functional timing models of the main line (740.7 ps) at SS
+       (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - the final netlist and its parasitics, each model written in a
+       session of its own with its own corner alone loaded and with no
+       driving cell on ``clk``
+   * - ``skd_top_1500_ss.lib``, ``skd_top_1500_tt.lib``,
+       ``skd_top_1500_ff.lib``
+     - functional timing models of the speed grade (666.6 ps)
+     - as the main line's models, from the speed grade's constraints
    * - ``skd_top_shift_ss.lib``, ``skd_top_shift_tt.lib``,
        ``skd_top_shift_ff.lib``
-     - timing models of the shift mode, whose arcs and periods differ
+     - timing models of the shift mode at both points, whose arcs and
+       periods differ
      - as the functional models
    * - ``skd_top.v``
      - the netlist
@@ -136,14 +150,22 @@ the one that sign-off judged, and then checks them against each other.
    * - ``skd_top_slow.spef``, ``skd_top_fast.spef``
      - parasitics at the slow and fast corners
      - extraction of the final layout
-   * - ``skd_top_func_ss.sdc`` to ``skd_top_shift_ff.sdc``
-     - the constraints of each mode at each corner, each complete in one
-       file
+   * - ``skd_top_func_ss.sdc`` to ``skd_top_func_ff.sdc``
+     - the functional constraints of the main line (740.7 ps) at each
+       corner, each complete in one file
      - the project's constraints by mode, read on the routed layout with
-       one corner loaded
+       one corner loaded and the point's period of ``clk`` set
+   * - ``skd_top_1500_func_ss.sdc`` to ``skd_top_1500_func_ff.sdc``
+     - the functional constraints of the speed grade (666.6 ps) at each
+       corner
+     - as the main line's constraints
+   * - ``skd_top_shift_ss.sdc`` to ``skd_top_shift_ff.sdc``
+     - the shift constraints at each corner, for both points
+     - as the main line's constraints
    * - ``power/``
      - power by group for the workload, quarter load and idle at TT, and for
-       the workload at SS, with the SRAM figures marked as estimates
+       the workload at SS, at the main line's period, with the SRAM figures
+       marked as estimates
      - the final layout and its parasitics, with the activity of the bench's
        runs on the final netlist
 
@@ -151,21 +173,31 @@ The port budgets count from the mean clock arrival of the registers, which
 the constraints resolve to the clock pin of the register nearest that mean.
 That register differs between corners, so each mode has one file for each
 corner, as each corner is a session of its own in sign-off. The files of one
-mode differ only in these reference pins.
+mode and point differ only in these reference pins, and each takes the
+register that sign-off's session of its own point took. The speed grade's
+functional files differ from the main line's in the period of ``clk`` and in
+the bounds that count from it, the maximum delays of the crossings and of
+the resets.
 
 The timing models carry the clock insertion delay of each clock pin and the
-setup, hold and clock-to-output arcs of the ports. The check of the views
-times them in a wrapper with the block's derates of 5%. Every port that
-switches has its buffer in the row beside its pin, so each input's pin
-capacitance in the models is that of a few microns of wire (1.13 fF at most
-at SS), and the SoC's driver sees the load that the model gives it. The
-model writer propagates the slew of each path, while sign-off's timer takes
-the worst slew at a pin over all arcs into it. Where a gate on a port path
-has another input with a slow edge, flat timing then reads later than the
-model, so the reset bypass cells on the handshake outputs have their other
-inputs driven by buffers of their own.
+setup, hold and clock-to-output arcs of the ports. They hold no period,
+because their arcs run between the ports and the registers' clock pins, so
+the speed grade's models can equal the main line's but for the library
+name. The SoC's own constraints give the period. The check of the views
+times each model in a wrapper under the constraints of its point, with the
+block's derates of 5%. Every port that switches has its buffer in the row
+beside its pin, so each input's pin capacitance in the models is that of a
+few microns of wire (1.13 fF at most at SS), and the SoC's driver sees the
+load that the model gives it. The model writer propagates the slew of each
+path, while sign-off's timer takes the worst slew at a pin over all arcs
+into it. Where a gate on a port path has another input with a slow edge,
+flat timing then reads later than the model, so the reset bypass cells on
+the handshake outputs have their other inputs driven by buffers of their
+own.
 
-``make views`` fails when any of the checks below fails.
+``make views`` fails when any of the checks below fails. The checks of
+timing models, constraints and clock arrival are made at both points, and
+the shift constraints are held to the reports of both.
 
 =============  ==============================================================
 Check          Passes when
@@ -177,7 +209,8 @@ Timing models  each model, timed in a wrapper, agrees with flat timing of
 Keep-out       the LEF has no pin and no obstruction on M1 to M5 inside the
                keep-out
 Constraints    the slack under each stand-alone SDC lies within 1 ps of
-               sign-off's
+               that in sign-off's report of its point, and the functional
+               files give the clocks the periods of that report
 Release 1.0    the LEF has release 1.0's outline, pins, pin shapes and
                keep-out
 Cover          the LEF's obstructions cover every point of the outline on M1
@@ -511,3 +544,6 @@ What the views leave out
 * Test patterns and a test protocol. The views give the chains, their lengths
   and their inversion.
 * Power at FF, and parasitics at the typical corner.
+* Power at the speed grade's period. The power reports are of the bench's
+  runs at 740.7 ps, and sign-off's power run of the speed grade gives the
+  full-load figure at 666.6 ps.

@@ -1,9 +1,9 @@
 VIEWS_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # hand-off views of the routed layout that sign-off judges, checked against
-# sign-off's report of it
-ifeq ($(and $(VIEWS_LAYOUT),$(VIEWS_REPORT)),)
-$(error VIEWS_LAYOUT or VIEWS_REPORT is not set: the top Makefile names the layout and the report)
+# sign-off's reports of it at both points
+ifeq ($(and $(VIEWS_LAYOUT),$(VIEWS_REPORT),$(VIEWS_SPEED_REPORT)),)
+$(error VIEWS_LAYOUT, VIEWS_REPORT or VIEWS_SPEED_REPORT is not set: the top Makefile names the layout and the reports)
 endif
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
@@ -11,16 +11,40 @@ VIEWS_THREADS ?= 4
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 
+# sign-off points
+# The views of the main line at 1.35 GHz keep the names of earlier releases,
+# and those of the 1.5 GHz speed grade carry 1500. Only the functional mode
+# takes the core period from the point. Shift runs clk at the 10 ns test
+# rate at both points, so its constraints and models are written once and
+# checked against both reports.
+VIEWS_SPEED := 1500
+VIEWS_SPEED_MODES := func
+VIEWS_SETS := $(VIEWS_MODES) $(addprefix $(VIEWS_SPEED)_,$(VIEWS_SPEED_MODES))
+VIEWS_PERIOD_NS ?= $(CORE_PERIOD_NS)
+VIEWS_SPEED_PERIOD_NS ?= $(SPEED_PERIOD_NS)
+views_ps = $(shell python3 -c 'print(round($(1) * 1000, 3))')
+VIEWS_PERIOD_PS := $(call views_ps,$(VIEWS_PERIOD_NS))
+VIEWS_SPEED_PERIOD_PS := $(call views_ps,$(VIEWS_SPEED_PERIOD_NS))
+ifeq ($(and $(VIEWS_PERIOD_PS),$(VIEWS_SPEED_PERIOD_PS)),)
+$(error VIEWS_PERIOD_NS or VIEWS_SPEED_PERIOD_NS is not set: the top Makefile names both periods)
+endif
+
+views_set_mode = $(lastword $(subst _, ,$(1)))
+views_set_speed = $(filter $(VIEWS_SPEED)_%,$(1))
+views_set_report = $(if $(call views_set_speed,$(1)),$(VIEWS_SPEED_REPORT),$(VIEWS_REPORT))
+views_set_period = $(if $(filter $(VIEWS_SPEED_MODES),$(call views_set_mode,$(1))), \
+  $(if $(call views_set_speed,$(1)),$(VIEWS_SPEED_PERIOD_PS),$(VIEWS_PERIOD_PS)))
+views_model_name = skd_top_$(patsubst %func_,%,$(1)_)
+
 VIEWS_ODB = $(VIEWS_LAYOUT)/6_final.odb
 VIEWS_DEF = $(VIEWS_LAYOUT)/6_final.def
 VIEWS_NETLIST = $(VIEWS_DIR)/skd_top.v
 VIEWS_SPEF = $(VIEWS_DIR)/skd_top_slow.spef $(VIEWS_DIR)/skd_top_fast.spef
-VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/skd_top_$(mode)_$(corner).sdc))
-VIEWS_FUNC_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/skd_top_$(corner).lib)
-VIEWS_SHIFT_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/skd_top_shift_$(corner).lib)
+VIEWS_SDC = $(foreach set,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/skd_top_$(set)_$(corner).sdc))
+VIEWS_MODELS = $(foreach set,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(call views_model_name,$(set))$(corner).lib))
 VIEWS_POWER = $(addprefix $(VIEWS_DIR)/power/,workload_tt.rpt quarter_tt.rpt idle_tt.rpt workload_ss.rpt)
 VIEWS_FILES = $(VIEWS_DIR)/skd_top.gds $(VIEWS_DIR)/skd_top.lef $(VIEWS_NETLIST) $(VIEWS_DIR)/skd_top_pg.v \
-	$(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_FUNC_MODELS) $(VIEWS_SHIFT_MODELS) $(VIEWS_POWER)
+	$(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_MODELS) $(VIEWS_POWER)
 
 VIEWS_OPENROAD = openroad -no_init -exit -threads $(VIEWS_THREADS)
 VIEWS_STA = sta -no_splash -exit -threads $(VIEWS_THREADS)
@@ -104,50 +128,55 @@ $(VIEWS_DIR)/skd_top_slow.spef: $(VIEWS_DEF) $(call content,$(VIEWS_SCRIPTS)/vie
 $(VIEWS_DIR)/skd_top_fast.spef: $(VIEWS_DIR)/skd_top_slow.spef
 	cp $< $@
 
-# constraints by mode, resolved on the routed layout
+# constraints by point and mode, resolved on the routed layout
 # The port budgets count from the register nearest the mean clock arrival.
 # Registers within a femtosecond of the mean differ by up to 1 ps in their
 # derated arrival, and the layout tool, OpenSTA and sign-off each took
 # another one on the release 1.1 layout at FF. Each file therefore takes the
-# register that sign-off's session took, so the SoC gets the constraints
-# that were signed off.
-views_signoff_sdc = $(dir $(VIEWS_REPORT))timing/$(1)/$(call views_corner,$(2))/effective.sdc
+# register that sign-off's session of its point took, so the SoC gets the
+# constraints that were signed off.
+views_signoff_sdc = $(dir $(call views_set_report,$(1)))timing/$(call views_set_mode,$(1))/$(call views_corner,$(2))/effective.sdc
 
+# The functional mode is given the point's period, as sign-off's
+# configuration of that point gives it, since the constraints' own default
+# follows the main line.
 define views_sdc_rule
-$(VIEWS_DIR)/skd_top_$(1)_$(2).sdc: constraints/$(1).sdc constraints/skd.sdc $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SEQ_LIBS) \
-  $(VIEWS_REPORT) $(call content,$(VIEWS_SCRIPTS)/views_sdc.tcl scripts/views_reference.py)
+$(VIEWS_DIR)/skd_top_$(1)_$(2).sdc: constraints/$(call views_set_mode,$(1)).sdc constraints/skd.sdc $(VIEWS_ODB) $(VIEWS_SPEF) \
+  $(VIEWS_SEQ_LIBS) $(call views_set_report,$(1)) $(call content,$(VIEWS_SCRIPTS)/views_sdc.tcl scripts/views_reference.py)
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_LIBS="$(call views_libs,$(call views_corner,$(2)))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call views_spef,$(2)) \
-	  VIEWS_CONSTRAINTS=constraints/$(1).sdc VIEWS_SDC=$$@ \
-	  $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	  VIEWS_CONSTRAINTS=constraints/$(call views_set_mode,$(1)).sdc VIEWS_CORE_PERIOD=$(strip $(call views_set_period,$(1))) \
+	  VIEWS_SDC=$$@ $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/sdc_$(1)_$(2).log; exit 1; }
 	python3 scripts/views_reference.py $(call views_signoff_sdc,$(1),$(2)) $$@ >> $(VIEWS_WORK)/sdc_$(1)_$(2).log
 endef
 
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
+$(foreach set,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(set),$(corner)))))
 
-# timing models, one session for each mode and corner
+# timing models, one session for each point, mode and corner, with that
+# corner's libraries alone
 VIEWS_MODEL = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SETUP=$(LAYOUT_MODEL_SETUP) $(LAYOUT_RUN) $(VIEWS_SCRIPTS)/views_model.tcl
 
-$(VIEWS_FUNC_MODELS): $(VIEWS_DIR)/skd_top_%.lib: $(VIEWS_DIR)/skd_top_func_%.sdc $(VIEWS_SPEF) $(VIEWS_ODB) $(VIEWS_SEQ_LIBS) \
+define views_model_rule
+$(VIEWS_DIR)/$(call views_model_name,$(1))$(2).lib: $(VIEWS_DIR)/skd_top_$(1)_$(2).sdc $(VIEWS_SPEF) $(VIEWS_ODB) $(VIEWS_SEQ_LIBS) \
   $(call content,$(VIEWS_SCRIPTS)/views_model.tcl $(LAYOUT_MODEL_SETUP))
-	VIEWS_LIBS="$(call views_libs,$(call views_corner,$*))" VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$< \
-	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_func_$*.sdc VIEWS_LIBRARY=skd_top_$* VIEWS_MODEL=$@ \
-	  $(VIEWS_MODEL) > $(VIEWS_WORK)/model_func_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_func_$*.log; exit 1; }
+	VIEWS_LIBS="$(call views_libs,$(call views_corner,$(2)))" VIEWS_SPEF=$(call views_spef,$(2)) VIEWS_SDC=$$< \
+	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$(1)_$(2).sdc VIEWS_LIBRARY=$(call views_model_name,$(1))$(2) VIEWS_MODEL=$$@ \
+	  $(VIEWS_MODEL) > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$(1)_$(2).log; exit 1; }
+endef
 
-$(VIEWS_SHIFT_MODELS): $(VIEWS_DIR)/skd_top_shift_%.lib: $(VIEWS_DIR)/skd_top_shift_%.sdc $(VIEWS_SPEF) $(VIEWS_ODB) $(VIEWS_SEQ_LIBS) \
-  $(call content,$(VIEWS_SCRIPTS)/views_model.tcl $(LAYOUT_MODEL_SETUP))
-	VIEWS_LIBS="$(call views_libs,$(call views_corner,$*))" VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$< \
-	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_shift_$*.sdc VIEWS_LIBRARY=skd_top_shift_$* VIEWS_MODEL=$@ \
-	  $(VIEWS_MODEL) > $(VIEWS_WORK)/model_shift_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_shift_$*.log; exit 1; }
+$(foreach set,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rule,$(set),$(corner)))))
 
 # power
 # The simulator's rule for the activity dumps is used once more, on the
 # netlist of the layout that sign-off judges and in a folder of the views.
-# In that second run the simulator's rule comes first and is the one taken.
+# In that second run the simulator's rule comes first and is the one taken,
+# but only where the stamps of its sources exist, so they are made here
+# first. In a new build folder the second run otherwise took this rule
+# again, without end.
 VIEWS_SIM = $(VIEWS_WORK)/sim
 
-$(VIEWS_SIM)/power/%.vcd: $(VIEWS_LAYOUT)/6_final.v
+$(VIEWS_SIM)/power/%.vcd: $(VIEWS_LAYOUT)/6_final.v $(call content,$(VIEWS_BENCH_FILES) tests/netlist/power_dump.sv)
 	$(MAKE) --no-print-directory CHECK_DIR=$(VIEWS_SIM) CHECK_NETLIST=$< \
 	  CHECK_BENCH_FILES="$(VIEWS_BENCH_FILES)" CHECK_BENCH_DEFINES='$(VIEWS_BENCH_DEFINES)' $@
 
@@ -171,12 +200,11 @@ $(VIEWS_DIR)/power/%_ss.rpt: $(VIEWS_SIM)/power/%.vcd $(VIEWS_DIR)/skd_top_func_
 # 22.7 ps, so the timing of the check runs in the open timer that sign-off
 # uses.
 VIEWS_CHECK = $(VIEWS_WORK)/check
-VIEWS_CASES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_CASES = $(foreach set,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS),$(set)_$(corner)))
 VIEWS_SLACK = $(foreach case,$(VIEWS_CASES),$(VIEWS_CHECK)/slack_$(case).txt)
 VIEWS_PORT_SLACK = $(foreach case,$(VIEWS_CASES),$(VIEWS_CHECK)/model_$(case).txt $(VIEWS_CHECK)/flat_$(case).txt)
 
-views_mode = $(word 1,$(subst _, ,$(1)))
-views_case_corner = $(word 2,$(subst _, ,$(1)))
+views_case_corner = $(lastword $(subst _, ,$(1)))
 
 $(VIEWS_CHECK)/slack_%.txt: $(VIEWS_DIR)/skd_top_%.sdc $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SEQ_LIBS) $(call content,$(VIEWS_SCRIPTS)/views_slack.tcl)
 	mkdir -p $(@D)
@@ -195,6 +223,9 @@ $(VIEWS_CHECK)/wrapper_%.v $(VIEWS_CHECK)/wrapper_%.sdc $(VIEWS_CHECK)/ports_%.t
 	python3 scripts/views_wrapper.py --netlist $(VIEWS_NETLIST) --sdc $< --verilog $(VIEWS_CHECK)/wrapper_$*.v \
 	  --constraints $(VIEWS_CHECK)/wrapper_$*.sdc --ports $(VIEWS_CHECK)/ports_$*.txt
 
+# The flat netlist is made once for each mode. The speed grade's wrapper of
+# a mode registers the same ports on the same clocks, which its flat run
+# compares before it takes that netlist.
 $(VIEWS_CHECK)/flat_%.v $(VIEWS_CHECK)/flat_%_slow.spef $(VIEWS_CHECK)/flat_%_fast.spef: $(VIEWS_CHECK)/ports_%.txt \
   $(VIEWS_NETLIST) $(VIEWS_SPEF) $(call content,scripts/views_flat.py)
 	python3 scripts/views_flat.py --netlist $(VIEWS_NETLIST) --ports $< --verilog $(VIEWS_CHECK)/flat_$*.v \
@@ -203,16 +234,17 @@ $(VIEWS_CHECK)/flat_%.v $(VIEWS_CHECK)/flat_%_slow.spef $(VIEWS_CHECK)/flat_%_fa
 
 # port slack in the wrapper, with the model and with the netlist
 define views_port_rules
-$(VIEWS_CHECK)/model_$(1)_$(2).txt: $(VIEWS_DIR)/skd_top_$(if $(filter shift,$(1)),shift_)$(2).lib \
+$(VIEWS_CHECK)/model_$(1)_$(2).txt: $(VIEWS_DIR)/$(call views_model_name,$(1))$(2).lib \
   $(VIEWS_CHECK)/wrapper_$(1).v $(VIEWS_SEQ_LIBS) $(call content,$(VIEWS_SCRIPTS)/views_wrapper.tcl)
 	VIEWS_BLOCK=model VIEWS_MODEL=$$< VIEWS_WRAPPER=$(VIEWS_CHECK)/wrapper_$(1).v VIEWS_REPORT=$$@ \
 	  $(call views_wrapper_run,$(1),$(2)) > $(VIEWS_CHECK)/model_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK)/model_$(1)_$(2).log; exit 1; }
 
-$(VIEWS_CHECK)/flat_$(1)_$(2).txt: $(VIEWS_CHECK)/flat_$(1).v $(VIEWS_CHECK)/wrapper_$(1).sdc $(VIEWS_SEQ_LIBS) \
-  $(call content,$(VIEWS_SCRIPTS)/views_wrapper.tcl)
-	VIEWS_BLOCK=flat VIEWS_WRAPPER=$(VIEWS_CHECK)/flat_$(1).v \
-	  VIEWS_SPEF=$(VIEWS_CHECK)/flat_$(1)_$(if $(filter ff,$(2)),fast,slow).spef VIEWS_REPORT=$$@ \
+$(VIEWS_CHECK)/flat_$(1)_$(2).txt: $(VIEWS_CHECK)/flat_$(3).v $(VIEWS_CHECK)/wrapper_$(1).sdc $(VIEWS_CHECK)/ports_$(1).txt \
+  $(VIEWS_SEQ_LIBS) $(call content,$(VIEWS_SCRIPTS)/views_wrapper.tcl)
+	$(if $(filter-out $(3),$(1)),cmp $(VIEWS_CHECK)/ports_$(1).txt $(VIEWS_CHECK)/ports_$(3).txt)
+	VIEWS_BLOCK=flat VIEWS_WRAPPER=$(VIEWS_CHECK)/flat_$(3).v \
+	  VIEWS_SPEF=$(VIEWS_CHECK)/flat_$(3)_$(if $(filter ff,$(2)),fast,slow).spef VIEWS_REPORT=$$@ \
 	  $(call views_wrapper_run,$(1),$(2)) > $(VIEWS_CHECK)/flat_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK)/flat_$(1)_$(2).log; exit 1; }
 endef
@@ -220,14 +252,16 @@ endef
 views_wrapper_run = VIEWS_WRAPPER_SDC=$(VIEWS_CHECK)/wrapper_$(1).sdc VIEWS_PORTS=$(VIEWS_CHECK)/ports_$(1).txt \
   VIEWS_LIBS="$(call views_libs,$(call views_corner,$(2)))" $(VIEWS_STA) $(VIEWS_SCRIPTS)/views_wrapper.tcl
 
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_port_rules,$(mode),$(corner)))))
+$(foreach set,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS), \
+  $(eval $(call views_port_rules,$(set),$(corner),$(call views_set_mode,$(set))))))
 
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_CHECK) --keepout $(VIEWS_WORK)/keepout.txt \
   --release-lef $(VIEWS_REFERENCE_LEF) --release-keepout $(VIEWS_REFERENCE_KEEPOUT) --arrivals $(VIEWS_ARRIVALS) \
-  --signoff $(VIEWS_REPORT) --layout-def $(VIEWS_DEF) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
+  --signoff $(VIEWS_REPORT) --layout-def $(VIEWS_DEF) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
+  --speed $(VIEWS_SPEED) --speed-modes $(VIEWS_SPEED_MODES) --speed-signoff $(VIEWS_SPEED_REPORT)
 
-.SECONDARY: $(foreach mode,$(VIEWS_MODES),$(addprefix $(VIEWS_CHECK)/, \
-  wrapper_$(mode).v wrapper_$(mode).sdc ports_$(mode).txt flat_$(mode).v flat_$(mode)_slow.spef flat_$(mode)_fast.spef))
+.SECONDARY: $(foreach set,$(VIEWS_SETS),$(addprefix $(VIEWS_CHECK)/,wrapper_$(set).v wrapper_$(set).sdc ports_$(set).txt)) \
+  $(foreach mode,$(VIEWS_MODES),$(addprefix $(VIEWS_CHECK)/,flat_$(mode).v flat_$(mode)_slow.spef flat_$(mode)_fast.spef))
 
 # The table of the area that the abstract newly covers against release 1.0's
 # is written for the integration notes.
@@ -239,7 +273,9 @@ check-views: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_SLACK) $(VIEWS_PORT_SLAC
 newly-covered: check-views
 	cp $(VIEWS_CHECK)/newly_covered.rst doc/newly_covered.rst
 
-# Each damaged copy must fail its own part of the check. A clock arrival
+# Each damaged copy must fail its own part of the check, at the speed grade
+# too, where constraints with the main line's period and the main line's
+# report in place of the speed grade's must both fail. A clock arrival
 # within the band lies more than the band from one of two references shifted
 # by 6 ps either way, so each clock, mode and corner must fail against one of
 # them at least.
@@ -324,14 +360,44 @@ check-views-fails: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_SLACK) $(VIEWS_POR
 	grep 'FAIL slack func ss setup' $(VIEWS_FAILS)/period.log
 	echo "the check failed the constraints with a 700 ps clock, as it must"
 
+	$(VIEWS_DAMAGE) period clk $(VIEWS_PERIOD_PS) < $(VIEWS_DIR)/skd_top_$(VIEWS_SPEED)_func_ss.sdc \
+	  > $(VIEWS_FAILS)/skd_top_$(VIEWS_SPEED)_func_ss.sdc
+	VIEWS_LIBS="$(call views_libs,SS)" VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SDC=$(VIEWS_FAILS)/skd_top_$(VIEWS_SPEED)_func_ss.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/skd_top_slow.spef VIEWS_REPORT=$(VIEWS_FAILS)/slack_$(VIEWS_SPEED)_func_ss.txt \
+	  $(VIEWS_STA) $(VIEWS_SCRIPTS)/views_slack.tcl > $(VIEWS_FAILS)/slack_$(VIEWS_SPEED)_func_ss.log 2>&1
+	if $(CHECK_VIEWS) --only slack --replace $(VIEWS_FAILS)/skd_top_$(VIEWS_SPEED)_func_ss.sdc \
+	  --replace $(VIEWS_FAILS)/slack_$(VIEWS_SPEED)_func_ss.txt > $(VIEWS_FAILS)/speed_period.log; then \
+	  echo "the check passed the speed grade's constraints with the main line's $(VIEWS_PERIOD_PS) ps clock"; exit 1; \
+	fi
+	grep 'FAIL slack $(VIEWS_SPEED)_func ss clk period' $(VIEWS_FAILS)/speed_period.log
+	grep 'FAIL slack $(VIEWS_SPEED)_func ss setup' $(VIEWS_FAILS)/speed_period.log
+	echo "the check failed the speed grade's constraints with the main line's $(VIEWS_PERIOD_PS) ps clock, as it must"
+
+	if $(CHECK_VIEWS) --only slack --speed-signoff $(VIEWS_REPORT) > $(VIEWS_FAILS)/speed_report.log; then \
+	  echo "the check passed the speed grade's views against the main line's report"; exit 1; \
+	fi
+	grep 'FAIL slack $(VIEWS_SPEED)_func ss clk period' $(VIEWS_FAILS)/speed_report.log
+	echo "the check failed the speed grade's views against the main line's report, as it must"
+
+	$(VIEWS_DAMAGE) shift-arc s_axis_tvalid setup_rising 10 < $(VIEWS_DIR)/skd_top_$(VIEWS_SPEED)_ss.lib \
+	  > $(VIEWS_FAILS)/shifted_$(VIEWS_SPEED)_ss.lib
+	VIEWS_BLOCK=model VIEWS_MODEL=$(VIEWS_FAILS)/shifted_$(VIEWS_SPEED)_ss.lib VIEWS_WRAPPER=$(VIEWS_CHECK)/wrapper_$(VIEWS_SPEED)_func.v \
+	  VIEWS_REPORT=$(VIEWS_FAILS)/model_$(VIEWS_SPEED)_func_ss.txt $(call views_wrapper_run,$(VIEWS_SPEED)_func,ss) \
+	  > $(VIEWS_FAILS)/model_$(VIEWS_SPEED)_func_ss.log 2>&1
+	if $(CHECK_VIEWS) --only wrapper --replace $(VIEWS_FAILS)/model_$(VIEWS_SPEED)_func_ss.txt > $(VIEWS_FAILS)/speed_shifted.log; then \
+	  echo "the check passed a speed grade model with an arc shifted by 10 ps"; exit 1; \
+	fi
+	grep 'FAIL wrapper $(VIEWS_SPEED)_func ss s_axis_tvalid setup' $(VIEWS_FAILS)/speed_shifted.log
+	echo "the check failed the speed grade model with an arc shifted by 10 ps, as it must"
+
 	mkdir -p $(VIEWS_FAILS)/later $(VIEWS_FAILS)/earlier
 	$(VIEWS_DAMAGE) shift-arrivals 6 < $(VIEWS_ARRIVALS) > $(VIEWS_FAILS)/later/clock_arrivals.json
 	$(VIEWS_DAMAGE) shift-arrivals -6 < $(VIEWS_ARRIVALS) > $(VIEWS_FAILS)/earlier/clock_arrivals.json
 	for shift in later earlier; do \
 	  $(CHECK_VIEWS) --only arrivals --replace $(VIEWS_FAILS)/$$shift/clock_arrivals.json > $(VIEWS_FAILS)/arrivals_$$shift.log; \
 	done; \
-	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do for clock in clk ring_clk; do \
-	  cat $(VIEWS_FAILS)/arrivals_later.log $(VIEWS_FAILS)/arrivals_earlier.log | grep "FAIL arrivals $$mode $$corner $$clock " \
-	    || { echo "the check passed $$clock at $$mode $$corner against references 6 ps later and earlier"; exit 1; }; \
+	for set in $(VIEWS_SETS); do for corner in $(VIEWS_CORNERS); do for clock in clk ring_clk; do \
+	  cat $(VIEWS_FAILS)/arrivals_later.log $(VIEWS_FAILS)/arrivals_earlier.log | grep "FAIL arrivals $$set $$corner $$clock " \
+	    || { echo "the check passed $$clock at $$set $$corner against references 6 ps later and earlier"; exit 1; }; \
 	done; done; done
 	echo "the check failed clock arrivals against references 6 ps later and earlier, as it must"

@@ -10,6 +10,12 @@ read_spef $::env(VIEWS_SPEF)
 # reference pin, and the written file holds that pin, so it needs no
 # procedure of its own.
 set ::clock_tree_built 1
+
+# The functional mode takes the period of clk from core_period, as in
+# sign-off's configuration of the point. Shift sets its own.
+if { [info exists ::env(VIEWS_CORE_PERIOD)] && $::env(VIEWS_CORE_PERIOD) ne "" } {
+  set ::core_period $::env(VIEWS_CORE_PERIOD)
+}
 read_sdc $::env(VIEWS_CONSTRAINTS)
 write_sdc -digits 6 $::env(VIEWS_SDC)
 

@@ -304,14 +304,14 @@ def read_port_slack(path):
     return slack
 
 
-def check_wrapper(check, files, modes, corners):
+def check_wrapper(check, files, sets, corners):
     print(f"port slack, model against netlist in the wrapper (limit {PORT_LIMIT_PS} ps)")
-    for mode in modes:
+    for name in sets:
         for corner in corners:
-            model = read_port_slack(files[f"model_{mode}_{corner}.txt"])
-            flat = read_port_slack(files[f"flat_{mode}_{corner}.txt"])
+            model = read_port_slack(files[f"model_{name}_{corner}.txt"])
+            flat = read_port_slack(files[f"flat_{name}_{corner}.txt"])
             for port in sorted(set(model) ^ set(flat)):
-                check.fail("wrapper", f"{mode} {corner} {port} is timed in one run only")
+                check.fail("wrapper", f"{name} {corner} {port} is timed in one run only")
             worst = {"setup": (0.0, ""), "hold": (0.0, "")}
             untimed = []
             for port in sorted(set(model) & set(flat)):
@@ -322,18 +322,18 @@ def check_wrapper(check, files, modes, corners):
                             untimed.append(port)
                         continue
                     if a is None or b is None:
-                        check.fail("wrapper", f"{mode} {corner} {port} {side} has a path with "
+                        check.fail("wrapper", f"{name} {corner} {port} {side} has a path with "
                                    f"{'the netlist' if a is None else 'the model'} alone")
                         continue
                     difference = a - b
                     if abs(difference) > abs(worst[side][0]):
                         worst[side] = (difference, port)
                     if abs(difference) > PORT_LIMIT_PS:
-                        check.fail("wrapper", f"{mode} {corner} {port} {side} model {a:.2f} netlist {b:.2f} ps")
-            print(f"  {mode} {corner}: {len(model)} ports, worst setup {worst['setup'][0]:+.2f} ps ({worst['setup'][1]}), "
+                        check.fail("wrapper", f"{name} {corner} {port} {side} model {a:.2f} netlist {b:.2f} ps")
+            print(f"  {name} {corner}: {len(model)} ports, worst setup {worst['setup'][0]:+.2f} ps ({worst['setup'][1]}), "
                   f"worst hold {worst['hold'][0]:+.2f} ps ({worst['hold'][1]})")
             if untimed:
-                check.note("wrapper", f"{mode} {corner}: no path in either run: {' '.join(untimed)}")
+                check.note("wrapper", f"{name} {corner}: no path in either run: {' '.join(untimed)}")
 
 
 def read_slack(path):
@@ -349,7 +349,7 @@ def read_slack(path):
     return slack, arrivals
 
 
-def check_arrivals(check, files, modes, corners):
+def check_arrivals(check, files, sets, corners):
     reference = json.load(open(files["clock_arrivals.json"]))
     band = float(reference["band_ps"])
     clocks = {name: values for name, values in reference.items() if isinstance(values, dict)}
@@ -357,51 +357,90 @@ def check_arrivals(check, files, modes, corners):
         check.fail("arrivals", "the reference names no clock")
     print(f"mean clock arrival at the flip-flops against release {reference['release']} "
           f"({reference['commit']}), band {band} ps")
-    for mode in modes:
+    for name in sets:
         for corner in corners:
-            _, found = read_slack(files[f"slack_{mode}_{corner}.txt"])
+            _, found = read_slack(files[f"slack_{name}_{corner}.txt"])
             for clock in sorted(set(found) - set(clocks)):
-                check.fail("arrivals", f"{mode} {corner} {clock} has no reference")
+                check.fail("arrivals", f"{name} {corner} {clock} has no reference")
             for clock in sorted(clocks):
                 if corner not in clocks[clock]:
-                    check.fail("arrivals", f"{mode} {corner} {clock}: the reference has no {corner} figure")
+                    check.fail("arrivals", f"{name} {corner} {clock}: the reference has no {corner} figure")
                     continue
                 if clock not in found:
-                    check.fail("arrivals", f"{mode} {corner} {clock}: the fresh session gave none")
+                    check.fail("arrivals", f"{name} {corner} {clock}: the fresh session gave none")
                     continue
                 want = float(clocks[clock][corner])
                 have, count = found[clock]
-                print(f"  {mode} {corner} {clock}: {have:.2f} ps over {count} flip-flops, "
+                print(f"  {name} {corner} {clock}: {have:.2f} ps over {count} flip-flops, "
                       f"reference {want:.2f} ps, {have - want:+.2f} ps")
                 if abs(have - want) > band:
-                    check.fail("arrivals", f"{mode} {corner} {clock} {have:.2f} ps against {want:.2f} ps, "
+                    check.fail("arrivals", f"{name} {corner} {clock} {have:.2f} ps against {want:.2f} ps, "
                                f"outside {band} ps")
 
 
-def check_slack(check, files, modes, corners, report, layout):
-    data = json.load(open(report))
-    figures = data.get("figures", {})
+CLOCK = re.compile(r"^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]", re.M)
+
+
+def clock_periods(path):
+    periods = {port: float(period) for _, period, port in CLOCK.findall(open(path).read())}
+    if not periods:
+        raise ValueError(f"{os.path.basename(path)}: no clock on a port")
+    return periods
+
+
+def check_slack(check, files, sets, corners, reports, layout, main_mode):
     digest = hashlib.sha256(open(layout, "rb").read()).hexdigest()
-    judged = [path for path, value in data.get("inputs", {}).items() if value == digest]
-    if not judged:
-        check.fail("slack", f"{report} is not of the layout {layout}")
-    print(f"fresh sessions against sign-off's report (limit {SLACK_LIMIT_PS} ps)")
-    for mode in modes:
+    signed = {}
+    for point, report in reports.items():
+        data = json.load(open(report))
+        judged = [path for path, value in data.get("inputs", {}).items() if value == digest]
+        if not judged:
+            check.fail("slack", f"{report} is not of the layout {layout}")
+        signed[point] = (data.get("name", report), data.get("figures", {}))
+    print(f"fresh sessions against sign-off's report of each point (limit {SLACK_LIMIT_PS} ps)")
+    for name, mode, points in sets:
         for corner in corners:
-            found, _ = read_slack(files[f"slack_{mode}_{corner}.txt"])
-            for side in ("setup", "hold"):
-                key = f"{side}_slack_{mode}_{corner.upper()}_ns"
-                if side not in found:
-                    check.fail("slack", f"{mode} {corner} {side}: the fresh session gave none")
-                    continue
-                if key not in figures:
-                    check.fail("slack", f"{mode} {corner} {side}: sign-off's report has no {key}")
-                    continue
-                signoff = figures[key] * 1000.0
-                difference = found[side] - signoff
-                print(f"  {mode} {corner} {side}: {found[side]:.2f} ps, sign-off {signoff:.2f} ps, {difference:+.2f} ps")
-                if abs(difference) > SLACK_LIMIT_PS:
-                    check.fail("slack", f"{mode} {corner} {side} {found[side]:.2f} ps against sign-off's {signoff:.2f} ps")
+            found, _ = read_slack(files[f"slack_{name}_{corner}.txt"])
+            periods = clock_periods(files[f"skd_top_{name}_{corner}.sdc"])
+            for point in points:
+                report, figures = signed[point]
+                # The report's periods are those of its main mode.
+                if mode == main_mode:
+                    for port, period in sorted(periods.items()):
+                        key = f"period_{port}_ns"
+                        if key not in figures:
+                            check.fail("slack", f"{name} {corner} {port} period: {report}'s report has no {key}")
+                        elif abs(period - figures[key] * 1000.0) > 0.01:
+                            check.fail("slack", f"{name} {corner} {port} period {period:.2f} ps, "
+                                       f"{report}'s report {figures[key] * 1000.0:.2f} ps")
+                    signed_periods = [figures.get(f"period_{port}_ns", float("nan")) * 1000.0 for port in sorted(periods)]
+                    print(f"  {name} {corner} periods: "
+                          + ", ".join(f"{port} {period:.2f} ps" for port, period in sorted(periods.items()))
+                          + f"; {report} " + ", ".join(f"{period:.2f} ps" for period in signed_periods))
+                for side in ("setup", "hold"):
+                    key = f"{side}_slack_{mode}_{corner.upper()}_ns"
+                    if side not in found:
+                        check.fail("slack", f"{name} {corner} {side}: the fresh session gave none")
+                        continue
+                    if key not in figures:
+                        check.fail("slack", f"{name} {corner} {side}: {report}'s report has no {key}")
+                        continue
+                    signoff = figures[key] * 1000.0
+                    difference = found[side] - signoff
+                    print(f"  {name} {corner} {side}: {found[side]:.2f} ps, {report} {signoff:.2f} ps, {difference:+.2f} ps")
+                    if abs(difference) > SLACK_LIMIT_PS:
+                        check.fail("slack", f"{name} {corner} {side} {found[side]:.2f} ps against {report}'s {signoff:.2f} ps")
+
+
+# each set of views: its name in the files, its mode and the points that judge it
+def view_sets(modes, speed, speed_modes):
+    sets = [(mode, mode, ["main"] if mode in speed_modes else ["main", "speed"]) for mode in modes]
+    return sets + [(f"{speed}_{mode}", mode, ["speed"]) for mode in modes if mode in speed_modes]
+
+
+def model_name(name):
+    stem = f"{name}_"
+    return "skd_top_" + (stem[:-len("func_")] if stem.endswith("func_") else stem)
 
 
 def main():
@@ -413,8 +452,12 @@ def main():
     parser.add_argument("--layout-def", required=True)
     parser.add_argument("--release-lef", required=True)
     parser.add_argument("--release-keepout", required=True)
-    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True, help="modes of the main point, the main mode first")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--speed", required=True, help="name of the speed grade in its views' files")
+    parser.add_argument("--speed-modes", nargs="+", required=True,
+                        help="modes written again at the speed grade; the others serve both points")
+    parser.add_argument("--speed-signoff", required=True, help="sign-off's report of the speed grade")
     parser.add_argument("--arrivals", help="mean clock arrivals of the reference release, with their band")
     parser.add_argument("--cover-table", help="file for the table of the area newly covered on each layer")
     parser.add_argument("--only", action="append", choices=PARTS + ["growth"])
@@ -425,13 +468,16 @@ def main():
              "clock_arrivals.json": args.arrivals}
     for name in ["skd_top.lef", "skd_top.v", "skd_top_pg.v"]:
         files[name] = os.path.join(args.views, name)
-    for mode in args.modes:
+    if set(args.speed_modes) - set(args.modes):
+        sys.exit(f"--speed-modes {' '.join(args.speed_modes)}: not all are modes")
+    sets = view_sets(args.modes, args.speed, args.speed_modes)
+    for name, _, _ in sets:
         for corner in args.corners:
-            files[f"skd_top_{mode}_{corner}.sdc"] = os.path.join(args.views, f"skd_top_{mode}_{corner}.sdc")
-            model = f"skd_top_{'shift_' if mode != 'func' else ''}{corner}.lib"
+            files[f"skd_top_{name}_{corner}.sdc"] = os.path.join(args.views, f"skd_top_{name}_{corner}.sdc")
+            model = f"{model_name(name)}{corner}.lib"
             files[model] = os.path.join(args.views, model)
             for kind in ("model", "flat", "slack"):
-                files[f"{kind}_{mode}_{corner}.txt"] = os.path.join(args.work, f"{kind}_{mode}_{corner}.txt")
+                files[f"{kind}_{name}_{corner}.txt"] = os.path.join(args.work, f"{kind}_{name}_{corner}.txt")
     for path in args.replace:
         name = os.path.basename(path)
         if name not in files:
@@ -454,12 +500,14 @@ def main():
             check_growth(check, files)
         if "cover" in parts:
             check_cover(check, files, args.cover_table)
+        names = [name for name, _, _ in sets]
         if "wrapper" in parts:
-            check_wrapper(check, files, args.modes, args.corners)
+            check_wrapper(check, files, names, args.corners)
         if "slack" in parts:
-            check_slack(check, files, args.modes, args.corners, args.signoff, args.layout_def)
+            check_slack(check, files, sets, args.corners, {"main": args.signoff, "speed": args.speed_signoff},
+                        args.layout_def, args.modes[0])
         if "arrivals" in parts:
-            check_arrivals(check, files, args.modes, args.corners)
+            check_arrivals(check, files, names, args.corners)
     except (OSError, ValueError, KeyError, TypeError, json.JSONDecodeError) as error:
         check.fail("read", str(error))
 
