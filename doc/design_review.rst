@@ -347,7 +347,7 @@ runs/speed_grade.rst and runs/release_5.rst.
        outline leaves below the floorplan check's 62.5%.
      - high
      - The budget was divided before any change (runs/speed_grade.rst):
-       synthesis at 666.6 ps takes 214 um2 (61.96 to 62.44%), and no
+       synthesis at 666.6 ps takes 215 um2 (61.96 to 62.44%), and no
        structural change was made, since run 0 failed no path.
      - The floorplan check on the layout: starting utilization 62.44%.
    * - 28

@@ -13,8 +13,85 @@ These notes give what the SoC needs to place, connect, constrain and test the
 macro, as the macro was closed. Sign-off figures below are those of release
 1.0, recorded in the run record "Fourth whole sign-off run", and release 1.1
 keeps them within the rounding given, except where the next sections say
-otherwise. Release 1.2 is a new layout; what changes for the SoC at its drop
-is given first.
+otherwise. Releases 1.2 and 1.3 are new layouts, and what changes for the
+SoC at each drop is given first, the latest release first.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.5 GHz speed grade. It keeps release 1.1's function bit
+for bit and cycle for cycle at every port, and release 1.2's ports, pins,
+pin shapes, pin order, outline, keep-out and port budgets.
+The RTL is release 1.2's and the layout is new, closed with ``clk`` at
+666.6 ps (run record "Speed grade (release 1.3): 666.6 ps in the held
+slot"). Sign-off passes on it at both points, with 29 checks passed at
+each. For the SoC:
+
+* **Period.** ``clk`` runs at 666.6 ps (1.5 GHz) in functional use. The
+  same macro is also signed off at 740.7 ps (1.35 GHz) against release
+  1.2's limits, so a part that keeps the slower clock takes the same drop.
+  Sign-off gives +19.6 ps of setup at SS and +11.3 ps of hold at FF at
+  666.6 ps, and +93.7 ps and +11.3 ps at 740.7 ps. ``ring_clk`` and the
+  scan shift stay at 10 ns. Latency (51 cycles beyond three line times),
+  throughput and the publication of a frame's status 43 cycles before its
+  last output are unchanged in cycles, so their times shrink with the
+  period. Pins, pin shapes, pin order and outline equal release 1.0's in
+  sign-off's frozen check at both points.
+* **Constraints and timing models.** The port budgets are unchanged in
+  picoseconds (330 ps in, 370 ps out, 4 ns on the ring) and still count
+  from the mean clock arrival, so the SoC's share of each port path stays
+  as it was and the macro's share shrinks with the period. The functional
+  constraints and timing models are delivered for each point, those of
+  666.6 ps with ``1500`` in their names, and the shift mode's serve both
+  (section Hand-off views). The SoC takes the set of the point at which
+  its part runs. In the working build of the closing run (``make views``
+  on commit 3fd3f10's layout) the constraints gave sign-off's slack within
+  0.01 ps in every mode, corner and point, and the models agreed with flat
+  timing within 1.00 ps (``ring_sdo`` hold at SS) at both points. The
+  abstract, pins, outline and keep-out pass the views' check against
+  release 1.0's, and the cover equals release 1.2's (the table in section
+  Release 1.2 is unchanged); the release run is recorded in the run
+  record "Release 1.3".
+* **Power** by group, standard cells at TT (mW), with the energy of a
+  cycle, the power times the period:
+
+  ===================  ========  ========  =========  =========  ========  ========
+  Group                Full,     Full,     Quarter,   Quarter,   Idle,     Idle,
+                       740.7 ps  666.6 ps  740.7 ps   666.6 ps   740.7 ps  666.6 ps
+  ===================  ========  ========  =========  =========  ========  ========
+  Registers            19.72     21.65     6.76       7.46       0.77      0.84
+  Clock gates          0.39      0.43      0.26       0.29       0.14      0.16
+  Tree buffers         6.27      6.91      3.10       3.44       1.75      1.94
+  Hold buffers         0.24      0.26      0.08       0.09       0.00      0.00
+  Other logic          17.62     19.32     5.65       6.23       0.10      0.10
+  Standard cells       44.24     48.56     15.85      17.49      2.76      3.04
+  Energy a cycle       32.77 pJ  32.37 pJ  11.74 pJ   11.66 pJ   2.04 pJ   2.02 pJ
+  ===================  ========  ========  =========  =========  ========  ========
+
+  Full load is sign-off's instance report at each point. Quarter load and
+  idle are the project's own power run, whose bench runs clock ``clk`` at
+  the point's period. Release 1.2 gave 42.57, 15.56 and 3.03 mW at
+  740.7 ps (31.53, 11.53 and 2.24 pJ a cycle). The own run puts quarter
+  load and idle at 35.6% and 6.2% of its own full load (44.52 mW) at
+  740.7 ps, and at 35.8% and 6.2% (48.86 mW) at 666.6 ps. The SRAMs add
+  5.35 mW at 740.7 ps and 5.72 mW at 666.6 ps by their Liberty, and 1.2 mW
+  each by the specification, so sign-off's totals are 64.00 and 68.69 mW.
+* **Clock arrivals.** The mean arrival at the registers does not depend on
+  the period, and sign-off gives the same figures at both points: ``clk``
+  248.1, 190.7 and 160.3 ps and ``ring_clk`` 138.0, 105.0 and 87.4 ps at
+  SS, TT and FF, within 5 ps of release 1.1's 243.9, 187.2 and 157.1 and
+  138.6, 104.2 and 86.0 ps. The port budgets count from the mean as before.
+* **Scan.** The 16 chains hold 14,246 flip-flops, with release 1.2's
+  lengths: chain 0 has 940 and does not invert, chains 1 to 14 have 941 and
+  invert, chain 15 has 132 (table below). The chains are stitched anew by
+  location in the new placement, so their order differs, and patterns made
+  for release 1.2's chains do not apply.
+* **Register copies.** None (the specification, section Speed grades). The
+  registers are release 1.2's, 14,262 with those of the reset
+  synchronizers.
+* **Static drop.** 0.77% on VDD and 0.80% on VSS at 666.6 ps, and 0.70% and
+  0.72% at 740.7 ps, so at least 2.20% of the 3% limit stays for the SoC on
+  each rail (section Static drop).
 
 Release 1.2
 -----------
@@ -127,7 +204,7 @@ once and serve both.
        supply pins on M9, and obstructions by layer
      - the final layout, with the cover of M1 to M7 drawn over the outline
    * - ``skd_top_ss.lib``, ``skd_top_tt.lib``, ``skd_top_ff.lib``
-     - functional timing models of the main line (740.7 ps) at SS
+     - functional timing models of the 1.35 GHz point (740.7 ps) at SS
        (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
      - the final netlist and its parasitics, each model written in a
        session of its own with its own corner alone loaded and with no
@@ -135,7 +212,7 @@ once and serve both.
    * - ``skd_top_1500_ss.lib``, ``skd_top_1500_tt.lib``,
        ``skd_top_1500_ff.lib``
      - functional timing models of the speed grade (666.6 ps)
-     - as the main line's models, from the speed grade's constraints
+     - as the 1.35 GHz point's models, from the speed grade's constraints
    * - ``skd_top_shift_ss.lib``, ``skd_top_shift_tt.lib``,
        ``skd_top_shift_ff.lib``
      - timing models of the shift mode at both points, whose arcs and
@@ -151,20 +228,20 @@ once and serve both.
      - parasitics at the slow and fast corners
      - extraction of the final layout
    * - ``skd_top_func_ss.sdc`` to ``skd_top_func_ff.sdc``
-     - the functional constraints of the main line (740.7 ps) at each
+     - the functional constraints of the 1.35 GHz point (740.7 ps) at each
        corner, each complete in one file
      - the project's constraints by mode, read on the routed layout with
        one corner loaded and the point's period of ``clk`` set
    * - ``skd_top_1500_func_ss.sdc`` to ``skd_top_1500_func_ff.sdc``
      - the functional constraints of the speed grade (666.6 ps) at each
        corner
-     - as the main line's constraints
+     - as the 1.35 GHz point's constraints
    * - ``skd_top_shift_ss.sdc`` to ``skd_top_shift_ff.sdc``
      - the shift constraints at each corner, for both points
-     - as the main line's constraints
+     - as the 1.35 GHz point's constraints
    * - ``power/``
      - power by group for the workload, quarter load and idle at TT, and for
-       the workload at SS, at the main line's period, with the SRAM figures
+       the workload at SS, at the 1.35 GHz point's period (740.7 ps), with the SRAM figures
        marked as estimates
      - the final layout and its parasitics, with the activity of the bench's
        runs on the final netlist
@@ -175,14 +252,14 @@ That register differs between corners, so each mode has one file for each
 corner, as each corner is a session of its own in sign-off. The files of one
 mode and point differ only in these reference pins, and each takes the
 register that sign-off's session of its own point took. The speed grade's
-functional files differ from the main line's in the period of ``clk`` and in
+functional files differ from the 1.35 GHz point's in the period of ``clk`` and in
 the bounds that count from it, the maximum delays of the crossings and of
 the resets.
 
 The timing models carry the clock insertion delay of each clock pin and the
 setup, hold and clock-to-output arcs of the ports. They hold no period,
 because their arcs run between the ports and the registers' clock pins, so
-the speed grade's models can equal the main line's but for the library
+the speed grade's models can equal the 1.35 GHz point's but for the library
 name. The SoC's own constraints give the period. The check of the views
 times each model in a wrapper under the constraints of its point, with the
 block's derates of 5%. Every port that switches has its buffer in the row
@@ -271,7 +348,9 @@ In scan shift both are held high and the core clock runs at the test rate.
 ============  ===================  ==============  ========================
 Clock         Functional period    Shift period    Reaches
 ============  ===================  ==============  ========================
-``clk``       740.7 ps (1.35 GHz)  10 ns           pixel path, line buffers
+``clk``       666.6 ps (1.5 GHz)   10 ns           pixel path, line buffers
+              or 740.7 ps
+              (1.35 GHz)
 ``ring_clk``  10 ns                10 ns           configuration ring
 ============  ===================  ==============  ========================
 
@@ -303,11 +382,13 @@ functional mode, as sign-off measured them in the fourth whole run.
 Sign-off took its figure with the constraints' driving cell on ``clk``, which
 the timing models leave out.
 
-The registers on port paths lie within 11.5 ps of the mean at SS, against a
-limit of 37.0 ps in sign-off's clock check. The SRAMs are clocked about
-30 ps ahead of the registers' mean at SS, which gives their inputs hold
-margin at the fast corner (run record "Clock tree of the placed layout").
-That offset stays inside the macro and does not move the balance point.
+In release 1.3 the registers on port paths lie within 11.7 ps of the mean at
+SS and 12.0 ps at FF, against the limit of 5% of the period in sign-off's
+clock check, 33.3 ps at 666.6 ps and 37.0 ps at 740.7 ps. The SRAMs are
+clocked about 30 ps ahead of the registers' mean at SS, which gives their
+inputs hold margin at the fast corner (run record "Clock tree of the placed
+layout"). That offset stays inside the macro and does not move the balance
+point.
 
 Port budgets
 ------------
@@ -433,25 +514,27 @@ Static drop
 ~~~~~~~~~~~
 
 The limit of 3% of the supply on each rail covers the SoC and the macro
-together, because their drops add. Sign-off measured the macro's own drop
-inside its grid, with 1.2 mW taken for each SRAM on top of the standard
-cells' workload power. The SoC's drop up to the macro's M9 straps must stay
-within the rest.
+together, because their drops add. Sign-off measured release 1.3's own
+drop inside its grid at each point, with 1.2 mW taken for each SRAM on top
+of the standard cells' workload power, which rises with the clock. The
+SoC's drop up to the macro's M9 straps must stay within the rest, which the
+faster point sets.
 
-======  ============  =====  ================
-Rail    Macro's drop  Limit  Left for the SoC
-======  ============  =====  ================
-VDD     0.77%         3%     2.23%
-VSS     0.76%         3%     2.24%
-======  ============  =====  ================
+======  ================  ================  =====  ================
+Rail    Drop at 666.6 ps  Drop at 740.7 ps  Limit  Left for the SoC
+======  ================  ================  =====  ================
+VDD     0.77%             0.70%             3%     2.23%
+VSS     0.80%             0.72%             3%     2.20%
+======  ================  ================  =====  ================
 
 Power
 ~~~~~
 
-The workload figure is sign-off's. The two ratios are standard-cell power of
-the routed layout at TT, with extracted parasitics and the activity of the
-bench's runs on the final netlist. The views' ``power/`` folder gives each
-run by group.
+The figures below are release 1.0's. Releases 1.2 and 1.3 give theirs in
+their own sections above. The workload figure is sign-off's. The two ratios
+are standard-cell power of the routed layout at TT, with extracted
+parasitics and the activity of the bench's runs on the final netlist. The
+views' ``power/`` folder gives each run by group.
 
 ==============================  ========  ======================================
 Figure                          Value     Source
@@ -539,8 +622,8 @@ What the views leave out
   project's own model, ``tb/models/fakeram_256x128.sv``, as sign-off does.
 * Metal fill. The flow adds filler and tap cells only.
 * Constraints for capture at the test clock. Capture rests on the functional
-  timing at 740.7 ps, which is stricter, and on the shift mode's timing of the
-  reset bypass.
+  timing at 666.6 ps or 740.7 ps, either stricter than the test clock, and on
+  the shift mode's timing of the reset bypass.
 * Test patterns and a test protocol. The views give the chains, their lengths
   and their inversion.
 * Power at FF, and parasitics at the typical corner.

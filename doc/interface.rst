@@ -8,33 +8,33 @@ filter's arithmetic is given in the specification (doc/spec.rst).
 Ports
 -----
 
-============================  ===  =====  ===========  ==========================================
-Port                          Dir  Width  Clock        Function
-============================  ===  =====  ===========  ==========================================
-``clk``                       in   1                   core clock, 740.7 ps
-``rst_n``                     in   1      async        core reset, active low
-``s_axis_tdata``              in   16     ``clk``      pixel in bits 11:0; bits 15:12 are ignored
-``s_axis_tuser``              in   1      ``clk``      start of frame
-``s_axis_tlast``              in   1      ``clk``      end of line
-``s_axis_tvalid``             in   1      ``clk``      source has a beat
-``s_axis_tready``             out  1      ``clk``      block accepts the beat
-``m_axis_tdata``              out  16     ``clk``      filtered pixel in bits 11:0; bits 15:12 are 0
-``m_axis_tuser``              out  1      ``clk``      first pixel of the frame
-``m_axis_tlast``              out  1      ``clk``      last pixel of each line
-``m_axis_tvalid``             out  1      ``clk``      block has a beat
-``m_axis_tready``             in   1      ``clk``      sink accepts the beat
-``ring_clk``                  in   1                   ring clock, 10 ns, asynchronous to ``clk``
-``ring_rst_n``                in   1      async        ring reset, active low
-``ring_sdi``                  in   1      ``ring_clk`` serial data into bit 63 of the segment
-``ring_shift``                in   1      ``ring_clk`` shift the segment by one bit
-``ring_capture``              in   1      ``ring_clk`` load status and held configuration
-``ring_update``               in   1      ``ring_clk`` copy the segment's configuration to the holding register
-``ring_sdo``                  out  1      ``ring_clk`` bit 0 of the segment
-``scan_en``                   in   1                   scan shift enable, 0 in functional use
-``scan_mode``                 in   1                   scan test mode, 0 in functional use
-``scan_in``                   in   16                  scan chain inputs
-``scan_out``                  out  16                  scan chain outputs
-============================  ===  =====  ===========  ==========================================
+============================  ===  =====  ============  ==========================================
+Port                          Dir  Width  Clock         Function
+============================  ===  =====  ============  ==========================================
+``clk``                       in   1                    core clock, 666.6 ps (1.5 GHz) or 740.7 ps (1.35 GHz)
+``rst_n``                     in   1      async         core reset, active low
+``s_axis_tdata``              in   16     ``clk``       pixel in bits 11:0; bits 15:12 are ignored
+``s_axis_tuser``              in   1      ``clk``       start of frame
+``s_axis_tlast``              in   1      ``clk``       end of line
+``s_axis_tvalid``             in   1      ``clk``       source has a beat
+``s_axis_tready``             out  1      ``clk``       block accepts the beat
+``m_axis_tdata``              out  16     ``clk``       filtered pixel in bits 11:0; bits 15:12 are 0
+``m_axis_tuser``              out  1      ``clk``       first pixel of the frame
+``m_axis_tlast``              out  1      ``clk``       last pixel of each line
+``m_axis_tvalid``             out  1      ``clk``       block has a beat
+``m_axis_tready``             in   1      ``clk``       sink accepts the beat
+``ring_clk``                  in   1                    ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``                in   1      async         ring reset, active low
+``ring_sdi``                  in   1      ``ring_clk``  serial data into bit 63 of the segment
+``ring_shift``                in   1      ``ring_clk``  shift the segment by one bit
+``ring_capture``              in   1      ``ring_clk``  load status and held configuration
+``ring_update``               in   1      ``ring_clk``  copy the segment's configuration to the holding register
+``ring_sdo``                  out  1      ``ring_clk``  bit 0 of the segment
+``scan_en``                   in   1                    scan shift enable, 0 in functional use
+``scan_mode``                 in   1                    scan test mode, 0 in functional use
+``scan_in``                   in   16                   scan chain inputs
+``scan_out``                  out  16                   scan chain outputs
+============================  ===  =====  ============  ==========================================
 
 A beat transfers at a rising edge of ``clk`` at which both TVALID and TREADY
 are high, as in AXI4-Stream. ``s_axis_tready``, ``m_axis_tvalid``,
@@ -126,8 +126,9 @@ Malformed input): that moment loads one frame register, from which every
 stage takes its own copy as the frame's first pixel passes it. A frame
 therefore uses exactly one configuration, and an update that arrives after
 the frame has started takes effect at the next frame. An update must reach
-the core at least 20 ``clk`` cycles (15 ns) before a TUSER beat is
-transferred to be sure of applying to that frame. A later one applies to
+the core at least 20 ``clk`` cycles (13.3 ns at 666.6 ps, 14.8 ns at
+740.7 ps) before a TUSER beat is transferred to be sure of applying to that
+frame. A later one applies to
 that frame or to the next, depending on how long the beat waits in the input
 FIFO.
 

@@ -6,8 +6,10 @@ one pixel per clock from an AXI4-Stream source, keeps six lines in SRAM, and
 replaces each pixel by a weighted mean of its 7x7 neighbourhood. The weights
 form an anisotropic Gaussian whose axes follow the local structure tensor, so
 edges are smoothed along their direction and kept across it. The block is one
-flat hard macro, ``skd_top``, clocked by ``clk`` at 740.7 ps (1.35 GHz) and
-configured over a scan-style register ring on ``ring_clk`` (100 MHz).
+flat hard macro, ``skd_top``, configured over a scan-style register ring on
+``ring_clk`` (100 MHz). Its layout is closed with ``clk`` at 666.6 ps
+(1.5 GHz), and the same layout is signed off at 740.7 ps (1.35 GHz) too, so
+one macro serves both speed grades (section Speed grades).
 
 The ports, the register ring and the rules where requests meet are given in
 the interface specification (doc/interface.rst). This document fixes the
@@ -565,6 +567,59 @@ to 128 register bits, and layout builds a subtree behind it. An idle block
 clocks only its control registers. In trial synthesis 96.6% of the 14,229
 flip-flops were behind a gate (release 1.0).
 
+Speed grades
+------------
+
+The layout is signed off at two points, which differ only in the functional
+period of ``clk``. Both are timed for setup at SS (0.63 V, 100 C) with 5% OCV
+and 22 ps of uncertainty, and for hold at FF with 8 ps, and both require at
+least +6 ps of setup and hold slack.
+
+========  ========  ===========================  ==========================================
+Point     ``clk``   Configuration                Limits
+========  ========  ===========================  ==========================================
+1.5 GHz   666.6 ps  ``signoff/skd_1500.toml``    the speed grade's, in
+                                                 ``signoff/skd_1500.limits.toml``
+1.35 GHz  740.7 ps  ``signoff/skd.toml``         release 1.2's, with release 1.2's goals
+========  ========  ===========================  ==========================================
+
+The constraints take the period of ``clk`` in picoseconds from the variable
+``core_period`` where it is set, and otherwise use 666.6 ps, so synthesis and
+layout close the faster point and the slower point follows.
+
+======================  ==============  ===============  ==================
+Clock, mode             1.5 GHz point   1.35 GHz point   Synthesis, layout
+======================  ==============  ===============  ==================
+``clk``, functional     666.6 ps        740.7 ps         666.6 ps
+``clk``, scan shift     10 ns           10 ns            not a mode of its
+                                                         own
+``ring_clk``            10 ns           10 ns            10 ns
+======================  ==============  ===============  ==================
+
+No cycle is added for the faster clock. The pipeline's latencies are those
+of release 1.2, so the latency stays at most 3L + 51 cycles. A frame's
+status is published at the flush's last step, whose output is the frame's
+last and is transferred 43 cycles later. The SoC's firmware reads the status
+in that window, and a cycle added between the step register and the output
+would move the window by one period.
+
+The held outline leaves 242 um2 of cell area between release 1.2's starting
+utilization of 61.96% and 62.5%, the upper end of the floorplan's band. It
+was divided as 214 um2 for synthesis at 666.6 ps, none for structural
+changes and 28 um2 held back. Synthesis at 666.6 ps adds 215.1 um2 (10,714.6
+to 10,929.7 um2, section Floorplan), and 27 um2 remain.
+
+No register is copied. Copies of the registers of ``a``, ``b`` and ``c`` by
+region of the weight array, and of the weight bus, are the remedy for
+fan-out paths that fail at 666.6 ps. Release 1.2's RTL at 666.6 ps fails no
+path once the layout's repair has run (+15.8 ps of setup at SS in sign-off's
+timing before the ECO round), so the RTL stays release 1.2's and the netlist
+has no copied register.
+
+The layout's repair uses SLVT on the paths that need it. SLVT takes 27.4%
+of the 71,227 cells of the final layout, against the specification's limit
+of 35% (release 1.2: 16.8%).
+
 Power
 -----
 
@@ -573,17 +628,29 @@ parasitics at the typical corner, with the activity of the bench's runs on
 the final netlist: full load is the run ``workload``, quarter load the run
 ``quarter`` (one valid pixel in four) and idle the run ``idle``. Sign-off
 gives full load (``power_mw`` less ``macro_power_mw``); the own power run
-gives all three.
+gives all three. From release 1.3 on, the targets are energies, the power
+times the period of ``clk``, so that one figure holds at both speed grades.
+At full load one pixel is taken a cycle, so the energy of a cycle is that of
+a pixel.
 
-============================  ===========  ================================
-Figure                        Release 1.1  Release 1.2 target
-============================  ===========  ================================
-full load (sign-off)          51.9 mW      at most 46.6 mW
-quarter load                  19.4 mW      at most 17.4 mW, and at most
-                                           90% of run 0's
-idle                          4.2 mW       at most 3.9 mW
-quarter load, idle / full     37.3%, 7.9%  at most 40%, 15%
-============================  ===========  ================================
+=========================  ===========  ====================  ========================
+Figure                     Release 1.1  Release 1.2 target    Release 1.3 target
+=========================  ===========  ====================  ========================
+full load (sign-off)       51.9 mW      at most 46.6 mW       at most 34.5 pJ a pixel
+quarter load               19.4 mW      at most 17.4 mW, and  at most 12.9 pJ a cycle
+                                        at most 90% of run
+                                        0's
+idle                       4.2 mW       at most 3.9 mW        at most 2.9 pJ a cycle
+quarter load, idle / full  37.3%, 7.9%  at most 40%, 15%      at most 40%, 15%
+=========================  ===========  ====================  ========================
+
+The release 1.3 targets equal release 1.2's bars at 740.7 ps (46.6, 17.4 and
+3.9 mW), and at 666.6 ps they allow 51.8, 19.3 and 4.3 mW. Sign-off judges
+the full load's energy at the 1.5 GHz point (``standard_cell_energy_pj``) and
+its power at the 1.35 GHz point. Release 1.3's layout gives 32.37 pJ a pixel
+at 666.6 ps and 32.77 pJ at 740.7 ps by sign-off, and 11.66 and 2.02 pJ a
+cycle at quarter load and idle at 666.6 ps by the own power run (35.8% and
+6.2% of its full load).
 
 What sets the power in release 1.2:
 
@@ -620,19 +687,24 @@ The outline is frozen at these figures and is a fixed setting of the
 floorplan. The floorplan step reports the starting utilization of the
 netlist that enters it against the frozen core, and stops when it lies
 outside 61.5% to 62.5%. The figures below are those of the floorplan of the
-layout signed off in the second whole sign-off run (frozen netlist), and of
-release 1.2's netlist in the same outline.
+layout signed off in the second whole sign-off run (frozen netlist), of
+release 1.2's netlist, and of release 1.3's netlist, synthesized at
+666.6 ps, in the same outline, as the floorplan step reports them.
 
-============================  ====================  ====================
-Item                          Frozen netlist        Release 1.2
-============================  ====================  ====================
-flip-flops, at scan area      14,217                14,246
-cell area                     10,760.2 um2          10,714.6 um2
-macro area                    16,853.8 um2          16,853.8 um2
-die (654 rows)                264.870 x 176.580 um  264.870 x 176.580 um
-core (632 rows)               44,497.1 um2          44,497.1 um2
-starting utilization          62.06%                61.96%
-============================  ====================  ====================
+========================  ====================  ====================  ====================
+Item                      Frozen netlist        Release 1.2           Release 1.3
+========================  ====================  ====================  ====================
+flip-flops, at scan area  14,217                14,246                14,246
+cell area                 10,760.2 um2          10,714.6 um2          10,929.7 um2
+macro area                16,853.8 um2          16,853.8 um2          16,853.8 um2
+die (654 rows)            264.870 x 176.580 um  264.870 x 176.580 um  264.870 x 176.580 um
+core (632 rows)           44,497.1 um2          44,497.1 um2          44,497.1 um2
+starting utilization      62.06%                61.96%                62.44%
+========================  ====================  ====================  ====================
+
+The floorplan check, which adds up the LEF areas of the floorplan's cells
+after the scan swap, taps excluded, gives 61.97% for release 1.2 and 62.46%
+for release 1.3.
 
 The core runs from (2.052, 2.160) to (262.818, 172.800) um.
 

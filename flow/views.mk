@@ -12,7 +12,7 @@ VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 
 # sign-off points
-# The views of the main line at 1.35 GHz keep the names of earlier releases,
+# The views of the 1.35 GHz point keep the names of earlier releases,
 # and those of the 1.5 GHz speed grade carry 1500. Only the functional mode
 # takes the core period from the point. Shift runs clk at the 10 ns test
 # rate at both points, so its constraints and models are written once and
@@ -139,7 +139,7 @@ views_signoff_sdc = $(dir $(call views_set_report,$(1)))timing/$(call views_set_
 
 # The functional mode is given the point's period, as sign-off's
 # configuration of that point gives it, since the constraints' own default
-# follows the main line.
+# is the flow's closing period.
 define views_sdc_rule
 $(VIEWS_DIR)/skd_top_$(1)_$(2).sdc: constraints/$(call views_set_mode,$(1)).sdc constraints/skd.sdc $(VIEWS_ODB) $(VIEWS_SPEF) \
   $(VIEWS_SEQ_LIBS) $(call views_set_report,$(1)) $(call content,$(VIEWS_SCRIPTS)/views_sdc.tcl scripts/views_reference.py)
@@ -274,7 +274,7 @@ newly-covered: check-views
 	cp $(VIEWS_CHECK)/newly_covered.rst doc/newly_covered.rst
 
 # Each damaged copy must fail its own part of the check, at the speed grade
-# too, where constraints with the main line's period and the main line's
+# too, where constraints with the 1.35 GHz point's period and the 1.35 GHz point's
 # report in place of the speed grade's must both fail. A clock arrival
 # within the band lies more than the band from one of two references shifted
 # by 6 ps either way, so each clock, mode and corner must fail against one of
@@ -367,17 +367,17 @@ check-views-fails: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_SLACK) $(VIEWS_POR
 	  $(VIEWS_STA) $(VIEWS_SCRIPTS)/views_slack.tcl > $(VIEWS_FAILS)/slack_$(VIEWS_SPEED)_func_ss.log 2>&1
 	if $(CHECK_VIEWS) --only slack --replace $(VIEWS_FAILS)/skd_top_$(VIEWS_SPEED)_func_ss.sdc \
 	  --replace $(VIEWS_FAILS)/slack_$(VIEWS_SPEED)_func_ss.txt > $(VIEWS_FAILS)/speed_period.log; then \
-	  echo "the check passed the speed grade's constraints with the main line's $(VIEWS_PERIOD_PS) ps clock"; exit 1; \
+	  echo "the check passed the speed grade's constraints with the 1.35 GHz point's $(VIEWS_PERIOD_PS) ps clock"; exit 1; \
 	fi
 	grep 'FAIL slack $(VIEWS_SPEED)_func ss clk period' $(VIEWS_FAILS)/speed_period.log
 	grep 'FAIL slack $(VIEWS_SPEED)_func ss setup' $(VIEWS_FAILS)/speed_period.log
-	echo "the check failed the speed grade's constraints with the main line's $(VIEWS_PERIOD_PS) ps clock, as it must"
+	echo "the check failed the speed grade's constraints with the 1.35 GHz point's $(VIEWS_PERIOD_PS) ps clock, as it must"
 
 	if $(CHECK_VIEWS) --only slack --speed-signoff $(VIEWS_REPORT) > $(VIEWS_FAILS)/speed_report.log; then \
-	  echo "the check passed the speed grade's views against the main line's report"; exit 1; \
+	  echo "the check passed the speed grade's views against the 1.35 GHz point's report"; exit 1; \
 	fi
 	grep 'FAIL slack $(VIEWS_SPEED)_func ss clk period' $(VIEWS_FAILS)/speed_report.log
-	echo "the check failed the speed grade's views against the main line's report, as it must"
+	echo "the check failed the speed grade's views against the 1.35 GHz point's report, as it must"
 
 	$(VIEWS_DAMAGE) shift-arc s_axis_tvalid setup_rising 10 < $(VIEWS_DIR)/skd_top_$(VIEWS_SPEED)_ss.lib \
 	  > $(VIEWS_FAILS)/shifted_$(VIEWS_SPEED)_ss.lib

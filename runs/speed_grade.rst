@@ -202,16 +202,18 @@ The held outline leaves 242 um2 of cell area between release 1.2's
 starting utilization (61.96%) and the floorplan check's 62.5%. Before any
 change it is divided as follows:
 
-==============================================  ==========  =================
+==============================================  ==========  ====================
 Item                                            Budget      Measured
-==============================================  ==========  =================
-Synthesis at 666.6 ps (counted against the      214 um2     61.96 to 62.44%,
-budget, as the plan asks)                                   213.6 um2
+==============================================  ==========  ====================
+Synthesis at 666.6 ps (counted against the      215 um2     10,714.6 to 10,929.7
+budget, as the plan asks)                                   um2 of cells at the
+                                                            floorplan, 215.1 um2
+                                                            (61.96 to 62.44%)
 Structural changes (register copies, moved      0 um2       none made: run 0
 stage boundaries), each sized by a trial                    fails no path
 synthesis
-Held back                                       28 um2
-==============================================  ==========  =================
+Held back                                       27 um2
+==============================================  ==========  ====================
 
 No structural change was made. The plan ranks rebalanced arithmetic,
 register copies of ``a``, ``b`` and ``c`` and of the weight bus, more
