@@ -179,19 +179,29 @@ $(eval $(call arrival_rules,$(ARRIVAL_DIR),$(SIGNOFF_LAYOUT)))
 check-arrivals: $(ARRIVAL_REPORTS)
 	python3 scripts/check_arrivals.py --reference $(ARRIVAL_REFERENCE) --measured $^
 
-# The damaged copy moves every reference arrival 6 ps later.
+# Two damaged copies move every reference arrival 6 ps later and 6 ps
+# earlier. A measured arrival within the 5 ps band lies more than 5 ps from
+# one of them, so each copy must fail, and each clock and corner must fail
+# against one of the two at least.
 check-arrivals-fails: $(ARRIVAL_REPORTS)
-	mkdir -p $(ARRIVAL_DIR)/shifted
-	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
-	  [r[c].update({k: v + 6.0 for k, v in r[c].items()}) for c in ("clk", "ring_clk")]; \
-	  json.dump(r, open(sys.argv[2], "w"), indent=2)' $(ARRIVAL_REFERENCE) $(ARRIVAL_DIR)/shifted/clock_arrivals.json
-	if python3 scripts/check_arrivals.py --reference $(ARRIVAL_DIR)/shifted/clock_arrivals.json \
-	  --measured $^ > $(ARRIVAL_DIR)/shifted/check.log; then \
-	  cat $(ARRIVAL_DIR)/shifted/check.log; echo "the arrival check passed a reference shifted by 6 ps"; exit 1; \
-	fi
-	cat $(ARRIVAL_DIR)/shifted/check.log
-	grep -q 'FAIL check_arrivals: clk at ss arrives' $(ARRIVAL_DIR)/shifted/check.log
-	echo "the arrival check failed the reference shifted by 6 ps, as it must"
+	for shift in +6 -6; do \
+	  mkdir -p $(ARRIVAL_DIR)/shifted$$shift; \
+	  python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); d = float(sys.argv[3]); \
+	    [r[c].update({k: v + d for k, v in r[c].items()}) for c in ("clk", "ring_clk")]; \
+	    json.dump(r, open(sys.argv[2], "w"), indent=2)' $(ARRIVAL_REFERENCE) $(ARRIVAL_DIR)/shifted$$shift/clock_arrivals.json $$shift \
+	    || exit 1; \
+	  if python3 scripts/check_arrivals.py --reference $(ARRIVAL_DIR)/shifted$$shift/clock_arrivals.json \
+	    --measured $^ > $(ARRIVAL_DIR)/shifted$$shift/check.log; then \
+	    cat $(ARRIVAL_DIR)/shifted$$shift/check.log; echo "the arrival check passed a reference shifted by $$shift ps"; exit 1; \
+	  fi; \
+	  cat $(ARRIVAL_DIR)/shifted$$shift/check.log; \
+	done
+	for clock in clk ring_clk; do for corner in ss tt ff; do \
+	  cat $(ARRIVAL_DIR)/shifted+6/check.log $(ARRIVAL_DIR)/shifted-6/check.log \
+	    | grep -q "FAIL check_arrivals: $$clock at $$corner arrives" \
+	    || { echo "the arrival check passed $$clock at $$corner against both shifted references"; exit 1; }; \
+	done; done
+	echo "the arrival check failed both references shifted by 6 ps, each clock and corner against one at least, as it must"
 
 # references of releases 1.0 and 1.1
 # Each release is built from its own commit, and these rules read its build
