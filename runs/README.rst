@@ -10,6 +10,10 @@ give sign-off's slack on the routed layout, with overflow in gcell edges
 left after global routing. Area counts the cells and the twelve SRAMs
 (16,511 um2 by their Liberty). Sign-off rows take the SRAMs at their LEF
 outline (16,854 um2), as sign-off does, and hold at the fast corner.
+The rows of the speed grade give setup at its 666.6 ps period: the first
+is global placement before any repair, the clock tree row takes the
+flow's design area (SRAMs at their LEF outline), and the routed row is
+sign-off's slack before the ECO round.
 
 The overflow of the routing rows up to `pdn drc`_ is the last count that
 global routing printed during its congestion rounds. Its final congestion
@@ -48,6 +52,10 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `power recovery`_ run 0   routing     +20.6     0.0         +6.1   n/a       n/a  n/a         n/a
 `power recovery`_ cand 1  sign-off    +21.3     0.0         +10.9  0         0    27,987      69,562
 `release 1.2`_            sign-off    +21.3     0.0         +10.9  0         0    27,987      69,562
+`speed grade`_ run 0 GP   placement   -97.7     -20.6       n/a    n/a       n/a  n/a         n/a
+`speed grade`_ run 0      clock tree  +4.7      0.0         n/a    n/a       n/a  28,206      69,448
+`speed grade`_ run 0      routing     +15.8     0.0         +2.3   n/a       0    n/a         n/a
+`speed grade`_ closing    sign-off    +19.6     0.0         +11.3  0         0    28,166      71,227
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -68,3 +76,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _release 1.1: release_3.rst
 .. _power recovery: power_recovery.rst
 .. _release 1.2: release_4.rst
+.. _speed grade: speed_grade.rst
