@@ -701,7 +701,8 @@ run once.
      - mean clock arrival at the registers within 5 ps of release 1.1's at
        SS, TT and FF
      - once, with the constraints at 740.7 ps
-     - the reference moved 6 ps later
+     - the reference moved 6 ps later and 6 ps earlier, each clock and
+       corner failing against one of them
    * - ``check-floorplan``
      - outline, utilization, keep-out, pins, macros, scan chains and layers
      - once, from the DEF

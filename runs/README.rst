@@ -56,6 +56,7 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `speed grade`_ run 0      clock tree  +4.7      0.0         n/a    n/a       n/a  28,206      69,448
 `speed grade`_ run 0      routing     +15.8     0.0         +2.3   n/a       0    n/a         n/a
 `speed grade`_ closing    sign-off    +19.6     0.0         +11.3  0         0    28,166      71,227
+`release 1.3`_            sign-off    +19.6     0.0         +11.3  0         0    28,166      71,227
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -77,3 +78,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _power recovery: power_recovery.rst
 .. _release 1.2: release_4.rst
 .. _speed grade: speed_grade.rst
+.. _release 1.3: release_5.rst
