@@ -5,8 +5,9 @@ processor. It filters one 12-bit plane at one pixel per clock over
 AXI4-Stream, keeps six lines in twelve 256x128 SRAMs, and replaces each pixel
 by a weighted mean of its 7x7 neighbourhood, with weights from an anisotropic
 Gaussian steered by the local structure tensor. It is built as one flat hard
-macro, `skd_top`, in the ASAP7 kit at 1.35 GHz (740.7 ps) in the slow corner,
-and is configured over a register ring on its own 100 MHz clock.
+macro, `skd_top`, in the ASAP7 kit at 1.5 GHz (666.6 ps) in the slow corner,
+signed off at 1.35 GHz (740.7 ps) as well, and is configured over a
+register ring on its own 100 MHz clock.
 
 ![Routed layout](runs/routed.png)
 
