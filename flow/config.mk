@@ -45,6 +45,9 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 24
 export GPL_TIMING_DRIVEN = 1
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+# spare clusters, generated from the floorplan by scripts/spare_grid.py
+export SPARE_TABLE = $(FLOW_DIR)/spare_clusters.tsv
+export SPARE_BLOCK_WIDTH = 4.0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.68
 

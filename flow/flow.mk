@@ -38,7 +38,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # hooks of each stage
 FLOOR_HOOKS = $(addprefix $(FLOW_MK_DIR)/,config.mk geometry.tcl floorplan.tcl pins.tcl north_pins.tcl post_floorplan.tcl \
 	macros.tcl pdn.tcl)
-PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global_place.tcl detail_place.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global_place.tcl spares.tcl spare_clusters.tsv \
+	detail_place.tcl)
 CTS_HOOKS = $(addprefix $(FLOW_MK_DIR)/,geometry.tcl clock_tree.tcl clock_report.tcl tree_repair.tcl)
 ROUTE_HOOKS =
 
@@ -242,3 +243,34 @@ runs/congestion.png: $(FLOW_RESULTS)/4_cts.def
 	  REPORT_FILE=$(abspath $(FLOW_REPORTS)/congestion_picture.rpt) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_MK_DIR)/congestion.tcl
 	convert $(FLOW_REPORTS)/congestion.png -resize 800x -colors 16 $@
+
+# spare clusters
+# The table is generated from the floorplan and committed, since the placement
+# hook reads it; the check compares it with the table that the floorplan now
+# gives, and must fail on a copy with one cluster moved.
+SPARE_TABLE = $(FLOW_MK_DIR)/spare_clusters.tsv
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_GRID = python3 scripts/spare_grid.py $(FLOW_RESULTS)/2_floorplan.def
+SPARE_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_$(1)_nldm_*.lib*
+
+.PHONY: spare-table check-spare-table check-spare-table-fails spare-summary
+
+spare-table: $(FLOW_RESULTS)/2_floorplan.def
+	$(SPARE_GRID) $(SPARE_TABLE) --lef $(CELL_LEFS)
+
+check-spare-table: $(FLOW_RESULTS)/2_floorplan.def
+	$(SPARE_GRID) $(SPARE_TABLE) --lef $(CELL_LEFS) --check
+
+check-spare-table-fails: $(FLOW_RESULTS)/2_floorplan.def
+	mkdir -p $(FLOW_WORK)/check
+	awk -F'\t' -v OFS='\t' '/^L00\t/ { $$3 = $$3 + 1.0 } { print }' $(SPARE_TABLE) > $(FLOW_WORK)/check/spare_clusters.tsv
+	if $(SPARE_GRID) $(FLOW_WORK)/check/spare_clusters.tsv --lef $(CELL_LEFS) --check; then \
+	  echo "the check passed a table with cluster L00 moved"; exit 1; \
+	else \
+	  echo "the check failed the table with cluster L00 moved, as it must"; \
+	fi
+
+# spares by cell: count, area and leakage at TT and SS
+spare-summary:
+	python3 scripts/spare_summary.py $(SPARE_TABLE) --lef $(CELL_LEFS) \
+	  --typical $(wildcard $(call SPARE_LIBS,TT)) --slow $(wildcard $(call SPARE_LIBS,SS))

@@ -71,8 +71,11 @@ foreach bterm [$block getBTerms] {
   lappend port_buffers $buffer
 }
 
+source $::env(FLOW_DIR)/spares.tcl
+
+# The port buffers and the spares stay where legalization puts them.
 detailed_placement
-foreach buffer $port_buffers {
-  $buffer setPlacementStatus FIRM
+foreach inst [concat $port_buffers $spares] {
+  $inst setPlacementStatus FIRM
 }
 utl::info FLW 916 "[llength $port_buffers] port buffers fixed beside their pins"
