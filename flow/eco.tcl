@@ -27,8 +27,8 @@ lassign [worst_slacks] setup_before hold_before
 # stands beside the first buffer and drives only it, so the tree's wires stay
 # as they were and the trim adds the buffers' own delay. A tree that comes
 # out late loses the second buffer of its root, where the first drives it
-# alone; one that is still late is reported and left as it is, for the
-# arrival check to judge.
+# alone, unless that leaves it farther from the reference; one that is still
+# late is reported and left as it is, for the arrival check to judge.
 set ::clock_tree_built 1
 source $::env(SDC_HELPER)
 set trim_cells [split $::env(CLOCK_TRIM_CELLS)]
@@ -107,9 +107,23 @@ foreach clock {clk ring_clk} {
   set next [single_load $root_buffer]
   if { $gap > 0.0 && $next != {} } {
     set name [$next getName]
+    set master [[$next getMaster] getName]
+    set box [$next getBBox]
+    set location [list [$block dbuToMicrons [$box xMin]] [$block dbuToMicrons [$box yMin]]]
     remove_buffers [list $name]
-    set gap [arrival_gap $clock]
+    set removed_gap [arrival_gap $clock]
     lappend trim_report "$clock: $name removed: [arrival_gaps $clock] ps"
+    # The first buffer may then drive the whole root net on its own and
+    # come out later still: the buffer goes back, of its kind and in its place.
+    if { abs($removed_gap) > abs($gap) } {
+      set output [lindex [lmap iterm [$root_buffer getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getNet] : [continue] } }] 0]
+      insert_buffer -net [get_nets [$output getName]] -buffer_cell $master -location $location \
+        -buffer_name clock_root_${clock} -net_name clock_root_${clock}
+      set gap [arrival_gap $clock]
+      lappend trim_report "$clock: $name put back as $master: [arrival_gaps $clock] ps"
+    } else {
+      set gap $removed_gap
+    }
   }
   set x [expr { [$block dbuToMicrons [[$root_buffer getBBox] xMin]] }]
   set y [expr { [$block dbuToMicrons [[$root_buffer getBBox] yMin]] }]
