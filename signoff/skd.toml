@@ -3,6 +3,20 @@
 include = ["signoff/skd.limits.toml", "signoff/skd_common.toml"]
 design = "design.json"
 
+# the layout that sign-off judges: the routed base after its ECO round
+[vars]
+layout = "build/flow/results/asap7/skd/base_eco"
+
+# The SoC holds release 1.0's outline, ports, pins, pin shapes and pin order,
+# so the layout is compared with release 1.0's (reference/release_1.0_pins.def,
+# which holds its die, rows, pins and the twelve SRAMs that stand in the
+# frozen floorplan). Sign-off's frozen check has no keep-out item; the
+# floorplan check and the views' check hold the keep-out.
+[frozen]
+start = "reference/release_1.0_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "each layout since release 1.2 is new in release 1.0's outline, with its ports, pins, pin shapes and pin order, which the SoC holds"
+
 # Standard-cell power at full load (the workload's activity, TT) is 10% below
 # release 1.1's 51.9 mW, since the 4K30 video call, the SoC's longest use
 # case, needs the margin at quarter load that release 1.1 lacks.

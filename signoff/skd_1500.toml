@@ -5,6 +5,20 @@
 include = ["signoff/skd_1500.limits.toml", "signoff/skd_common.toml"]
 design = "design_1500.json"
 
+# the layout that sign-off judges: the routed base after its ECO round
+[vars]
+layout = "build/flow/results/asap7/skd/base_eco"
+
+# The SoC holds release 1.0's outline, ports, pins, pin shapes and pin order,
+# so the layout is compared with release 1.0's (reference/release_1.0_pins.def,
+# which holds its die, rows, pins and the twelve SRAMs that stand in the
+# frozen floorplan). Sign-off's frozen check has no keep-out item; the
+# floorplan check and the views' check hold the keep-out.
+[frozen]
+start = "reference/release_1.0_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "each layout since release 1.2 is new in release 1.0's outline, with its ports, pins, pin shapes and pin order, which the SoC holds"
+
 # Standard-cell energy per pixel at full load (the workload's activity, TT,
 # one pixel a cycle) stays within release 1.2's goal of 46.6 mW at 740.7 ps,
 # 34.5 pJ, since the SoC's 4K30 video call takes the same number of pixels at

@@ -1,25 +1,11 @@
-# Settings that both sign-off points share: the layout's files, the frozen
-# start, the SRAM model, crossings, allowances, scan, ports and coverage. Each
-# point's configuration includes its locked limits, this file, its design
-# description, its goals and its modes.
-[vars]
-layout = "build/flow/results/asap7/skd/base_eco"
-
+# Settings that every sign-off configuration shares: the layout's files, the
+# SRAM model, crossings, allowances, scan, ports and coverage. Each
+# configuration includes its locked limits, this file, its design
+# description, its frozen table, its goals and its modes.
 [files]
 synth = "build/synth/skd_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
-
-# The SoC holds release 1.0's outline, ports, pins, pin shapes and pin order,
-# so the layout is compared with release 1.0's (reference/release_1.0_pins.def,
-# which holds its die, rows, pins and the twelve SRAMs that stand in the
-# frozen floorplan). Sign-off's frozen check has no keep-out item; the
-# floorplan check and the views' check hold the keep-out.
-[frozen]
-start = "reference/release_1.0_pins.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "each layout since release 1.2 is new in release 1.0's outline, with its ports, pins, pin shapes and pin order, which the SoC holds"
-
 
 # line buffer memory
 # The platform's model ORs each write into the stored word and starts as X, so
