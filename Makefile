@@ -128,6 +128,7 @@ FINAL_DEF ?= $(SIGNOFF_LAYOUT)/6_final.def
 checks: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(MAKE) own-checks
 	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
+	$(MAKE) check-spares LAYOUT_DEF=$(FINAL_DEF)
 
 # Sign-off judges the layout at both points, one run at a time, and only
 # then do the own checks run.

@@ -44,7 +44,7 @@ CTS_HOOKS = $(addprefix $(FLOW_MK_DIR)/,geometry.tcl clock_tree.tcl clock_report
 ROUTE_HOOKS =
 
 .PHONY: floorplan place cts route final gds pictures check-floorplan check-floorplan-fails report-paths path-causes hold-paths \
-	route-checks check-route check-route-fails eco eco-round
+	route-checks check-route check-route-fails eco eco-round check-floorplan-spares-fails check-route-spares-fails
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -52,7 +52,7 @@ cts: $(FLOW_RESULTS)/4_cts.def
 route: $(FLOW_RESULTS)/5_route.def
 final: $(FLOW_RESULTS)/6_final.def
 gds: $(FLOW_RESULTS)/6_final.gds
-pictures: runs/placed.png runs/routed.png runs/congestion.png
+pictures: runs/placed.png runs/routed.png runs/congestion.png runs/spares.png
 
 # Synthesis results enter the flow as they are.  Each stage reruns when its
 # input or one of its own hooks changes, and leaves a database and a DEF.
@@ -143,6 +143,28 @@ check-route-fails: $(ROUTE_CHECKS)
 	  echo "the check failed the layout with a hold miss, as it must"; \
 	fi
 
+# The check must fail on the routed layout with one spare flip-flop damaged
+# in memory, as the own checks' damaged copies are (SPARE_DAMAGES), and must
+# name it. A run that did not damage the spare leaves no report.
+ROUTE_DAMAGED = $(FLOW_WORK)/check/route_checks_$$damage
+check-route-spares-fails: $(FLOW_RESULTS)/5_route.odb \
+  $(call content,$(FLOW_MK_DIR)/route_checks.tcl $(FLOW_MK_DIR)/route_checks_damaged.tcl)
+	mkdir -p $(FLOW_WORK)/check
+	for damage in $(SPARE_DAMAGES); do \
+	  rm -f $(ROUTE_DAMAGED).rpt; \
+	  $(ORFS) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/route_checks_damaged.tcl) RUN_LOG_NAME_STEM=5_route_checks_$$damage \
+	    SPARE_DAMAGE=$$damage SPARE_DAMAGED=$(SPARE_DAMAGED) CHECK_REPORT=$(abspath $(ROUTE_DAMAGED)).rpt run \
+	    > $(ROUTE_DAMAGED).log 2>&1; \
+	  grep -q "FLW-0991" $(ROUTE_DAMAGED).log && test -s $(ROUTE_DAMAGED).rpt \
+	    || { tail -20 $(ROUTE_DAMAGED).log; echo "the route checks did not run on the damaged layout ($$damage)"; exit 1; }; \
+	  if $(CHECK_ROUTE) --report $(ROUTE_DAMAGED).rpt > $(ROUTE_DAMAGED).txt; then \
+	    cat $(ROUTE_DAMAGED).txt; echo "the check passed a layout with a damaged spare ($$damage)"; exit 1; \
+	  fi; \
+	  grep -A2 "^spares .*FAIL" $(ROUTE_DAMAGED).txt | grep "$(SPARE_FINDING)" \
+	    || { cat $(ROUTE_DAMAGED).txt; echo "the check did not name $(SPARE_FINDING) ($$damage)"; exit 1; }; \
+	done
+	echo "the check failed both layouts with a damaged spare, as it must"
+
 # ECO round
 # The routed layout is mended where sign-off's own timing, with its own
 # parasitics, leaves less than the ECO margins.  Hold keeps at least 6 ps at
@@ -221,12 +243,35 @@ check-floorplan-fails: $(FLOW_RESULTS)/2_floorplan.def $(LAYOUT_DEF)
 	  echo "the check failed the layout with clk on the south edge, as it must"; \
 	fi
 
+# The check must fail on the layout with one spare flip-flop damaged, as the
+# own checks' damaged copies are (SPARE_DAMAGES), and must name it.
+check-floorplan-spares-fails: $(FLOW_RESULTS)/2_floorplan.def $(LAYOUT_DEF)
+	mkdir -p $(FLOW_WORK)/check
+	for damage in $(SPARE_DAMAGES); do \
+	  python3 scripts/damage_spares.py $(LAYOUT_DEF) $(FLOW_WORK)/check/spare_$$damage.def --$$damage $(SPARE_DAMAGED) \
+	    || exit 1; \
+	  if $(CHECK_FLOORPLAN) --layout $(FLOW_WORK)/check/spare_$$damage.def > $(FLOW_WORK)/check/spare_$$damage.log; then \
+	    cat $(FLOW_WORK)/check/spare_$$damage.log; echo "the check passed a layout with a damaged spare ($$damage)"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(FLOW_WORK)/check/spare_$$damage.log; \
+	  grep -q "^FAIL spare registers: .*$(SPARE_FINDING)" $(FLOW_WORK)/check/spare_$$damage.log \
+	    || { echo "the check did not name $(SPARE_FINDING) ($$damage)"; exit 1; }; \
+	done
+	echo "the check failed both layouts with a damaged spare, as it must"
+
 # layout pictures, reduced to small palette images
 runs/placed.png: $(PLACED_DEF)
 	mkdir -p $(FLOW_REPORTS)
 	PICTURE_LEFS="$(FLOW_LEFS)" DEF_FILE=$< IMAGE_FILE=$(abspath $(FLOW_REPORTS)/placed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_MK_DIR)/picture.tcl
 	convert $(FLOW_REPORTS)/placed.png -resize 900x -colors 16 $@
+
+# the spare clusters among the design's cells, on the layout that sign-off judges
+runs/spares.png: $(SIGNOFF_LAYOUT)/6_final.def
+	mkdir -p $(FLOW_REPORTS)
+	PICTURE_LEFS="$(FLOW_LEFS)" DEF_FILE=$< IMAGE_FILE=$(abspath $(FLOW_REPORTS)/spares.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_MK_DIR)/picture_spares.tcl
+	convert $(FLOW_REPORTS)/spares.png -resize 900x -colors 16 $@
 
 # The routed picture is drawn from the GDS that sign-off judges, M2 to M7,
 # since the layout viewer leaves out wires at the scale of the whole die.

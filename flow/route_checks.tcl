@@ -9,6 +9,43 @@ proc finding { report kind text } {
   puts $report "item $kind $text"
 }
 
+# spare registers
+# A register named spare_ whose clock pin a TIELO cell drives is a spare, and
+# its pins are taken off the unclocked pins below. Either half alone is a
+# finding.
+set spares {}
+set faults {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if { ![regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]] || $clock == "NULL" } {
+    continue
+  }
+  set net [$clock getNet]
+  set tied 0
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]] } {
+        set tied 1
+      }
+    }
+  }
+  set name [$inst getName]
+  set named [string match spare_* $name]
+  if { $named && $tied } {
+    dict set spares $name 1
+  } elseif { $named } {
+    set where [expr { $net == "NULL" ? "open" : "on [$net getName]" }]
+    lappend faults "$name is named as a spare, but its clock is $where, not tied low"
+  } elseif { $tied } {
+    lappend faults "$name has its clock tied low on [$net getName], but is not named as a spare"
+  }
+}
+puts $report "skipped spares [dict size $spares]"
+puts $report "count spares [llength $faults]"
+foreach fault $faults {
+  finding $report spares $fault
+}
+
 # constraints that match nothing
 # The flow's constraints are read again with the object queries counted: a
 # query from the constraints that finds nothing is a finding.
@@ -46,7 +83,34 @@ proc check_lines { path args } {
   return $lines
 }
 
-set findings [check_lines $check_dir/5_route_check_clocks.txt -no_clock -multiple_clock -loops -generated_clocks]
+# A heading is dropped when every pin that it lists belongs to a spare.
+proc without_spares { lines spares } {
+  set kept {}
+  set heading {}
+  set pins {}
+  set skipped 0
+  foreach line [concat $lines [list {}]] {
+    if { [regexp {^(\S+)/[^/\s]+$} $line -> inst] } {
+      if { [dict exists $spares $inst] } {
+        incr skipped
+      } else {
+        lappend pins $line
+      }
+      continue
+    }
+    if { $heading != {} && ([llength $pins] > 0 || $skipped == 0) } {
+      lappend kept $heading
+    }
+    set kept [concat $kept $pins]
+    set heading $line
+    set pins {}
+    set skipped 0
+  }
+  return $kept
+}
+
+set findings [without_spares [check_lines $check_dir/5_route_check_clocks.txt -no_clock -multiple_clock -loops \
+  -generated_clocks] $spares]
 set named {}
 set unnamed {}
 set inputs 0

@@ -2,11 +2,12 @@ import argparse
 import re
 import sys
 
+from spare_cells import is_spare_name, netlist_spares, read_netlist
+
 FLOP = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_\w+$")
 GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
 REPEATER = re.compile(r"(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
-OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -15,25 +16,7 @@ parser.add_argument("--max-slvt-percent", type=float, default=35.0)
 parser.add_argument("--min-gated-percent", type=float, default=90.0)
 arguments = parser.parse_args()
 
-text = open(arguments.netlist).read()
-text = re.sub(r"/\*.*?\*/|//[^\n]*", "", text, flags=re.S)
-module = re.search(rf"\bmodule\s+{arguments.top}\b(.*?)\bendmodule\b", text, re.S)
-if not module:
-    sys.exit(f"no module {arguments.top} in {arguments.netlist}")
-body = module.group(1)
-
-# instances and the nets that drive each other
-instances = {}
-driver = {}
-for cell, name, pins in re.findall(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\)\s*;", body, re.S | re.M):
-    if cell in ("module", "input", "output", "wire", "assign"):
-        continue
-    connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins)}
-    instances[name] = (cell, connections)
-    for pin, net in connections.items():
-        if pin in OUTPUTS and net:
-            driver[net] = (name, pin)
-aliases = {left.strip(): right.strip() for left, right in re.findall(r"\bassign\s+([^=;]+?)\s*=\s*([^;]+?)\s*;", body)}
+instances, driver, aliases = read_netlist(arguments.netlist, arguments.top)
 
 def gated(net):
     seen = set()
@@ -53,13 +36,21 @@ def gated(net):
         net = connections["A"]
     return False
 
-# threshold voltage share
-cells = [cell for cell, _ in instances.values() if cell.endswith(tuple(f"_ASAP7_75t_{vt}" for vt in ("R", "L", "SL"))) and not PHYSICAL.match(cell)]
-slvt = sum(cell.endswith("_ASAP7_75t_SL") for cell in cells)
-slvt_percent = 100.0 * slvt / len(cells) if cells else 100.0
+# spares with their clocks tied low
+skipped, findings = netlist_spares(instances, driver, aliases)
+skipped_names = {name for name, _ in skipped}
 
-# flops behind a clock gate
-flops = [connections.get("CLK", "") for cell, connections in instances.values() if FLOP.match(cell)]
+# threshold voltage share, spares included
+cells = [(name, cell) for name, (cell, _) in instances.items()
+         if cell.endswith(tuple(f"_ASAP7_75t_{vt}" for vt in ("R", "L", "SL"))) and not PHYSICAL.match(cell)]
+slvt = sum(cell.endswith("_ASAP7_75t_SL") for _, cell in cells)
+slvt_percent = 100.0 * slvt / len(cells) if cells else 100.0
+spares = [cell for name, cell in cells if is_spare_name(name)]
+spare_slvt = sum(cell.endswith("_ASAP7_75t_SL") for cell in spares)
+
+# clocked flops behind a clock gate
+flops = [connections.get("CLK", "") for name, (cell, connections) in instances.items()
+         if FLOP.match(cell) and name not in skipped_names]
 behind = sum(gated(net) for net in flops)
 gated_percent = 100.0 * behind / len(flops) if flops else 0.0
 
@@ -72,4 +63,11 @@ print(f"flops {len(flops)}, behind a clock gate {behind} ({gated_percent:.1f}%, 
 if gated_percent < arguments.min_gated_percent:
     print("FAIL gated_share")
     failed = True
+spare_flops = sum(bool(FLOP.match(cell)) for _, cell in skipped)
+spare_gates = sum(bool(GATE.match(cell)) for _, cell in skipped)
+print(f"spares {len(spares)} (SLVT {spare_slvt}), of them {spare_flops} flops and {spare_gates} clock gates "
+      f"with their clocks tied low, outside the gated share")
+for finding in findings:
+    print(f"FAIL spare_registers: {finding}")
+failed = failed or bool(findings)
 sys.exit(1 if failed else 0)

@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_cells import REGISTER, judge
+
 SUPPLY_LAYERS_BELOW_KEEPOUT = ("M1", "M2", "M3", "M4", "M5")
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 WEST_PORTS = ("clk", "rst_n", "s_axis_*")
@@ -545,7 +547,18 @@ def check_scan(report, layout, masters, settings):
     for index in range(0, len(chains_wanted), 2):
         domains += [chains_wanted[index]] * int(chains_wanted[index + 1])
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    # spares with their clocks tied low stand on no chain
+    registers = [(name, component["master"], pins_of[name].get("CLK"))
+                 for name, component in components.items() if REGISTER.match(component["master"])]
+    skipped, findings = judge(registers, lambda net: components[driver[net][0]]["master"] if net in driver else None)
+    spares = {name for name, _ in skipped}
+    report.result("spare registers", not findings, "%d spare flip-flops and %d spare clock gates with their clocks "
+                  "tied low, skipped%s" % (sum(cell.startswith("SDF") for _, cell in skipped),
+                                           sum(cell.startswith("ICG") for _, cell in skipped),
+                                           "; %d at fault, such as %s" % (len(findings), findings[0]) if findings else ""))
+
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDF") and name not in spares}
     on_chain = {}
     problems = []
     lengths = []

@@ -7,6 +7,7 @@ import sys
 
 # Each kind of finding and the sign-off check whose pending row excuses it.
 CHECKS = {
+    "spares": "constrained",
     "unmatched": "sdc",
     "constraints": "constrained",
     "macros": "macros",
@@ -26,6 +27,7 @@ def read_report(path):
     counts = {}
     items = {}
     slacks = []
+    skipped = None
     with open(path) as handle:
         for line in handle:
             words = line.split(None, 2)
@@ -37,13 +39,17 @@ def read_report(path):
                 items.setdefault(words[1], []).append(words[2].strip())
             elif words[0] == "slack":
                 slacks.append(line.strip())
+            elif words[0] == "skipped" and len(words) == 3 and words[1] == "spares":
+                skipped = int(words[2])
     missing = [kind for kind in CHECKS if kind != "drc" and kind not in counts]
     if missing:
         raise CheckError("%s has no count of %s" % (path, ", ".join(missing)))
+    if skipped is None:
+        raise CheckError("%s does not say how many spares it skipped" % path)
     for kind, count in counts.items():
         if len(items.get(kind, [])) != count:
             raise CheckError("%s counts %d %s findings but lists %d" % (path, count, kind, len(items.get(kind, []))))
-    return counts, items, slacks
+    return counts, items, slacks, skipped
 
 
 def read_drc(path):
@@ -86,7 +92,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        counts, items, slacks = read_report(args.report)
+        counts, items, slacks, skipped = read_report(args.report)
         items["drc"] = read_drc(args.drc)
         counts["drc"] = len(items["drc"])
         keys = read_pending(args.pending, args.design)
@@ -96,6 +102,7 @@ def main():
 
     for line in slacks:
         print(line)
+    print("spare registers with their clocks tied low, skipped: %d" % skipped)
     failed = 0
     for kind, check in CHECKS.items():
         count = counts[kind]

@@ -6,9 +6,10 @@ import subprocess
 import sys
 
 from sim_netlist import write_copy
+from spare_cells import netlist_spares, read_netlist
 
 CHAIN_CLOCKS = ["clk"] * 15 + ["ring_clk"]
-SCAN_FLOP = re.compile(r"^\s*SDF\w*_ASAP7_75t_\w+\s", re.M)
+SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+) flip-flops", re.M)
 RESULT_LINE = re.compile(r"^chain (\d+): (\d+) stages, (\d+) of (\d+) bits wrong", re.M)
 
@@ -36,12 +37,16 @@ missing = sorted(set(range(len(CHAIN_CLOCKS))) - set(lengths))
 if missing:
     failures.append(f"chains {missing} are not in {arguments.chains}")
 
-# every scan flip-flop lies on a chain
-netlist = open(arguments.netlist).read()
-scan_flops = len(SCAN_FLOP.findall(netlist))
+# every scan flip-flop but the spares lies on a chain
+instances, driver, aliases = read_netlist(arguments.netlist)
+skipped, findings = netlist_spares(instances, driver, aliases)
+spares = {name for name, cell in skipped if SCAN_FLOP.match(cell)}
+failures += findings
+scan_flops = sum(bool(SCAN_FLOP.match(cell)) and name not in spares for name, (cell, _) in instances.items())
 if scan_flops != sum(lengths.values()):
     failures.append(f"{scan_flops} scan flip-flops in the netlist, {sum(lengths.values())} on chains")
-print(f"{len(lengths)} chains, {sum(lengths.values())} stages, {scan_flops} scan flip-flops in the netlist")
+print(f"{len(lengths)} chains, {sum(lengths.values())} stages, {scan_flops} scan flip-flops in the netlist "
+      f"and {len(spares)} spare ones with their clocks tied low")
 
 # shift simulation
 os.makedirs(arguments.work, exist_ok=True)

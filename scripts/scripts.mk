@@ -9,10 +9,14 @@ CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5
 SRAM_MODEL := tb/models/fakeram_256x128.sv
 
 .PHONY: own-checks own-checks-fail scan-flush scan-flush-fails check-cells check-cells-fails \
-  power-ratios power-ratios-fails power-run0 power-groups check-arrivals check-arrivals-fails references
+  power-ratios power-ratios-fails power-run0 power-groups check-arrivals check-arrivals-fails references \
+  check-cells-spares-fails scan-flush-spares-fails check-spares check-spares-fails
 
 own-checks: check-cells scan-flush reset-state power-ratios check-arrivals
-own-checks-fail: check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails check-arrivals-fails
+own-checks-fail: check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails check-arrivals-fails \
+  check-cells-spares-fails scan-flush-spares-fails
+	$(MAKE) check-spares-fails check-floorplan-spares-fails LAYOUT_DEF=$(FINAL_DEF)
+	$(MAKE) check-route-spares-fails
 
 # simulation copy of the netlist
 $(CHECK_DIR)/netlist_sim.v: $(CHECK_NETLIST) $(call content,scripts/sim_netlist.py)
@@ -31,6 +35,76 @@ check-cells-fails: $(CHECK_NETLIST)
 	else \
 	  echo "the cell check failed the netlist of SLVT cells alone, as it must"; \
 	fi
+
+# damaged spares
+# The checks that count flip-flops skip a spare only when it is named spare_
+# and its clock is tied low. Each must fail on two copies of the layout, one
+# whose spare flip-flop is clocked by a design flip-flop's clock net (untie)
+# and one where that flip-flop has lost its spare_ prefix (misname), and must
+# name that flip-flop.
+SPARE_DAMAGED ?= spare_R00_flop_0
+SPARE_DAMAGES := untie misname
+SPARE_FINDING = $(patsubst spare_%,%,$(SPARE_DAMAGED))
+SPARE_DIR = $(CHECK_DIR)/spares
+
+check-cells-spares-fails: $(CHECK_NETLIST)
+	for damage in $(SPARE_DAMAGES); do \
+	  mkdir -p $(SPARE_DIR)/$$damage; \
+	  python3 scripts/damage_spares.py $< $(SPARE_DIR)/$$damage/netlist.v --$$damage $(SPARE_DAMAGED) || exit 1; \
+	  if python3 scripts/check_cells.py $(SPARE_DIR)/$$damage/netlist.v > $(SPARE_DIR)/$$damage/cells.log; then \
+	    cat $(SPARE_DIR)/$$damage/cells.log; echo "the cell check passed a netlist with a damaged spare ($$damage)"; exit 1; \
+	  fi; \
+	  grep "^FAIL spare_registers: .*$(SPARE_FINDING)" $(SPARE_DIR)/$$damage/cells.log \
+	    || { cat $(SPARE_DIR)/$$damage/cells.log; echo "the cell check did not name $(SPARE_FINDING) ($$damage)"; exit 1; }; \
+	done
+	echo "the cell check failed both netlists with a damaged spare, as it must"
+
+scan-flush-spares-fails: $(CHECK_NETLIST)
+	for damage in $(SPARE_DAMAGES); do \
+	  mkdir -p $(SPARE_DIR)/$$damage; \
+	  python3 scripts/damage_spares.py $< $(SPARE_DIR)/$$damage/netlist.v --$$damage $(SPARE_DAMAGED) || exit 1; \
+	  if $(SCAN_FLUSH) --netlist $(SPARE_DIR)/$$damage/netlist.v --work $(SPARE_DIR)/$$damage/scan_flush \
+	    > $(SPARE_DIR)/$$damage/scan_flush.log; then \
+	    cat $(SPARE_DIR)/$$damage/scan_flush.log; echo "the scan flush passed a netlist with a damaged spare ($$damage)"; exit 1; \
+	  fi; \
+	  grep -E "^FAIL scan_flush: (.*$(SPARE_FINDING)|[0-9]+ scan flip-flops in the netlist)" $(SPARE_DIR)/$$damage/scan_flush.log; \
+	  grep -q "^FAIL scan_flush: .*$(SPARE_FINDING)" $(SPARE_DIR)/$$damage/scan_flush.log \
+	    || { cat $(SPARE_DIR)/$$damage/scan_flush.log; echo "the scan flush did not name $(SPARE_FINDING) ($$damage)"; exit 1; }; \
+	done
+	echo "the scan flush failed both netlists with a damaged spare, as it must"
+
+# spare clusters and their reach
+# Every cluster of the table stands in the layout with its cells, kept in
+# place, and every register lies within reach of a logic and of a register
+# cluster. The layout is the placed one unless LAYOUT_DEF names another.
+SPARE_TABLE_FILE := flow/spare_clusters.tsv
+CHECK_SPARES = python3 scripts/check_spares.py --lef $(FLOW_LEFS)
+
+check-spares: $(LAYOUT_DEF) $(SPARE_TABLE_FILE)
+	$(CHECK_SPARES) --def $(LAYOUT_DEF) --table $(SPARE_TABLE_FILE)
+
+# The damaged copy lacks the logic cluster that alone is within reach of the
+# most registers. It must fail on the reach both with the table, where the
+# cluster is also missing, and with the table less that cluster's row.
+check-spares-fails: $(LAYOUT_DEF) $(SPARE_TABLE_FILE)
+	mkdir -p $(SPARE_DIR)/removed
+	$(CHECK_SPARES) --def $(LAYOUT_DEF) --table $(SPARE_TABLE_FILE) --sole-cover > $(SPARE_DIR)/removed/cluster.txt \
+	  || { cat $(SPARE_DIR)/removed/cluster.txt; exit 1; }
+	read cluster registers < $(SPARE_DIR)/removed/cluster.txt; \
+	echo "cluster $$cluster alone is within reach of $$registers registers"; \
+	python3 scripts/damage_spares.py $(LAYOUT_DEF) $(SPARE_DIR)/removed/layout.def --remove-cluster $$cluster || exit 1; \
+	awk -F '\t' -v cluster=$$cluster '$$1 != cluster' $(SPARE_TABLE_FILE) > $(SPARE_DIR)/removed/table.tsv; \
+	for table in $(SPARE_TABLE_FILE) $(SPARE_DIR)/removed/table.tsv; do \
+	  log=$(SPARE_DIR)/removed/$$(basename $$table .tsv).log; \
+	  if $(CHECK_SPARES) --def $(SPARE_DIR)/removed/layout.def --table $$table > $$log; then \
+	    cat $$log; echo "the spare check passed the layout without $$cluster against $$table"; exit 1; \
+	  fi; \
+	  grep "^FAIL logic reach" $$log \
+	    || { cat $$log; echo "the spare check passed the reach without $$cluster against $$table"; exit 1; }; \
+	done; \
+	grep "^FAIL spare clusters: .*$$cluster" $(SPARE_DIR)/removed/spare_clusters.log \
+	  || { echo "the spare check did not miss $$cluster against the table"; exit 1; }; \
+	echo "the spare check failed the layout without cluster $$cluster, as it must"
 
 # power at both sign-off points
 # Standard-cell power of the routed layout at the typical corner, with
