@@ -83,7 +83,7 @@ while { [gets $table line] >= 0 } {
     lassign [split $entry ":"] kind cell count
     set master [$db findMaster $cell]
     if { $master == "NULL" } {
-      utl::error FLW 951 "no cell $cell for spare cluster $cluster"
+      utl::error FLW 954 "no cell $cell for spare cluster $cluster"
     }
     for { set index 0 } { $index < $count } { incr index } {
       set entry [list $kind $index $master]
