@@ -40,7 +40,7 @@ reset-state-fails: $(CHECK_DIR)/netlist_sim.v $(RESET_STATE_BENCH)
 # Every chain shifts a random pattern in shift mode, which must come out of
 # its scan output after exactly the chain's length.
 SCAN_FLUSH_BENCH := tests/netlist/scan_flush_tb.sv
-SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(FLOW_REPORTS)/3_scan_chains.rpt \
+SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(CHAIN_REPORT) $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
   --bench $(SCAN_FLUSH_BENCH) --models $(CELL_MODELS) $(SRAM_MODEL) \
   --simulate "$(SIMULATOR) sim --threads $(SIM_CHECK_THREADS) -nospecify --top scan_flush_tb --timescale 1ns/1ps --seed 1"
 
