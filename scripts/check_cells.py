@@ -2,7 +2,7 @@ import argparse
 import re
 import sys
 
-from spare_cells import is_spare_name, netlist_spares, read_netlist
+from spare_cells import is_spare_name, netlist_spares, read_netlist, read_used
 
 FLOP = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_\w+$")
 GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
@@ -14,6 +14,7 @@ parser.add_argument("netlist")
 parser.add_argument("--top", default="skd_top")
 parser.add_argument("--max-slvt-percent", type=float, default=35.0)
 parser.add_argument("--min-gated-percent", type=float, default=90.0)
+parser.add_argument("--used-spares", help="spares that a metal-only ECO took into the design")
 arguments = parser.parse_args()
 
 instances, driver, aliases = read_netlist(arguments.netlist, arguments.top)
@@ -37,7 +38,8 @@ def gated(net):
     return False
 
 # spares with their clocks tied low
-skipped, findings = netlist_spares(instances, driver, aliases)
+used = read_used(arguments.used_spares)
+skipped, findings = netlist_spares(instances, driver, aliases, used)
 skipped_names = {name for name, _ in skipped}
 
 # threshold voltage share, spares included
@@ -66,7 +68,7 @@ if gated_percent < arguments.min_gated_percent:
 spare_flops = sum(bool(FLOP.match(cell)) for _, cell in skipped)
 spare_gates = sum(bool(GATE.match(cell)) for _, cell in skipped)
 print(f"spares {len(spares)} (SLVT {spare_slvt}), of them {spare_flops} flops and {spare_gates} clock gates "
-      f"with their clocks tied low, outside the gated share")
+      f"with their clocks tied low, outside the gated share, {len(used)} taken into the design by a metal-only ECO")
 for finding in findings:
     print(f"FAIL spare_registers: {finding}")
 failed = failed or bool(findings)

@@ -6,7 +6,7 @@ import subprocess
 import sys
 
 from sim_netlist import write_copy
-from spare_cells import netlist_spares, read_netlist
+from spare_cells import netlist_spares, read_netlist, read_used
 
 CHAIN_CLOCKS = ["clk"] * 15 + ["ring_clk"]
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
@@ -22,6 +22,7 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--simulate", required=True,
                     help="the simulator's command, to which the sources and the chain lengths are added")
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--used-spares", help="spares that a metal-only ECO took into the design")
 arguments = parser.parse_args()
 
 failures = []
@@ -39,7 +40,7 @@ if missing:
 
 # every scan flip-flop but the spares lies on a chain
 instances, driver, aliases = read_netlist(arguments.netlist)
-skipped, findings = netlist_spares(instances, driver, aliases)
+skipped, findings = netlist_spares(instances, driver, aliases, read_used(arguments.used_spares))
 spares = {name for name, cell in skipped if SCAN_FLOP.match(cell)}
 failures += findings
 scan_flops = sum(bool(SCAN_FLOP.match(cell)) and name not in spares for name, (cell, _) in instances.items())

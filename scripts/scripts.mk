@@ -7,14 +7,20 @@ CHECK_NETLIST = $(SIGNOFF_LAYOUT)/$(CHECK_STAGE).v
 CHECK_ODB = $(SIGNOFF_LAYOUT)/$(CHECK_STAGE).odb
 CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 SRAM_MODEL := tb/models/fakeram_256x128.sv
+# the flow's report of the stitched chains, or the one that a metal-only ECO
+# rewrote
+CHAIN_REPORT ?= $(FLOW_REPORTS)/3_scan_chains.rpt
+# spares that a metal-only ECO took into the design, which the checks judge
+# as the design's own registers
+USED_SPARES ?=
 
 .PHONY: own-checks own-checks-fail scan-flush scan-flush-fails check-cells check-cells-fails \
   power-ratios power-ratios-fails power-run0 power-groups check-arrivals check-arrivals-fails references \
-  check-cells-spares-fails scan-flush-spares-fails check-spares check-spares-fails
+  check-cells-spares-fails check-cells-used-fails scan-flush-spares-fails check-spares check-spares-fails
 
 own-checks: check-cells scan-flush reset-state power-ratios check-arrivals
 own-checks-fail: check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails check-arrivals-fails \
-  check-cells-spares-fails scan-flush-spares-fails
+  check-cells-spares-fails check-cells-used-fails scan-flush-spares-fails
 	$(MAKE) check-spares-fails check-floorplan-spares-fails LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) check-route-spares-fails
 
@@ -25,7 +31,7 @@ $(CHECK_DIR)/netlist_sim.v: $(CHECK_NETLIST) $(call content,scripts/sim_netlist.
 
 # threshold voltages and clock gates
 check-cells: $(CHECK_NETLIST)
-	python3 scripts/check_cells.py $<
+	python3 scripts/check_cells.py $< $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 check-cells-fails: $(CHECK_NETLIST)
 	mkdir -p $(CHECK_DIR)/slvt
@@ -58,6 +64,18 @@ check-cells-spares-fails: $(CHECK_NETLIST)
 	    || { cat $(SPARE_DIR)/$$damage/cells.log; echo "the cell check did not name $(SPARE_FINDING) ($$damage)"; exit 1; }; \
 	done
 	echo "the cell check failed both netlists with a damaged spare, as it must"
+
+# A spare that a metal-only ECO lists as used must have a real clock: the
+# base netlist, whose spare_R00_flop_0 is still tied, must fail with it
+# listed.
+check-cells-used-fails: $(CHECK_NETLIST)
+	mkdir -p $(SPARE_DIR)/used
+	echo $(SPARE_DAMAGED) > $(SPARE_DIR)/used/spares_used.txt
+	if python3 scripts/check_cells.py $< --used-spares $(SPARE_DIR)/used/spares_used.txt > $(SPARE_DIR)/used/cells.log; then \
+	  cat $(SPARE_DIR)/used/cells.log; echo "the cell check passed a used spare with its clock tied low"; exit 1; \
+	fi
+	grep "^FAIL spare_registers: .*$(SPARE_FINDING).* used spare" $(SPARE_DIR)/used/cells.log
+	echo "the cell check failed the used spare with its clock tied low, as it must"
 
 scan-flush-spares-fails: $(CHECK_NETLIST)
 	for damage in $(SPARE_DAMAGES); do \

@@ -15,15 +15,32 @@ def is_spare_name(name):
     return name.lstrip("\\").startswith(SPARE_PREFIX)
 
 
-def judge(registers, driver_cell):
+def read_used(path):
+    """Spares that a metal-only ECO took into the design, one name a line."""
+    if not path:
+        return set()
+    names = {line.strip() for line in open(path) if line.strip() and not line.startswith("#")}
+    wrong = sorted(name for name in names if not is_spare_name(name))
+    if wrong:
+        sys.exit(f"{path}: not spare names: {', '.join(wrong)}")
+    return names
+
+
+def judge(registers, driver_cell, used=frozenset()):
     """Skipped spares and findings of (name, cell, clock net) registers.
 
-    driver_cell(net) gives the cell that drives the net, or None."""
+    driver_cell(net) gives the cell that drives the net, or None. A spare
+    that a metal-only ECO used is a register of the design, which must have
+    a clock."""
     skipped = []
     findings = []
     for name, cell, net in registers:
         tied = net is not None and bool(TIE_LOW.match(driver_cell(net) or ""))
         named = is_spare_name(name)
+        if name.lstrip("\\") in used or name in used:
+            if tied or net is None:
+                findings.append(f"{name} ({cell}) is a used spare, but its clock is tied low or open")
+            continue
         if named and tied:
             skipped.append((name, cell))
         elif named:
@@ -57,7 +74,7 @@ def read_netlist(path, top="skd_top"):
     return instances, driver, aliases
 
 
-def netlist_spares(instances, driver, aliases):
+def netlist_spares(instances, driver, aliases, used=frozenset()):
     """Skipped spares and findings of a netlist read by read_netlist."""
     def driver_cell(net):
         seen = set()
@@ -70,4 +87,4 @@ def netlist_spares(instances, driver, aliases):
 
     registers = [(name, cell, connections.get("CLK") or None)
                  for name, (cell, connections) in instances.items() if REGISTER.match(cell)]
-    return judge(registers, driver_cell)
+    return judge(registers, driver_cell, used)
