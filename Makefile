@@ -130,12 +130,30 @@ checks: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) check-spares LAYOUT_DEF=$(FINAL_DEF)
 
-# Sign-off judges the layout at both points, one run at a time, and only
-# then do the own checks run.
+# trial of the metal-only ECO stage
+# The trial's layout is signed off at both points against the base layout,
+# and its own checks read the chain report that the stage rewrote.
+TRIAL_CONFIG := signoff/skd_trial.toml
+TRIAL_SPEED_CONFIG := signoff/skd_trial_1500.toml
+TRIAL_CHECKS = $(MAKE) SIGNOFF_LAYOUT=$(METAL_ECO_RESULTS) CHECK_DIR=$(BUILD)/checks/trial \
+  CHAIN_REPORT=$(METAL_ECO_REPORTS)/3_scan_chains.rpt USED_SPARES=$(METAL_ECO_REPORTS)/spares_used.txt
+
+.PHONY: trial-checks
+
+trial-checks: $(METAL_ECO_RESULTS)/6_final.v
+	$(TRIAL_CHECKS) check-cells scan-flush check-arrivals
+
+# Sign-off judges the base layout at both points, one run at a time, then
+# its own checks run; then the trial ECO is built on it, signed off at both
+# points and checked.
 signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
 	$(SIGNOFF) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
 	$(SIGNOFF_SPEED) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	$(MAKE) metal-eco
+	signoff run $(TRIAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(TRIAL_SPEED_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) trial-checks
 
 # the speed grade's design description, generated from design.json
 design-points:
@@ -169,7 +187,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) route check-route
 	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-spare-table check-spares
 	$(MAKE) eq EQ_NETLIST=$(FLOW_NETLIST)
 
 clean:
