@@ -363,3 +363,101 @@ runs/speed_grade.rst and runs/release_5.rst.
        with them.
      - Both configurations in the release run of release 1.3; the README's
        release table names each release's clock and limits.
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, spare cells in the base of a new layout of release
+1.3's function and a metal-only ECO stage qualified on it, was read once
+with the requirements and the released implementation of release 1.3, for
+cases in which the spares break the flow or an own check, miss a budget, or
+leave the stage unable to make a real change later in metal only. Its
+findings are numbered 29 to 33.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The scan stitch after the first global placement collects every cell
+       with a scan-in pin, so a spare flip-flop with its clock tied low
+       stops the flow. Created after the stitch but left unfixed, the
+       spares are moved by the timing-driven placement that follows.
+       Wherever they are created, the spare flip-flops fail the floorplan
+       check, the scan flush and the route checks.
+     - high
+     - The spares are created after the stitch, in the hook after global
+       placement, and set FIRM at once. The floorplan check, the scan
+       flush, the cell check and the route checks skip a register only
+       when it is named ``spare_`` and its clock is tied low, and either
+       mark alone is a finding.
+     - The flow's full run, ``check-floorplan``, ``scan-flush``,
+       ``check-cells`` and ``check-route`` on the release layout, and their
+       damaged copies with an untied and a misnamed spare:
+       all pass on the release layout (216 spare flip-flops and 27 spare gates skipped), and every damaged copy fails naming ``spare_R00_flop_0``.
+   * - 30
+     - On a 20 um square grid the centre of a square is 20 um (Manhattan)
+       from each corner cluster, and the line buffer's access registers at
+       the south edge of the SRAM row lie about 24 um from the nearest
+       cluster. A 15 um square grid needs about 95 clusters.
+     - medium
+     - A staggered grid over the block south of the macro row (rows
+       14.09 um apart, 26.08 um along a row, alternate rows offset by half),
+       whose top row stands along the macro row's south edge, reaches every
+       point of that block within 13.57 um. The layout places registers in
+       the strips beside the macro row and in its pin channels too, so 42
+       clusters are added there, 108 logic clusters in all.
+     - ``check-spares`` on the release layout, every register within 15 um
+       of a logic cluster, and ``check-spares-fails`` with one cluster
+       removed: every register within 14.86 um of a logic cluster and 38.76 um of a register cluster; the copy without L41, the only cover of 427 registers, fails.
+   * - 31
+     - A 12-bit register from one flip-flop a cluster takes 13 clusters,
+       each bit clocked from a busy gate net or its own gate, and stitches
+       across gated branches need hold delay cells, which the mix lacked.
+       Release 1.1's patch, with four OR4, two OR3 and two NOR3 among its
+       fifteen cells, would take 27 two-input gates over 4 to 6 clusters.
+     - high
+     - 27 register clusters of eight scan flip-flops, a clock gate of the
+       design's type, two HB1xp67 delay cells and two ties, on a grid
+       28.17 by 86.92 um with clusters added, within 40 um of every
+       register. Logic clusters hold three- and four-input gates, AOI,
+       OAI, XOR2 or XNOR2 and x2 and x4 buffers, and release 1.1's patch
+       fits in six of them.
+     - The trial's register clone, ``spare_R00_flop_6`` cloning ``u_steer.scale_s[11][4]`` behind ``clockgate$_99``, chain 1 from 941 to 942, and
+       the mix table in the specification, section Spare cells.
+   * - 32
+     - Release 1.1's AND on each weight register's D pin added 28 ps. On
+       release 1.3's worst register path (+24.5 ps) the same gate leaves
+       -3.5 ps before any wire to a spare, and a metal-only change cannot
+       resize a cell as release 1.3's ECO round did.
+     - medium
+     - The stage times each touched path from the chosen spare's place, at
+       both points, and refuses a patch below +6 ps. Buffers in x2 and x4
+       let a load be split in metal. The specification, section Metal-only
+       changes, says where a change fits, with the slack by unit at both
+       points, and that the arithmetic cones may need new registers or a
+       base-layer release.
+     - The trial's timing of its touched paths at both points, and
+       ``make metal-eco-fails``, which must refuse a buffer taken six
+       clusters beyond the nearest:
+       least touched slack +242.7 ps setup at 666.6 ps and +25.8 ps hold at FF; the damaged patch refused at -22.2 ps.
+   * - 33
+     - A register needs a gated clock, a scan enable, a chain position and
+       a rewritten chain report. Without the report the scan flush counts
+       one flip-flop more than stitched, and a chain that grows from 940 to
+       941 changes its inversion. An inverter-pair trial exercises none of
+       this.
+     - medium
+     - The patch description carries registers with clock gate, enable,
+       reset, scan enable and chain position, and the stage traces the
+       chains and writes the chain report again. The trial adds a clone of
+       a register behind the original's clock gate, stitched after it.
+     - The trial's scan flush with the rewritten chain report, gated share,
+       hold at FF, clock slew, arrivals and equivalence with the unchanged
+       RTL:
+       16 chains flushed, 96.3% gated, hold +11.4 ps, clock slew 40.2 ps, arrivals within 3.7 ps, equivalence proved by sign-off (the run record "Metal-only ECO trial").

@@ -13,8 +13,92 @@ These notes give what the SoC needs to place, connect, constrain and test the
 macro, as the macro was closed. Sign-off figures below are those of release
 1.0, recorded in the run record "Fourth whole sign-off run", and release 1.1
 keeps them within the rounding given, except where the next sections say
-otherwise. Releases 1.2 and 1.3 are new layouts, and what changes for the
-SoC at each drop is given first, the latest release first.
+otherwise. Releases 1.2, 1.3 and 1.4 are new layouts, and what changes for
+the SoC at each drop is given first, the latest release first.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's function bit for bit and cycle for cycle at
+every port, and release 1.3's ports, pins, pin shapes, pin order, outline,
+keep-out, constraints and port budgets. The RTL is release 1.3's. The layout
+is new and carries spare cells in its base layers, so that a later change of
+function can be made in metal only. Sign-off at both points gives
+SIGNOFF PASS at both points, with 29 checks passed at each in the closing run. For the SoC:
+
+* **GDS and abstract.** The GDS is new. The LEF is unchanged, because the
+  spares lie under the abstract's cover of M1 to M7 and of the threshold
+  implant layers. Its ports, pins, pin shapes, outline and keep-out are
+  release 1.0's, which the views' check compares.
+* **Spare cells.** The macro carries 1,677 spare cells, 206.58 um2, in 108
+  logic and 27 register clusters. A logic cluster holds two inverters, a
+  NAND2, a NOR2, buffers of x2 and x4 and its own TIEHI and TIELO. On the
+  main grid it also holds an AND2 or OR2, three gates of three and four
+  inputs, two AOI or OAI gates and an XOR2 or XNOR2. A register cluster
+  holds eight scan flip-flops, a clock gate, two hold delay cells and two
+  TIELO, enough for a new register of up to eight bits behind its own gate.
+  The grid is laid out so that every register of the design lies within
+  15 um of a logic cluster and 40 um of a register cluster. In the release
+  layout the largest distances are
+  14.86 um and 38.76 um.
+  Every input of a spare is tied low and every output is open, and the
+  spare flip-flops are no sink of the clock tree and on no chain. The
+  clusters are listed in ``flow/spare_clusters.tsv`` (the specification,
+  section Spare cells).
+* **Later changes in metal only.** A later drop made by the metal-only ECO
+  stage keeps every base layer of this GDS unchanged: wells, threshold
+  implants, active, gate and contacts, and so every cell in its place, fill
+  and taps included. Only the signal wiring on M1 to M7 and its vias change,
+  and M8 and M9 stay as they are, so the SoC can reuse the base masks of
+  release 1.4 for such a drop. Ports, pins, outline and abstract stay
+  release 1.4's.
+* **Where a metal-only change fits.** At 666.6 ps many register paths have
+  less than 30 ps of slack, and a metal-only change cannot resize a cell.
+  A change on the arithmetic cones of ``u_weights``, ``u_steer`` and
+  ``u_accumulate`` may therefore need new registers or a release that
+  changes the base layers. The specification, section Metal-only changes,
+  gives the slack by unit at both points.
+* **Period and timing.** ``clk`` runs at 666.6 ps or 740.7 ps as in release
+  1.3. Sign-off gives +24.8 ps of setup at SS and +11.4 ps of hold at FF at
+  666.6 ps and +98.9 ps and +11.4 ps at 740.7 ps.
+* **Power** by group, standard cells at TT (mW), with the energy of a
+  cycle:
+
+  ===================  ========  =========  ========
+  Group, 740.7 ps      Full      Quarter    Idle
+  ===================  ========  =========  ========
+  Registers            19.87     6.79       0.78
+  Clock gates          0.39      0.26       0.14
+  Tree buffers         6.35      3.30       1.98
+  Hold buffers         0.27      0.09       0.00
+  Other logic          17.57     5.55       0.09
+  Standard cells       44.45     15.99      2.99
+  Energy a cycle       32.93 pJ  11.85 pJ   2.21 pJ
+  At 666.6 ps          48.79     17.65      3.29
+  Energy a cycle       32.53 pJ  11.77 pJ   2.20 pJ
+  ===================  ========  =========  ========
+
+  All figures are the project's own power run, whose bench runs clock
+  ``clk`` at the point's period; the groups were taken at 740.7 ps, and the
+  registers and gates include the spares. Sign-off's full load is 44.27 mW
+  at 740.7 ps and 48.60 mW at 666.6 ps (32.79 and 32.40 pJ a pixel).
+  Quarter load and idle are 36.0% and 6.7% of full load at 740.7 ps, and
+  36.2% and 6.7% at 666.6 ps.
+
+  The spares leak 13.4 uW at TT and draw no clock power.
+* **Clock arrivals.** The mean arrival at the registers is
+  ``clk`` 246.7, 188.4 and 157.7 ps and ``ring_clk`` 141.2,
+  107.5 and 89.7 ps at SS, TT and FF (the project's own check), against
+  release 1.1's 243.9, 187.2 and 157.1 and 138.6, 104.2 and 86.0 ps, with
+  their band of 5 ps.
+* **Cells.** The layout holds 71,037 cells of the design
+  and 1,677 spares, which are counted apart.
+* **Scan.** The 16 chains hold the design's flip-flops alone:
+  14,246 flip-flops, chain 0 of 940, chains 1 to 14 of 941 and
+  chain 15 of 132, as in release 1.3. They are stitched anew by location in the new
+  placement, so patterns made for release 1.3's chains do not apply.
+* **Static drop.** 0.77% on VDD and 0.75% on VSS at 666.6 ps, and 0.70% and
+  0.68% at 740.7 ps.
 
 Release 1.3
 -----------
@@ -582,9 +666,10 @@ Scan
 The flip-flops are stitched into 16 chains after placement. Chains 0 to 14
 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers, so no
 chain crosses a clock. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. The flip-flops of the reset synchronizers are not on a
-chain. ``scan_en`` reaches every scan flip-flop and every clock gate's test
-enable through its own buffer tree. While ``scan_en`` is high the SRAM clocks
+``scan_out[n]``. The flip-flops of the reset synchronizers and, from
+release 1.4 on, the spare flip-flops are not on a chain. ``scan_en`` reaches
+every scan flip-flop and every clock gate's test enable of the design
+through its own buffer tree. While ``scan_en`` is high the SRAM clocks
 stay gated off.
 
 The platform's scan flip-flop has only an inverted output, and each stage

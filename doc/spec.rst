@@ -13,7 +13,8 @@ one macro serves both speed grades (section Speed grades).
 
 The ports, the register ring and the rules where requests meet are given in
 the interface specification (doc/interface.rst). This document fixes the
-arithmetic, the pipeline, the memories, clocking, resets and the floorplan.
+arithmetic, the pipeline, the memories, clocking, resets, the floorplan and
+the spare cells for changes in metal only.
 The reference model (model/skd_model.py) follows it bit for bit.
 
 Notation
@@ -567,6 +568,10 @@ to 128 register bits, and layout builds a subtree behind it. An idle block
 clocks only its control registers. In trial synthesis 96.6% of the 14,229
 flip-flops were behind a gate (release 1.0).
 
+The spare flip-flops and spare clock gates have their clocks tied low. They
+stand on no chain and are not counted among the gated flip-flops (section
+Spare cells).
+
 Speed grades
 ------------
 
@@ -746,6 +751,449 @@ cell, because a slow edge there slows the handshake outputs in sign-off's
 timing but not in the timing model.
 
 Signals route on M1 to M7. M8 and M9 carry only the supplies.
+
+The spare cells stand on a grid that is derived from this floorplan
+(section Spare cells).
+
+Spare cells
+-----------
+
+From release 1.4 on, the layout carries spare cells, so that a later change
+of function can be made in metal only. Such a change rewires the signal
+layers M1 to M7 and their vias. Every base layer stays as it is (wells,
+threshold implants, active, gate and contacts, and with them every cell, its
+size, flavour and place, fill and taps included), and so do M8, M9 and their
+vias. The spares are placed before any change is known and serve changes in
+general. They are no part of the design's size, so cell counts give the
+design and the spares apart.
+
+Clusters
+~~~~~~~~
+
+The spares stand in clusters. A logic cluster holds gates, inverters,
+buffers and ties for new logic or for splitting a load. A register cluster
+holds what a new register of up to eight bits needs. Every register of the
+design must lie within 15 um (Manhattan) of a logic cluster and within 40 um
+of a register cluster.
+
+The logic clusters stand on a staggered lattice over the block south of the
+macro row, and the lattice's rows meet both edges of that block. The block
+runs from the core's south edge at y = 2.160 um to the top of the last row
+below the macro row at y = 86.670 um. Its 84.51 um in six spaces put the
+rows 14.09 um apart, and the core width of 260.77 um in ten spaces puts the
+clusters 26.08 um apart along a row. Alternate rows are offset by half a
+pitch (13.04 um). In such a lattice no point is farther than
+(13.04 + 14.09) / 2 = 13.57 um (Manhattan) from a lattice point. The top row
+of the lattice stands along the south edge of the macro row. A point that
+falls in the keep-out or in a soft blockage at a channel mouth moves to the
+nearest row piece outside them, and is dropped when that piece is more than
+6.8 um away.
+
+The strips beside the ends of the macro row (x from 2.05 to 11.12 um and from
+253.42 to 262.82 um, over the row's height from y = 88.8 to 172.8 um) and the
+six pin channels between the macro pairs hold registers too. In release 1.3
+the strips held 1,344 registers and the channels 30, among them the line
+buffer's ``access_address`` registers up to 80 um into a channel. Clusters
+are therefore added one at a time. The rows are sampled on a 1 um grid, and
+each added cluster stands where it brings the most sample points that are
+still out of reach within 13.6 um. Every point of a row lies within 1 um of
+a sample point, so every point of the rows lies within 14.6 um of a cluster
+point, and 0.4 um of the 15 um reach is left for the cluster's own extent.
+
+The register clusters follow the same construction, with rows 28.17 um apart
+and 86.92 um along a row (three spaces each way). That lattice reaches every
+point within (43.46 + 28.17) / 2 = 35.8 um. Clusters are added for an aim of
+37 um on a 2 um grid, which bounds every point of the rows at 39 um against
+the reach of 40 um.
+
+=========  ===============  =======  =====  =====  ==============================
+Clusters   Names            Lattice  Added  Total  Mixes
+=========  ===============  =======  =====  =====  ==============================
+logic      L00 to L107           66     42    108  A (36) and B (30) alternating
+                                                   along a row of the lattice, C
+                                                   added
+register   R00 to R26            13     14     27  R
+=========  ===============  =======  =====  =====  ==============================
+
+Mixes
+~~~~~
+
+Each kind is named by cell. Every cell is one that the flow may use, except
+``HB1xp67_ASAP7_75t_R``, the hold delay cell of the ECO round, which the
+flow's don't-use list bars together with the other xp cells. ASAP7 has NAND4
+and NOR4 only as xp cells, so a four-input function takes AND4 or OR4 and an
+inverter.
+
+======  ===============================================================  =====
+Mix     Cells                                                            Count
+======  ===============================================================  =====
+common  ``INVx1`` (2), ``NAND2x1``, ``NOR2x1``, ``BUFx2``, ``BUFx4``,        8
+        all SLVT, and ``TIEHIx1``, ``TIELOx1``, LVT
+A       the common part, with ``AND2x2``, ``NAND3x1``, ``NOR3x1``,          15
+        ``OR4x1``, ``AOI21x1``, ``AOI22x1``, ``XOR2x1``, all SLVT
+B       the common part, with ``OR2x2``, ``AND3x1``, ``OR3x1``,             15
+        ``AND4x1``, ``OAI21x1``, ``OAI22x1``, ``XNOR2x1``, all SLVT
+C       the common part alone                                               8
+R       ``SDFHx1_ASAP7_75t_R`` (8), ``ICGx2_ASAP7_75t_L``,                 13
+        ``HB1xp67_ASAP7_75t_R`` (2), ``TIELOx1_ASAP7_75t_L`` (2)
+======  ===============================================================  =====
+
+Every two-input function other than XOR and XNOR takes the NAND2 or the NOR2
+of the common part and at most one of its inverters, so every logic cluster
+can build one. A cluster of mix A or B adds an XOR2 or an XNOR2, which an
+inverter turns into the other. Mixes A and B alternate along each row of the
+lattice, so a cluster's neighbour along its row, 26.08 um away, holds the
+other half.
+
+The register cluster's flip-flops are of the design's scan type and its gate
+is of the type that synthesis infers, so that a new register of up to eight
+bits can be built behind its own gate from one cluster. The two delay cells
+serve hold on the new register's stitch and data. No tie drives more than
+four flip-flops.
+
+Release 1.1's patch took fifteen cells: four OR4, two OR3, two NOR3, one AND2
+and six OR2. With each gate taken as its own kind, it fits in six clusters.
+Four clusters of mix A give the OR4s, the NOR3s and the AND2, and two of mix
+B give the OR3s and two of the OR2s. The other four OR2s are each a NOR2 and
+an inverter from the common part of the four A clusters.
+
+Flavours
+~~~~~~~~
+
+A metal-only change cannot change a cell's flavour, since the flavours are
+implant masks. Each kind therefore has the flavour that a fix is expected to
+need.
+
+==================================  =======  ==================================================
+Kinds                               Flavour  Reason
+==================================  =======  ==================================================
+logic gates, inverters and buffers  SLVT     a fix at 666.6 ps needs the fastest cell
+ties                                LVT      they never switch, and synthesis gives the
+                                             design's own ties in LVT, its first threshold
+flip-flops                          RVT      the design's own, which keeps the hold margin
+                                             at FF
+clock gate                          LVT      the design's gate type
+delay cells                         RVT      the ECO round's hold cell
+==================================  =======  ==================================================
+
+Every spare counts in the SLVT share.
+
+Counts
+~~~~~~
+
+``make spare-summary`` counts the spares from the cluster table and takes
+their area from the cells' LEF and their leakage, averaged over the input
+states, from the kit's Liberty.
+
+========================  =====  ==========  ==================
+Cell                      Count  Area (um2)  Clusters
+========================  =====  ==========  ==================
+``INVx1_ASAP7_75t_SL``      216        9.45  all logic
+``NAND2x1_ASAP7_75t_SL``    108        9.45  all logic
+``NOR2x1_ASAP7_75t_SL``     108        9.45  all logic
+``BUFx2_ASAP7_75t_SL``      108        7.87  all logic
+``BUFx4_ASAP7_75t_SL``      108       11.02  all logic
+``TIEHIx1_ASAP7_75t_L``     108        4.72  all logic
+``TIELOx1_ASAP7_75t_L``     162        7.09  all
+``AND2x2_ASAP7_75t_SL``      36        3.15  A
+``NAND3x1_ASAP7_75t_SL``     36        5.77  A
+``NOR3x1_ASAP7_75t_SL``      36        5.77  A
+``OR4x1_ASAP7_75t_SL``       36        3.67  A
+``AOI21x1_ASAP7_75t_SL``     36        4.20  A
+``AOI22x1_ASAP7_75t_SL``     36        5.25  A
+``XOR2x1_ASAP7_75t_SL``      36        6.30  A
+``OR2x2_ASAP7_75t_SL``       30        2.62  B
+``AND3x1_ASAP7_75t_SL``      30        2.62  B
+``OR3x1_ASAP7_75t_SL``       30        2.62  B
+``AND4x1_ASAP7_75t_SL``      30        3.06  B
+``OAI21x1_ASAP7_75t_SL``     30        3.50  B
+``OAI22x1_ASAP7_75t_SL``     30        4.37  B
+``XNOR2x1_ASAP7_75t_SL``     30        5.25  B
+``SDFHx1_ASAP7_75t_R``      216       78.73  R
+``ICGx2_ASAP7_75t_L``        27        7.48  R
+``HB1xp67_ASAP7_75t_R``      54        3.15  R
+total                     1,677      206.58
+========================  =====  ==========  ==================
+
+Of the 1,677 spares, 1,110 are SLVT. Their area of 206.58 um2 is 0.46% of
+the 44,497.1 um2 core, and they leak 13.4 uW at TT and 82.5 uW at SS.
+
+The budget set for the spares before the layout was about 55 to 65 logic and
+14 register clusters, 1,100 to 1,200 spares, 1.5 to 1.7% of the placed cells
+and about 150 um2. It covered the block south of the macro row alone, and
+the lattice matches it with 66 logic and 13 register clusters. The layout
+places registers in the strips and the channels as well, and clusters there
+add 42 logic and 14 register clusters. That is why the spares come to
+2.31% of the placed cells and 206.58 um2,
+above that budget.
+
+Placement
+~~~~~~~~~
+
+The spares are created after the scan stitch, in the hook after global
+placement in which the port buffers are placed. The stitch collects every
+cell with a scan-in pin, so a spare flip-flop created before it would be
+taken into a chain although its clock is tied low, which stops the flow.
+
+Each cluster is laid as a block up to 4.0 um wide, in as many rows as it
+needs, first in its point's row and then alternately above and below it, on
+free sites of the row pieces there. Taps, port buffers and other fixed cells
+are avoided, and the ties are laid first. The spares are set FIRM at once,
+so legalization moves the design's cells around them and the later
+placement steps keep the grid.
+
+Every input of a spare is tied to a TIELO of its own cluster, and every
+output is left open. A spare flip-flop has CLK, D, SI and SE tied low, so it
+is no sink of the clock tree, stands on no chain and draws no clock power. A
+spare clock gate has CLK, ENA and SE tied low. In a register cluster one
+TIELO drives flip-flops 0 to 3 and the other drives flip-flops 4 to 7, the
+gate and the delay cells. Logic spares, gates, delay cells, ties and the tie
+nets are dont_touch. The flip-flops are not, because the tree builder stops
+on a dont_touch flip-flop.
+
+===========  ==========================================================
+Object       Name
+===========  ==========================================================
+cluster      ``L00`` to ``L107`` (logic), ``R00`` to ``R26`` (register),
+             numbered from south to north and from west to east
+spare        ``spare_<cluster>_<kind>_<index>``, for example
+             ``spare_L00_nand2_0`` and ``spare_R03_flop_7``
+tie net      ``spare_<cluster>_low_<index>``
+===========  ==========================================================
+
+The kinds are ``inv``, ``nand2``, ``nor2``, ``buf2``, ``buf4``, ``tiehi``,
+``tielo``, ``and2``, ``nand3``, ``nor3``, ``or4``, ``aoi21``, ``aoi22``,
+``xor2``, ``or2``, ``and3``, ``or3``, ``and4``, ``oai21``, ``oai22``,
+``xnor2``, ``flop``, ``gate`` and ``delay``. The project's checks that count
+flip-flops, chains, thresholds or unclocked pins take a register for a spare
+only when it is named ``spare_`` and a TIELO drives its clock pin.
+
+Utilization
+~~~~~~~~~~~
+
+The starting utilization is that of the netlist alone, since the spares are
+added after the floorplan, and it stays 62.44% in the held outline.
+
+=================================  ===============================================  ===========
+Figure                             Release 1.4                                      Limit
+=================================  ===============================================  ===========
+starting utilization               62.44%                                           62% +- 0.5
+routed utilization, with spares    64.17% (sign-off's placement check)
+SLVT share of cells, with spares   25.8%                                            at most 35%
+clocked flip-flops behind a gate   96.3% of 14,262 (216 spare flops apart)          at least 90%
+=================================  ===============================================  ===========
+
+The gated share counts the clocked flip-flops alone, and the spare
+flip-flops, whose clocks are tied low, are listed apart.
+
+Cluster table
+~~~~~~~~~~~~~
+
+The clusters are listed in ``flow/spare_clusters.tsv``, one line a cluster
+with its name, its mix, the x and y of its point in um and its cells as
+``kind:cell:count``. The placement hook reads it. The table is generated
+from the floorplan by ``scripts/spare_grid.py`` (``make spare-table``) and
+committed with it. ``make check-spare-table`` compares the committed table
+with the table that the floorplan gives and fails on any difference.
+
+Metal-only changes
+------------------
+
+A change of function after release 1.4 is made by the metal-only ECO stage,
+on the routed database of the release after its ECO round. The stage reads a
+patch description, maps each new gate or register onto a free spare,
+connects it, routes again only the nets that it touched, and times every
+touched path at both points. It adds, moves, resizes and removes no cell,
+and every filler and tap stays where it is. ``make metal-eco`` runs the
+stage as a variant of the flow, with the patch that ``METAL_ECO_PATCH``
+names (``eco/trial.eco`` by default), and leaves its report
+(``6_metal_eco.rpt``) and a new chain report in the variant's reports.
+
+Patch description
+~~~~~~~~~~~~~~~~~
+
+A patch has one statement a line, and ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Statement
+     - Meaning
+   * - ``gate NAME KIND``
+     - a new gate of a spare kind, such as ``nand2`` or ``buf4``
+   * - ``register NAME``
+     - a new register on a spare flip-flop
+   * - ``connect NAME PIN NET``
+     - an input of a new gate
+   * - ``output NAME PIN NET``
+     - the output of a new cell, onto a new net
+   * - ``move NET INSTANCE/PIN ...``
+     - loads that move onto a new net
+   * - ``data NAME NET``, ``data NAME like INSTANCE``
+     - the register's data, a net or the D net of another register
+   * - ``clock NAME gate INSTANCE``, ``clock NAME net NET``,
+       ``clock NAME like INSTANCE``
+     - the register's clock, the output of a clock gate, a net or the clock
+       of another register
+   * - ``enable NAME NET``
+     - a load enable
+   * - ``reset NAME NET low``, ``reset NAME NET high``
+     - a synchronous reset and its active level
+   * - ``scan_enable NAME like INSTANCE``, ``scan_enable NAME net NET``,
+       ``scan_enable NAME nearest``
+     - the scan enable, that of another register, a net, or that of the
+       nearest scan flip-flop of the design
+   * - ``chain NAME after INSTANCE``
+     - the register's place in a chain, after the named flip-flop
+
+A ``gate`` or ``register`` statement may add ``spare INSTANCE`` to name the
+spare, or ``skip N`` to pass over the N nearest clusters that have a free
+spare of the kind. Every new cell needs an ``output`` statement whose net
+does not exist yet, and loads move only onto such new nets. A register needs
+``data``, ``clock`` and ``scan_enable``.
+
+A spare flip-flop has neither an enable nor a reset pin, and its only output
+is QN. An enable is built in front of D from further spares, as an AOI22
+multiplexer with two inverters that takes the inverted data and QN, so its
+output is the value that D must take. A reset is an AND2, with an inverter
+for an active-high reset, between the multiplexer and D, so it acts whatever
+the enable.
+
+Mapping
+~~~~~~~
+
+A spare is free while each of its inputs is on a tie net of its cluster and
+its outputs are open. Each new cell takes the free spare of its kind nearest
+(Manhattan) to the mean of the points that it connects: the drivers of its
+input nets, the loads that move to its output, the spares already chosen for
+the new cells that it drives or that drive it, and the stitch that it takes
+over. A register is mapped before the logic in front of it, which then lands
+beside it.
+
+Before any edit the stage traces each of the 16 chains from its ``scan_in``
+port along the SI pins to its ``scan_out`` port, through the buffers and
+inverters that repair placed on stitches, and refuses the patch unless every
+length equals the flow's chain report. A register with a chain position
+takes its predecessor's QN net on SI, and the stitch that followed the
+predecessor (the next flip-flop's SI or the ``scan_out`` port) moves to the
+new register's output. The chain that takes the register grows by one
+flip-flop, and its inversion follows the parity of its new length.
+
+Edits and routing
+~~~~~~~~~~~~~~~~~
+
+Each pin of a spare that the patch uses leaves its tie net and joins its new
+net, and the pins that it leaves unused stay tied low. The dont_touch mark
+of a spare, its tie net and the scan enable tree is lifted only for the
+moment of the edit. The nets that gain or lose a pin lose their wires, since
+a wire left on a pin that changed nets would short the new net, and only
+these nets are routed again, by incremental global routing and detailed
+routing on the signal layers. The report lists every other net whose wires
+changed, so that a change outside the patch is seen.
+
+Timing and refusal
+~~~~~~~~~~~~~~~~~~
+
+The touched paths are those through the drivers of the nets that gain or
+lose a pin, the pins that move, the stitch, the D and QN pins of every
+register on a clock net that gains a pin, and every pin of the spares used.
+Each is timed before and after the edit, with parasitics extracted by the
+flow's rules, at five checks: setup at SS and hold at FF in the functional
+mode at 740.7 ps and at 666.6 ps, and hold at FF in shift. The spares are
+already placed, so the timing is that of their real places and routed
+wires. The stage times the inputs of a gate that carry one signal as
+switching one at a time, as sign-off's timer does, and extracts the wires
+before it reads the constraints, whose port budgets take their reference
+register from the wired design. On the release layout it then read the
+worst register path at 666.6 ps 1.4 ps below sign-off, the difference of
+the flow's extraction rules, and never above it on the paths compared.
+
+The stage refuses the patch when a touched path has less than +6 ps in any
+of the five checks, because a metal-only change cannot resize or move a cell
+to mend it. It also refuses a patch that leaves router violations or a
+touched net without wires. An accepted patch gives a database with the
+base's constraints and a chain report traced again from the layout. The
+stage's report gives:
+
+- each spare used, with its cell, place, distance from the points that it
+  connects, the clusters skipped and the pins left tied low,
+- the nets routed again and any other net whose wires changed,
+- the wire length on each layer and the vias on each cut layer, before and
+  after,
+- the router's violations, those on touched nets, the antenna violations on
+  touched nets and the touched nets without wires,
+- the slack through each touched pin and of the whole block at the five
+  checks, before and after, and the run time.
+
+``make metal-eco-fails`` runs the stage on a damaged patch, a BUFx2 taken
+six clusters beyond the nearest that takes two loads of a net on the worst
+register path (+24.8 ps at 666.6 ps by sign-off), and passes only when the
+stage refuses it for its timing and names a touched path below +6 ps.
+
+Each point's sign-off configuration of a metal-only change includes that
+point's locked limits and a frozen table against the base layout. Its base
+layers, ports, pins, pin order and outline are kept, and M8, M9, V7 and V8
+are unchanged. No cell may be added, removed, moved or resized. Sign-off's
+frozen check is the judge of the base layers.
+
+Trial
+~~~~~
+
+The trial patch (``eco/trial.eco``) changes no function, and its routing and
+its register are real:
+
+- A BUFx4 from the second nearest cluster that has a free one is driven by
+  the net ``_027065_``, whose AND4 stands 18 um from its loads, and takes
+  five of the net's load pins on three cells, so that the new wires are long
+  enough to count.
+- A clone of ``u_steer.scale_s[11][4]``, which feeds nine cells and the next
+  flip-flop of its chain, takes the same D behind the same inferred clock
+  gate (``clockgate$_99``) and the original's scan enable, follows it in its
+  chain and drives five of its load pins.
+
+The clone holds the original's value in every cycle and the buffer repeats
+its input, so the trial's netlist is checked for equivalence against the
+unchanged RTL.
+
+Where a metal-only change fits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 666.6 ps many register paths have less than 30 ps of slack. Release
+1.3's worst register path has +24.5 ps, and release 1.1's gate on the weight
+registers' D pins added 28 ps, so the same gate on that path would leave
+-3.5 ps before any wire to a spare. A metal-only change cannot resize a
+cell, so a gate from a spare fits only a path with room for the gate and its
+wires at both points, and the stage's refusal below +6 ps decides. A BUFx2
+or BUFx4 can split a load in metal. A change on the arithmetic cones of
+``u_weights``, ``u_steer`` and ``u_accumulate`` may need new registers
+around it, from the register clusters, or a release that changes the base
+layers.
+
+The table gives the setup slack of the register endpoints at SS by unit, at
+both points, from sign-off's timing of the release layout.
+
+=====================  =========  ===========  ===========  ===========  ===========
+Unit                   Endpoints  Below 30 ps  30 to 50 ps  Worst at     Worst at
+                                  at 666.6 ps  at 666.6 ps  666.6 ps     740.7 ps
+=====================  =========  ===========  ===========  ===========  ===========
+``u_tensor``           2,474      12           302          +24.8 ps     +98.9 ps
+``u_weights``          5,370      2            344          +27.9 ps     +102.0 ps
+``u_accumulate``       759        3            93           +27.7 ps     +101.8 ps
+``u_normalize``        985        1            38           +27.8 ps     +101.9 ps
+``u_axis_out``         2,413      1            7            +27.5 ps     +101.6 ps
+``u_steer``            5,265      0            226          +30.1 ps     +104.2 ps
+``u_line_buffer``      5,100      0            3            +39.7 ps     +113.8 ps
+``u_axis_in``          832        0            7            +42.4 ps     +116.5 ps
+``u_filter_window``    1,185      0            0            +98.2 ps     +172.3 ps
+``u_column_delay``     4,799      0            0            +107.5 ps    +181.6 ps
+other units            1,122      0            0            +116.0 ps    +190.1 ps
+all                    30,304     19           1,020        +24.8 ps     +98.9 ps
+=====================  =========  ===========  ===========  ===========  ===========
+
+Every endpoint has at least 50 ps at 740.7 ps. The endpoints are those of
+registers and SRAM pins, each with its worst path (``scripts/slack_by_unit.py``
+on sign-off's timing tables of the functional mode at SS).
 
 Power grid
 ----------

@@ -751,3 +751,117 @@ within 2.3 ps of release 1.1's and the floorplan check passing.
 every figure doubled the ratios stay at 36.2% and 7.0% (36.4% and 7.1% at
 666.6 ps), and the energies fail at 23.0 and 4.5 pJ (22.9 and 4.5 pJ), as
 does the comparison with run 0.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's RTL in a new layout that carries spare cells
+(the specification, section Spare cells). The bench, the cases and the
+constraints are unchanged, so the function, the port timing and the
+workload are judged as in release 1.3. The spares add checks of three
+kinds. The own checks must tell spares from the design's registers, the
+spares are checked against their table and their reach, and a trial
+metal-only ECO qualifies the ECO stage.
+
+The floorplan check, the scan flush, the cell check and the route checks
+count flip-flops, chains, thresholds or unclocked pins. Each takes a
+register for a spare only when it is named ``spare_`` and a TIELO drives its
+clock pin, and says how many spares it skipped. A register with only one of
+the two marks is a finding, so a spare that was wired into the design, or a
+design register that lost its clock, cannot hide behind the other mark.
+Each check must fail on two damaged copies of the release layout or
+netlist, in which the spare flip-flop ``spare_R00_flop_0`` is clocked from a
+design flip-flop's clock net (untied) or has lost its ``spare_`` prefix
+(misnamed). The failure must name that flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - With spares
+     - Damaged copies that must fail
+   * - ``check-floorplan``
+     - the chains hold every scan flip-flop but the spares, whose count is
+       reported
+     - ``check-floorplan-spares-fails``, untied and misnamed
+   * - ``scan-flush``
+     - every scan flip-flop of the netlist but the spares lies on a chain,
+       and each of the 16 chains delivers its pattern after exactly its
+       length
+     - ``scan-flush-spares-fails``, untied and misnamed
+   * - ``check-cells``
+     - the SLVT share counts every cell, spares included, and the gated
+       share counts the clocked flip-flops alone, with the spare flip-flops
+       and gates listed apart
+     - ``check-cells-spares-fails``, untied and misnamed
+   * - ``check-route``
+     - the pins of spare registers are taken off the unclocked pins
+     - ``check-route-spares-fails``, untied and misnamed, each damaged in
+       the routed database
+
+Two checks cover the spares themselves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - Bar
+     - Damaged copy that must fail
+   * - ``check-spares``
+     - every cluster of the table stands in the layout with exactly the
+       cells of its row, named by cluster, kind and index, and every spare
+       is fixed in place. Every register of the design lies within 15 um
+       (Manhattan) of the mean place of a logic cluster's cells and within
+       40 um of a register cluster's.
+     - ``check-spares-fails``: the layout without the logic cluster that
+       alone is within reach of the most registers, judged against the
+       table with and without that cluster's row, which must fail the
+       logic reach both times and the cluster check against the full
+       table
+   * - ``check-spare-table``
+     - the committed cluster table equals the table that the floorplan
+       gives
+     - ``check-spare-table-fails``: the table with cluster ``L00`` moved by
+       1 um
+
+The trial metal-only ECO (the specification, section Metal-only changes)
+is judged by these checks on its own database and netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - Bar
+     - Result
+   * - the stage's own timing
+     - every touched path at least +6 ps in setup at SS and hold at FF at
+       740.7 and 666.6 ps, and in hold at FF in shift
+     - least after the change: +316.8 and +242.7 ps setup, +25.8 ps hold in func and shift
+   * - ``make metal-eco-fails``
+     - the stage refuses a patch whose buffer, taken six clusters beyond
+       the nearest, leaves a touched path below +6 ps at 666.6 ps
+     - refused, touched path -22.2 ps at 666.6 ps (+23.4 ps before)
+   * - ``scan-flush``
+     - with the chain report that the stage rewrote, the chain that takes
+       the clone is one flip-flop longer and every chain delivers its
+       pattern
+     - 16 chains, chain 1 at 942, no bit wrong
+   * - ``check-cells``
+     - the clone counts among the clocked flip-flops behind a gate, and the
+       gated share stays at least 90%
+     - 13,741 of 14,263 (96.3%)
+   * - hold at FF
+     - at least +6 ps at both points in func and shift, by sign-off
+     - +11.4 ps at 740.7 ps (the run record gives 666.6 ps)
+   * - equivalence
+     - the trial's netlist, spares included, equal to the unchanged RTL
+       in the project's equivalence job
+     - the project's job ended INCONCLUSIVE (a listed miss); sign-off's equivalence check proved the netlist against the synthesized one with no point open
+   * - sign-off's frozen check
+     - base layers, ports, pins, pin order and outline kept, and M8, M9,
+       V7 and V8 unchanged against the base layout, with no cell added,
+       removed, moved or resized, at both points
+     - 0 changes in all nine items, cells_added, removed, resized and moved 0, nets_rerouted 9
