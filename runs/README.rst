@@ -57,6 +57,8 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `speed grade`_ run 0      routing     +15.8     0.0         +2.3   n/a       0    n/a         n/a
 `speed grade`_ closing    sign-off    +19.6     0.0         +11.3  0         0    28,166      71,227
 `release 1.3`_            sign-off    +19.6     0.0         +11.3  0         0    28,166      71,227
+`spares`_ first grid      routing     +22.7     0.0         +5.7   n/a       n/a  n/a         n/a
+`spares`_ closing         sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -79,3 +81,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _release 1.2: release_4.rst
 .. _speed grade: speed_grade.rst
 .. _release 1.3: release_5.rst
+.. _spares: spares.rst

@@ -1,36 +1,36 @@
 name,figure,value
 skd,bench_latency_over_three_lines,51
 skd,bench_pixels_per_cycle,1
-skd,cell_area_um2,11311.8
+skd,cell_area_um2,11491.5
 skd,core_area_um2,44497.1
 skd,die_area_um2,46770.7
 skd,excepted_endpoints,1227
 skd,exceptions,10
-skd,hold_slack_ns,0.011325
+skd,hold_slack_ns,0.011439
 skd,max_delays_ns,31.6628
 skd,period_ns,0.7407
-skd,power_mw,63.9973
-skd,setup_slack_ns,0.093666
-skd,standard_cell_power_mw,44.2428
+skd,power_mw,64.026
+skd,setup_slack_ns,0.098898
+skd,standard_cell_power_mw,44.2722
 skd,synth_cells,64847
 skd,timed_endpoints,59117
-skd,wire_length_um,450363
+skd,wire_length_um,447503
 skd_1500,bench_latency_over_three_lines,51
 skd_1500,bench_pixels_per_cycle,1
-skd_1500,cell_area_um2,11311.8
+skd_1500,cell_area_um2,11491.5
 skd_1500,core_area_um2,44497.1
 skd_1500,die_area_um2,46770.7
 skd_1500,excepted_endpoints,1227
 skd_1500,exceptions,10
-skd_1500,hold_slack_ns,0.011325
+skd_1500,hold_slack_ns,0.011439
 skd_1500,max_delays_ns,31.3664
 skd_1500,period_ns,0.6666
-skd_1500,power_mw,68.689
-skd_1500,setup_slack_ns,0.019566
-skd_1500,standard_cell_energy_pj,32.373
+skd_1500,power_mw,68.7237
+skd_1500,setup_slack_ns,0.024798
+skd_1500,standard_cell_energy_pj,32.3967
 skd_1500,synth_cells,64847
 skd_1500,timed_endpoints,59117
-skd_1500,wire_length_um,450363
+skd_1500,wire_length_um,447503
 skd_eco,bench_latency_over_three_lines,51
 skd_eco,bench_pixels_per_cycle,1
 skd_eco,cell_area_um2,11079.6
@@ -46,3 +46,19 @@ skd_eco,setup_slack_ns,0.020616
 skd_eco,synth_cells,64786
 skd_eco,timed_endpoints,59865
 skd_eco,wire_length_um,418279
+skd_trial,bench_latency_over_three_lines,51
+skd_trial,bench_pixels_per_cycle,1
+skd_trial,cell_area_um2,11491.5
+skd_trial,core_area_um2,44497.1
+skd_trial,die_area_um2,46770.7
+skd_trial,excepted_endpoints,1227
+skd_trial,exceptions,10
+skd_trial,hold_slack_ns,0.011439
+skd_trial,max_delays_ns,31.6628
+skd_trial,period_ns,0.7407
+skd_trial,power_mw,64.0302
+skd_trial,setup_slack_ns,0.098898
+skd_trial,standard_cell_power_mw,44.2764
+skd_trial,synth_cells,64847
+skd_trial,timed_endpoints,59121
+skd_trial,wire_length_um,447682
