@@ -56,8 +56,24 @@ SIGNOFF PASS at both points, with 29 checks passed at each in the closing run. F
   less than 30 ps of slack, and a metal-only change cannot resize a cell.
   A change on the arithmetic cones of ``u_weights``, ``u_steer`` and
   ``u_accumulate`` may therefore need new registers or a release that
-  changes the base layers. The specification, section Metal-only changes,
-  gives the slack by unit at both points.
+  changes the base layers. Sign-off's setup slack of the register and SRAM
+  endpoints at SS, by unit (the specification, section Metal-only changes,
+  has every unit):
+
+  ==================  =========  ===========  ===========  ===========
+  Unit                Endpoints  Below 50 ps  Worst at     Worst at
+                                 at 666.6 ps  666.6 ps     740.7 ps
+  ==================  =========  ===========  ===========  ===========
+  ``u_tensor``        2,474      314          +24.8 ps     +98.9 ps
+  ``u_weights``       5,370      346          +27.9 ps     +102.0 ps
+  ``u_accumulate``    759        96           +27.7 ps     +101.8 ps
+  ``u_normalize``     985        39           +27.8 ps     +101.9 ps
+  ``u_axis_out``      2,413      8            +27.5 ps     +101.6 ps
+  ``u_steer``         5,265      226          +30.1 ps     +104.2 ps
+  ``u_line_buffer``   5,100      3            +39.7 ps     +113.8 ps
+  ``u_axis_in``       832        7            +42.4 ps     +116.5 ps
+  other units         7,106      0            +98.2 ps     +172.3 ps
+  ==================  =========  ===========  ===========  ===========
 * **Period and timing.** ``clk`` runs at 666.6 ps or 740.7 ps as in release
   1.3. Sign-off gives +24.8 ps of setup at SS and +11.4 ps of hold at FF at
   666.6 ps and +98.9 ps and +11.4 ps at 740.7 ps.

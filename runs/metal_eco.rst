@@ -75,22 +75,27 @@ and kept more than 400 ps, and its neighbours on the gate's net lost up to
 block's worst paths were untouched: +96.0 / +21.9 ps setup and +11.6 ps hold
 before, +95.9 / +21.8 and +11.6 ps after, by the stage's timer.
 
-=============================  =============  =============  =============
-Figure (sign-off)              Base           Trial          Point
-=============================  =============  =============  =============
-setup at SS                    +98.9 ps       +98.9 ps       740.7 ps
-hold at FF                     +11.4 ps       +11.4 ps       740.7 ps
-standard-cell power            44.27 mW       44.28 mW       740.7 ps
-wire length                    447,503 um     447,682 um
-clock slew at TT, port skew    40.2, 12.2 ps  40.2, 12.2 ps
-=============================  =============  =============  =============
+=============================  ==============  ==============  ==============  ==============
+Figure (sign-off)              Base, 740.7 ps  Trial, 740.7    Base, 666.6 ps  Trial, 666.6
+=============================  ==============  ==============  ==============  ==============
+setup at SS                    +98.9 ps        +98.9 ps        +24.8 ps        +24.8 ps
+hold at FF                     +11.4 ps        +11.4 ps        +11.4 ps        +11.4 ps
+standard-cell power            44.27 mW        44.28 mW        48.60 mW        48.60 mW
+static drop, VDD               0.70%           0.70%           0.77%           0.77%
+wire length                    447,503 um      447,682 um      447,503 um      447,681 um
+clock slew at TT, port skew    40.2, 12.2 ps   40.2, 12.2 ps   40.2, 12.2 ps   40.2, 12.2 ps
+mutants, all / control         86.7 / 100%     86.7 / 100%     86.7 / 95%      86.7 / 95%
+=============================  ==============  ==============  ==============  ==============
+
+Both trial runs ended in SIGNOFF PASS with 29 checks passed (record
+written).
 
 Checks
 ------
 
 Sign-off's frozen check found no change in base layers, ports, pins, pin
-order, outline, M8, M9, V7 or V8 at 740.7 ps: cells_added, cells_removed,
-cells_resized and cells_moved 0, nets_rerouted 9. Its equivalence check
+order, outline, M8, M9, V7 or V8 at both points: cells_added,
+cells_removed, cells_resized and cells_moved 0, nets_rerouted 9. Its equivalence check
 proved the trial's netlist against the synthesized netlist with no point
 left open, and the rtl check passed against the unchanged RTL (2,605 of
 44,559 points on random cycles, as for every layout).

@@ -62,3 +62,19 @@ skd_trial,standard_cell_power_mw,44.2764
 skd_trial,synth_cells,64847
 skd_trial,timed_endpoints,59121
 skd_trial,wire_length_um,447682
+skd_trial_1500,bench_latency_over_three_lines,51
+skd_trial_1500,bench_pixels_per_cycle,1
+skd_trial_1500,cell_area_um2,11491.5
+skd_trial_1500,core_area_um2,44497.1
+skd_trial_1500,die_area_um2,46770.7
+skd_trial_1500,excepted_endpoints,1227
+skd_trial_1500,exceptions,10
+skd_trial_1500,hold_slack_ns,0.011439
+skd_trial_1500,max_delays_ns,31.3664
+skd_trial_1500,period_ns,0.6666
+skd_trial_1500,power_mw,68.7282
+skd_trial_1500,setup_slack_ns,0.024798
+skd_trial_1500,standard_cell_energy_pj,32.3997
+skd_trial_1500,synth_cells,64847
+skd_trial_1500,timed_endpoints,59121
+skd_trial_1500,wire_length_um,447681
