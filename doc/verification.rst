@@ -865,3 +865,10 @@ is judged by these checks on its own database and netlist.
        V7 and V8 unchanged against the base layout, with no cell added,
        removed, moved or resized, at both points
      - 0 changes in all nine items, cells_added, removed, resized and moved 0, nets_rerouted 9
+
+The trial exercises a buffer that splits a net's loads and a register
+clone behind an existing clock gate. The stage's enable and reset
+expansions, the ``nearest`` scan enable, named spares and inverter pairs
+were run only on development patches, whose mapping, routing and timing
+were seen but whose function was not simulated, so they are not covered by
+a test.

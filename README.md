@@ -176,6 +176,9 @@ over are given in `tools/README.rst`.
 * The trial's record at 740.7 ps (`skd_trial` rows) was made on its first
   routing; the stage's timer fix routed one net 0.6 um shorter, and the
   666.6 ps run and the own checks are on the final routing.
+* The trial exercises a buffer and a register clone. The stage's enable and
+  reset expansions, the `nearest` scan enable, named spares and inverter
+  pairs ran only on development patches whose function was not simulated.
 * The ECO round of the base runs in the layout tool with joint-input timing
   on, which reads some paths slower than sign-off; it repairs only with
   margin to spare, and was not changed.
