@@ -155,7 +155,7 @@ check-route-spares-fails: $(FLOW_RESULTS)/5_route.odb \
 	  $(ORFS) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/route_checks_damaged.tcl) RUN_LOG_NAME_STEM=5_route_checks_$$damage \
 	    SPARE_DAMAGE=$$damage SPARE_DAMAGED=$(SPARE_DAMAGED) CHECK_REPORT=$(abspath $(ROUTE_DAMAGED)).rpt run \
 	    > $(ROUTE_DAMAGED).log 2>&1; \
-	  grep -q "FLW-0991" $(ROUTE_DAMAGED).log && test -s $(ROUTE_DAMAGED).rpt \
+	  grep -Eq "FLW-099[14]" $(ROUTE_DAMAGED).log && test -s $(ROUTE_DAMAGED).rpt \
 	    || { tail -20 $(ROUTE_DAMAGED).log; echo "the route checks did not run on the damaged layout ($$damage)"; exit 1; }; \
 	  if $(CHECK_ROUTE) --report $(ROUTE_DAMAGED).rpt > $(ROUTE_DAMAGED).txt; then \
 	    cat $(ROUTE_DAMAGED).txt; echo "the check passed a layout with a damaged spare ($$damage)"; exit 1; \
