@@ -59,6 +59,8 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `release 1.3`_            sign-off    +19.6     0.0         +11.3  0         0    28,166      71,227
 `spares`_ first grid      routing     +22.7     0.0         +5.7   n/a       n/a  n/a         n/a
 `spares`_ closing         sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
+`metal eco`_ trial        sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
+`release 1.4`_            sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -82,3 +84,5 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _speed grade: speed_grade.rst
 .. _release 1.3: release_5.rst
 .. _spares: spares.rst
+.. _metal eco: metal_eco.rst
+.. _release 1.4: release_6.rst

@@ -40,10 +40,14 @@ runs of release 1.4, in the working build of commit 7c3b501's layout
 (`signoff run ... --record` for each configuration), ended in SIGNOFF PASS
 for the base at both points and for the trial, with 29 checks passed each,
 and wrote the figures of `runs/signoff.csv` (`runs/spares.rst`,
-`runs/metal_eco.rst`). `make views` passed on the base. The release run of
-release 1.4 on a fresh clone is recorded in `runs/release_6.rst` once it
-has been made; until then release 1.3 (commit 4f18e97) is the last
-release. The sign-off command is the only judge of the design; where a
+`runs/metal_eco.rst`). **Release 1.4** is commit 7f4f828. On a fresh clone
+of that commit with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for the base at both points
+and for the trial at both points, 30 checks passed in each with the record
+check among them and nothing open, and the own checks of the base and the
+trial passed; `make views` then passed its check (`runs/release_6.rst`).
+The release run rebuilt the closing runs' layouts exactly (same DEF and
+netlist checksums). The sign-off command is the only judge of the design; where a
 figure below comes from one of the project's own scripts, the script is
 named.
 
@@ -59,7 +63,7 @@ notes.
 | 1.1 | 5bc4959 | pass-through at `STRENGTH` = 0, as a functional ECO of 15 cells on release 1.0's layout | 740.7 ps, `signoff/skd.limits.toml` of that commit | `make signoff SIGNOFF_FLAGS=--release` (both layouts), then `make views` | `runs/release_3.rst`, `runs/eco_bypass.rst` |
 | 1.2 | bd01af3 | release 1.1's function in a new layout with 18% less standard-cell power, release 1.0's outline and pins, release 1.1's clock arrival, an abstract that covers M1 to M7 | 740.7 ps, `signoff/skd.limits.toml` of that commit | `make signoff SIGNOFF_FLAGS=--release`, then `make views` | `runs/release_4.rst`, `runs/power_recovery.rst` |
 | 1.3 | 4f18e97 | the 1.5 GHz speed grade: release 1.2's RTL closed at 666.6 ps in the same slot, no added cycle | 740.7 ps (`signoff/skd.toml`, `signoff/skd.limits.toml`) and 666.6 ps (`signoff/skd_1500.toml`, `signoff/skd_1500.limits.toml`) | `make signoff SIGNOFF_FLAGS=--release` (both points), then `make views` | `runs/release_5.rst`, `runs/speed_grade.rst` |
-| 1.4 | release run to be recorded | release 1.3's function in a new layout with spare cells in its base, and a metal-only ECO stage qualified by a trial | as release 1.3, and the trial by `signoff/skd_trial.toml` and `signoff/skd_trial_1500.toml` | `make signoff SIGNOFF_FLAGS=--release` (base and trial, both points), then `make views` | `runs/spares.rst`, `runs/metal_eco.rst` |
+| 1.4 | 7f4f828 | release 1.3's function in a new layout with spare cells in its base, and a metal-only ECO stage qualified by a trial | as release 1.3, and the trial by `signoff/skd_trial.toml` and `signoff/skd_trial_1500.toml` | `make signoff SIGNOFF_FLAGS=--release` (base and trial, both points), then `make views` | `runs/release_6.rst`, `runs/spares.rst`, `runs/metal_eco.rst` |
 
 The main line can no longer build release 1.1's ECO stage, which worked on
 release 1.0's layout: its patch, stage and configuration (`eco/`,
@@ -87,10 +91,9 @@ and no cut of function.
 
 ## Targets
 
-The release 1.4 figures come from its closing runs in the working build of
-commit 7c3b501's layout (`runs/spares.rst`; sign-off with `--record`, the
-own checks by `make checks`, the views by `make views`); the trial's are in
-`runs/metal_eco.rst`. Release 1.4's layout is judged at 666.6 ps (1.5 GHz,
+The release 1.4 figures come from its release run on commit 7f4f828
+(`runs/release_6.rst`), which equal those of its closing runs
+(`runs/spares.rst`, `runs/metal_eco.rst`). Release 1.4's layout is judged at 666.6 ps (1.5 GHz,
 `signoff/skd_1500.toml`) and at 740.7 ps (1.35 GHz, `signoff/skd.toml`);
 figures that do not depend on the period are given once. The release 1.3
 figures come from its release run on commit 4f18e97 (`runs/release_5.rst`).
@@ -127,7 +130,7 @@ Cell counts give the design's cells and the spares apart.
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants caught | >= 85%, control >= 70% | 86.7%, 95% | 86.7%, 100% | 86.7%, 95 / 100% | sign-off mutants |
 | Trial metal-only ECO | frozen base layers, M8, M9 and vias; no cell added, removed, moved or resized; setup and hold >= 6 ps | SIGNOFF PASS, frozen 9 of 9, 9 nets rerouted, setup +24.8 ps, hold +11.4 ps, 32.40 pJ | SIGNOFF PASS, frozen 9 of 9, 9 nets rerouted, setup +98.9 ps, hold +11.4 ps | none | sign-off frozen, goals (`runs/metal_eco.rst`) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (closing run) | SIGNOFF PASS, 29 passed (closing run) | SIGNOFF PASS, 30 passed, release bars | `runs/spares.rst`, `runs/release_5.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed, release bars (base and trial) | SIGNOFF PASS, 30 passed, release bars (base and trial) | SIGNOFF PASS, 30 passed, release bars | `runs/release_6.rst`, `runs/release_5.rst` |
 
 Release 1.1's quarter-load and idle figures are the own power run on its
 layout (`reference/power_groups_1.1.csv`); the plan's 19.4 and 4.2 mW came
@@ -174,8 +177,8 @@ over are given in `tools/README.rst`.
   netlist against the synthesized netlist with no point open, and the job
   proves the base's netlist with its spares.
 * The trial's record at 740.7 ps (`skd_trial` rows) was made on its first
-  routing; the stage's timer fix routed one net 0.6 um shorter, and the
-  666.6 ps run and the own checks are on the final routing.
+  routing; the stage's timer fix routed one net 0.6 um shorter. The release
+  run, on the final routing, matched those rows within the record's 2%.
 * The trial exercises a buffer and a register clone. The stage's enable and
   reset expansions, the `nearest` scan enable, named spares and inverter
   pairs ran only on development patches whose function was not simulated.
