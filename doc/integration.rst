@@ -23,9 +23,9 @@ Release 1.4 keeps release 1.3's function bit for bit and cycle for cycle at
 every port, and release 1.3's ports, pins, pin shapes, pin order, outline,
 keep-out, constraints and port budgets. The RTL is release 1.3's. The layout
 is new and carries spare cells in its base layers, so that a later change of
-function can be made in metal only. Sign-off at both points gives
-SIGNOFF PASS at both points, with 30 checks passed at each under the release
-bars in the run record "Release 1.4 run". For the SoC:
+function can be made in metal only. Sign-off gives SIGNOFF PASS at both
+points, with 30 checks passed at each under the release bars in the run
+record "Release 1.4 run". For the SoC:
 
 * **GDS and abstract.** The GDS is new. The LEF is unchanged, because the
   spares lie under the abstract's cover of M1 to M7 and of the threshold

@@ -133,7 +133,7 @@ um2, 123 inferred gates).
 - The slew aim of 55 ps cut another 0.4 to 0.9 mW but made the tree 13 to
   31 ps later by the estimate, which the ECO round's trim would have to
   take back.
-- The RTL helper's trials (trial synthesis only): a circular buffer for
+- Further RTL trials (trial synthesis only): a circular buffer for
   ``pair_sum_2`` in the weight array cost 289.5 um2 (0.65 points, to
   62.9%) and put a 2:1 multiplexer on the critical path (-110 ps by the
   estimate), so it was rejected; ``trace_reciprocal`` (0.23 mW) cost 30.7
