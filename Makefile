@@ -85,6 +85,7 @@ include scripts/scripts.mk
 include tools/checks.mk
 include scripts/pin_table.mk
 include flow/views.mk
+include eco/highlight.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)

@@ -4,6 +4,9 @@ include = ["signoff/skd.limits.toml", "signoff/skd_common.toml"]
 design = "design.json"
 
 # the layout that sign-off judges: the routed base after its ECO round
+[files]
+synth = "build/synth/skd_top.v"
+
 [vars]
 layout = "build/flow/results/asap7/skd/base_eco"
 

@@ -6,6 +6,9 @@ include = ["signoff/skd_1500.limits.toml", "signoff/skd_common.toml"]
 design = "design_1500.json"
 
 # the layout that sign-off judges: the routed base after its ECO round
+[files]
+synth = "build/synth/skd_top.v"
+
 [vars]
 layout = "build/flow/results/asap7/skd/base_eco"
 

@@ -3,7 +3,6 @@
 # configuration includes its locked limits, this file, its design
 # description, its frozen table, its goals and its modes.
 [files]
-synth = "build/synth/skd_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 

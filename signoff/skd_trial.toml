@@ -5,6 +5,9 @@
 include = ["signoff/skd.limits.toml", "signoff/skd_common.toml"]
 design = "design.json"
 
+[files]
+synth = "build/synth/skd_top.v"
+
 [vars]
 layout = "build/flow/results/asap7/skd/base_trial"
 
