@@ -136,9 +136,11 @@ foreach name $order {
   }
   lappend new_nets $net_name
 }
+# Loads move to a new net, or back onto an existing one, such as a scan
+# stitch that must keep a register's own output when its loads move on.
 foreach move $moves {
-  if { [lindex $move 0] ni $new_nets } {
-    refuse "loads can only move to a new net, and [lindex $move 0] is none"
+  if { [lindex $move 0] ni $new_nets && [$block findNet [lindex $move 0]] == "NULL" } {
+    refuse "loads can only move to a new or existing net, and [lindex $move 0] is neither"
   }
 }
 
@@ -686,7 +688,7 @@ foreach name $order {
 # touched paths
 # Paths through the pins that change count as touched: the drivers of the
 # nets that gain or lose a pin, the pins that move, the stitch, and every
-# register on a clock net that gains one, whose arrival moves. The spares'
+# register below a clock net that gains one, whose arrival moves. The spares'
 # own pins join them once connected.
 set watch {}
 proc watch_pin { iterm } {
@@ -718,15 +720,57 @@ foreach move $moves {
   set iterm [pin_iterm [lindex $move 1]]
   watch_drivers [$iterm getNet]
   watch_pin $iterm
+  set target [$block findNet [lindex $move 0]]
+  if { $target != "NULL" } {
+    watch_drivers $target
+  }
 }
-foreach net $clock_nets {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK" } {
-      foreach pin {D QN} {
-        set register_pin [[$iterm getInst] findITerm $pin]
-        if { $register_pin != "NULL" } {
-          watch_pin $register_pin
+# A sink added to a clock net loads the buffer that drives it, so the
+# registers below that net are found through its buffers, inverters and
+# clock gates, not only on the net itself.
+proc registers_below { net } {
+  set registers {}
+  set pending [list $net]
+  set seen {}
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set gated [$inst findITerm GCLK]
+      if { $gated != "NULL" } {
+        if { [$gated getNet] != "NULL" } {
+          lappend pending [$gated getNet]
         }
+        continue
+      }
+      if { [[$iterm getMTerm] getName] == "CLK" } {
+        lappend registers $inst
+        continue
+      }
+      set outputs [lmap pin [$inst getITerms] { expr { [$pin isOutputSignal] ? $pin : [continue] } }]
+      if { [llength $outputs] == 1 && [[lindex $outputs 0] getNet] != "NULL" } {
+        lappend pending [[lindex $outputs 0] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+foreach net $clock_nets {
+  set below [registers_below $net]
+  puts "clock net [$net getName] gains a sink: [llength $below] registers below it are timed"
+  foreach inst $below {
+    foreach pin {D QN} {
+      set register_pin [$inst findITerm $pin]
+      if { $register_pin != "NULL" } {
+        watch_pin $register_pin
       }
     }
   }
