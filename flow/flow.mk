@@ -231,7 +231,7 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(FLOW_MK_DIR)/con
 	--floorplan $(FLOW_RESULTS)/2_floorplan.def --lef $(FLOW_LEFS)
 
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(LAYOUT_DEF)
-	$(CHECK_FLOORPLAN) --layout $(LAYOUT_DEF)
+	$(CHECK_FLOORPLAN) --layout $(LAYOUT_DEF) $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 # The check must fail on a layout whose clock pin has moved to the south edge.
 check-floorplan-fails: $(FLOW_RESULTS)/2_floorplan.def $(LAYOUT_DEF)

@@ -5,7 +5,7 @@ import re
 import sys
 from collections import defaultdict
 
-from spare_cells import REGISTER, judge
+from spare_cells import REGISTER, judge, read_used
 
 SUPPLY_LAYERS_BELOW_KEEPOUT = ("M1", "M2", "M3", "M4", "M5")
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
@@ -469,7 +469,7 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def check_scan(report, layout, masters, settings):
+def check_scan(report, layout, masters, settings, used=frozenset()):
     components = layout["components"]
     pins_of = defaultdict(dict)
     loads = defaultdict(list)
@@ -550,7 +550,8 @@ def check_scan(report, layout, masters, settings):
     # spares with their clocks tied low stand on no chain
     registers = [(name, component["master"], pins_of[name].get("CLK"))
                  for name, component in components.items() if REGISTER.match(component["master"])]
-    skipped, findings = judge(registers, lambda net: components[driver[net][0]]["master"] if net in driver else None)
+    skipped, findings = judge(registers, lambda net: components[driver[net][0]]["master"] if net in driver else None,
+                              used)
     spares = {name for name, _ in skipped}
     report.result("spare registers", not findings, "%d spare flip-flops and %d spare clock gates with their clocks "
                   "tied low, skipped%s" % (sum(cell.startswith("SDF") for _, cell in skipped),
@@ -664,6 +665,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used-spares", help="spares that a metal-only ECO took into the design")
     arguments = parser.parse_args()
 
     report = Report()
@@ -675,6 +677,7 @@ def main():
         masters, vias, sites = read_lef(arguments.lef)
         floorplan = read_def(arguments.floorplan, masters, vias, sites)
         layout = read_def(arguments.layout, masters, vias, sites)
+        used = read_used(arguments.used_spares)
     except (OSError, CheckError) as error:
         report.result("inputs", False, str(error))
         return 1
@@ -684,7 +687,7 @@ def main():
     keepout = check_keepout(report, layout, masters)
     check_pins(report, layout, keepout, settings)
     check_macros(report, layout, masters)
-    check_scan(report, layout, masters, settings)
+    check_scan(report, layout, masters, settings, used)
     check_layers(report, layout, settings)
     print("%d checks failed" % report.failed if report.failed else "floorplan and scan checks pass")
     return 1 if report.failed else 0
