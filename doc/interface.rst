@@ -225,6 +225,31 @@ Backpressure
 promised, after which the input FIFO fills and ``s_axis_tready`` falls. No
 pixel is lost or repeated.
 
+Clipped pixels
+~~~~~~~~~~~~~~
+
+From release 1.5 the value 4,095 in bits 11:0 of ``m_axis_tdata`` marks a
+clipped input. An output pixel is 4,095 exactly when the input pixel at its
+position was 4,095, at every ``STRENGTH``, and every other output pixel is
+at most 4,094. Where the filter gives 4,095 for a pixel that was not
+clipped, the output is 4,094. A clipped pixel still counts as a neighbour of
+the pixels around it, and every other output is that of release 1.4.
+
+===========  =====================  ==============================================
+Release      Input pixel at (x, y)  Output pixel at (x, y)
+===========  =====================  ==============================================
+1.0 to 1.4   any                    the filter result, up to 4,095
+1.5          4,095                  4,095
+1.5          0 to 4,094             the filter result, or 4,094 where it is 4,095
+===========  =====================  ==============================================
+
+The input pixel at a position is the one stored there, so a copy that
+completes a short line or an early-ended frame (see Malformed input) counts
+as clipped when the pixel copied was 4,095. At ``STRENGTH`` = 0 the output
+equals the input, which keeps the rule. Latency, throughput, framing,
+backpressure, the ring and the resets are those of release 1.4. The
+specification gives the arithmetic in section Clipped highlights.
+
 Resets
 ------
 

@@ -204,6 +204,32 @@ The output is the quotient rounded half up and clamped to 12 bits::
 This equals ``(floor(2 * num / den) + 1) >> 1``, so a divider that resolves
 the 13-bit quotient ``floor(2 * num / den)`` gives the result exactly.
 
+Clipped highlights
+~~~~~~~~~~~~~~~~~~
+
+The sensor marks a clipped pixel with 4,095, and tone mapping takes that
+value as its saturation mark. From release 1.5 an output of 4,095 therefore
+means exactly that the input pixel at that position was 4,095, at every
+``STRENGTH``. The result of the Normalization section is replaced by::
+
+  out' = 4095                 when P(x, y) = 4095
+  out' = min(out, 4094)       otherwise
+
+==========  ================================================================
+Release     Output where the input pixel or the filter result is 4,095
+==========  ================================================================
+1.0 to 1.4  the filter result ``out``, so a clipped pixel among darker
+            neighbours falls below 4,095, and a pixel of 4,092 to 4,094 in a
+            clipped area can round up to it
+1.5         ``out'``
+==========  ================================================================
+
+Every other result is release 1.4's, and a clipped pixel still enters the
+sums of its neighbours as any other pixel. At ``STRENGTH = 0`` the
+pass-through already gives ``out = P(x, y)``, so the rule changes nothing
+there. The rule is fixed, since a switch would need a ring field and so a
+change of the base layers.
+
 Window size
 ~~~~~~~~~~~
 
@@ -1346,3 +1372,56 @@ N7         last digit, (q + 1) >> 1 and the clamp to 4,095
 Stages A1 and A2 are ``skd_accumulate`` and stages N1 to N7 are
 ``skd_normalize``. Because num is a weighted mean of pixels, num >> 13 is
 below den and the quotient fits 14 bits.
+
+Clipped highlight flag
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is made in metal on release 1.4's routed layout (section
+Metal-only changes), and its RTL is the main line's with
+``eco/highlight.patch`` applied. The RTL is written as the structure that the
+changed netlist holds, so that equivalence pairs each flag register with its
+RTL register.
+
+================================  ==================  ====================================
+Signal                            Module              Function
+================================  ==================  ====================================
+``centre_clipped``                ``skd_accumulate``  12-input AND of the centre register
+                                                      ``centre_1`` (stage A1)
+``clipped[1]`` to ``clipped[8]``  ``skd_top``         the flag, a shift register of eight
+                                                      flip-flops on ``clk`` without
+                                                      enable or reset
+``marked_pixel``                  ``skd_top``         the result after the force and the
+                                                      clamp, into the output FIFO
+================================  ==================  ====================================
+
+``clipped[1]`` takes ``centre_clipped`` and each further stage takes the one
+before it. The flag registers share the ungated clock net of the valid bits
+of ``skd_normalize``, so the hops see no skew between gated branches and
+only one clock net gains sinks. A spare flip-flop drives only QN, so each
+hop takes one spare inverter, which keeps every flag register in true
+polarity and adds hold delay.
+
+From stage A1 to stage N7 the pipeline advances in every cycle. The valid
+bits shift unconditionally and the data registers load on them, so a centre
+loaded at edge t reaches the result register at edge t + 8, whatever the
+gaps between inputs.
+
+==========  ================================  ================================
+Edge        Data register                     Flag register
+==========  ================================  ================================
+t           ``centre_1`` (A1)
+t+1         num and den (A2)                  ``clipped[1]``
+t+2 to t+7  quotient digits (N1 to N6)        ``clipped[2]`` to ``clipped[7]``
+t+8         ``out_pixel`` of ``u_normalize``  ``clipped[8]``
+==========  ================================  ================================
+
+``clipped[8]`` thus sits beside the result register's output in the cycle in
+which the normalize valid bit writes the result into the output FIFO. A core
+reset clears only the valid bits, and a result that is written after it has
+passed the whole pipeline, together with its flag. The flag has no reset,
+like the data registers beside it, since only a valid result reads it.
+
+The force and the clamp act after the result register, on the result's way
+into the output FIFO (``in_pixel`` of ``u_axis_out``). ``clipped[8]`` forces
+4,095, and otherwise bit 0 is cleared when bits 11 to 1 are all set. The
+latency, the throughput and the FIFO's credits are those of release 1.4.
