@@ -52,13 +52,13 @@ SIGNOFF_LAYOUT ?= $(ECO_RESULTS)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/skd/report.json
 SPEED_REPORT ?= $(BUILD)/signoff/skd_1500/report.json
 
-# The hand-off views are those of the layout that sign-off judges, at both
-# points.
-VIEWS_LAYOUT ?= $(SIGNOFF_LAYOUT)
-VIEWS_REPORT ?= $(SIGNOFF_REPORT)
-VIEWS_SPEED_REPORT ?= $(SPEED_REPORT)
-VIEWS_BENCH_FILES ?= $(BENCH_FILES)
-VIEWS_BENCH_DEFINES ?=
+# The hand-off views are those of release 1.5, the highlight change on the
+# base layout, at both points, with the copy's bench for the power runs.
+VIEWS_LAYOUT ?= $(HIGHLIGHT_RESULTS)
+VIEWS_REPORT ?= $(BUILD)/signoff/skd_highlight/report.json
+VIEWS_SPEED_REPORT ?= $(BUILD)/signoff/skd_highlight_1500/report.json
+VIEWS_BENCH_FILES ?= $(HIGHLIGHT_BENCH_FILES)
+VIEWS_BENCH_DEFINES ?= CASE_FOLDER=\"$(HIGHLIGHT_CASES)\"
 
 # The constraints count port budgets from the mean clock arrival with the
 # helper that sign-off installs beside its command.
@@ -84,8 +84,8 @@ endif
 include scripts/scripts.mk
 include tools/checks.mk
 include scripts/pin_table.mk
-include flow/views.mk
 include eco/highlight.mk
+include flow/views.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -132,29 +132,40 @@ checks: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(MAKE) check-spares LAYOUT_DEF=$(FINAL_DEF)
 
 # trial of the metal-only ECO stage
-# The trial's layout is signed off at both points against the base layout,
-# and its own checks read the chain report that the stage rewrote.
+# Release 1.4's trial stays buildable: make trial-signoff builds it on the
+# base layout, signs it off at both points and runs its own checks, which
+# read the chain report that the stage rewrote.
 TRIAL_CONFIG := signoff/skd_trial.toml
 TRIAL_SPEED_CONFIG := signoff/skd_trial_1500.toml
 TRIAL_CHECKS = $(MAKE) SIGNOFF_LAYOUT=$(METAL_ECO_RESULTS) CHECK_DIR=$(BUILD)/checks/trial \
   CHAIN_REPORT=$(METAL_ECO_REPORTS)/3_scan_chains.rpt USED_SPARES=$(METAL_ECO_REPORTS)/spares_used.txt
 
-.PHONY: trial-checks
+.PHONY: trial-checks trial-signoff
 
 trial-checks: $(METAL_ECO_RESULTS)/6_final.v
 	$(TRIAL_CHECKS) check-cells scan-flush check-arrivals
 
-# Sign-off judges the base layout at both points, one run at a time, then
-# its own checks run; then the trial ECO is built on it, signed off at both
-# points and checked.
-signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
-	$(SIGNOFF) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
-	$(SIGNOFF_SPEED) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+trial-signoff:
 	$(MAKE) metal-eco
 	signoff run $(TRIAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(TRIAL_SPEED_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) trial-checks
+
+# Sign-off judges the base layout at both points, one run at a time, then
+# its own checks run; then release 1.5's highlight change is built on it,
+# signed off at both points and checked with the copy's bench and cases.
+# The trial of release 1.4 is left out (make trial-signoff).
+HIGHLIGHT_CONFIG := signoff/skd_highlight.toml
+HIGHLIGHT_SPEED_CONFIG := signoff/skd_highlight_1500.toml
+
+signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
+	$(SIGNOFF) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_SPEED) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
+	$(MAKE) checks
+	$(MAKE) highlight-copy highlight-synth highlight-eco
+	signoff run $(HIGHLIGHT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(HIGHLIGHT_SPEED_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) highlight-checks
 
 # the speed grade's design description, generated from design.json
 design-points:
@@ -184,6 +195,8 @@ ci:
 	$(MAKE) check-design-points
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(SIGNOFF_SPEED) --only lock,design,bench --out $(BUILD)/signoff/skd_1500_ci
+	$(MAKE) highlight-copy
+	signoff run $(HIGHLIGHT_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/skd_highlight_ci
 	$(MAKE) unit
 	$(MAKE) synth
 	$(MAKE) route check-route

@@ -91,3 +91,10 @@ HIGHLIGHT_CHECKS = $(MAKE) SIGNOFF_LAYOUT=$(HIGHLIGHT_RESULTS) CHECK_DIR=$(BUILD
 highlight-checks: $(HIGHLIGHT_DESIGN)
 	$(HIGHLIGHT_CHECKS) own-checks
 	$(HIGHLIGHT_CHECKS) check-floorplan check-spares LAYOUT_DEF=$(HIGHLIGHT_RESULTS)/6_final.def
+
+# the spares that the change used and those left
+runs/highlight_eco.png: $(HIGHLIGHT_RESULTS)/6_final.def $(call content,flow/picture_highlight.tcl)
+	mkdir -p $(HIGHLIGHT_REPORTS)
+	PICTURE_LEFS="$(FLOW_LEFS)" DEF_FILE=$< USED_SPARES=$(HIGHLIGHT_REPORTS)/spares_used.txt PICTURE_AREA="150 5 275 135" \
+	  IMAGE_FILE=$(abspath $(HIGHLIGHT_REPORTS)/highlight_eco.png) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_highlight.tcl
+	convert $(HIGHLIGHT_REPORTS)/highlight_eco.png -resize 800x -colors 32 $@
