@@ -461,3 +461,108 @@ findings are numbered 29 to 33.
        hold at FF, clock slew, arrivals and equivalence with the unchanged
        RTL:
        16 chains flushed, 96.3% gated, hold +11.4 ps, clock slew 40.2 ps, arrivals within 3.7 ps, equivalence proved by sign-off (the run record "Metal-only ECO trial").
+
+Release 1.5 review
+------------------
+
+The plan of release 1.5, the rule for clipped highlights made in metal only
+on release 1.4's base, was read once with the requirements and the released
+implementation of release 1.4, for cases in which the change cannot be
+verified, misses a timing goal, or leaves the rule inexact. Its findings are
+numbered 34 to 38. The fixes are given as built. They differ from the plan
+in one point: the force and the clamp act after the result register, on the
+result's way into the output FIFO, so the flag has eight flip-flops, and
+the first ORs of the detect stand beside the centre register. The
+specification, section Metal-only changes, gives the slack that decided
+this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The locked bench knows only its own twelve test names, so
+       ``+test=highlight`` ends as an unknown test, and the bench may have
+       at most twelve runs and has twelve. Input gaps, random TREADY and
+       the core reset belong to runs whose stimulus is locked. The
+       workload's 49 clipped centres also change 29 of its expected
+       outputs, so the own power runs on the ECO layout would fail against
+       the main line's cases.
+     - high
+     - The patch changes the copy's bench as well. Its ``highlight``
+       branch, with its own case file, input gaps, random TREADY and a core
+       reset in mid-frame, takes the place of the second ``gaps`` run and
+       keeps its checks. Sign-off of ``skd_highlight`` and
+       ``skd_highlight_1500`` and ``make highlight-checks`` read the copy's
+       bench and cases.
+     - The ``highlight`` run on the copy's RTL (CI) and on the ECO netlists
+       at both points (sign-off's bench check). The own power runs on the
+       ECO layout passed with the copy's cases: full load 32.952 pJ a cycle
+       at 740.7 ps and 32.551 pJ at 666.6 ps.
+   * - 35
+     - Seven flags on seven gated clocks make QN-to-D hops between gated
+       branches, which the tree balances only coarsely, and add a sink 30
+       to 50 um away to each gate's net. The trial's one such sink cost its
+       neighbours 8 ps of hold, and the base holds +11.4 ps against a goal
+       of +6 ps. The stage timed only the registers whose clock pin is on
+       the touched net, not those below its buffers.
+     - high
+     - From the centre register to the result register the pipeline shifts
+       in every cycle and never stalls, so the flag is a plain shift
+       register without enable on ``clknet_leaf_89_clk``, the ungated leaf
+       of ``u_normalize``'s valid bits, and the RTL copy is written the
+       same way. Its eight flip-flops are those of one register cluster.
+       Where a clock net gains a sink, the stage times every register below
+       it, through buffers, inverters and clock gates.
+     - The stage's timing at both points: the leaf gained eight sinks and
+       the 23 registers below it were timed, the least touched hold is
+       +16.8 ps at FF and the block's worst hold stays +11.6 ps. Sign-off's
+       hold at FF in both configurations.
+   * - 36
+     - Sign-off draws 50 one-bit mutants from about 2,800 lines of
+       expression text. A flag one stage early or late is no such mutant,
+       and the base's score sits at its bar.
+     - medium
+     - Six faults of the change are ``[[fault]]`` entries of both
+       configurations, each a patch on the copy's RTL that the bench must
+       fail: the flag stuck at 0 and at 1, one stage early and one stage
+       late, a detect of 4,094, and no clamp of an unflagged 4,095.
+     - Sign-off's fault check on ``skd_highlight`` and
+       ``skd_highlight_1500``.
+   * - 37
+     - A flat 4,095 area with a centre of 4,094 or 4,093 gives 4,095 in the
+       model at the default configuration (2 num / den = 8,189.56), so tone
+       mapping would still read a false saturation mark, and the planned
+       case with a 4,094 centre tests exactly that.
+     - medium
+     - The rule is exact: an output is 4,095 if and only if the input was
+       4,095. Every unflagged result is clamped to 4,094 at the point of
+       the force, bit 0 cleared when bits 11 to 1 are all set, by three
+       OR4, a NOR3 and a NOR2 on the result register's QN nets.
+     - The ``highlight`` case's pixels of 4,092 to 4,094 inside clipped
+       areas, the fault without the clamp, and the copy's model test of
+       such pixels, where release 1.4 gave 4,095 for 5, 5, 3 and 0 of six
+       at ``STRENGTH`` 1, 2, 16 and 63. ``make highlight-beats`` explains
+       every one of the 435 changed expected beats (of 80,864) by the rule.
+   * - 38
+     - Spare flip-flops have only an inverted output, so a direct QN-to-D
+       chain stores the flag inverted in every other register, while
+       synthesis keeps register polarity so that sign-off pairs registers
+       with the RTL. The trial's clone, without reset, already left the
+       project's own equivalence job undecided.
+     - medium
+     - Each of the first seven hops takes a spare inverter, and the RTL
+       copy is written as the same shift register. The eighth flip-flop's
+       QN is the inverted flag, which the force takes, and one more
+       inverter gives the true flag. Sign-off's equivalence was tried first
+       on a one-flag development patch.
+     - Sign-off's equiv check, run alone: PASS, 6 of 6, on the one-flag
+       patch (45 s) and on the whole change (53 s), and its rtl check
+       PASS, 7 of 7. The project's own equivalence job on the ECO netlist
+       against the copy's RTL ended INCONCLUSIVE, with 438 registers
+       without a partner, clock gates among them, and stands as a miss.

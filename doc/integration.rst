@@ -13,8 +13,99 @@ These notes give what the SoC needs to place, connect, constrain and test the
 macro, as the macro was closed. Sign-off figures below are those of release
 1.0, recorded in the run record "Fourth whole sign-off run", and release 1.1
 keeps them within the rounding given, except where the next sections say
-otherwise. Releases 1.2, 1.3 and 1.4 are new layouts, and what changes for
-the SoC at each drop is given first, the latest release first.
+otherwise. Releases 1.2, 1.3 and 1.4 are new layouts, and release 1.5 is a
+change in metal only on release 1.4's layout. What changes for the SoC at
+each drop is given first, the latest release first.
+
+Release 1.5
+-----------
+
+Release 1.5 changes one function. An output pixel is 4,095 exactly when the
+input pixel at its position was 4,095, the sensor's clipped level, at every
+``STRENGTH``, and every other output pixel is at most 4,094. Where release
+1.4 gave 4,095 for an unclipped pixel, release 1.5 gives 4,094, and where it
+gave a clipped pixel less than 4,095, release 1.5 gives 4,095. Tone mapping
+can therefore read 4,095 in bits 11:0 of ``m_axis_tdata`` as its saturation
+mark. A clipped pixel still counts as a neighbour of the pixels around it,
+and every other output is release 1.4's. The interface specification gives
+the rule in section Clipped pixels. Latency, throughput, framing,
+backpressure, status, the ring and the behaviour of both resets are
+unchanged.
+
+The change is made in metal only on release 1.4's routed layout, with 49 of
+its spare cells (the specification, section Metal-only changes). No cell was
+added, removed, moved or resized. For the SoC:
+
+* **Masks.** Only the signal wiring on M2 to M7 and the vias V1 to V6
+  changed. M1, M8, M9, V7 and V8 and every base layer (wells, threshold
+  implants, active, gate and contacts) are release 1.4's, with the same
+  cells in the same places, fill and taps included, so the SoC can reuse
+  release 1.4's base masks. Sign-off's frozen check found all nine of its
+  items unchanged against release 1.4's layout. The stage rerouted 117 nets
+  and no other net:
+
+  ======  ============  =========  =====
+  Layer   Wire change   Cut layer  Vias
+  ======  ============  =========  =====
+  M1      0             V1         +41
+  M2      +117.4 um     V2         +141
+  M3      +217.0 um     V3         +179
+  M4      +270.8 um     V4         +138
+  M5      +267.9 um     V5         +84
+  M6      +231.8 um     V6         +79
+  M7      +349.7 um     V7         0
+  M8, M9  0             V8         0
+  ======  ============  =========  =====
+* **Abstract and pins.** The LEF is release 1.4's. Ports, pins, pin shapes,
+  pin order, outline and keep-out are unchanged.
+* **Views.** ``make views`` writes the netlist, the parasitics and the
+  timing models again from the ECO layout, at both points. The constraints
+  are release 1.4's files.
+* **Spare cells.** The change uses 49 spares and leaves 1,628. Six OR and
+  NOR gates detect a clipped centre, the eight flip-flops of register
+  cluster R11 with ten inverters and buffers carry the flag, and 25 gates
+  and inverters force and clamp the result on its way into the output
+  FIFO. They come from logic clusters L24, L32, L33, L43, L46, L55, L56,
+  L61, L63, L72, L73, L74, L85 and L87, and R11 has no free flip-flop
+  left. The clusters stay where they were, so every register of the design
+  still lies within 14.86 um of a logic cluster and 38.76 um of a register
+  cluster. The stage's report lists the spares used.
+* **Where a later change fits.** The result's paths from
+  ``u_normalize.out_pixel`` into the output FIFO now pass a force gate.
+  By the stage's timer the worst of them, from the eighth flag flip-flop,
+  keeps +75.4 ps of setup at 666.6 ps, and the block's worst setup and
+  hold moved by 0.2 ps at most (the specification, section Metal-only
+  changes).
+* **Cells and clock.** The layout holds the same 72,714 cells, of which 49
+  former spares now serve the design. Of 14,270 clocked flip-flops 13,740
+  (96.3%) are behind a clock gate, the eight flag flip-flops among the
+  ungated ones, and 25.8% of cells are SLVT. The ungated leaf net
+  ``clknet_leaf_89_clk`` gains the eight flag flip-flops. The mean arrival
+  at the registers lies +2.9, +1.3 and +0.6 ps from release 1.1's for
+  ``clk`` and +2.6, +3.3 and +3.7 ps for ``ring_clk`` at SS, TT and FF
+  (the project's own check, band 5 ps).
+* **Scan.** The 16 chains hold 14,254 flip-flops. Chain 13 takes the eight
+  flag flip-flops and has 949, and its length stays odd, so it still
+  inverts. The other chains keep release 1.4's lengths and order, and
+  patterns for chain 13 must be made again.
+* **Power** from the project's own power run, standard cells at TT, with
+  release 1.5's bench and cases:
+
+  ============  =====================  =====================
+  Run           740.7 ps               666.6 ps
+  ============  =====================  =====================
+  full load     44.488 mW, 32.952 pJ   48.831 mW, 32.551 pJ
+  quarter load  16.017 mW, 11.864 pJ,  11.786 pJ, 36.2%
+                36.0%
+  idle          3.004 mW, 2.225 pJ,    2.207 pJ, 6.8%
+                6.8%
+  ============  =====================  =====================
+
+  The percentages are of full load at the same point.
+* **Release 1.4.** The main line's RTL, bench, cases and constraints are
+  release 1.4's, and the change stands apart in ``eco/``. ``make`` therefore
+  still builds release 1.4's base layout, and ``make trial-signoff`` builds
+  and signs off release 1.4's trial metal-only ECO on it.
 
 Release 1.4
 -----------
@@ -684,7 +775,7 @@ The flip-flops are stitched into 16 chains after placement. Chains 0 to 14
 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers, so no
 chain crosses a clock. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. The flip-flops of the reset synchronizers and, from
-release 1.4 on, the spare flip-flops are not on a chain. ``scan_en`` reaches
+release 1.4 on, the unused spare flip-flops are not on a chain. ``scan_en`` reaches
 every scan flip-flop and every clock gate's test enable of the design
 through its own buffer tree. While ``scan_en`` is high the SRAM clocks
 stay gated off.

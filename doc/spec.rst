@@ -1076,8 +1076,9 @@ A patch has one statement a line, and ``#`` starts a comment.
 A ``gate`` or ``register`` statement may add ``spare INSTANCE`` to name the
 spare, or ``skip N`` to pass over the N nearest clusters that have a free
 spare of the kind. Every new cell needs an ``output`` statement whose net
-does not exist yet, and loads move only onto such new nets. A register needs
-``data``, ``clock`` and ``scan_enable``.
+does not exist yet. Loads move onto such a new net, or back onto an existing
+one, as a scan stitch must when the other loads of a register's output move
+to a new net. A register needs ``data``, ``clock`` and ``scan_enable``.
 
 A spare flip-flop has neither an enable nor a reset pin, and its only output
 is QN. An enable is built in front of D from further spares, as an AOI22
@@ -1123,17 +1124,20 @@ Timing and refusal
 
 The touched paths are those through the drivers of the nets that gain or
 lose a pin, the pins that move, the stitch, the D and QN pins of every
-register on a clock net that gains a pin, and every pin of the spares used.
-Each is timed before and after the edit, with parasitics extracted by the
-flow's rules, at five checks: setup at SS and hold at FF in the functional
-mode at 740.7 ps and at 666.6 ps, and hold at FF in shift. The spares are
-already placed, so the timing is that of their real places and routed
-wires. The stage times the inputs of a gate that carry one signal as
-switching one at a time, as sign-off's timer does, and extracts the wires
+register below a clock net that gains a pin, and every pin of the spares
+used. The registers below a clock net are found through its buffers,
+inverters and clock gates, because a new sink loads the buffer that drives
+the net and so moves the arrival at every register that the buffer reaches.
+Each touched path is timed before and after the edit, with parasitics
+extracted by the flow's rules, at five checks: setup at SS and hold at FF in
+the functional mode at 740.7 ps and at 666.6 ps, and hold at FF in shift.
+The spares are already placed, so the timing is that of their real places
+and routed wires. The stage times the inputs of a gate that carry one signal
+as switching one at a time, as sign-off's timer does, and extracts the wires
 before it reads the constraints, whose port budgets take their reference
-register from the wired design. On the release layout it then read the
-worst register path at 666.6 ps 1.4 ps below sign-off, the difference of
-the flow's extraction rules, and never above it on the paths compared.
+register from the wired design. On the release layout it then read the worst
+register path at 666.6 ps 1.4 ps below sign-off, the difference of the
+flow's extraction rules, and never above it on the paths compared.
 
 The stage refuses the patch when a touched path has less than +6 ps in any
 of the five checks, because a metal-only change cannot resize or move a cell
@@ -1220,6 +1224,115 @@ all                    30,304     19           1,020        +24.8 ps     +98.9 p
 Every endpoint has at least 50 ps at 740.7 ps. The endpoints are those of
 registers and SRAM pins, each with its worst path (``scripts/slack_by_unit.py``
 on sign-off's timing tables of the functional mode at SS).
+
+Release 1.5 on spares
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 (section Clipped highlight flag) is made by the stage on release
+1.4's routed layout. Its patch description, ``eco/highlight.eco``, names
+nets and repair cells of the base netlist, so it is generated from that
+netlist by ``scripts/highlight_eco.py`` (``make highlight-description``),
+and ``make check-highlight-description`` fails when the committed
+description differs from the one that the netlist gives. ``make highlight-eco`` runs the stage with
+it.
+
+The force and the clamp could act on the D pins of the result register
+``u_normalize.out_pixel`` or after its output. Sign-off of the base at
+666.6 ps gives those D pins +39.2 ps of setup on bit 0, +54.9 ps on bit 11
+and +55.6 to +89.0 ps on the others, while the paths from the register's QN
+to the entries of the output FIFO (``u_axis_out.g_entry[*].entry[*]``) have
++201.9 ps or more. On the D side every bit would take a gate, and bit 0
+would also take the two-level detect of bits 11 to 1 all set, on the path
+with 39 ps. Both therefore act after the result register, and the flag has
+an eighth flip-flop so that ``clipped[8]`` is aligned with the register's
+output.
+
+In the base netlist each result bit's QN drives one to five inverters that
+repair placed, and these drive the 80 FIFO entries. The change moves the
+inputs of those inverters from QN onto a new net that is QN AND the inverted
+flag, so a set flag makes every bit enter the FIFO as 1. The net of bit 0
+carries the clamp as well. The centre register ``centre_1`` also drives QN
+only, so the 12-input AND of its bits is the NOR of its 12 QN nets. The 49
+spares fall into these parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Part
+     - Spares (cluster)
+     - Function
+   * - detect
+     - OR3 (L32), OR3 (L24), OR2 (L24), OR4 (L33), OR3 (L43), NOR2 (L33)
+     - the first four take the QN nets of bits 0 to 2, 9 to 11, 7 and 8,
+       and 3 to 6. The OR3 of L43 takes the first three, and the NOR2 of
+       it and the OR4 gives ``centre_clipped``.
+   * - flag
+     - the eight flip-flops of R11, seven inverters (two each in L61, L63
+       and L55, one in L72)
+     - ``clipped[1]`` to ``clipped[8]``, with an inverter after each of the
+       first seven
+   * - flag drivers
+     - BUFx4 (L56), BUFx4 (L74), inverter (L85)
+     - the buffers repeat the eighth flip-flop's QN, the inverted flag, to
+       the force gates of the southern and the northern bits. The inverter
+       gives the true flag.
+   * - force, bits 1 to 11
+     - AND2 for bits 1, 3 and 4 (L73, L56, L46), NAND2 and inverter for
+       bits 2, 5, 7, 8 and 9 (L73, L74, L56, L87, L85), NAND3 with two
+       inputs joined and inverter for bits 10 and 11 (L56, L73), inverter
+       and NOR2 with the true flag for bit 6 (L74)
+     - QN AND the inverted flag
+   * - clamp and force, bit 0
+     - OR4 (L56), OR4 (L73), OR4 (L46), NOR3 (L56), NOR2 (L56), NOR2 (L73)
+     - the OR4s take QN of bits 11 to 8, 7 to 4, and 3, 2 and 1 (bit 1 on
+       two inputs), and their NOR3 is set when bits 11 to 1 are all set.
+       The NOR2 of bit 0's QN and the NOR3 gives bit 0 after the clamp, and
+       the NOR2 of that and the true flag is bit 0's new QN.
+
+A logic cluster holds one NAND2, and one AND2 and one NAND3 only in mix A.
+Each force gate is therefore built from what the cluster nearest its
+inverters still has free: a NAND2 and an inverter, a NAND3 with two inputs
+joined and an inverter, or in a cluster of mix B an inverter of QN and a
+NOR2 with the true flag. The first ORs of the detect stand in clusters
+beside ``centre_1``, whose worst QN path had +49.4 ps at 666.6 ps.
+
+The eight flag flip-flops are those of register cluster R11, at (232.7,
+81.4) um. They are clocked from ``clknet_leaf_89_clk``, the ungated leaf of
+``u_normalize.valid[3]`` to ``valid[7]``, which gains eight sinks, so the
+stage times the 23 registers below it (15 before the change). Each flag
+flip-flop joins its chain after a register of the same leaf and takes that
+register's scan enable, so no stitch crosses between leaves:
+
+==============  ======================================
+Flip-flops      Chain place after
+==============  ======================================
+flags 1 to 5    ``u_normalize.valid[3]`` to ``[7]``
+flags 6 to 8    ``u_axis_out.fifo_count[0]`` to ``[2]``
+==============  ======================================
+
+All eight are on chain 13, which grows from 941 to 949 flip-flops. Its
+length stays odd, so it still inverts.
+
+In the base, 11 of the 12 result registers pass the chain on to the next
+through two of the inverters on their QN. Once the first of these takes the
+forced net, the next register's SI would see the force, and the stage's
+trace of the chains stops there. The patch therefore moves each such SI back
+onto QN itself, which has the polarity of the two inverters, and the second
+inverter of the stitch is left without a load.
+
+The stage accepted the patch at both points. Every touched path keeps at
+least +28.4 ps of setup at 666.6 ps and +102.5 ps at 740.7 ps, both on the
+QN of ``centre_1[0]`` into the detect (+49.4 and +123.5 ps before). The
+flag's branch from the eighth flip-flop through the force gates into the
+FIFO keeps +75.4 ps at 666.6 ps. The least hold slack of a touched path at
+FF is +16.8 ps, on the stitch from the fourth flag flip-flop to the next
+register of its chain. The block's worst setup is +96.2 ps at 740.7 ps and
++22.1 ps at 666.6 ps (+96.0 and +21.9 ps before), and its worst hold stays
++11.6 ps. These are the stage's figures, with the flow's extraction rules.
+The stage routed 117 nets again and no other net's wires changed. The router
+left no violation and no antenna violation on a touched net.
+``runs/highlight_eco.png`` shows the spares used and those left.
 
 Power grid
 ----------
@@ -1398,8 +1511,10 @@ Signal                            Module              Function
 before it. The flag registers share the ungated clock net of the valid bits
 of ``skd_normalize``, so the hops see no skew between gated branches and
 only one clock net gains sinks. A spare flip-flop drives only QN, so each
-hop takes one spare inverter, which keeps every flag register in true
-polarity and adds hold delay.
+of the first seven hops takes one spare inverter, which keeps the next flag
+register in true polarity and adds hold delay. The eighth flip-flop's QN is
+the inverted flag, which the force takes as it is, and one more inverter
+gives the true flag.
 
 From stage A1 to stage N7 the pipeline advances in every cycle. The valid
 bits shift unconditionally and the data registers load on them, so a centre

@@ -233,7 +233,9 @@ eps before the shift                   J11 = 2^15, 2^20, 2^30 with eps = 4,096 g
                                        value (finding 2)
 edge contrast                          a_n rises with contrast to the clamp
 centre weight                          the centre of an impulse gives 78 for 100 and
-                                       3,204 for 4,095 at s = 63/16
+                                       3,204 for 4,095 at s = 63/16 (for 4,094 in
+                                       release 1.5's copy, where a clipped centre
+                                       leaves as 4,095)
 q saturation                           a = 11, b = -15, c = 20 give q(3, 2) = -1,
                                        saturated to 0 and weight 32,768
 strength 0                             a 7 x 7 box filter rounded half up
@@ -872,3 +874,209 @@ expansions, the ``nearest`` scan enable, named spares and inverter pairs
 were run only on development patches, whose mapping, routing and timing
 were seen but whose function was not simulated, so they are not covered by
 a test.
+
+Release 1.5
+-----------
+
+Release 1.5 makes an output of 4,095 mean exactly that the input pixel was
+4,095 (the specification, section Clipped highlights). Its RTL, model,
+bench changes and cases are a patch, ``eco/highlight.patch``, which ``make
+highlight-copy`` applies to a copy of the main line's sources in
+``build/highlight``, together with the copy's design description for each
+sign-off point. The main line's bench and cases stay locked, so release
+1.4 rebuilds and signs off as before. CI runs sign-off's lock, design and
+bench checks on the copy, and the sign-off configurations ``skd_highlight``
+and ``skd_highlight_1500`` and the own checks of the ECO layout read the
+copy's bench and cases.
+
+The highlight run
+~~~~~~~~~~~~~~~~~
+
+The copy's bench has twelve runs, as the locked one does. A run
+``highlight`` takes the place of the second ``gaps`` run (seed 2), and
+``gaps`` with seed 1 stays. The new run reads its own case and keeps the
+check of ``gaps`` that backpressure must reach ``s_axis_tready``. Its
+frames are written from the rule and hold:
+
+- a flat clipped area, a clipped edge against a dark area and an isolated
+  4,095,
+- single pixels of 4,092 to 4,094 inside a clipped area, which release 1.4
+  could round up to 4,095,
+- clipped pixels in the first and last column and row of a frame and at the
+  first pixel after the start of frame,
+- frames at ``STRENGTH`` 0, 1 and 63.
+
+These frames are sent with random input gaps and random TREADY. A core
+reset then cuts a frame while a clipped pixel is in flight between the
+centre register and the output, and the bench fails if none is. The next
+frame is offered in the first cycle after the reset, and its first pixel is
+clipped. Every output beat is compared with the copy's model, as in every
+other run.
+
+Faults
+~~~~~~
+
+Sign-off draws its mutants from expression text and would seldom hit the
+new lines, so both configurations declare the change's own faults as
+``[[fault]]`` entries. Each is a patch on the copy's RTL, and each must make
+the bench fail.
+
+=============================  ==================================================
+Fault                          Change to the copy's RTL
+=============================  ==================================================
+flag stuck at 0                no result is forced to 4,095
+flag stuck at 1                every result is forced to 4,095
+flag one stage early           seven flag flip-flops, so the flag meets the result
+                               of the centre before its own
+flag one stage late            nine flag flip-flops, so the flag meets the result
+                               of the centre after its own
+detect of 4,094                the flag is set for a centre of 4,094 instead of
+                               4,095
+unflagged 4,095 kept           no clamp, so an unclipped result of 4,095 leaves
+                               as 4,095
+=============================  ==================================================
+
+Model tests
+~~~~~~~~~~~
+
+The copy's model applies the rule in both the step-by-step arithmetic and
+the numpy path, and each new test holds the two equal. The tests run as the
+main line's do, from the copy's ``model`` folder. The centre weight test
+changes as given in the table of section Model tests, and four tests are
+added.
+
+=====================================  ===============================================
+Test                                   Checked result
+=====================================  ===============================================
+clipped centre leaves at full scale    an isolated 4,095 and a clipped edge against a
+                                       flat 600 at ``STRENGTH`` 1, 4, 16 and 63: release
+                                       1.4 gave less than 4,095 there, and the model
+                                       gives 4,095 at every clipped pixel and release
+                                       1.4's result elsewhere. A 4,095 impulse at
+                                       s = 63/16 leaves as 4,095.
+unclipped centre stays below full      pixels of 4,092 to 4,094 in a flat clipped area,
+scale                                  two of them in the frame's corners: release 1.4
+                                       gave 4,095 for 5, 5, 3 and 0 of the six at
+                                       ``STRENGTH`` 1, 2, 16 and 63, and the model gives
+                                       each the smaller of release 1.4's result and
+                                       4,094
+rule keeps every other result          textured, nearly clipped and random frames at
+                                       five strengths: 4,095 where the input is 4,095,
+                                       and the smaller of release 1.4's result and 4,094
+                                       elsewhere
+strength 0 passes highlights through   at ``STRENGTH`` 0 the output equals the input,
+                                       clipped and near-clipped pixels included
+=====================================  ===============================================
+
+Changed expected outputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copy's generator writes every case again from the patched model. The
+input beats and frame records stay as they were, and only expected output
+pixels change. ``make highlight-beats`` (``scripts/highlight_beats.py``)
+runs the main line's generator with the filter replaced by the pixel
+itself, which pairs each expected output with its centre input exactly as
+the cases place it, malformed, cut and reset frames included. It fails
+unless the beat and frame files of both folders are equal, every changed
+output equals 4,095 where the centre is 4,095 and the smaller of the main
+line's output and 4,094 elsewhere, with TUSER and TLAST unchanged, and no
+output that the rule changes was left as it was. It found every change
+explained by the rule:
+
+==============  ==============
+Case            Changed beats
+==============  ==============
+``arith``       290
+``sizes``       68
+``workload``    29
+``reset_core``  21
+``gaps``        12
+``reset_ring``  7
+``malformed``   5
+``config``      3
+``bypass``      0
+all             435 of 80,864
+==============  ==============
+
+The ``workload`` change is why the own power runs of the ECO layout must
+use the copy's cases.
+
+Checks of the ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make highlight-checks`` runs the own checks of section Release 1.3 and
+the floorplan and spare checks on the ECO layout. It gives them the copy's
+RTL, bench and cases, the chain report that the stage rewrote and the list
+of spares that the stage used, so the used spares count as the design's
+cells. The stage's own timing is given in the specification, section
+Metal-only changes. ``make check-highlight-description`` compares the
+committed patch description with the one that the base netlist gives, and
+``make check-highlight-description-fails`` must fail a copy in which bit 5
+leaves one of its inverters (``rebuffer479``) on the unforced QN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - Bar
+     - Result
+   * - ``check-cells``
+     - SLVT at most 35% of cells, at least 90% of clocked flip-flops
+       behind a gate, the flag flip-flops counted as ungated
+     - 25.8% of 72,714 cells, 13,740 of 14,270 (96.3%), 49 spares taken
+       into the design
+   * - ``scan-flush``
+     - with the rewritten chain report, each of the 16 chains delivers its
+       pattern after exactly its length
+     - chain 13 at 949, 0 of 128 bits wrong on every chain
+   * - ``reset-state``
+     - no control output unknown after reset, on the copy's RTL and the
+       ECO netlist
+     - both pass
+   * - ``power-ratios``
+     - as in release 1.3, with the copy's ``workload``, ``quarter`` and
+       ``idle`` runs
+     - quarter 11.864 and 11.786 pJ (36.0% and 36.2%), idle 2.225 and
+       2.207 pJ (6.8% at both points), quarter 82.4% and 81.9% of run 0's
+       14.390 pJ, at 740.7 and 666.6 ps
+   * - ``check-arrivals``
+     - mean clock arrival within 5 ps of release 1.1's
+     - ``clk`` +2.9, +1.3 and +0.6 ps, ``ring_clk`` +2.6, +3.3 and
+       +3.7 ps at SS, TT and FF
+   * - ``check-floorplan``, ``check-spares``
+     - as for release 1.4, on the ECO layout
+     - pass, 16 chains of 132 to 949 flip-flops, reach 14.86 um to a logic
+       cluster and 38.76 um to a register cluster
+
+In a partial run of sign-off (``--only``) on the ECO layout at 666.6 ps,
+the layout checks of ``skd_highlight_1500`` passed, among them the frozen
+check (9 of 9), slack (39 of 39), LVS, the power grid and static drop. Its
+goals check failed there only because the bench figures come from the
+bench, which that run left out.
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's equiv check compares the ECO netlist with the copy's synthesized
+netlist, and its rtl check with the copy's RTL. Run alone, the equiv check
+first proved a one-flag development patch (a copy of the RTL in which one
+flag register forces the result directly, and a patch description with one
+flag), PASS with 6 of 6 items in 45 s, and then the whole change, PASS with
+6 of 6 items in 53 s, every one of the 14,282 registers' next states
+included. The rtl check passed 7 of 7 items. It proved 11,714 of the
+registers' next states, and the others rest on 64 random runs of 20,000
+cycles without a difference. The project's own equivalence job on the ECO
+netlist against the copy's RTL ended INCONCLUSIVE (exit 2): it found no
+partner for 438 registers, clock gates among them, and needs the reset named
+to go further. Release 1.4's trial netlist also ended INCONCLUSIVE there,
+for its clone without reset. The undecided proof stands as a miss.
+
+Still to run
+~~~~~~~~~~~~
+
+The whole sign-off runs of ``skd_highlight`` and ``skd_highlight_1500``
+have not been made yet. Until they are, the ``highlight`` run on the copy's
+RTL and on the ECO netlists, the other eleven runs on the ECO netlists, the
+six faults, the copy's mutants and coverage, and every check of
+``skd_highlight`` at 740.7 ps are not covered.
