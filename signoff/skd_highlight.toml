@@ -63,3 +63,36 @@ vars = { core_period = "740.7" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Faults of the highlight change, which the drawn mutants seldom reach. Each
+# is planted in the copy's RTL and must fail the copy's bench.
+
+# the flag stuck at 0
+[[fault]]
+patch = "eco/faults/flag_stuck_at_zero.patch"
+fails = "bench"
+
+# the flag stuck at 1
+[[fault]]
+patch = "eco/faults/flag_stuck_at_one.patch"
+fails = "bench"
+
+# the flag one stage early, seven flip-flops
+[[fault]]
+patch = "eco/faults/flag_one_stage_early.patch"
+fails = "bench"
+
+# the flag one stage late, nine flip-flops
+[[fault]]
+patch = "eco/faults/flag_one_stage_late.patch"
+fails = "bench"
+
+# a detect of 4094 in place of 4095
+[[fault]]
+patch = "eco/faults/flag_detects_4094.patch"
+fails = "bench"
+
+# an unflagged 4095 left unclamped
+[[fault]]
+patch = "eco/faults/unflagged_full_scale_kept.patch"
+fails = "bench"
