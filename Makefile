@@ -86,6 +86,7 @@ include tools/checks.mk
 include scripts/pin_table.mk
 include eco/highlight.mk
 include flow/views.mk
+include eco/highlight_views.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)
