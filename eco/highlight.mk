@@ -78,6 +78,14 @@ check-highlight-description-fails: $(ECO_RESULTS)/6_final.v
 	  echo "the check failed the description that leaves rebuffer479 unforced, as it must"; \
 	fi
 
+# The project's own equivalence job on the ECO netlist against the copy's
+# RTL, with the copy's synthesis hints. It has not decided (signoff/pending).
+.PHONY: highlight-eq
+
+highlight-eq: $(HIGHLIGHT_DESIGN) $(HIGHLIGHT_SYNTH)
+	$(MAKE) eq EQ_NETLIST=$(HIGHLIGHT_RESULTS)/6_final.v EQ_RTL="$(HIGHLIGHT_RTL)" \
+	  EQ_DIR=$(BUILD)/eq_highlight EQ_STAGES=$(dir $(HIGHLIGHT_SYNTH))stages
+
 # own checks of the highlight layout at both points, with the copy's RTL,
 # bench and cases, the chain report that the stage rewrote and the spares
 # that it used

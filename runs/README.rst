@@ -13,7 +13,10 @@ outline (16,854 um2), as sign-off does, and hold at the fast corner.
 The rows of the speed grade give setup at its 666.6 ps period: the first
 is global placement before any repair, the clock tree row takes the
 flow's design area (SRAMs at their LEF outline), and the routed row is
-sign-off's slack before the ECO round.
+sign-off's slack before the ECO round. The rows of release 1.5's
+metal-only ECO give the stage's own timing at 666.6 ps from the flow's
+extraction: the worst touched path of the patches that were refused or
+replaced, and the block's worst slack for the one kept.
 
 The overflow of the routing rows up to `pdn drc`_ is the last count that
 global routing printed during its congestion rounds. Its final congestion
@@ -61,6 +64,9 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `spares`_ closing         sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
 `metal eco`_ trial        sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
 `release 1.4`_            sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
+`highlight eco`_ stage 1  metal ECO   -115.0    n/a         n/a    n/a       n/a  n/a         n/a
+`highlight eco`_ stage 3  metal ECO   +7.9      0.0         +7.9   n/a       0    n/a         n/a
+`highlight eco`_ stage 4  metal ECO   +22.1     0.0         +11.6  n/a       0    n/a         n/a
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -86,3 +92,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _spares: spares.rst
 .. _metal eco: metal_eco.rst
 .. _release 1.4: release_6.rst
+.. _highlight eco: highlight_eco.rst

@@ -8,48 +8,58 @@ Gaussian steered by the local structure tensor. It is built as one flat hard
 macro, `skd_top`, in the ASAP7 kit at 1.5 GHz (666.6 ps) in the slow corner,
 signed off at 1.35 GHz (740.7 ps) as well, and is configured over a
 register ring on its own 100 MHz clock. Its base carries spare cells, so
-that a later change of function can be made in metal only.
+that a later change of function can be made in metal only, and release 1.5
+was made so: an output of 4,095 marks exactly a clipped input pixel.
 
 ![Routed layout](runs/routed.png)
 
 ## Status
 
-The main line holds **release 1.4**: release 1.3's function, RTL,
-constraints and slot (outline, pins, keep-out, abstract cover and mean clock
-arrival held) in a new layout whose base carries 1,677 spare cells in 108
-logic and 27 register clusters, and a scripted metal-only ECO stage
-(`make metal-eco`) qualified on it by a neutral trial (a buffer splitting a
-net's loads and a register clone in its chain). Each layout is signed off at
-two points: at 1.35 GHz (740.7 ps) by `signoff/skd.toml` against the limits
-that release 1.2 was signed off against, with release 1.2's goals
-(standard-cell power at full load at most 46.6 mW, setup and hold at least
-6 ps), and at 1.5 GHz (666.6 ps) by `signoff/skd_1500.toml` against the
-speed grade's locked limits, with its own goals (standard-cell energy a
-pixel at most 34.5 pJ, setup and hold at least 6 ps). Both keep ports,
-pins, pin order and outline against release 1.0's reference in
-`reference/`. The trial is signed off at both points by
-`signoff/skd_trial.toml` and `signoff/skd_trial_1500.toml`, with the same
-limits and goals and a frozen table against the base layout that keeps
-every base layer and the power layers M8 and M9 with their vias. The bench
-and cases are locked as release 1.1 left them.
+The main line holds **release 1.5**: release 1.4's layout with one change
+of function made in metal only. A pixel whose input is 4,095, the sensor's
+clipped level, leaves the block as 4,095 at every `STRENGTH`, and every
+other pixel leaves at 4,094 at most; every other result, the latency,
+throughput, framing, ring and resets are release 1.4's. The change is
+`eco/highlight.patch`, which `make` applies to a copy of the RTL, model,
+bench and cases, and `eco/highlight.eco`, which the metal-only ECO stage
+maps onto 49 of the base's 1,677 spare cells (`make highlight-eco`): no
+cell is added, removed, moved or resized, and only the signal wiring of
+M2 to M7 and the vias V1 to V6 change. The main line's RTL, bench, cases,
+constraints and scripts stay release 1.4's, so `make` still builds release
+1.4's base layout exactly.
+
+Each layout is signed off at two points: at 1.35 GHz (740.7 ps) against
+the limits that release 1.2 was signed off against, with release 1.2's
+goals (standard-cell power at full load at most 46.6 mW, setup and hold at
+least 6 ps), and at 1.5 GHz (666.6 ps) against the speed grade's locked
+limits, with its own goals (standard-cell energy a pixel at most 34.5 pJ,
+setup and hold at least 6 ps). The base is judged by `signoff/skd.toml`
+and `signoff/skd_1500.toml`, which keep ports, pins, pin order and outline
+against release 1.0's reference in `reference/`. Release 1.5 is judged by
+`signoff/skd_highlight.toml` and `signoff/skd_highlight_1500.toml`, with
+the same limits and goals, the copy's RTL, bench and cases for every
+bench-driven check, the copy's synthesized netlist for equivalence, six
+faults of the change that the bench must catch, and a frozen table against
+the base layout that keeps every base layer, ports, pins, pin order,
+outline and the power layers M8 and M9 with their vias, with no cell
+added, removed, moved or resized. The main line's bench and cases are
+locked as release 1.1 left them; the copy's bench replaces the second
+`gaps` run with a `highlight` run that keeps its checks.
 
 `make signoff` builds the base from the sources, signs it off at both
-points, runs the project's own checks, builds the trial ECO on it, signs
-the trial off at both points and runs the trial's own checks. The closing
-runs of release 1.4, in the working build of commit 7c3b501's layout
-(`signoff run ... --record` for each configuration), ended in SIGNOFF PASS
-for the base at both points and for the trial, with 29 checks passed each,
-and wrote the figures of `runs/signoff.csv` (`runs/spares.rst`,
-`runs/metal_eco.rst`). **Release 1.4** is commit 7f4f828. On a fresh clone
-of that commit with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for the base at both points
-and for the trial at both points, 30 checks passed in each with the record
-check among them and nothing open, and the own checks of the base and the
-trial passed; `make views` then passed its check (`runs/release_6.rst`).
-The release run rebuilt the closing runs' layouts exactly (same DEF and
-netlist checksums). The sign-off command is the only judge of the design; where a
-figure below comes from one of the project's own scripts, the script is
-named.
+points, runs the project's own checks, builds the copy, its synthesis and
+the ECO on the base, signs release 1.5 off at both points and runs its own
+checks with the copy's bench and cases. Release 1.4's trial ECO stays
+buildable by `make trial-signoff`, which `make signoff` leaves out. The
+closing runs of release 1.5 (`signoff run ... --record` for each of its
+configurations, in the working build of the sources of commit ab49d5e) ended in
+SIGNOFF PASS at both points with 30 checks passed each and wrote the
+figures of `runs/signoff.csv` (`runs/highlight_eco.rst`). The release run
+of release 1.5 on a fresh clone is recorded in `runs/release_7.rst` once it
+has been made; until then release 1.4 (commit 7f4f828) is the last
+release.
+The sign-off command is the only judge of the design; where a figure below
+comes from one of the project's own scripts, the script is named.
 
 ### Releases
 
@@ -64,6 +74,7 @@ notes.
 | 1.2 | bd01af3 | release 1.1's function in a new layout with 18% less standard-cell power, release 1.0's outline and pins, release 1.1's clock arrival, an abstract that covers M1 to M7 | 740.7 ps, `signoff/skd.limits.toml` of that commit | `make signoff SIGNOFF_FLAGS=--release`, then `make views` | `runs/release_4.rst`, `runs/power_recovery.rst` |
 | 1.3 | 4f18e97 | the 1.5 GHz speed grade: release 1.2's RTL closed at 666.6 ps in the same slot, no added cycle | 740.7 ps (`signoff/skd.toml`, `signoff/skd.limits.toml`) and 666.6 ps (`signoff/skd_1500.toml`, `signoff/skd_1500.limits.toml`) | `make signoff SIGNOFF_FLAGS=--release` (both points), then `make views` | `runs/release_5.rst`, `runs/speed_grade.rst` |
 | 1.4 | 7f4f828 | release 1.3's function in a new layout with spare cells in its base, and a metal-only ECO stage qualified by a trial | as release 1.3, and the trial by `signoff/skd_trial.toml` and `signoff/skd_trial_1500.toml` | `make signoff SIGNOFF_FLAGS=--release` (base and trial, both points), then `make views` | `runs/release_6.rst`, `runs/spares.rst`, `runs/metal_eco.rst` |
+| 1.5 | release run to be recorded | clipped highlights held at 4,095 and every other output at 4,094 at most, as a metal-only ECO of 49 spares on release 1.4's base | as release 1.4 for the base, and the ECO by `signoff/skd_highlight.toml` and `signoff/skd_highlight_1500.toml` | `make signoff SIGNOFF_FLAGS=--release` (base and ECO, both points), then `make views` | `runs/highlight_eco.rst` |
 
 The main line can no longer build release 1.1's ECO stage, which worked on
 release 1.0's layout: its patch, stage and configuration (`eco/`,
@@ -91,46 +102,49 @@ and no cut of function.
 
 ## Targets
 
-The release 1.4 figures come from its release run on commit 7f4f828
-(`runs/release_6.rst`), which equal those of its closing runs
-(`runs/spares.rst`, `runs/metal_eco.rst`). Release 1.4's layout is judged at 666.6 ps (1.5 GHz,
-`signoff/skd_1500.toml`) and at 740.7 ps (1.35 GHz, `signoff/skd.toml`);
-figures that do not depend on the period are given once. The release 1.3
-figures come from its release run on commit 4f18e97 (`runs/release_5.rst`).
-Cell counts give the design's cells and the spares apart.
+The release 1.5 figures come from its closing runs (`runs/highlight_eco.rst`:
+sign-off of `signoff/skd_highlight_1500.toml` at 666.6 ps and
+`signoff/skd_highlight.toml` at 740.7 ps with `--record`, and `make
+highlight-checks` on the ECO layout). The release 1.4 figures come from its
+release run on commit 7f4f828 (`runs/release_6.rst`). Figures that do not
+depend on the period are given once. Cell counts give the design's cells
+and the spares apart.
 
-| Target | Limit | Release 1.4, 666.6 ps | Release 1.4, 740.7 ps | Release 1.3, 666.6 / 740.7 ps | Run |
+| Target | Limit | Release 1.5, 666.6 ps | Release 1.5, 740.7 ps | Release 1.4, 666.6 / 740.7 ps | Run |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | slack >= 6 ps (goal, both points) | +24.8 ps | +98.9 ps | +19.6 / +93.7 ps | sign-off slack, goals |
-| Hold at FF, 8 ps uncertainty, func and shift | slack >= 6 ps (goal, both points) | +11.4 ps | +11.4 ps | +11.3 ps | sign-off slack, goals |
-| Standard-cell energy a pixel, full load, TT | <= 34.5 pJ (goal at 666.6 ps) | 32.40 pJ (48.60 mW) | 32.79 pJ | 32.37 / 32.77 pJ | sign-off power, goals |
-| Standard-cell power, full load, TT | <= 46.6 mW at 740.7 ps (goal) | 48.60 mW | 44.27 mW | 48.56 / 44.24 mW | sign-off power, goals |
-| Quarter load, own power run | <= 12.9 pJ a cycle and <= 40% of full load | 11.77 pJ (17.65 mW), 36.2% | 11.85 pJ (15.99 mW), 36.0% | 11.66 / 11.74 pJ, 35.8 / 35.6% | `scripts/power_ratios.py` |
-| Idle, own power run | <= 2.9 pJ a cycle and <= 15% of full load | 2.20 pJ (3.29 mW), 6.7% | 2.21 pJ (2.99 mW), 6.7% | 2.02 / 2.04 pJ, 6.2% | same script |
-| Quarter load against run 0 of release 1.2 | <= 90% of 14.39 pJ | 81.8% | 82.3% | 81.0 / 81.6% | same script |
-| Mean clock arrival, clk, SS / TT / FF | within 5 ps of 243.9 / 187.2 / 157.1 ps | +2.8 / +1.2 / +0.6 ps | same | +4.2 / +3.5 / +3.2 ps | `scripts/check_arrivals.py` |
-| Mean clock arrival, ring_clk | within 5 ps of 138.6 / 104.2 / 86.0 ps | +2.6 / +3.3 / +3.7 ps | same | -0.5 / +0.8 / +1.4 ps | same script |
+| Setup at SS, 5% OCV, 22 ps uncertainty | slack >= 6 ps (goal, both points) | +24.8 ps | +98.9 ps | +24.8 / +98.9 ps | sign-off slack, goals |
+| Hold at FF, 8 ps uncertainty, func and shift | slack >= 6 ps (goal, both points) | +11.4 ps | +11.4 ps | +11.4 ps | sign-off slack, goals |
+| Standard-cell energy a pixel, full load, TT | <= 34.5 pJ (goal at 666.6 ps) | 32.42 pJ (48.64 mW) | 32.82 pJ | 32.40 / 32.79 pJ | sign-off power, goals |
+| Standard-cell power, full load, TT | <= 46.6 mW at 740.7 ps (goal) | 48.64 mW | 44.31 mW | 48.60 / 44.27 mW | sign-off power, goals |
+| Quarter load, own power run | <= 12.9 pJ a cycle and <= 40% of full load | 11.79 pJ (17.68 mW), 36.2% | 11.86 pJ (16.02 mW), 36.0% | 11.77 / 11.85 pJ, 36.2 / 36.0% | `scripts/power_ratios.py` |
+| Idle, own power run | <= 2.9 pJ a cycle and <= 15% of full load | 2.21 pJ (3.31 mW), 6.8% | 2.23 pJ (3.00 mW), 6.8% | 2.20 / 2.21 pJ, 6.7% | same script |
+| Quarter load against run 0 of release 1.2 | <= 90% of 14.39 pJ | 81.9% | 82.4% | 81.8 / 82.3% | same script |
+| Mean clock arrival, clk, SS / TT / FF | within 5 ps of 243.9 / 187.2 / 157.1 ps | +2.9 / +1.3 / +0.6 ps | same | +2.8 / +1.2 / +0.6 ps | `scripts/check_arrivals.py` |
+| Mean clock arrival, ring_clk | within 5 ps of 138.6 / 104.2 / 86.0 ps | +2.6 / +3.3 / +3.7 ps | same | +2.6 / +3.3 / +3.7 ps | same script |
 | Throughput, minimum blanking | >= 1.0 pixel a cycle | 1.0 | 1.0 | 1.0 | sign-off bench and goals |
-| Latency beyond three line times, status window | <= 72 cycles; status 43 cycles before the last output | 51, bench passed | 51, bench passed | 51 | sign-off bench (locked bench) |
-| Pass-through at STRENGTH = 0 | output equals input | run `bypass` passed | same | passed | sign-off bench (locked bench) |
+| Latency beyond three line times, status window | <= 72 cycles; status 43 cycles before the last output | 51, bench passed | 51, bench passed | 51 | sign-off bench |
+| Clipped pixels (release 1.5's rule) | 4,095 out exactly where 4,095 in | run `highlight` passed, 435 changed expected outputs of the other cases explained by the rule | same | not the rule of release 1.4 | sign-off bench (copy's bench), `make highlight-beats` |
+| Faults of the change | each fails the bench | 6 of 6 | 6 of 6 | none | sign-off faults |
+| Metal-only change | frozen base layers, ports, pins, outline, M8, M9 and their vias; no cell added, removed, moved or resized | frozen 9 of 9, 0 / 0 / 0 / 0, 117 nets rerouted | same | none | sign-off frozen, goals |
+| Pass-through at STRENGTH = 0 | output equals input | run `bypass` passed | same | passed | sign-off bench |
 | Outline | 3:2, die 46,700 to 46,800 um2 | 46,771 um2 | same | 46,771 um2 | sign-off goals |
-| Ports, pins, pin order, outline | release 1.0's | 4 of 4 kept | same | 4 of 4 kept | sign-off frozen |
-| Abstract | M1 to M7 covered, less M1 to M5 over the keep-out; pins and outline of 1.0 | pass: cover complete, 85 pins and outline equal; newly covered as in release 1.2 | same | pass | `scripts/check_views.py`, `make views` |
-| Timing models against flat timing | within 5 ps | 0.77 ps | 0.77 ps | 1.00 ps | same |
+| Ports, pins, pin order, outline | release 1.0's | kept (frozen against the base, which keeps release 1.0's) | same | 4 of 4 kept | sign-off frozen |
+| Abstract | M1 to M7 covered, less M1 to M5 over the keep-out; pins and outline of 1.0 | equal to release 1.4's (`make check-highlight-lef`) | same | pass: cover complete, 85 pins and outline equal | `make views` |
+| Timing models against flat timing | within 5 ps | views of release 1.5 to be built by its release run | same | 0.77 ps | `scripts/check_views.py` |
 | Starting utilization | 62% +- 0.5 in the held outline | 62.46% | same | 62.46% | `scripts/check_floorplan.py` |
-| Placed cells | about 80,000 (planned), corrected | 71,037 design cells and 1,677 spares (72,714) | same | 71,227 | sign-off placement, `make spare-summary` |
-| Spares | every register within 15 um of a logic cluster and 40 um of a register cluster | 14.86 um, 38.76 um; 206.58 um2, 2.31% of the placed cells | same | none | `scripts/check_spares.py` |
-| SLVT share of cells, spares included | <= 35% | 25.8% | same | 27.4% | `scripts/check_cells.py` |
-| Flip-flops behind clock gates, spares apart | >= 90% | 96.3% | same | 96.3% | same script |
+| Placed cells | about 80,000 (planned), corrected | 71,037 design cells, 49 spares used, 1,628 left (72,714) | same | 71,037 and 1,677 spares | sign-off placement, stage report |
+| Spares | every register within 15 um of a logic cluster and 40 um of a register cluster | 14.86 um, 38.76 um (cluster places unchanged) | same | 14.86 um, 38.76 um | `scripts/check_spares.py` |
+| SLVT share of cells, spares included | <= 35% | 25.8% | same | 25.8% | `scripts/check_cells.py` |
+| Flip-flops behind clock gates, spares apart | >= 90% | 96.3% (13,740 of 14,270, the 8 flags ungated) | same | 96.3% | same script |
 | Static IR drop per rail | <= 3% | 0.77% (VDD), 0.75% (VSS) | 0.70%, 0.68% | 0.77 / 0.70% (VDD) | sign-off ir |
-| Clock-pin slew at TT | <= 60 ps | 40.2 ps | same | 37.7 ps | sign-off clocks |
-| Port register skew, worst corner | <= 5% of the period: 33.3 ps at 666.6 ps, 37.0 ps at 740.7 ps | 12.2 ps | 12.2 ps | 12.0 ps | sign-off clocks |
-| Scan chains flush | 16 chains | 16 of 16 | same | 16 of 16 | `scripts/scan_flush.py` in the four-state simulator |
-| DRC beyond stock blocks | none | none (98 of 486 windows) | same | none | sign-off drc |
-| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage |
+| Clock-pin slew at TT | <= 60 ps | 40.2 ps | same | 40.2 ps | sign-off clocks |
+| Port register skew, worst corner | <= 5% of the period: 33.3 ps at 666.6 ps, 37.0 ps at 740.7 ps | 12.3 ps | 12.3 ps | 12.2 ps | sign-off clocks |
+| Scan chains flush | 16 chains | 16 of 16 (chain 13 at 949) | same | 16 of 16 | `scripts/scan_flush.py` in the four-state simulator |
+| DRC beyond stock blocks | none | none | same | none (98 of 486 windows) | sign-off drc |
+| Line and branch coverage | >= 90% | 100%, 100% (copy's RTL) | same | 100%, 100% | sign-off coverage |
 | Mutants caught | >= 85%, control >= 70% | 86.7%, 95% | 86.7%, 100% | 86.7%, 95 / 100% | sign-off mutants |
-| Trial metal-only ECO | frozen base layers, M8, M9 and vias; no cell added, removed, moved or resized; setup and hold >= 6 ps | SIGNOFF PASS, frozen 9 of 9, 9 nets rerouted, setup +24.8 ps, hold +11.4 ps, 32.40 pJ | SIGNOFF PASS, frozen 9 of 9, 9 nets rerouted, setup +98.9 ps, hold +11.4 ps | none | sign-off frozen, goals (`runs/metal_eco.rst`) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed, release bars (base and trial) | SIGNOFF PASS, 30 passed, release bars (base and trial) | SIGNOFF PASS, 30 passed, release bars | `runs/release_6.rst`, `runs/release_5.rst` |
+| Equivalence | proved | sign-off equiv and rtl pass; the own job undecided (`signoff/pending`) | same | proved | sign-off equiv, rtl; `make highlight-eq` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed (closing run) | SIGNOFF PASS, 30 passed (closing run) | SIGNOFF PASS, 30 passed, release bars | `runs/highlight_eco.rst`, `runs/release_6.rst` |
 
 Release 1.1's quarter-load and idle figures are the own power run on its
 layout (`reference/power_groups_1.1.csv`); the plan's 19.4 and 4.2 mW came
@@ -171,6 +185,15 @@ over are given in `tools/README.rst`.
   the strips beside the macro row and in its pin channels too, which take
   42 logic and 14 register clusters more to keep every register within
   reach (the specification, section Spare cells).
+* The project's own equivalence job did not decide release 1.5's ECO
+  netlist against the copy's RTL (`make highlight-eq`, listed in
+  `signoff/pending`): INCONCLUSIVE with the base's synthesis hints, with
+  the copy's, and with the resets named (search budget spent after
+  2,336 s), 438 registers, clock gates among them, finding no partner.
+  Sign-off's equiv and rtl checks proved the ECO netlist at both points.
+* No sign-off mutant was drawn on release 1.5's new lines at the default
+  seed; the six fault entries cover them, and each fails the copy's bench
+  at both points (the missing clamp only in the `highlight` run).
 * The project's own equivalence job did not decide the trial's netlist
   (INCONCLUSIVE after 16 minutes): the clone of a register without a reset
   can start apart from it. Sign-off's equivalence check proved the trial's
@@ -209,7 +232,10 @@ over are given in `tools/README.rst`.
   activity at SS, several times sign-off's drop at the workload
   (`runs/ir_drop.rst` says where the two differ).
 
-Closed in release 1.4: spare cells in the base at their grid points, every
+Closed in release 1.5: clipped highlights held at 4,095 and every other
+output at 4,094 at most, as a metal-only change on release 1.4's base with
+its own sign-off at both points; the stage times every register below a
+clock net that gains a sink. Closed in release 1.4: spare cells in the base at their grid points, every
 register within reach; the own checks tell spares from the design's
 registers; a metal-only ECO stage that refuses a patch below +6 ps, with a
 trial signed off at both points under sign-off's frozen check of the base
@@ -227,9 +253,9 @@ release 1.2's RTL and no added cycle.
 | `reference/` | the references of releases 1.0 and 1.1 that releases 1.2 to 1.4 are compared against, with `README.rst`; generated |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's constraints |
 | `flow/` | floorplan, pins, macros, power grid, scan, spares, placement, clock tree, routing and ECO scripts, and the generated spare cluster table |
-| `eco/` | the trial patch of the metal-only ECO stage |
+| `eco/` | the trial patch of the metal-only ECO stage, and release 1.5's patch, ECO description, fault patches and make include |
 | `tools/` | everything that names the synthesis, simulation, placement and equivalence tools: see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of both points and of the trial, their shared settings, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both points for the base, the trial and release 1.5, their shared settings, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | the specification, interface, integration notes, verification plan and design review |
 | `runs/` | the run table and a record of each run that decided something |
@@ -248,6 +274,13 @@ sign-off command `signoff`, which is the project's sign-off.
     make gds        # the merged GDS
     make eco        # sign-off's timing of the routed layout, the ECO round and its clock trim
     make metal-eco  # the trial metal-only ECO (eco/trial.eco) on the base after its ECO round
+    make trial-signoff   # release 1.4's trial: the ECO, sign-off at both points and its own checks
+    make highlight-copy  # release 1.5's copy: eco/highlight.patch applied to the RTL, model, bench and cases
+    make highlight-synth # synthesis of the copy
+    make highlight-eco   # release 1.5's change (eco/highlight.eco) on the base after its ECO round
+    make highlight-checks     # the own checks of the ECO layout with the copy's bench and cases
+    make highlight-beats      # the copy's changed expected outputs, each explained by the rule
+    make highlight-description   # eco/highlight.eco, generated from the base netlist by scripts/highlight_eco.py
     make spare-table     # the spare cluster table, generated from the floorplan by scripts/spare_grid.py
     make spare-summary   # spares by cell: count, area and leakage at TT and SS
     make signoff    # everything from a clean checkout, then sign-off and the own checks
@@ -264,7 +297,9 @@ The test command, which CI runs, is
 It checks that `design_1500.json` is what its generator gives, runs
 sign-off's lock, design, bench, coverage and mutant checks at 740.7 ps and
 its lock, design and bench checks at 666.6 ps, the unit benches and the
-damaged copies of the delay line and the line buffer, synthesis, the flow
+damaged copies of the delay line and the line buffer, sign-off's lock,
+design and bench checks of release 1.5's copy (the patch applied by make),
+synthesis, the flow
 at full size through routing, the early sign-off run on the placed design,
 the floorplan check, the spare table and reach checks, and the equivalence
 check.
