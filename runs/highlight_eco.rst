@@ -60,7 +60,15 @@ force          L73, L56, L46, L74, L85, L87                  3 AND2, 5 NAND2, 2 
 clamp          L56, L73, L46                                 3 OR4, NOR3, 2 NOR2
 =============  ============================================  ==========================
 
-49 spares are used and 1,628 are left. The distance of each spare from the
+49 spares are used and 1,628 are left. Register cluster R11 has no free
+flip-flop left (its clock gate, delay cells and ties are free). Counting
+free flip-flops alone, the register reach after the change is 40.51 um:
+seven registers of ``u_normalize`` beside R11 lie beyond 40 um of a
+cluster with a free flip-flop (``check_spares.py`` on the ECO layout with
+R11 taken out of the table and the layout, as its damaged copies are
+made). Every logic cluster that the change used keeps some of its cells,
+so the logic reach by cluster stays 14.86 um, but the kinds left there
+differ (L56 keeps its AOI21, AOI22, XOR2, BUFx2 and ties). The distance of each spare from the
 centre of the pins it serves is 2.6 to 39.2 um (force of bit 8 in L87 the
 farthest, the flag buffer of the north group 37.4 um). The eight flags are
 clocked from ``clknet_leaf_89_clk``, the leaf of ``u_normalize.valid[3]``

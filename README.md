@@ -191,6 +191,10 @@ over are given in `tools/README.rst`.
   the copy's, and with the resets named (search budget spent after
   2,336 s), 438 registers, clock gates among them, finding no partner.
   Sign-off's equiv and rtl checks proved the ECO netlist at both points.
+* Release 1.5 takes all eight flip-flops of register cluster R11. Counting
+  free spare flip-flops alone, seven registers of `u_normalize` beside it
+  now lie beyond the 40 um reach that the spares were placed for, up to
+  40.51 um from the nearest (`runs/highlight_eco.rst`).
 * No sign-off mutant was drawn on release 1.5's new lines at the default
   seed; the six fault entries cover them, and each fails the copy's bench
   at both points (the missing clamp only in the `highlight` run).
