@@ -501,7 +501,8 @@ this.
        ``skd_highlight_1500`` and ``make highlight-checks`` read the copy's
        bench and cases.
      - The ``highlight`` run on the copy's RTL (CI) and on the ECO netlists
-       at both points (sign-off's bench check). The own power runs on the
+       at both points (sign-off's bench and gatesim checks): passed in the
+       closing runs of both configurations. The own power runs on the
        ECO layout passed with the copy's cases: full load 32.952 pJ a cycle
        at 740.7 ps and 32.551 pJ at 666.6 ps.
    * - 35
@@ -522,7 +523,7 @@ this.
      - The stage's timing at both points: the leaf gained eight sinks and
        the 23 registers below it were timed, the least touched hold is
        +16.8 ps at FF and the block's worst hold stays +11.6 ps. Sign-off's
-       hold at FF in both configurations.
+       hold at FF in both configurations: +11.4 ps, as the base's.
    * - 36
      - Sign-off draws 50 one-bit mutants from about 2,800 lines of
        expression text. A flag one stage early or late is no such mutant,
@@ -533,7 +534,8 @@ this.
        fail: the flag stuck at 0 and at 1, one stage early and one stage
        late, a detect of 4,094, and no clamp of an unflagged 4,095.
      - Sign-off's fault check on ``skd_highlight`` and
-       ``skd_highlight_1500``.
+       ``skd_highlight_1500``: 6 of 6 at both points. No mutant fell on the
+       new lines at the default seed; at seed 3 one did and was caught.
    * - 37
      - A flat 4,095 area with a centre of 4,094 or 4,093 gives 4,095 in the
        model at the default configuration (2 num / den = 8,189.56), so tone

@@ -1049,11 +1049,12 @@ leaves one of its inverters (``rebuffer479``) on the unforced QN.
      - pass, 16 chains of 132 to 949 flip-flops, reach 14.86 um to a logic
        cluster and 38.76 um to a register cluster
 
-In a partial run of sign-off (``--only``) on the ECO layout at 666.6 ps,
-the layout checks of ``skd_highlight_1500`` passed, among them the frozen
-check (9 of 9), slack (39 of 39), LVS, the power grid and static drop. Its
-goals check failed there only because the bench figures come from the
-bench, which that run left out.
+The closing runs of sign-off on the ECO layout, ``skd_highlight`` at
+740.7 ps and ``skd_highlight_1500`` at 666.6 ps, passed 30 checks each:
+the copy's twelve runs on the copy's RTL (the ``highlight`` run among
+them), gatesim on the copy's netlist and the ECO netlist, coverage of 100%
+of lines and branches, mutants 86.7% (control 100% and 95%), the six
+faults, the frozen check (9 of 9) and every layout and timing check.
 
 Equivalence
 ~~~~~~~~~~~
@@ -1068,15 +1069,8 @@ included. The rtl check passed 7 of 7 items. It proved 11,714 of the
 registers' next states, and the others rest on 64 random runs of 20,000
 cycles without a difference. The project's own equivalence job on the ECO
 netlist against the copy's RTL ended INCONCLUSIVE (exit 2): it found no
-partner for 438 registers, clock gates among them, and needs the reset named
-to go further. Release 1.4's trial netlist also ended INCONCLUSIVE there,
+partner for 438 registers, clock gates among them, with the base's
+synthesis hints, with the copy's, and with the resets named (search budget
+spent after 2,336 s). Release 1.4's trial netlist also ended INCONCLUSIVE there,
 for its clone without reset. The undecided proof stands as a miss.
 
-Still to run
-~~~~~~~~~~~~
-
-The whole sign-off runs of ``skd_highlight`` and ``skd_highlight_1500``
-have not been made yet. Until they are, the ``highlight`` run on the copy's
-RTL and on the ECO netlists, the other eleven runs on the ECO netlists, the
-six faults, the copy's mutants and coverage, and every check of
-``skd_highlight`` at 740.7 ps are not covered.
