@@ -67,6 +67,8 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `highlight eco`_ stage 1  metal ECO   -115.0    n/a         n/a    n/a       n/a  n/a         n/a
 `highlight eco`_ stage 3  metal ECO   +7.9      0.0         +7.9   n/a       0    n/a         n/a
 `highlight eco`_ stage 4  metal ECO   +22.1     0.0         +11.6  n/a       0    n/a         n/a
+`highlight eco`_ closing  sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
+`release 1.5`_            sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -93,3 +95,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _metal eco: metal_eco.rst
 .. _release 1.4: release_6.rst
 .. _highlight eco: highlight_eco.rst
+.. _release 1.5: release_7.rst

@@ -54,10 +54,15 @@ buildable by `make trial-signoff`, which `make signoff` leaves out. The
 closing runs of release 1.5 (`signoff run ... --record` for each of its
 configurations, in the working build of the sources of commit ab49d5e) ended in
 SIGNOFF PASS at both points with 30 checks passed each and wrote the
-figures of `runs/signoff.csv` (`runs/highlight_eco.rst`). The release run
-of release 1.5 on a fresh clone is recorded in `runs/release_7.rst` once it
-has been made; until then release 1.4 (commit 7f4f828) is the last
-release.
+figures of `runs/signoff.csv` (`runs/highlight_eco.rst`). **Release 1.5**
+is commit c71fce9. On a fresh clone of that commit with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for
+the base at both points (30 checks passed each) and for the ECO at both
+points (31 checks passed each, the record and fault checks among them),
+with nothing open, and the own checks of the base and of the ECO layout
+passed; `make views` then passed its check on the ECO layout
+(`runs/release_7.rst`). The release run rebuilt release 1.4's base and the
+closing runs' ECO layout exactly (same DEF and netlist checksums).
 The sign-off command is the only judge of the design; where a figure below
 comes from one of the project's own scripts, the script is named.
 
@@ -74,7 +79,7 @@ notes.
 | 1.2 | bd01af3 | release 1.1's function in a new layout with 18% less standard-cell power, release 1.0's outline and pins, release 1.1's clock arrival, an abstract that covers M1 to M7 | 740.7 ps, `signoff/skd.limits.toml` of that commit | `make signoff SIGNOFF_FLAGS=--release`, then `make views` | `runs/release_4.rst`, `runs/power_recovery.rst` |
 | 1.3 | 4f18e97 | the 1.5 GHz speed grade: release 1.2's RTL closed at 666.6 ps in the same slot, no added cycle | 740.7 ps (`signoff/skd.toml`, `signoff/skd.limits.toml`) and 666.6 ps (`signoff/skd_1500.toml`, `signoff/skd_1500.limits.toml`) | `make signoff SIGNOFF_FLAGS=--release` (both points), then `make views` | `runs/release_5.rst`, `runs/speed_grade.rst` |
 | 1.4 | 7f4f828 | release 1.3's function in a new layout with spare cells in its base, and a metal-only ECO stage qualified by a trial | as release 1.3, and the trial by `signoff/skd_trial.toml` and `signoff/skd_trial_1500.toml` | `make signoff SIGNOFF_FLAGS=--release` (base and trial, both points), then `make views` | `runs/release_6.rst`, `runs/spares.rst`, `runs/metal_eco.rst` |
-| 1.5 | release run to be recorded | clipped highlights held at 4,095 and every other output at 4,094 at most, as a metal-only ECO of 49 spares on release 1.4's base | as release 1.4 for the base, and the ECO by `signoff/skd_highlight.toml` and `signoff/skd_highlight_1500.toml` | `make signoff SIGNOFF_FLAGS=--release` (base and ECO, both points), then `make views` | `runs/highlight_eco.rst` |
+| 1.5 | c71fce9 | clipped highlights held at 4,095 and every other output at 4,094 at most, as a metal-only ECO of 49 spares on release 1.4's base | as release 1.4 for the base, and the ECO by `signoff/skd_highlight.toml` and `signoff/skd_highlight_1500.toml` | `make signoff SIGNOFF_FLAGS=--release` (base and ECO, both points), then `make views` | `runs/release_7.rst`, `runs/highlight_eco.rst` |
 
 The main line can no longer build release 1.1's ECO stage, which worked on
 release 1.0's layout: its patch, stage and configuration (`eco/`,
@@ -102,10 +107,11 @@ and no cut of function.
 
 ## Targets
 
-The release 1.5 figures come from its closing runs (`runs/highlight_eco.rst`:
-sign-off of `signoff/skd_highlight_1500.toml` at 666.6 ps and
-`signoff/skd_highlight.toml` at 740.7 ps with `--record`, and `make
-highlight-checks` on the ECO layout). The release 1.4 figures come from its
+The release 1.5 figures come from its release run on commit c71fce9
+(`runs/release_7.rst`: sign-off of `signoff/skd_highlight_1500.toml` at
+666.6 ps and `signoff/skd_highlight.toml` at 740.7 ps, and `make
+highlight-checks` on the ECO layout), which equal those of its closing
+runs (`runs/highlight_eco.rst`). The release 1.4 figures come from its
 release run on commit 7f4f828 (`runs/release_6.rst`). Figures that do not
 depend on the period are given once. Cell counts give the design's cells
 and the spares apart.
@@ -129,8 +135,8 @@ and the spares apart.
 | Pass-through at STRENGTH = 0 | output equals input | run `bypass` passed | same | passed | sign-off bench |
 | Outline | 3:2, die 46,700 to 46,800 um2 | 46,771 um2 | same | 46,771 um2 | sign-off goals |
 | Ports, pins, pin order, outline | release 1.0's | kept (frozen against the base, which keeps release 1.0's) | same | 4 of 4 kept | sign-off frozen |
-| Abstract | M1 to M7 covered, less M1 to M5 over the keep-out; pins and outline of 1.0 | equal to release 1.4's (`make check-highlight-lef`) | same | pass: cover complete, 85 pins and outline equal | `make views` |
-| Timing models against flat timing | within 5 ps | views of release 1.5 to be built by its release run | same | 0.77 ps | `scripts/check_views.py` |
+| Abstract | M1 to M7 covered, less M1 to M5 over the keep-out; pins and outline of 1.0 | pass, equal to release 1.4's (`make check-highlight-lef`), newly covered as release 1.2's | same | pass: cover complete, 85 pins and outline equal | `make views` |
+| Timing models against flat timing | within 5 ps | 0.77 ps | 0.77 ps | 0.77 ps | `scripts/check_views.py` |
 | Starting utilization | 62% +- 0.5 in the held outline | 62.46% | same | 62.46% | `scripts/check_floorplan.py` |
 | Placed cells | about 80,000 (planned), corrected | 71,037 design cells, 49 spares used, 1,628 left (72,714) | same | 71,037 and 1,677 spares | sign-off placement, stage report |
 | Spares | every register within 15 um of a logic cluster and 40 um of a register cluster | 14.86 um, 38.76 um (cluster places unchanged) | same | 14.86 um, 38.76 um | `scripts/check_spares.py` |
@@ -144,7 +150,7 @@ and the spares apart.
 | Line and branch coverage | >= 90% | 100%, 100% (copy's RTL) | same | 100%, 100% | sign-off coverage |
 | Mutants caught | >= 85%, control >= 70% | 86.7%, 95% | 86.7%, 100% | 86.7%, 95 / 100% | sign-off mutants |
 | Equivalence | proved | sign-off equiv and rtl pass; the own job undecided (`signoff/pending`) | same | proved | sign-off equiv, rtl; `make highlight-eq` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed (closing run) | SIGNOFF PASS, 30 passed (closing run) | SIGNOFF PASS, 30 passed, release bars | `runs/highlight_eco.rst`, `runs/release_6.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 passed, release bars (base: 30) | SIGNOFF PASS, 31 passed, release bars (base: 30) | SIGNOFF PASS, 30 passed, release bars | `runs/release_7.rst`, `runs/release_6.rst` |
 
 Release 1.1's quarter-load and idle figures are the own power run on its
 layout (`reference/power_groups_1.1.csv`); the plan's 19.4 and 4.2 mW came
@@ -155,8 +161,9 @@ SRAM's typical-only timing view and its abstract model are estimates.
 
 ## Hand-off views
 
-`make views`, after `make signoff`, writes the views of the layout that
-sign-off judged into `build/views` and checks them. The integration notes
+`make views`, after `make signoff`, writes the views of release 1.5's ECO
+layout into `build/views` and checks them, and checks that its abstract
+equals the base layout's. The integration notes
 describe each view and its use, and what changes for the SoC at each drop.
 
 | View | Files |
@@ -167,7 +174,7 @@ describe each view and its use, and what changes for the SoC at each drop.
 | Parasitics | `skd_top_slow.spef`, `skd_top_fast.spef` |
 | Constraints by point, mode and corner | `skd_top_func_{ss,tt,ff}.sdc` (740.7 ps), `skd_top_1500_func_{ss,tt,ff}.sdc` (666.6 ps), `skd_top_shift_{ss,tt,ff}.sdc` (both) |
 | Timing models | `skd_top_{ss,tt,ff}.lib` (func, 740.7 ps), `skd_top_1500_{ss,tt,ff}.lib` (func, 666.6 ps), `skd_top_shift_{ss,tt,ff}.lib` |
-| Power | `power/workload_tt.rpt`, `quarter_tt.rpt`, `idle_tt.rpt`, `workload_ss.rpt` (740.7 ps) |
+| Power | `power/workload_tt.rpt`, `quarter_tt.rpt`, `idle_tt.rpt`, `workload_ss.rpt` (740.7 ps, with the copy's bench and cases) |
 
 The check compares the abstract with release 1.0's committed abstract and
 keep-out (pins, pin shapes, outline and keep-out equal, the cover complete),
