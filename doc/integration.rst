@@ -56,8 +56,14 @@ added, removed, moved or resized. For the SoC:
   M7      +349.7 um     V7         0
   M8, M9  0             V8         0
   ======  ============  =========  =====
-* **Abstract and pins.** The LEF is release 1.4's. Ports, pins, pin shapes,
-  pin order, outline and keep-out are unchanged.
+* **Sign-off.** The release run (record "Release 1.5 run") gave SIGNOFF
+  PASS at both points under the release bars: +24.8 ps of setup at SS and
+  +11.4 ps of hold at FF at 666.6 ps, +98.9 ps and +11.4 ps at 740.7 ps,
+  standard-cell energy 32.42 pJ a pixel at 666.6 ps and 44.31 mW at
+  740.7 ps, static drop 0.77% and 0.70% on VDD.
+* **Abstract and pins.** The LEF is release 1.4's: ``make views`` on the ECO
+  layout wrote the same file as from the base layout. Ports, pins, pin
+  shapes, pin order, outline and keep-out are unchanged.
 * **Views.** ``make views`` writes the netlist, the parasitics and the
   timing models again from the ECO layout, at both points. The constraints
   are release 1.4's files.
