@@ -9,6 +9,7 @@ RTL_CHECK_DIR = $(CHECK_DIR)/rtl
 CHECK_RTL ?= $(RTL_FILES)
 CHECK_BENCH_FILES ?= $(BENCH_FILES)
 CHECK_BENCH_DEFINES ?=
+CHECK_DEFINES ?=
 
 .PHONY: reset-state reset-state-rtl reset-state-netlist reset-state-fails
 
@@ -16,7 +17,7 @@ reset-state: reset-state-rtl reset-state-netlist
 
 reset-state-rtl: $(CHECK_RTL) $(BENCH_MODELS) $(RESET_STATE_BENCH)
 	mkdir -p $(RTL_CHECK_DIR)
-	$(RESET_STATE) $(CHECK_RTL) $(BENCH_MODELS) $(RESET_STATE_BENCH) > $(RTL_CHECK_DIR)/reset_state.log 2>&1 \
+	$(RESET_STATE) $(addprefix -D ,$(CHECK_DEFINES)) $(CHECK_RTL) $(BENCH_MODELS) $(RESET_STATE_BENCH) > $(RTL_CHECK_DIR)/reset_state.log 2>&1 \
 	  || { grep -v ': warning:' $(RTL_CHECK_DIR)/reset_state.log | tail -20; exit 1; }
 	grep '^RESET STATE PASS' $(RTL_CHECK_DIR)/reset_state.log
 

@@ -18,6 +18,12 @@ foreach vt [lrange $::env(SYNTH_VTS) 1 end] {
 }
 
 # source
+# SYNTH_DEFINES sets the window of the 5x5 derivative (SKD_KERNEL=5).
+if { [info exists ::env(SYNTH_DEFINES)] } {
+  foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+  }
+}
 read_rtl -top skd_top {*}$::env(SYNTH_RTL)
 
 # registers

@@ -18,10 +18,12 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/fakeram_256x128.lib
 
+# A second argument gives the defines, a third the constraints (default
+# FLOW_SDC).
 define synthesize
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VTS="$(patsubst %VT,%,$(SYNTH_VTS))" \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(1)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(1)" SYNTH_DEFINES="$(2)" SYNTH_SDC=$(if $(3),$(3),$(FLOW_SDC)) \
 	  $(SYNTHESIZER) --run-record $(@D)/run.json tools/synth.tcl $(@D) > $(@D)/synth.log 2>&1 \
 	  || (tail -20 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $(@D)/synth.log
@@ -45,12 +47,13 @@ EQ_DIR ?= $(BUILD)/eq
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(BUILD)/synth/stages
 EQ_RTL ?= $(RTL_FILES)
+EQ_DEFINES ?=
 
 eq: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTHESIZER) ref --top skd_top $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1
+	  $(addprefix -D ,$(EQ_DEFINES)) --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1
 	python3 tools/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	printf '%s\n' \
