@@ -87,6 +87,7 @@ include scripts/pin_table.mk
 include eco/highlight.mk
 include flow/views.mk
 include eco/highlight_views.mk
+include derivative/skd5.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)

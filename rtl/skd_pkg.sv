@@ -1,7 +1,13 @@
 package skd_pkg;
 
   // filter window size, 7 (planned) or 5
+  // The 5x5 derivative sets SKD_KERNEL in its design description, since a
+  // package parameter can't be overridden at elaboration.
+`ifdef SKD_KERNEL
+  parameter int KERNEL = `SKD_KERNEL;
+`else
   parameter int KERNEL = 7;
+`endif
   parameter int RADIUS = KERNEL / 2;
   parameter int PAIRS = (KERNEL * KERNEL - 1) / 2;
 

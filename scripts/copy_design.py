@@ -8,6 +8,12 @@ with DIR and the bench is told where the copy's cases are. The specification
 and the flow's files stay the main line's.
 
     copy_design.py --copy build/highlight [--period-ns 0.6666] OUTPUT
+
+A derivative built from the same copy adds its own defines and flow settings
+and names its own folder of cases:
+
+    copy_design.py --copy build/highlight --cases build/skd5/cases \
+      --define SKD_KERNEL=5 --flow-config flow/skd5_config.mk OUTPUT
 """
 import argparse
 import json
@@ -20,6 +26,9 @@ def main():
     parser.add_argument("--copy", required=True, help="the copy's folder, from the project's root")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--period-ns", type=float)
+    parser.add_argument("--cases", help="the bench's case folder, in place of the copy's")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL")
+    parser.add_argument("--flow-config", help="the flow's settings, in place of the main line's")
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -42,8 +51,17 @@ def main():
     cases = [inside(p) for p in bench["data"]]
     if len(cases) != 1:
         sys.exit(f"copy_design: {source} names {len(cases)} data folders, not one")
+    if args.cases is not None:
+        if not os.path.isdir(args.cases):
+            sys.exit(f"copy_design: the case folder {args.cases} does not exist")
+        cases = [args.cases]
     bench["data"] = cases
     bench["defines"] = bench.get("defines", []) + [f'CASE_FOLDER="{cases[0]}"']
+
+    if args.define:
+        design["defines"] = design.get("defines", []) + args.define
+    if args.flow_config is not None:
+        design["flow"]["config"] = args.flow_config
 
     if args.period_ns is not None:
         clocks = [c for c in design["clocks"] if c["port"] == args.clock]
