@@ -97,61 +97,67 @@ proc arrival_gaps { clock } {
 }
 
 set trim_report {}
-foreach clock {clk ring_clk} {
-  set gap [arrival_gap $clock]
-  lappend trim_report "$clock: before the trim [arrival_gaps $clock] ps from the reference"
-  set added 0
-  lassign [root_net $clock] root_buffer net
-  # A late tree whose first buffer drives a second one alone loses the
-  # second; if that leaves it early, buffers are added as below.
-  set next [single_load $root_buffer]
-  if { $gap > 0.0 && $next != {} } {
-    set name [$next getName]
-    set master [[$next getMaster] getName]
-    set box [$next getBBox]
-    set location [list [$block dbuToMicrons [$box xMin]] [$block dbuToMicrons [$box yMin]]]
-    remove_buffers [list $name]
-    set removed_gap [arrival_gap $clock]
-    lappend trim_report "$clock: $name removed: [arrival_gaps $clock] ps"
-    # The first buffer may then drive the whole root net on its own and
-    # come out later still: the buffer goes back, of its kind and in its place.
-    if { abs($removed_gap) > abs($gap) } {
-      set output [lindex [lmap iterm [$root_buffer getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getNet] : [continue] } }] 0]
-      insert_buffer -net [get_nets [$output getName]] -buffer_cell $master -location $location \
-        -buffer_name clock_root_${clock} -net_name clock_root_${clock}
-      set gap [arrival_gap $clock]
-      lappend trim_report "$clock: $name put back as $master: [arrival_gaps $clock] ps"
-    } else {
-      set gap $removed_gap
-    }
-  }
-  set x [expr { [$block dbuToMicrons [[$root_buffer getBBox] xMin]] }]
-  set y [expr { [$block dbuToMicrons [[$root_buffer getBBox] yMin]] }]
-  while { $gap < 0.0 && $added < 8 } {
-    set name clock_trim_${clock}_$added
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $trim_cells 0] \
-      -location [list $x $y] -buffer_name $name -net_name $name]
-    set best_cell {}
-    set best_gap $gap
-    foreach cell $trim_cells {
-      replace_cell $buffer $cell
-      set trial [arrival_gap $clock]
-      lappend trim_report "$clock: trial $added $cell: [arrival_gaps $clock] ps"
-      if { abs($trial) < abs($best_gap) } {
-        set best_cell $cell
-        set best_gap $trial
+# A layout without a held arrival band (CLOCK_ARRIVALS empty) keeps its tree
+# as built.
+if { $::env(CLOCK_ARRIVALS) eq "" } {
+  lappend trim_report "no reference arrivals: the trim is left out"
+} else {
+  foreach clock {clk ring_clk} {
+    set gap [arrival_gap $clock]
+    lappend trim_report "$clock: before the trim [arrival_gaps $clock] ps from the reference"
+    set added 0
+    lassign [root_net $clock] root_buffer net
+    # A late tree whose first buffer drives a second one alone loses the
+    # second; if that leaves it early, buffers are added as below.
+    set next [single_load $root_buffer]
+    if { $gap > 0.0 && $next != {} } {
+      set name [$next getName]
+      set master [[$next getMaster] getName]
+      set box [$next getBBox]
+      set location [list [$block dbuToMicrons [$box xMin]] [$block dbuToMicrons [$box yMin]]]
+      remove_buffers [list $name]
+      set removed_gap [arrival_gap $clock]
+      lappend trim_report "$clock: $name removed: [arrival_gaps $clock] ps"
+      # The first buffer may then drive the whole root net on its own and
+      # come out later still: the buffer goes back, of its kind and in its place.
+      if { abs($removed_gap) > abs($gap) } {
+        set output [lindex [lmap iterm [$root_buffer getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getNet] : [continue] } }] 0]
+        insert_buffer -net [get_nets [$output getName]] -buffer_cell $master -location $location \
+          -buffer_name clock_root_${clock} -net_name clock_root_${clock}
+        set gap [arrival_gap $clock]
+        lappend trim_report "$clock: $name put back as $master: [arrival_gaps $clock] ps"
+      } else {
+        set gap $removed_gap
       }
     }
-    if { $best_cell == {} } {
-      remove_buffers [list [get_full_name $buffer]]
-      break
+    set x [expr { [$block dbuToMicrons [[$root_buffer getBBox] xMin]] }]
+    set y [expr { [$block dbuToMicrons [[$root_buffer getBBox] yMin]] }]
+    while { $gap < 0.0 && $added < 8 } {
+      set name clock_trim_${clock}_$added
+      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $trim_cells 0] \
+        -location [list $x $y] -buffer_name $name -net_name $name]
+      set best_cell {}
+      set best_gap $gap
+      foreach cell $trim_cells {
+        replace_cell $buffer $cell
+        set trial [arrival_gap $clock]
+        lappend trim_report "$clock: trial $added $cell: [arrival_gaps $clock] ps"
+        if { abs($trial) < abs($best_gap) } {
+          set best_cell $cell
+          set best_gap $trial
+        }
+      }
+      if { $best_cell == {} } {
+        remove_buffers [list [get_full_name $buffer]]
+        break
+      }
+      replace_cell $buffer $best_cell
+      set gap $best_gap
+      incr added
+      lappend trim_report "$clock: [get_full_name $buffer] $best_cell"
     }
-    replace_cell $buffer $best_cell
-    set gap $best_gap
-    incr added
-    lappend trim_report "$clock: [get_full_name $buffer] $best_cell"
+    lappend trim_report "$clock: $added trim buffer(s), [arrival_gaps $clock] ps from the reference"
   }
-  lappend trim_report "$clock: $added trim buffer(s), [arrival_gaps $clock] ps from the reference"
 }
 
 # Cells that the repair leaves as they are stay where they stand while the

@@ -11,6 +11,8 @@ FLOW_SDC ?= constraints/skd.sdc
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
 FLOW_THREADS ?= 8
+# the flow's settings; the 5x5 derivative names its own
+FLOW_CONFIG ?= $(FLOW_MK_DIR)/config.mk
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/skd/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/skd/$(FLOW_VARIANT)
@@ -26,7 +28,7 @@ FLOW_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath $(FLOW_MK_DIR)/config.mk) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) \
@@ -36,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # hooks of each stage
-FLOOR_HOOKS = $(addprefix $(FLOW_MK_DIR)/,config.mk geometry.tcl floorplan.tcl pins.tcl north_pins.tcl post_floorplan.tcl \
+FLOOR_HOOKS = $(FLOW_CONFIG) $(addprefix $(FLOW_MK_DIR)/,config.mk geometry.tcl floorplan.tcl pins.tcl north_pins.tcl post_floorplan.tcl \
 	macros.tcl pdn.tcl)
 PLACE_HOOKS = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl scan_enable.tcl global_place.tcl spares.tcl spare_clusters.tsv \
 	detail_place.tcl)
@@ -174,6 +176,7 @@ check-route-spares-fails: $(FLOW_RESULTS)/5_route.odb \
 # hold buffers cost.  The mended layout is the variant $(ECO_VARIANT), from
 # its fill on, and is the one that sign-off judges.
 SIGNOFF_SLACK ?= $(BUILD)/signoff_slack/$(FLOW_VARIANT)
+SLACK_SIGNOFF ?= $(SIGNOFF_SPEED)
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/skd/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 20
@@ -192,9 +195,9 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # sign-off's timing of the routed layout, which must have read this DEF, at
 # the speed grade's point (666.6 ps), which binds setup; hold does not depend
-# on the period
+# on the period. The 5x5 derivative takes its own point (SLACK_SIGNOFF).
 $(SIGNOFF_SLACK)/report.json: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF_SPEED) --only slack,electrical -D layout=$(FLOW_RESULTS) --out $(SIGNOFF_SLACK)
+	$(SLACK_SIGNOFF) --only slack,electrical -D layout=$(FLOW_RESULTS) --out $(SIGNOFF_SLACK)
 	python3 scripts/signoff_slack.py $@ --def $< || [ $$? = 1 ]
 
 $(ECO_RESULTS)/6_final.gds: $(SIGNOFF_SLACK)/report.json $(FLOW_RESULTS)/6_final.odb \
@@ -227,7 +230,7 @@ $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
 
 # floorplan and scan targets on the placed layout, or on a later one
 LAYOUT_DEF ?= $(PLACED_DEF)
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(FLOW_MK_DIR)/config.mk \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	--floorplan $(FLOW_RESULTS)/2_floorplan.def --lef $(FLOW_LEFS)
 
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(LAYOUT_DEF)

@@ -1,6 +1,9 @@
 # keep-out corner
 # One fifth of the die width by one quarter of its height at the core's
-# south-east corner, widened outwards to the site and row grid.
+# south-east corner, widened outwards to the site and row grid. A layout
+# that sets KEEPOUT_SIZE (um) holds a box of that size at the die's
+# south-east corner instead, whatever its die. The part inside the core is
+# returned.
 proc keepout_box { } {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -9,11 +12,15 @@ proc keepout_box { } {
   set site_width [$site getWidth]
   set row_height [$site getHeight]
 
-  set width [expr { [$die dx] / 5 }]
-  set height [expr { [$die dy] / 4 }]
-  set llx [expr { [$core xMax] - $width }]
+  if { [info exists ::env(KEEPOUT_SIZE)] } {
+    lassign $::env(KEEPOUT_SIZE) width height
+    set llx [expr { [$die xMax] - [dbu $width] }]
+    set ury [expr { [$die yMin] + [dbu $height] }]
+  } else {
+    set llx [expr { [$core xMax] - [$die dx] / 5 }]
+    set ury [expr { [$core yMin] + [$die dy] / 4 }]
+  }
   set llx [expr { [$core xMin] + (($llx - [$core xMin]) / $site_width) * $site_width }]
-  set ury [expr { [$core yMin] + $height }]
   set ury [expr { [$core yMin] + (($ury - [$core yMin] + $row_height - 1) / $row_height) * $row_height }]
   return [list $llx [$core yMin] [$core xMax] $ury]
 }

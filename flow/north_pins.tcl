@@ -35,10 +35,10 @@ set wanted [lsort -integer -index 1 [lsort -dictionary -index 0 $wanted]]
 
 # The macro row covers the north edge of the core, so each pin goes above a
 # gap in the row, a pin channel or either end, where its port buffer can
-# stand right below it.
+# stand right below it. Macros away from the north edge leave it free.
 set macro_spans {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+  if { [[$inst getMaster] isBlock] && [[$inst getBBox] yMax] == [$core yMax] } {
     set box [$inst getBBox]
     lappend macro_spans [list [$box xMin] [$box xMax]]
   }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -26,9 +27,15 @@ class CheckError(Exception):
 # settings
 
 def read_config(path):
+    """Exported settings of a flow configuration, with those of a file that it
+    includes from its own folder read first."""
     settings = {}
     with open(path) as handle:
         for line in handle:
+            include = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if include:
+                settings.update(read_config(os.path.join(os.path.dirname(path), include.group(1))))
+                continue
             match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -257,9 +264,15 @@ def core_box(layout):
             max(row[2] for row in rows), max(row[1] + row[3] for row in rows))
 
 
-def keepout_box(layout):
+def keepout_box(layout, settings):
+    """The keep-out's part inside the core: a fifth of the die's width by a
+    quarter of its height at the core's south-east corner, or a box of
+    KEEPOUT_SIZE (um) at the die's south-east corner."""
     die = layout["die"]
     core = core_box(layout)
+    if "KEEPOUT_SIZE" in settings:
+        width, height = (float(value) * layout["dbu"] for value in settings["KEEPOUT_SIZE"].split())
+        return (round(die[2] - width), core[1], core[2], round(die[1] + height))
     width = (die[2] - die[0]) / 5.0
     height = (die[3] - die[1]) / 4.0
     return (round(core[2] - width), core[1], core[2], round(core[1] + height))
@@ -320,8 +333,8 @@ def check_utilization(report, floorplan, masters, settings):
                   "%.2f %% of %.1f um2 at the start, target %.0f %%" % (utilization, core_area, target))
 
 
-def check_keepout(report, layout, masters):
-    keepout = keepout_box(layout)
+def check_keepout(report, layout, masters, settings):
+    keepout = keepout_box(layout, settings)
     dbu = layout["dbu"]
     text = "(%.3f %.3f) (%.3f %.3f) um" % tuple(value / dbu for value in keepout)
 
@@ -684,7 +697,7 @@ def main():
 
     check_outline(report, layout, settings)
     check_utilization(report, floorplan, masters, settings)
-    keepout = check_keepout(report, layout, masters)
+    keepout = check_keepout(report, layout, masters, settings)
     check_pins(report, layout, keepout, settings)
     check_macros(report, layout, masters)
     check_scan(report, layout, masters, settings, used)

@@ -225,6 +225,8 @@ def main():
     parser.add_argument("table", help="cluster table to write")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for widths")
     parser.add_argument("--check", action="store_true", help="compare with the table instead of writing it")
+    parser.add_argument("--lattice-top", type=float,
+                        help="north edge of the lattices (um), where macros cut rows south of the macro row too")
     args = parser.parse_args()
 
     rows, row_height, hard, soft = read_floorplan(args.floorplan)
@@ -242,6 +244,8 @@ def main():
     # is the first row that is cut by a macro.
     widest = max(row[2] - row[0] for row in rows)
     top = min(row[1] for row in rows if row[2] - row[0] < 0.5 * widest)
+    if args.lattice_top is not None:
+        top = args.lattice_top
     logic = place_grid(region, 14.5, 27.0, 13.6, logic_width, 1.0, top)
     register = place_grid(region, 30.0, 90.0, 37.0, register_width, 2.0, top)
 
