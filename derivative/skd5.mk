@@ -12,6 +12,8 @@ SKD5_CASES := $(SKD5_DIR)/cases
 SKD5_SDC := $(SKD5_DIR)/skd5.sdc
 SKD5_SYNTH := $(BUILD)/skd5_synth/skd_top.v
 SKD5_PERIOD_PS := 740.7
+SKD5_CONFIG := signoff/skd5.toml
+SKD5_SPARE_TABLE ?= flow/skd5_spare_clusters.tsv
 
 .PHONY: skd5-copy skd5-synth
 
@@ -32,3 +34,99 @@ $(SKD5_SYNTH): $(call content,$(HIGHLIGHT_RTL) $(SKD5_SDC) tools/synth.tcl)
 
 # generated inputs exist before their content is stamped
 $(STAMPS)/$(SKD5_SDC).sha256: $(SKD5_SDC)
+
+# layout
+# The derivative has no held clock arrivals, so its ECO round leaves out the
+# trim, and the round mends from its own sign-off point.
+# The flow's targets run in the derivative's own work folder with its
+# settings, netlist and constraints: make skd5-floorplan, skd5-place,
+# skd5-route and so on.
+SKD5_FLOW_WORK := $(SKD5_DIR)/flow
+SKD5_FLOW = $(MAKE) --no-print-directory FLOW_WORK=$(SKD5_FLOW_WORK) FLOW_CONFIG=flow/skd5_config.mk \
+  NETLIST=$(SKD5_SYNTH) FLOW_SDC=$(SKD5_SDC) SPARE_TABLE=$(abspath $(SKD5_SPARE_TABLE)) \
+  SIGNOFF_SLACK=$(SKD5_DIR)/signoff_slack SLACK_SIGNOFF="signoff run $(SKD5_CONFIG) -j $(SIGNOFF_CORES)" \
+  CLOCK_ARRIVALS=
+
+skd5-%:
+	$(SKD5_FLOW) $*
+
+# own checks of the derivative's layout
+# The targets of the 7x7 macro's own checks, with the copy's RTL and bench,
+# the derivative's define, cases and spare table, at 740.7 ps alone. The
+# arrival check is left out, since the derivative holds no arrival band; its
+# arrivals are reported for the integration notes.
+SKD5_CHECK_DIR := $(BUILD)/checks/skd5
+SKD5_CHECKS = $(SKD5_FLOW) CHECK_DIR=$(SKD5_CHECK_DIR) POWER_POINTS=1350 \
+  SPARE_TABLE_FILE=flow/skd5_spare_clusters.tsv CHECK_RTL="$(HIGHLIGHT_RTL)" CHECK_DEFINES=$(SKD5_DEFINES) \
+  CHECK_BENCH_FILES="$(HIGHLIGHT_BENCH_FILES)" CHECK_BENCH_DEFINES='CASE_FOLDER=\"$(SKD5_CASES)\"'
+SKD5_RESULTS = $(SKD5_FLOW_WORK)/results/asap7/skd/base_eco
+
+.PHONY: skd5-checks skd5-checks-fail skd5-eq skd5-signoff
+
+skd5-checks: $(SKD5_DESIGN)
+	$(SKD5_CHECKS) check-cells scan-flush reset-state power-ratios
+	$(SKD5_CHECKS) check-floorplan check-spares LAYOUT_DEF=$(SKD5_RESULTS)/6_final.def
+	$(SKD5_CHECKS) check-spare-table
+
+# the damaged copies that each own check must fail, on the derivative's layout
+skd5-checks-fail: $(SKD5_DESIGN)
+	$(SKD5_CHECKS) check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails \
+	  check-cells-spares-fails check-cells-used-fails scan-flush-spares-fails check-spare-table-fails
+	$(SKD5_CHECKS) check-floorplan-fails check-spares-fails check-floorplan-spares-fails LAYOUT_DEF=$(SKD5_RESULTS)/6_final.def
+
+# The project's own equivalence job on the derivative's routed netlist, or on
+# the netlist that EQ_NETLIST names.
+skd5-eq: $(SKD5_SYNTH)
+	$(MAKE) eq EQ_NETLIST=$(or $(SKD5_EQ_NETLIST),$(SKD5_RESULTS)/6_final.v) EQ_RTL="$(HIGHLIGHT_RTL)" \
+	  EQ_DEFINES=$(SKD5_DEFINES) EQ_DIR=$(BUILD)/eq_skd5 EQ_STAGES=$(dir $(SKD5_SYNTH))stages
+
+# sign-off of the derivative's layout after its ECO round, then its own checks
+skd5-signoff: $(SKD5_DESIGN)
+	$(SKD5_FLOW) eco
+	signoff run $(SKD5_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) skd5-checks
+
+# macro arrangement study
+# The first two pairs stand on the south edge against the west edge, beside
+# the line buffer's logic, and the other four keep the row along the north
+# edge, as the variant west, taken through the clock tree. The spare table's
+# lattice assumes one macro row, so this variant is placed without spares.
+SKD5_WEST = $(SKD5_FLOW) FLOW_VARIANT=west MACRO_WEST_PAIRS=2 SKD5_SPARE_TABLE=$(SKD5_DIR)/west_spare_clusters.tsv
+SKD5_LAYOUTS = $(SKD5_FLOW_WORK)/results/asap7/skd
+
+.PHONY: skd5-west
+
+$(SKD5_DIR)/west_spare_clusters.tsv: flow/skd5_spare_clusters.tsv
+	mkdir -p $(@D)
+	grep '^#' $< > $@
+
+skd5-west: $(SKD5_DIR)/west_spare_clusters.tsv
+	$(SKD5_WEST) cts
+
+# pictures of the derivative: placed and congestion maps of both arrangements,
+# and the routed layout that sign-off judges
+define skd5_picture
+runs/skd5_$(1).png: $(2)
+	mkdir -p $(SKD5_DIR)/pictures
+	PICTURE_LEFS="$$(FLOW_LEFS)" DEF_FILE=$$< IMAGE_FILE=$$(abspath $(SKD5_DIR)/pictures/$(1).png) \
+	  REPORT_FILE=$$(abspath $(SKD5_DIR)/pictures/$(1).rpt) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/$(3).tcl
+	convert $(SKD5_DIR)/pictures/$(1).png -resize 800x -colors 16 $$@
+endef
+$(eval $(call skd5_picture,placed,$(SKD5_LAYOUTS)/base/3_place.def,picture))
+$(eval $(call skd5_picture,west_placed,$(SKD5_LAYOUTS)/west/3_place.def,picture))
+$(eval $(call skd5_picture,congestion,$(SKD5_LAYOUTS)/base/4_cts.def,congestion))
+$(eval $(call skd5_picture,west_congestion,$(SKD5_LAYOUTS)/west/4_cts.def,congestion))
+
+runs/skd5_routed.png: $(SKD5_RESULTS)/6_final.gds
+	mkdir -p $(SKD5_DIR)/pictures
+	GDS_FILE=$< LAYER_PROPERTIES=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_LAYERS="20 30 40 50 60 70" \
+	  IMAGE_FILE=$(abspath $(SKD5_DIR)/pictures/routed.png) $(PYTHON_EXE) flow/picture_gds.py
+	convert $(SKD5_DIR)/pictures/routed.png -resize 800x -colors 16 $@
+
+.PHONY: skd5-pictures
+skd5-pictures: runs/skd5_placed.png runs/skd5_west_placed.png runs/skd5_congestion.png runs/skd5_west_congestion.png \
+  runs/skd5_routed.png
+
+$(SKD5_LAYOUTS)/%.def: $(SKD5_LAYOUTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_RUN) flow/write_def.tcl
