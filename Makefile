@@ -155,8 +155,9 @@ trial-signoff:
 
 # Sign-off judges the base layout at both points, one run at a time, then
 # its own checks run; then release 1.5's highlight change is built on it,
-# signed off at both points and checked with the copy's bench and cases.
-# The trial of release 1.4 is left out (make trial-signoff).
+# signed off at both points and checked with the copy's bench and cases;
+# then the 5x5 derivative is built, signed off and checked. The trial of
+# release 1.4 is left out (make trial-signoff).
 HIGHLIGHT_CONFIG := signoff/skd_highlight.toml
 HIGHLIGHT_SPEED_CONFIG := signoff/skd_highlight_1500.toml
 
@@ -168,6 +169,7 @@ signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
 	signoff run $(HIGHLIGHT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(HIGHLIGHT_SPEED_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) highlight-checks
+	$(MAKE) skd5-signoff
 
 # the speed grade's design description, generated from design.json
 design-points:
@@ -193,18 +195,27 @@ unit:
 	JOBS=$(UNIT_JOBS) bash tests/unit/line_buffer_fails.sh
 	$(MAKE) unit-sim
 
+# Each step of CI prints its time, so that CI's log gives the time by step.
+ci_step = @start=$$(date +%s); echo "ci step $(1)"; $(2) && echo "ci step $(1) took $$(( $$(date +%s) - start )) s"
+
 ci:
-	$(MAKE) check-design-points
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(SIGNOFF_SPEED) --only lock,design,bench --out $(BUILD)/signoff/skd_1500_ci
-	$(MAKE) highlight-copy
-	signoff run $(HIGHLIGHT_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/skd_highlight_ci
-	$(MAKE) unit
-	$(MAKE) synth
-	$(MAKE) route check-route
-	$(MAKE) early
-	$(MAKE) check-floorplan check-spare-table check-spares
-	$(MAKE) eq EQ_NETLIST=$(FLOW_NETLIST)
+	$(call ci_step,design-points,$(MAKE) check-design-points)
+	$(call ci_step,bench,$(SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	$(call ci_step,bench-1500,$(SIGNOFF_SPEED) --only lock$(comma)design$(comma)bench --out $(BUILD)/signoff/skd_1500_ci)
+	$(call ci_step,highlight-copy,$(MAKE) highlight-copy)
+	$(call ci_step,highlight-bench,signoff run $(HIGHLIGHT_CONFIG) -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench --out $(BUILD)/signoff/skd_highlight_ci)
+	$(call ci_step,unit,$(MAKE) unit)
+	$(call ci_step,synth,$(MAKE) synth)
+	$(call ci_step,route,$(MAKE) route check-route)
+	$(call ci_step,early,$(MAKE) early)
+	$(call ci_step,floorplan,$(MAKE) check-floorplan check-spare-table check-spares)
+	$(call ci_step,eq,$(MAKE) eq EQ_NETLIST=$(FLOW_NETLIST))
+	$(call ci_step,skd5-bench,$(MAKE) skd5-copy && signoff run $(SKD5_CONFIG) -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench --out $(BUILD)/signoff/skd5_ci)
+	$(call ci_step,skd5-synth,$(MAKE) skd5-synth)
+	$(call ci_step,skd5-route,$(MAKE) skd5-route skd5-check-route)
+	$(call ci_step,skd5-early,$(MAKE) skd5-early)
+	$(call ci_step,skd5-floorplan,$(MAKE) skd5-check-floorplan skd5-check-spare-table skd5-check-spares)
+	$(call ci_step,skd5-eq,$(MAKE) skd5-eq SKD5_EQ_NETLIST=$(SKD5_FLOW_WORK)/results/asap7/skd/base/5_route.v)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/bench

@@ -55,13 +55,20 @@ skd5-%:
 # the derivative's define, cases and spare table, at 740.7 ps alone. The
 # arrival check is left out, since the derivative holds no arrival band; its
 # arrivals are reported for the integration notes.
+# make skd5-check-cells and the like run one of them.
 SKD5_CHECK_DIR := $(BUILD)/checks/skd5
 SKD5_CHECKS = $(SKD5_FLOW) CHECK_DIR=$(SKD5_CHECK_DIR) POWER_POINTS=1350 \
   SPARE_TABLE_FILE=flow/skd5_spare_clusters.tsv CHECK_RTL="$(HIGHLIGHT_RTL)" CHECK_DEFINES=$(SKD5_DEFINES) \
   CHECK_BENCH_FILES="$(HIGHLIGHT_BENCH_FILES)" CHECK_BENCH_DEFINES='CASE_FOLDER=\"$(SKD5_CASES)\"'
 SKD5_RESULTS = $(SKD5_FLOW_WORK)/results/asap7/skd/base_eco
 
-.PHONY: skd5-checks skd5-checks-fail skd5-eq skd5-signoff
+.PHONY: skd5-checks skd5-checks-fail skd5-early skd5-eq skd5-signoff
+
+skd5-check-%:
+	$(SKD5_CHECKS) check-$*
+
+skd5-reset-state skd5-scan-flush skd5-power-ratios skd5-power-groups:
+	$(SKD5_CHECKS) $(patsubst skd5-%,%,$@)
 
 skd5-checks: $(SKD5_DESIGN)
 	$(SKD5_CHECKS) check-cells scan-flush reset-state power-ratios
@@ -73,6 +80,10 @@ skd5-checks-fail: $(SKD5_DESIGN)
 	$(SKD5_CHECKS) check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails \
 	  check-cells-spares-fails check-cells-used-fails scan-flush-spares-fails check-spare-table-fails
 	$(SKD5_CHECKS) check-floorplan-fails check-spares-fails check-floorplan-spares-fails LAYOUT_DEF=$(SKD5_RESULTS)/6_final.def
+
+# sign-off's early run on the derivative's placed layout
+skd5-early:
+	$(SKD5_FLOW) SIGNOFF_CONFIG=$(SKD5_CONFIG) early
 
 # The project's own equivalence job on the derivative's routed netlist, or on
 # the netlist that EQ_NETLIST names.
@@ -130,3 +141,6 @@ skd5-pictures: runs/skd5_placed.png runs/skd5_west_placed.png runs/skd5_congesti
 
 $(SKD5_LAYOUTS)/%.def: $(SKD5_LAYOUTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_RUN) flow/write_def.tcl
+
+$(SKD5_LAYOUTS)/%.v: $(SKD5_LAYOUTS)/%.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_RUN) flow/write_verilog.tcl
