@@ -9,7 +9,9 @@ edges are smoothed along their direction and kept across it. The block is one
 flat hard macro, ``skd_top``, configured over a scan-style register ring on
 ``ring_clk`` (100 MHz). Its layout is closed with ``clk`` at 666.6 ps
 (1.5 GHz), and the same layout is signed off at 740.7 ps (1.35 GHz) too, so
-one macro serves both speed grades (section Speed grades).
+one macro serves both speed grades (section Speed grades). A derivative with
+a 5x5 window, ``skd5_top``, is a second hard macro in an outline of its own,
+signed off at 740.7 ps (section 5x5 derivative).
 
 The ports, the register ring and the rules where requests meet are given in
 the interface specification (doc/interface.rst). This document fixes the
@@ -234,8 +236,10 @@ Window size
 ~~~~~~~~~~~
 
 The parameter ``KERNEL`` in the package sets the filter window to 7 (planned,
-``R = 3``, 24 pairs) or 5 (``R = 2``, 12 pairs). The tensor window is not
-affected. The sums above then run over the pairs of the smaller window.
+``R = 3``, 24 pairs) or 5 (``R = 2``, 12 pairs). The package takes it from the
+define ``SKD_KERNEL``, and from 7 where the define is not set. The tensor
+window is not affected. The sums above then run over the pairs of the smaller
+window.
 
 The planned size of about 80,000 placed cells was an estimate. At
 ``KERNEL = 7``, the highest accepted window, the signed-off layout of the
@@ -1540,3 +1544,327 @@ The force and the clamp act after the result register, on the result's way
 into the output FIFO (``in_pixel`` of ``u_axis_out``). ``clipped[8]`` forces
 4,095, and otherwise bit 0 is cleared when bits 11 to 1 are all set. The
 latency, the throughput and the FIFO's credits are those of release 1.4.
+
+5x5 derivative
+--------------
+
+``skd5_top`` is a second hard macro with release 1.5's function and the
+filter window at 5x5 (``KERNEL`` = 5, R = 2), for an SoC part that trades the
+wider kernel for area and power. It has an outline of its own, and its layout
+is closed and signed off at 740.7 ps (1.35 GHz) against its own locked limits
+(``signoff/skd5.limits.toml``). The 7x7 macro stays as released.
+
+The derivative has no sources of its own. Make builds it from the main
+line's RTL with release 1.5's patch (``eco/highlight.patch``) applied and the
+define ``SKD_KERNEL=5`` in its design description. The define is needed
+because a package parameter cannot be overridden at elaboration and
+sign-off's bench sets no parameter. The module keeps the name ``skd_top``
+through synthesis, layout and sign-off, since the bench instantiates
+``skd_top``. The hand-off views name the macro ``skd5_top`` (GDS top cell,
+LEF macro, Liberty cell, netlist module and SPEF design), so that both macros
+can stand in one library. A change to the main line's sources made for the
+derivative must leave the main line's synthesized netlist and base DEF, and
+release 1.5's ECO netlist and DEF, unchanged, because release 1.5's layout
+rests on them.
+
+Window and pairs
+~~~~~~~~~~~~~~~~
+
+Every formula of section Arithmetic holds with R = 2. The 12 pairs follow
+the order of section Weights, dy = 0 with dx = 1 to R first, then each dy from
+1 to R with dx from -R to R. Pair p stands at bits ``p * width`` of the
+weight array's ports.
+
+====  ========  ====  ========  ====  ========
+Pair  (dx, dy)  Pair  (dx, dy)  Pair  (dx, dy)
+====  ========  ====  ========  ====  ========
+0     (1, 0)    4     (0, 1)    8     (-1, 2)
+1     (2, 0)    5     (1, 1)    9     (0, 2)
+2     (-2, 1)   6     (2, 1)    10    (1, 2)
+3     (-1, 1)   7     (-2, 2)   11    (2, 2)
+====  ========  ====  ========  ====  ========
+
+Stage 1 of the weight array forms a k^2 and c k^2 for k = 1 and 2, and
+2 b m for m = 1, 2 and 4. Stage A1 sums the products in four groups of
+three pairs and the weights in two groups of six. The decode of section Zero
+strength and the rule of section Clipped highlights hold unchanged, so
+``STRENGTH = 0`` passes the input through and an output is 4,095 exactly
+where the input pixel was 4,095.
+
+The filter window keeps its centre. The delay line carries rows 3 - R to
+3 + R of the column vector, rows 1 to 5, so the window is centred on row
+y - 3 of the step as at R = 3, and a delay-line row holds 63 bits instead of
+87. The filter window holds R + 4 = 6 columns and the weight array reads the
+oldest five, so its centre column stays three steps behind the newest, where
+it meets its own coefficients. A window of ``KERNEL`` columns would put the
+centre one column off.
+
+What stays
+~~~~~~~~~~
+
+The tensor window does not change with the filter window (section Window
+size). The Sobel gradients and the 5x5 box sum still read seven rows, so the
+six lines, the twelve ``fakeram_256x128`` macros, the cascade and the access
+schedule are the 7x7 macro's. The package latencies of section Datapath
+pipeline are unchanged, and so are the 43 cycles from the step register to
+the output. The latency thus stays at most 3L + 51 cycles, a frame's status
+is still published 43 cycles before its last output, and the ports, framing,
+flow control, ring, resets and crossings are those of release 1.5.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section Floorplan. The core is sized from the
+netlist as it enters placement, after the scan swap and before any buffering,
+with each flip-flop at the area of its scan twin, each SRAM at its LEF
+footprint and the keep-out counted in the core area. The 3:2 rule applies to
+the die. The die has an even number of rows, so its width is a whole number
+of sites. The core stands 2.052 um inside the west and east edges and
+2.160 um above the south edge. Its north edge lies on a multiple of 2.16 um,
+which is on both the row grid and the M4 track grid (0.048 um), at least 2 um
+below the die's north edge.
+
+The outline was frozen at RTL freeze with the figures below. It is a fixed
+setting of its floorplan (``flow/skd5_config.mk``), and the floorplan step
+stops when the netlist that enters it fills the core outside 61.5% to 62.5%.
+
+=========================  ==========================================================
+Item                       Frozen figure
+=========================  ==========================================================
+flip-flops, at scan area   11,908
+cell area                  8,582.6 um2
+macro area                 16,853.8 um2 (12 x 1,404.5 um2)
+die (628 rows)             254.340 x 169.560 um
+core (608 rows)            (2.052, 2.160) to (252.288, 166.320) um, 41,078.7 um2
+starting utilization       61.92%
+keep-out                   (199.314, 0) to (254.340, 46.440) um, in the core from
+                           (199.314, 2.160) to (252.288, 46.440) um
+macro row                  (7.938, 82.320) to (246.166, 166.320) um
+=========================  ==========================================================
+
+The cells and macros take 25,436.4 um2, which fills 41,026 um2 at 62%. The
+die of 628 rows comes nearest to it:
+
+=========  ===================  ===============  ====================
+Die rows   Die (um)             Core north (um)  Starting utilization
+=========  ===================  ===============  ====================
+624        252.720 x 168.480    166.320          62.32%
+626        253.530 x 169.020    166.320          62.12%
+628        254.340 x 169.560    166.320          61.92%
+630        255.150 x 170.100    166.320          61.72%
+632        255.960 x 170.640    168.480          60.72%
+=========  ===================  ===============  ====================
+
+The keep-out is for the SoC's process monitor, which does not shrink with the
+macro. It is therefore the box that the SoC holds for release 1.0,
+55.026 x 46.440 um at the die's south-east corner, and the derivative's
+settings give it as a size (``KEEPOUT_SIZE``), where the 7x7 macro derives
+its keep-out from its die. On this die the box is wider than a fifth of the
+width (50.868 um) and taller than a quarter of the height (42.390 um), so it
+still covers the required corner. It has no rows, a hard placement blockage,
+routing obstructions on M1 to M5 out to the die's edges, and no pin.
+
+Macro row
+~~~~~~~~~
+
+The twelve macros stand in the 7x7 macro's arrangement, placed by the same
+script. They form one row along the north edge of the core, six pairs, one a
+line, with the lines in cascade order from west to east. The first macro of a
+pair is mirrored (MY) and the second is not (R0), so both pin edges face a
+channel of 6.068 um between them, and neighbouring pairs stand back to back.
+A pair takes 39.744 um, and the row of 238.464 um is centred in the core. The
+channel and the rows at its mouth, 16.687 um deep below the row, carry soft
+placement blockages and are left to the hold buffers.
+
+=====  ================  ================
+Line   First macro, MY   Second macro, R0
+=====  ================  ================
+1      x = 7.938         x = 30.726
+2      x = 47.682        x = 70.470
+3      x = 87.426        x = 110.214
+4      x = 127.170       x = 149.958
+5      x = 166.914       x = 189.702
+6      x = 206.658       x = 229.446
+=====  ================  ================
+
+The first macro of line k is ``u_line_buffer/u_line_k_0/u_ram`` and the
+second ``u_line_buffer/u_line_k_1/u_ram``, as in section Line buffers. Each
+stands at y = 82.320 um, with its north edge on the core's north edge, and x
+is its west edge in um.
+
+The row was preferred to an arrangement that stands lines 1 and 2 on the
+south edge against the west edge, beside the line buffer's logic, with the
+other four pairs in the north row. Judged at placement and global route, that
+arrangement gave 13% more placed wire and 7% more routed wire, and neither
+overflowed.
+
+Pins
+~~~~
+
+The pins keep the 7x7 macro's edges, order, layers, shapes and 0.96 um pitch,
+and the same scripts place them on the new die. The shapes are
+0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5.
+
+==========================  =====  =====  ====================================================
+Pins                        Edge   Layer  Place (um)
+==========================  =====  =====  ====================================================
+``clk``                     west   M4     y = 84.780, the middle of the edge
+``rst_n``, ``s_axis_*``     west   M4     y = 74.220 to 94.380, around ``clk``
+``m_axis_*``                east   M4     y = 97.260 to 115.500, centred between the keep-out
+                                          and the core's north edge
+``ring_*``, ``scan_*``      north  M5     x = 6.396 to 248.556, above the ends of the macro
+                                          row and its channels
+==========================  =====  =====  ====================================================
+
+The north pins follow the chains' strips from west to east, with the ring
+ports and test controls in the middle, and every port that switches has a
+buffer fixed beside its pin, as in the 7x7 macro.
+
+Power grid
+~~~~~~~~~~
+
+The power grid is the 7x7 macro's (section Power grid), drawn by the same
+script over the new core. It has rails on M1 and M2, M5 straps at a pitch of
+5.4 um over the core and 4.0 um over each macro, and the mesh on M8 and M9 at
+10.8 um with the supply pins on M9. No supply shape lies on M1 to M5 inside
+the keep-out. The static drop limit is 3% of the supply on each rail, with
+1.2 mW for each SRAM.
+
+Clock
+~~~~~
+
+The derivative's constraints are the 7x7 macro's with ``core_period`` set to
+740.7 ps, so synthesis, layout and sign-off all close ``clk`` at 740.7 ps. The
+scan shift mode and ``ring_clk`` keep their period of 10 ns. The clock tree is
+built with the 7x7 macro's settings and cells (section Power). The ECO round
+after routing mends timing from sign-off's timing at 740.7 ps and leaves out
+the trim of the mean clock arrival, because the derivative has no arrival band
+to hold. Its mean arrivals of ``clk`` and ``ring_clk`` at SS, TT and FF are
+read from its layout and given in the integration notes, and the SoC balances
+its own tree to them. Setup at SS and hold at FF keep at least +6 ps in both
+modes, for the SoC's flat timing.
+
+Scan chains
+~~~~~~~~~~~
+
+The 16 chains use the 7x7 macro's ports and rules (section Scan and clock
+gating). Chains 0 to 14 take the flip-flops of ``clk``, cut into chains of
+equal length by location in strips of the core from west to east, and chain
+15 takes those of ``ring_clk``. Within a chain the flip-flops of one clock
+gate follow each other, and the registers of the reset synchronizers stand on
+no chain. The 11,908 scan flip-flops of the frozen netlist give chains 0 to 13
+of 785 flip-flops, chain 14 of 786 and chain 15 of 132.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spares by release 1.4's rules (section Spare cells),
+so that a later change of function can be made in metal only. Every register
+of the design must lie within 15 um (Manhattan) of a logic cluster and within
+40 um of a register cluster. The mixes, flavours, ties, names and placement
+are release 1.4's, and the cell counts give design cells and spares apart.
+
+The lattices cover the block south of the macro row, from the core's south
+edge at y = 2.160 um to the top of the last row below the row's halo at
+y = 80.190 um. The logic lattice has rows 13.01 um apart and clusters
+25.02 um apart along a row, alternate rows offset by half a pitch, and
+reaches every point of the block within (12.51 + 13.01) / 2 = 12.76 um. The
+register lattice has rows 26.01 um apart and 83.41 um along a row, and reaches
+every point within 33.86 um. Clusters are added for the rows that the
+lattices leave out of reach, in the strips beside the ends of the macro row
+and in its channels, with the aims of section Spare cells.
+
+=========  ===============  =======  =====  =====  ==============================
+Clusters   Names            Lattice  Added  Total  Mixes
+=========  ===============  =======  =====  =====  ==============================
+logic      L00 to L106           64     43    107  A (34) and B (30) alternating
+                                                   along a row of the lattice, C
+                                                   added
+register   R00 to R23            13     11     24  R
+=========  ===============  =======  =====  =====  ==============================
+
+The clusters hold 1,616 spares, 1,090 of them SLVT, with an area of
+193.97 um2, 0.47% of the core. They are listed in ``flow/skd5_spare_clusters.tsv``,
+which ``scripts/spare_grid.py`` generates from this floorplan, and the own
+checks of the layout compare the committed table with the one that the
+floorplan gives.
+
+Targets
+~~~~~~~
+
+The derivative is held to the block's targets at 740.7 ps, on its routed
+layout after the ECO round. The items judged by sign-off stand in its locked
+limits, and the project's own checks of its layout measure the others. Timing
+is read at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF, with 22 ps of
+setup and 8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Target
+     - Limit
+     - Judged by
+   * - ``clk``, functional
+     - 740.7 ps
+     - sign-off
+   * - ``clk`` in scan shift, ``ring_clk``
+     - 10 ns
+     - sign-off
+   * - setup at SS, hold at FF
+     - at least +6 ps in both modes
+     - sign-off
+   * - ``s_axis_*`` budget
+     - 330 ps
+     - sign-off
+   * - ``m_axis_*`` budget
+     - 370 ps
+     - sign-off
+   * - ``ring_*`` budget, and every port in scan shift
+     - 4 ns
+     - sign-off
+   * - throughput
+     - 1.0 pixel a cycle in the ``workload`` run
+     - sign-off
+   * - latency
+     - at most three line times plus 72 cycles
+     - sign-off
+   * - cells
+     - at most 110,000
+     - sign-off
+   * - static drop
+     - 3% per rail, with 1.2 mW for each SRAM
+     - sign-off
+   * - signal layers
+     - M1 to M7, with M8 and M9 for the supplies
+     - sign-off, floorplan check
+   * - outline
+     - the 3:2 die above, 62% +- 0.5 starting utilization
+     - floorplan check
+   * - keep-out
+     - the box above, with no cells and no routing on M1 to M5
+     - floorplan check
+   * - pins, macros, scan chains
+     - as above
+     - floorplan check
+   * - SLVT cells
+     - at most 35% of cells, spares included
+     - cell check
+   * - gated flip-flops
+     - at least 90% of clocked flip-flops
+     - cell check
+   * - quarter load, idle
+     - at most 40% and 15% of full load
+     - power check at 740.7 ps
+   * - scan shift
+     - each chain delivers its pattern after exactly its length
+     - scan flush
+   * - state after reset
+     - no control output unknown
+     - reset check
+   * - spares
+     - the reach above, and the committed table
+     - spare checks
+   * - sign-off
+     - SIGNOFF PASS with ``signoff/skd5.toml``
+     - sign-off
