@@ -3,7 +3,9 @@ Sardinia-SKD interface
 
 This document specifies what is seen at the ports of ``skd_top`` and in its
 configuration ring, fully enough to verify the block from outside. The
-filter's arithmetic is given in the specification (doc/spec.rst).
+filter's arithmetic is given in the specification (doc/spec.rst). The 5x5
+derivative ``skd5_top`` differs at its ports only as section 5x5 derivative
+gives.
 
 Ports
 -----
@@ -304,3 +306,28 @@ third ``ring_clk`` edge after              still in reset; the fourth edge is
                                            is lost
 update during a frame                      applies from the next frame
 =========================================  ==================================
+
+5x5 derivative
+--------------
+
+``skd5_top`` is a second macro with release 1.5's function and the filter
+window at 5x5 (the specification, section 5x5 derivative). It has the same
+ports, with the same names, widths and directions. Only the filtered result
+and the clock period differ from ``skd_top``.
+
+==================  ===========================================  ===========================================
+Item                ``skd_top``, release 1.5                     ``skd5_top``
+==================  ===========================================  ===========================================
+filtered pixel      weighted mean over the 7x7 neighbourhood,    weighted mean over the 5x5 neighbourhood,
+                    24 pairs                                     12 pairs
+``clk``             666.6 ps (1.5 GHz) or 740.7 ps (1.35 GHz)    740.7 ps (1.35 GHz)
+==================  ===========================================  ===========================================
+
+The filter result is that of the 7x7 sums with every pair outside the 5x5
+window weighted 0. A frame at ``STRENGTH`` = 0 is passed through, and an
+output pixel is 4,095 exactly when the input pixel at its position was 4,095,
+as section Clipped pixels gives. The port timing, framing, flow control,
+throughput, latency, backpressure, the ring and its segment map, the status
+and its timing, and the resets and their outcomes are those of ``skd_top`` in
+release 1.5, so the testbench of ``skd_top`` serves ``skd5_top`` with the
+expected outputs of the 5x5 window.
