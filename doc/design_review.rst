@@ -568,3 +568,80 @@ this.
        PASS, 7 of 7. The project's own equivalence job on the ECO netlist
        against the copy's RTL ended INCONCLUSIVE, with 438 registers
        without a partner, clock gates among them, and stands as a miss.
+
+Release 1.6 review
+------------------
+
+The plan of release 1.6, the 5x5 derivative ``skd5_top`` as a second hard
+macro in an outline of its own, was read once with the requirements and the
+released implementation of release 1.5, for cases in which the derivative
+cannot be elaborated, benched or verified as planned, or breaks without a
+check seeing it. Its findings are numbered 39 to 41, with one minor note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - ``KERNEL`` is a parameter of the package ``skd_pkg``, which nothing
+       overrides at elaboration. Sign-off's bench overrides no parameter
+       and instantiates ``skd_top`` as its device under test, so a top
+       named ``skd5_top`` leaves gate simulation, coverage, mutants, faults
+       and the power runs without a design, and a parameter set on the top
+       alone leaves the bench comparing a 7x7 design with the outputs of
+       R = 2.
+     - medium
+     - The package takes ``KERNEL`` from the define ``SKD_KERNEL``, set in
+       the derivative's design description, and from 7 without it. The
+       module stays ``skd_top`` through sign-off, and the hand-off views
+       rename the macro to ``skd5_top``, each renamed view checked against
+       the signed-off one but for the name. No RTL file is copied.
+     - The derivative's bench and gate simulation at R = 2 in sign-off of
+       ``signoff/skd5.toml``, which compare every output with the 5x5
+       window's expected outputs. The main line's netlist checksums: with
+       the define in the package, the main line's synthesized netlist kept
+       its checksum (a24f00cb).
+   * - 40
+     - The plan kept the derivative out of ``make signoff`` and CI, while it
+       is built from the main line's files. ``FILTER_COLUMNS = RADIUS + 4``
+       equals ``KERNEL`` only at R = 3, so rewriting it as ``KERNEL``, or a
+       patch that stops applying, passes every main-line check and moves
+       every output of the derivative by a column.
+     - medium
+     - The derivative is a level of ``make signoff``, with sign-off and its
+       own checks, and of CI, with lock, design and bench, synthesis, the
+       flow through detailed routing with the route, early and floorplan
+       checks, and equivalence, within the 30-minute aim and with CI's time
+       recorded by step.
+     - CI on every landing and the release run. The fault with the filter
+       window one column off centre is that rewrite
+       (``FILTER_COLUMNS = KERNEL``), and the bench must fail it on the
+       derivative.
+   * - 41
+     - The only stimulus for q saturated at zero is asserted at R = 3
+       alone, and the model test's example uses the offset (3, 2), outside
+       a 5x5 window, while q < 0 is reachable at R = 2 (``STRENGTH`` 1,
+       ``CLAMP`` 63, cos2t 306 and sin2t -977 give a = 20, b = -16, c = 11
+       and q(1, 1) = -1). The 7x7 copy caught 26 of 30 mutants, at the bar,
+       so one more survivor at R = 2 fails the check.
+     - medium
+     - The case generator asserts for R = 2 what it asserts for R = 3. Where
+       a branch is unreached or a mutant survives at R = 2, the derivative's
+       cases gain a frame or a case and never lose one, with every run and
+       check kept.
+     - The generator's assertions at R = 2, and sign-off's coverage and
+       mutants on the derivative (``signoff/skd5.toml``).
+   * - 
+     - The 3:2 rule was applied to the core, while it applies to the die.
+       With the 7x7 macro's edge margins a core of 40,732 um2 gives a die of
+       about 253.7 x 169.1 um.
+     - minor
+     - The outline is sized as a 3:2 die, 254.340 x 169.560 um at 628 rows
+       (the specification, section 5x5 derivative).
+     - The floorplan check's outline items, which fail a die that is not
+       3:2 or differs from the frozen outline.
