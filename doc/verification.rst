@@ -1074,3 +1074,149 @@ synthesis hints, with the copy's, and with the resets named (search budget
 spent after 2,336 s). Release 1.4's trial netlist also ended INCONCLUSIVE there,
 for its clone without reset. The undecided proof stands as a miss.
 
+
+Release 1.6
+-----------
+
+The 5x5 derivative ``skd5_top`` (the specification, section 5x5 derivative)
+is release 1.5's copy elaborated with the define ``SKD_KERNEL=5``. It shares
+the copy's RTL, bench and model in ``build/highlight`` and has its own
+expected outputs, faults, layout and checks. Sign-off judges it with
+``signoff/skd5.toml`` at 740.7 ps alone. The define stands in the
+derivative's design description, so sign-off's bench, gate simulation,
+coverage, mutants and faults all elaborate the 5x5 window, while the bench
+instantiates ``skd_top`` as it does for the 7x7 macro (review finding 39).
+
+Bench and cases
+~~~~~~~~~~~~~~~
+
+The bench is the copy's, unchanged. It has the twelve runs of release 1.5, the
+``highlight`` run among them, with every check and stimulus as locked, and
+only the expected outputs differ. Make runs the copy's generator at R = 2,
+which builds every case again from the same stimulus and fails unless the
+beats and frame records that it writes equal the copy's files byte for byte.
+It writes the cases, with the model's outputs at R = 2 and release 1.5's rule,
+into ``build/skd5/cases``, and the bench reads them through ``CASE_FOLDER``.
+The main line's cases and the copy's stay as they are.
+
+The generator asserts at R = 2 what it asserts at R = 3 (review finding 41).
+In ``arith`` the disc whose rim saturates q at zero must do so at both radii,
+and in ``bypass`` the two corner pixels of each frame must tell the
+pass-through from the filtered result at both radii. Where a branch is not
+reached or a mutant survives at R = 2, the derivative's cases gain a frame or
+a case and never lose one, within the twelve runs, and every run and check is
+kept.
+
+Model tests
+~~~~~~~~~~~
+
+The expected outputs at R = 2 have no reference but the model, so its tests
+at R = 2 check results that do not come from the model's own sums. They run in the copy's ``model`` folder
+before the cases are written, and each holds the numpy path and the
+step-by-step arithmetic equal.
+
+=====================================  ===============================================
+Test                                   Checked result
+=====================================  ===============================================
+flat area                              a flat frame of 0, 1, 2,047, 4,094 or 4,095
+                                       returns its value at ``STRENGTH`` 0, 1, 16 and 63
+impulse                                an impulse of 4,000 at ``STRENGTH`` 1 has D = 0,
+                                       so a = c = 16 and b = 0, each pair's weight is
+                                       TABLE[dx^2 + dy^2] (31,379 for (1, 0) to 23,170
+                                       for (2, 2)), den = 692,460, and the centre gives
+                                       189 (113 at R = 3). At ``STRENGTH`` 0 the
+                                       impulse passes through.
+one-pixel line                         a vertical line of 1,000 at ``STRENGTH`` 16,
+                                       ``CLAMP`` 32 and ``EPS`` 0 gives a = 384, b = 0,
+                                       c = 128, weights from 23,170 for (0, 1) down to
+                                       128 for (2, 2), num = 95,492,000,
+                                       den = 165,998 and 575 on the line, and the
+                                       horizontal line the same. At ``STRENGTH`` 0 both
+                                       pass through.
+outer ring at zero                     on random, noisy, disc and edge frames at four
+                                       settings, the result at R = 2 equals the 7x7
+                                       sums with every pair outside the 5x5 window
+                                       weighted 0, and differs from the result at R = 3
+q saturation                           the case of review finding 41 gives q(1, 1) = -1,
+                                       saturated to 0 with weight 32,768, inside the
+                                       5x5 window
+=====================================  ===============================================
+
+Faults
+~~~~~~
+
+The ``[[fault]]`` entries of ``signoff/skd5.toml`` are release 1.5's six
+(section Release 1.5, Faults), shared through the copy's RTL, and three of the
+5x5 window. Each is a patch on the copy's RTL, and each must make the bench
+fail on the derivative.
+
+=============================  ==================================================
+Fault                          Change to the copy's RTL
+=============================  ==================================================
+window one row off centre      the delay line carries rows 2 to 6 of the column
+                               vector in place of 1 to 5, so the window is
+                               centred on row y - 2 of the step instead of y - 3
+window one column off centre   the filter window holds ``KERNEL`` columns in
+                               place of R + 4, so its centre is two steps behind
+                               the newest column instead of three (review
+                               finding 40)
+pair left out                  the pair (1, 0) is left out of both sums, its
+                               products from num and its weight from den
+=============================  ==================================================
+
+Sign-off's coverage and mutants run on the elaborated RTL of the derivative
+with the bars of the 7x7 macro, and its gate-level check runs the twelve runs
+on the synthesized and final netlists.
+
+Checks of the layout
+~~~~~~~~~~~~~~~~~~~~
+
+``make skd5-checks`` runs the own checks of section Release 1.3 and the
+floorplan and spare checks on the routed layout after its ECO round. It gives
+them the copy's RTL and bench with the define, the cases at R = 2 and the
+spare table of the derivative. ``make skd5-checks-fail`` runs their damaged
+copies on the same layout, as for the 7x7 macro, and each must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Bar
+   * - ``check-cells``
+     - SLVT at most 35% of cells, spares included, and at least 90% of
+       clocked flip-flops behind a gate, with the spares apart
+   * - ``scan-flush``
+     - each of the 16 chains delivers its pattern after exactly its length
+   * - ``reset-state``
+     - no control output unknown after reset, on the copy's RTL with the
+       define and on the final netlist
+   * - ``power-ratios``
+     - at 740.7 ps alone, with the copy's ``workload``, ``quarter`` and
+       ``idle`` runs on the cases at R = 2, quarter load and idle at
+       most 40% and 15% of full load
+   * - ``check-floorplan``
+     - the frozen outline and utilization, the keep-out box of fixed size,
+       pins, macros, chains and layers, against the settings of the derivative
+   * - ``check-spares``, ``check-spare-table``
+     - every register within 15 um of a logic cluster and 40 um of a
+       register cluster, and the committed table equal to the one that the
+       floorplan gives
+
+The arrival check is left out, since the derivative holds no arrival band.
+Its mean clock arrivals at SS, TT and FF are reported for the integration
+notes instead.
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's equiv check compares the final netlist with the synthesized one,
+and its rtl check compares it with the copy's RTL elaborated with the define.
+The project's own equivalence job (``make skd5-eq``) compares the routed
+netlist with the same RTL, with the define given to its reference, and only a
+proof passes.
+
+CI runs sign-off's lock, design and bench checks on the derivative, its
+synthesis, its flow through detailed routing with the route, early and
+floorplan checks, and its equivalence job, and ``make signoff`` builds and
+signs it off with its own checks (review finding 40).
