@@ -144,3 +144,19 @@ $(SKD5_LAYOUTS)/%.def: $(SKD5_LAYOUTS)/%.odb
 
 $(SKD5_LAYOUTS)/%.v: $(SKD5_LAYOUTS)/%.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_RUN) flow/write_verilog.tcl
+
+# cells by unit against the 7x7 macro
+# The 7x7 copy is synthesized once more with the derivative's constraints
+# (740.7 ps), so that both windows are counted at one period, beside the
+# 7x7 macro's own netlist at 666.6 ps and both final layouts.
+SKD7_740_SYNTH := $(BUILD)/skd7_740_synth/skd_top.v
+
+$(SKD7_740_SYNTH): $(call content,$(HIGHLIGHT_RTL) $(SKD5_SDC) tools/synth.tcl)
+	$(call synthesize,$(HIGHLIGHT_RTL),,$(SKD5_SDC))
+
+.PHONY: skd5-cells
+skd5-cells: $(SKD5_SYNTH) $(SKD7_740_SYNTH) $(SYNTH_NETLIST)
+	python3 scripts/cells_by_unit.py --lef $(FLOW_LEFS) --netlist 5x5=$(SKD5_SYNTH) --netlist 7x7_740=$(SKD7_740_SYNTH) \
+	  --netlist 7x7_666=$(SYNTH_NETLIST)
+	python3 scripts/cells_by_unit.py --lef $(FLOW_LEFS) --netlist 5x5_final=$(SKD5_RESULTS)/6_final.v \
+	  --netlist 7x7_final=$(SIGNOFF_LAYOUT)/6_final.v
