@@ -346,6 +346,8 @@ def main(argv=None):
     parser.add_argument("--config", default=None,
                         help="segment bits 48:0 in hex, as written before the first frame")
     parser.add_argument("--out", default="-", help="expected output beats (default: standard output)")
+    parser.add_argument("--radius", type=int, choices=(2, 3), default=3,
+                        help="filter window radius: 3 for 7x7, 2 for 5x5 (default 3)")
     args = parser.parse_args(argv)
 
     config = DEFAULT_CONFIG if args.config is None else Config.from_word(int(args.config, 16))
@@ -357,17 +359,17 @@ def main(argv=None):
             continue
         print(f"// frame {number} {frame.config.width}x{frame.config.height} "
               f"status {frame.status.word():04x}", file=handle)
-        for word in output_words(frame):
+        for word in output_words(frame, radius=args.radius):
             print(f"{word:04x}", file=handle)
     if handle is not sys.stdout:
         handle.close()
     return 0
 
 
-def output_words(frame, filtered=None):
+def output_words(frame, filtered=None, radius=3):
     """Expected output beats: TUSER in bit 13, TLAST in bit 12, pixel in bits 11:0."""
     if filtered is None:
-        filtered = frame.filtered()
+        filtered = frame.filtered(radius)
     height, width = filtered.shape
     words = []
     for y in range(height):

@@ -334,6 +334,168 @@ def test_fast_path_reaches_q_saturation():
     assert fast.tolist() == skd_arith.filter_frame(frame.tolist(), config.arith())
 
 
+# 5x5 window
+
+def ring_weighted_zero(frame, config):
+    """The 7x7 sums with every pair outside the 5x5 window weighted 0."""
+    grid = skd_arith.replicated(frame)
+    out = []
+    for y in range(len(frame)):
+        row = []
+        for x in range(len(frame[0])):
+            j11, j22, j12 = skd_arith.tensor(grid, x, y)
+            a, b, c, _ = skd_arith.steer(j11, j22, j12, config.strength, config.clamp, config.eps)
+            num = skd_arith.CENTRE_WEIGHT * grid(x, y)
+            den = skd_arith.CENTRE_WEIGHT
+            for dx, dy in skd_arith.pair_offsets(3):
+                w = skd_arith.pair_weight(a, b, c, dx, dy)
+                if max(abs(dx), abs(dy)) == 3:
+                    w = 0
+                num += w * (grid(x + dx, y + dy) + grid(x - dx, y - dy))
+                den += 2 * w
+            row.append(min((2 * num + den) // (2 * den), 4095))
+        out.append(row)
+    return out
+
+
+def test_radius_two_has_twelve_pairs():
+    pairs = skd_arith.pair_offsets(2)
+    assert len(pairs) == 12
+    assert set(pairs) == {(dx, dy) for dx, dy in skd_arith.pair_offsets(3) if max(abs(dx), abs(dy)) <= 2}
+
+
+def test_radius_two_flat_area_returns_its_value():
+    for value in (0, 1, 2047, 4094, 4095):
+        frame = np.full((8, 16), value)
+        for strength in (0, 1, 16, 63):
+            config = small_config(strength=strength, eps=0)
+            assert (skd_model.filter_frame_fast(frame, config, 2) == value).all()
+            assert skd_arith.filter_frame(frame.tolist(), config.arith(), 2) == frame.tolist()
+
+
+def test_radius_two_impulse_by_hand():
+    # the centre of an impulse has J11 = J22 and J12 = 0, so D = 0, an = 0 and
+    # STRENGTH 1 gives a = c = 1024 >> 6 = 16: q = 16 (dx^2 + dy^2), so q4 = dx^2 + dy^2
+    frame = [[0] * 16 for _ in range(16)]
+    frame[8][8] = 4000
+    grid = skd_arith.replicated(frame)
+    a, b, c, steps = skd_arith.steer(*skd_arith.tensor(grid, 8, 8), 1, 48, 16)
+    assert steps["d"] == 0 and steps["an"] == 0
+    assert (a, b, c) == (16, 0, 16)
+    # TABLE[1], TABLE[2], TABLE[4], TABLE[5] and TABLE[8] for q4 = 1, 2, 4, 5 and 8
+    by_hand = {(1, 0): 31379, (2, 0): 27554,
+               (-2, 1): 26386, (-1, 1): 30048, (0, 1): 31379, (1, 1): 30048, (2, 1): 26386,
+               (-2, 2): 23170, (-1, 2): 26386, (0, 2): 27554, (1, 2): 26386, (2, 2): 23170}
+    assert {pair: skd_arith.pair_weight(a, b, c, *pair) for pair in skd_arith.pair_offsets(2)} == by_hand
+    den = 32768 + 2 * sum(by_hand.values())
+    assert den == 692460
+    # 4000 * 32768 / 692460 = 189.28; the 7x7 window adds 2 * 234,044 to den and gives 112.94
+    assert (2 * 4000 * 32768 + den) // (2 * den) == 189
+    config = small_config(strength=1, eps=16)
+    assert skd_arith.filter_pixel(grid, 8, 8, config.arith(), 2) == 189
+    assert skd_arith.filter_pixel(grid, 8, 8, config.arith(), 3) == 113
+    assert skd_model.filter_frame_fast(frame, config, 2)[8, 8] == 189
+    # STRENGTH 0 passes the impulse through
+    assert (skd_model.filter_frame_fast(frame, small_config(strength=0), 2) == frame).all()
+
+
+def test_radius_two_line_by_hand():
+    # a vertical line of 1000 at x = 8: gx = 4000 at u = 7 and -4000 at u = 9, gy = 0,
+    # so J11 = 10 * 4000^2, J22 = J12 = 0; with EPS 0, T_s = 160,000,000 >> 12 = 39,062,
+    # D = 39,062, an_raw = 1023 is clamped to 32 * 16 = 512, and cos2t = 1024:
+    # a = (16 * 1536) >> 6 = 384, b = 0, c = (16 * 512) >> 6 = 128
+    vertical = [[1000 if x == 8 else 0 for x in range(16)] for _ in range(16)]
+    grid = skd_arith.replicated(vertical)
+    j11, j22, j12 = skd_arith.tensor(grid, 8, 8)
+    assert (j11, j22, j12) == (160_000_000, 0, 0)
+    a, b, c, steps = skd_arith.steer(j11, j22, j12, 16, 32, 0)
+    assert (steps["t_s"], steps["d"], steps["an"], steps["cos2t"], steps["sin2t"]) == (39062, 39062, 512, 1024, 0)
+    assert (a, b, c) == (384, 0, 128)
+    # q = 384 dx^2 + 128 dy^2; e.g. (1, 0): q4 = 24, n = 1, f = 8, w = 23,170 >> 1
+    by_hand = {(1, 0): 11585, (2, 0): 512,
+               (-2, 1): 362, (-1, 1): 8192, (0, 1): 23170, (1, 1): 8192, (2, 1): 362,
+               (-2, 2): 128, (-1, 2): 2896, (0, 2): 8192, (1, 2): 2896, (2, 2): 128}
+    assert {pair: skd_arith.pair_weight(a, b, c, *pair) for pair in skd_arith.pair_offsets(2)} == by_hand
+    # only the pairs along the line see it: num = 32768 * 1000 + 2 * 1000 * (23,170 + 8,192)
+    den = 32768 + 2 * sum(by_hand.values())
+    num = 32768 * 1000 + 2 * 1000 * (23170 + 8192)
+    assert (num, den) == (95_492_000, 165_998)
+    assert (2 * num + den) // (2 * den) == 575
+    config = small_config(strength=16, clamp=32, eps=0)
+    # the horizontal line swaps a and c and gives the same result
+    horizontal = [list(row) for row in zip(*vertical)]
+    for frame in (vertical, horizontal):
+        assert skd_arith.filter_pixel(skd_arith.replicated(frame), 8, 8, config.arith(), 2) == 575
+        assert skd_model.filter_frame_fast(frame, config, 2)[8, 8] == 575
+        assert (skd_model.filter_frame_fast(frame, small_config(strength=0), 2) == frame).all()
+
+
+def test_radius_two_equals_seven_with_outer_ring_at_zero():
+    rng = np.random.default_rng(29)
+    rows, columns = np.mgrid[0:12, 0:20]
+    frames = [
+        rng.integers(0, 4000, size=(8, 16)),
+        np.clip(rng.normal(2000, 300, size=(10, 20)), 0, 4000).astype(np.int64),
+        np.where((columns - 10) ** 2 + (rows - 6) ** 2 < 20, 3900, 100),
+        np.where(columns + rows > 14, 3800, 200) + rng.integers(0, 100, size=(12, 20)),
+    ]
+    configs = [small_config(), small_config(strength=1, clamp=63, eps=0), small_config(strength=63, clamp=63, eps=0),
+               small_config(strength=5, clamp=20, eps=300)]
+    for frame in frames:
+        height, width = frame.shape
+        for config in configs:
+            expected = ring_weighted_zero(frame.tolist(), config)
+            assert max(map(max, expected)) < 4094
+            fast = skd_model.filter_frame_fast(frame, config, 2)
+            assert fast.tolist() == expected
+            assert skd_arith.filter_frame(frame.tolist(), config.arith(), 2) == expected
+            # the outer ring carries weight in these frames
+            assert fast.tolist() != skd_model.filter_frame_fast(frame, config, 3).tolist()
+
+
+def test_radius_two_q_saturates_at_zero():
+    # STRENGTH 1, an = 1008, cos2t = 306, sin2t = -977 give a = 20, b = -16, c = 11
+    an_cos = (1008 * 306) >> 10
+    an_sin = (1008 * -977) >> 10
+    assert (an_cos, an_sin) == (301, -962)
+    a = (1 * (1024 + an_cos)) >> 6
+    c = (1 * (1024 - an_cos)) >> 6
+    b = (1 * an_sin) >> 6
+    assert (a, b, c) == (20, -16, 11)
+    # q(1, 1) = 20 - 32 + 11 = -1, saturated to 0, inside the 5x5 window
+    assert skd_arith.weight(a, b, c, 1, 1) == 32768
+    w, negative = skd_model.weight_fast(np.array([a]), np.array([b]), np.array([c]), 1, 1)
+    assert w.tolist() == [32768] and negative == 1
+    # the disc's rim reaches it at R = 2 too, and both paths agree there
+    rows, columns = np.mgrid[0:16, 0:32]
+    frame = np.where((columns - 16) ** 2 + (rows - 8) ** 2 < 49, 4095, 0).astype(np.int64)
+    config = small_config(width=32, height=16, strength=1, clamp=63, eps=0)
+    counters = {}
+    fast = skd_model.filter_frame_fast(frame, config, 2, counters=counters)
+    assert counters["q_saturated"] > 0
+    assert fast.tolist() == skd_arith.filter_frame(frame.tolist(), config.arith(), 2)
+
+
+def test_radius_two_command_line():
+    import tempfile
+    folder = tempfile.mkdtemp()
+    beats_path = os.path.join(folder, "beats.hex")
+    rows = counting_rows(16, 8)
+    rows[4][8] = 3000
+    with open(beats_path, "w") as handle:
+        for data, tuser, tlast in frame_beats(rows):
+            print(f"{tuser << 17 | tlast << 16 | data:09x}", file=handle)
+    outputs = {}
+    for radius in (2, 3):
+        out_path = os.path.join(folder, f"out_{radius}.hex")
+        arguments = [beats_path, "--config", f"{small_config().word():x}", "--out", out_path, "--radius", str(radius)]
+        assert skd_model.main(arguments) == 0
+        outputs[radius] = [int(line, 16) & 0xFFF for line in open(out_path) if not line.startswith("//")]
+        expected = skd_model.filter_frame_fast(rows, small_config(), radius)
+        assert outputs[radius] == expected.flatten().tolist()
+    assert outputs[2] != outputs[3]
+
+
 def largest_direction(reciprocal):
     """The largest unclamped cos2t or sin2t for each D below 2^17, reached where |Dx| or |Dy| equals D."""
     largest = 0
