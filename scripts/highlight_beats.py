@@ -38,13 +38,13 @@ def centre_cases(tests, model):
     skd_model.Frame.filtered = lambda frame, radius=3: frame.pixels()
     cases = {}
 
-    def keep(case):
+    def keep(case, *folders):
         case.close()
         cases[case.name] = case
 
     gen_cases.Case.write = keep
     with contextlib.redirect_stdout(io.StringIO()):
-        gen_cases.main()
+        gen_cases.main([])
     return cases
 
 

@@ -10,6 +10,7 @@ NAME_frames.hex  word 0 holds the counts (frames in 19:0, beats in 39:20, output
                  59:40); word 1 + i describes frame i (see frame_record)
 """
 
+import argparse
 import os
 import sys
 
@@ -94,6 +95,9 @@ def edge_contrasts(height, width, contrasts):
 
 
 class Case:
+    # window radius of the expected outputs
+    radius = 3
+
     def __init__(self, name, seed):
         self.name = name
         self.rng = np.random.default_rng(seed)
@@ -164,6 +168,10 @@ class Case:
                           f"s={config.strength} clamp={config.clamp} eps={config.eps} {note}".rstrip())
         return self.stream.frames[-1]
 
+    def radii(self):
+        """Radii at which the builders' assertions hold: 3, and the outputs' own."""
+        return sorted({3, self.radius}, reverse=True)
+
     def close(self):
         # a capture after a frame reads the holding register, which the next
         # frame's update may already have written
@@ -177,11 +185,11 @@ class Case:
                 rows = [row + [row[-1]] * (frame.config.width - len(row)) for row in frame.rows if row]
                 rows = (rows + [rows[-1]] * 8)[:8]
                 head = skd_model.Frame(config=frame.config, rows=rows)
-                words = skd_model.output_words(head)[:record["limit"]]
+                words = skd_model.output_words(head, radius=self.radius)[:record["limit"]]
                 status = 0
             else:
                 assert frame.complete, f"{self.name}: frame {number} is not complete"
-                words = skd_model.output_words(frame)
+                words = skd_model.output_words(frame, radius=self.radius)
                 status = frame.status.word()
             if record["flags"] & FLAG_PASS_THROUGH:
                 # the testbench compares these outputs with the input beats one by one
@@ -195,25 +203,33 @@ class Case:
             self.outputs += words
             self.notes[number] += f" (status {status:04x})"
 
-    def write(self):
+    def texts(self):
+        """The contents of the case's three files, keyed by kind."""
+        beats = [HEADER] + [f"{gap << 20 | tuser << 17 | tlast << 16 | data:09x}"
+                            for gap, tuser, tlast, data in self.beats]
+        outputs = [HEADER] + [f"{word:04x}" for word in self.outputs]
+        counts = len(self.records) | len(self.beats) << 20 | len(self.outputs) << 40
+        frames = ([HEADER] + [f"// {note}" for note in self.notes] + [f"{counts:064x}"]
+                  + [f"{frame_record(record):064x}" for record in self.records])
+        return {kind: "".join(line + "\n" for line in lines)
+                for kind, lines in (("beats", beats), ("out", outputs), ("frames", frames))}
+
+    def write(self, folder=CASES, inputs=None):
+        """Writes the case into folder. With inputs, the beats and frames must
+        equal the files of that folder byte for byte, so that outputs at another
+        radius are written for exactly the inputs that the bench reads."""
         self.close()
-        os.makedirs(CASES, exist_ok=True)
-        with open(os.path.join(CASES, f"{self.name}_beats.hex"), "w") as handle:
-            print(HEADER, file=handle)
-            for gap, tuser, tlast, data in self.beats:
-                print(f"{gap << 20 | tuser << 17 | tlast << 16 | data:09x}", file=handle)
-        with open(os.path.join(CASES, f"{self.name}_out.hex"), "w") as handle:
-            print(HEADER, file=handle)
-            for word in self.outputs:
-                print(f"{word:04x}", file=handle)
-        with open(os.path.join(CASES, f"{self.name}_frames.hex"), "w") as handle:
-            print(HEADER, file=handle)
-            for note in self.notes:
-                print(f"// {note}", file=handle)
-            counts = len(self.records) | len(self.beats) << 20 | len(self.outputs) << 40
-            print(f"{counts:064x}", file=handle)
-            for record in self.records:
-                print(f"{frame_record(record):064x}", file=handle)
+        texts = self.texts()
+        if inputs is not None:
+            for kind in ("beats", "frames"):
+                path = os.path.join(inputs, f"{self.name}_{kind}.hex")
+                with open(path, "rb") as handle:
+                    if handle.read() != texts[kind].encode():
+                        raise SystemExit(f"gen_cases: {self.name}: the {kind} differ from {path}")
+        os.makedirs(folder, exist_ok=True)
+        for kind, text in texts.items():
+            with open(os.path.join(folder, f"{self.name}_{kind}.hex"), "w") as handle:
+                handle.write(text)
 
 
 def frame_record(record):
@@ -398,10 +414,14 @@ def arith():
     for setting, pixels, note in frames:
         frame = case.frame(setting, whole(pixels), note=note)
         if "saturated at zero" in note:
-            counters = {}
-            skd_model.filter_frame_fast(frame.pixels(), setting, counters=counters)
-            assert counters["q_saturated"] > 0
-            case.notes[-1] += f" ({counters['q_saturated']} q values)"
+            saturated = {}
+            for radius in case.radii():
+                counters = {}
+                skd_model.filter_frame_fast(frame.pixels(), setting, radius, counters=counters)
+                assert counters["q_saturated"] > 0, f"arith: no q saturated at zero at R = {radius}"
+                saturated[radius] = counters["q_saturated"]
+            # the note keeps the count at R = 3, which the locked frames file holds
+            case.notes[-1] += f" ({saturated[3]} q values)"
     return case
 
 
@@ -500,23 +520,25 @@ def bypass():
             case.frame(setting, unblanked(pixels), action=ACTION_WRITE_DURING,
                        note="no vertical blanking before it")
         # the wrong decision changes both corners
-        if setting.strength == 0:
-            wrong = box_mean(pixels)
-        else:
-            wrong = pixels
-        expected = skd_model.filter_frame_fast(pixels, setting)
-        for x, y in ((0, 0), (47, 23)):
-            assert expected[y, x] != wrong[y, x], f"bypass: frame {number} pixel ({x}, {y})"
+        for radius in case.radii():
+            if setting.strength == 0:
+                wrong = box_mean(pixels, radius)
+            else:
+                wrong = pixels
+            expected = skd_model.filter_frame_fast(pixels, setting, radius)
+            for x, y in ((0, 0), (47, 23)):
+                assert expected[y, x] != wrong[y, x], f"bypass: frame {number} pixel ({x}, {y}) at R = {radius}"
     return case
 
 
-def box_mean(pixels):
-    """The 7 x 7 mean rounded half up, which release 1.0 gave at STRENGTH = 0."""
+def box_mean(pixels, radius=3):
+    """The mean over the filter window rounded half up, which release 1.0 gave at STRENGTH = 0."""
     height, width = pixels.shape
-    padded = np.pad(pixels, 3, mode="edge")
-    total = sum(padded[3 + dy:3 + dy + height, 3 + dx:3 + dx + width]
-                for dy in range(-3, 4) for dx in range(-3, 4))
-    return (2 * total + 49) // 98
+    padded = np.pad(pixels, radius, mode="edge")
+    total = sum(padded[radius + dy:radius + dy + height, radius + dx:radius + dx + width]
+                for dy in range(-radius, radius + 1) for dx in range(-radius, radius + 1))
+    size = (2 * radius + 1) ** 2
+    return (2 * total + size) // (2 * size)
 
 
 def whole_head(pixels):
@@ -527,12 +549,20 @@ def whole_head(pixels):
     return source
 
 
-def main():
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Writes the testbench's cases from the reference model.")
+    parser.add_argument("--radius", type=int, choices=(2, 3), default=3,
+                        help="filter window radius of the expected outputs: 3 for 7x7, 2 for 5x5 (default 3)")
+    parser.add_argument("--out", default=CASES, help="folder to write the cases into (default: tests/cases)")
+    parser.add_argument("--inputs", help="folder whose beats and frames every case must equal byte for byte")
+    args = parser.parse_args(argv)
+
+    Case.radius = args.radius
     builders = [workload, gaps, malformed, settings_case, sizes, arith, reset_core, reset_ring, bypass]
     total = 0
     for builder in builders:
         case = builder()
-        case.write()
+        case.write(args.out, args.inputs)
         total += len(case.beats)
         print(f"{case.name}: {len(case.records)} frames, {len(case.beats)} beats, {len(case.outputs)} outputs")
     return 0
