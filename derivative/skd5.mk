@@ -35,6 +35,44 @@ $(SKD5_SYNTH): $(call content,$(HIGHLIGHT_RTL) $(SKD5_SDC) tools/synth.tcl)
 # generated inputs exist before their content is stamped
 $(STAMPS)/$(SKD5_SDC).sha256: $(SKD5_SDC)
 
+# expected outputs at R = 2
+# The copy's generator rebuilds every case of the copy from the locked inputs,
+# fails unless its beats and frames equal the copy's files byte for byte, and
+# writes them with the model's outputs at R = 2. The copy's model tests, which
+# hold the known answers at R = 2, run first, because the model is then the
+# only reference.
+SKD5_CASE_NAMES := $(patsubst tests/cases/%_out.hex,%,$(wildcard tests/cases/*_out.hex)) highlight
+SKD5_INPUTS := $(foreach name,$(SKD5_CASE_NAMES),$(HIGHLIGHT_CASES)/$(name)_beats.hex $(HIGHLIGHT_CASES)/$(name)_frames.hex)
+SKD5_MODEL := $(addprefix $(HIGHLIGHT_COPY)/,$(wildcard model/*.py))
+SKD5_GENERATOR := $(HIGHLIGHT_COPY)/tests/gen_cases.py
+SKD5_MODEL_LOG := $(SKD5_DIR)/model_tests.log
+SKD5_CASES_LOG := $(SKD5_DIR)/cases.log
+
+.PHONY: skd5-model skd5-cases
+
+skd5-model: $(SKD5_MODEL_LOG)
+
+$(SKD5_MODEL_LOG): $(call content,$(SKD5_MODEL))
+	mkdir -p $(@D)
+	python3 $(HIGHLIGHT_COPY)/model/test_model.py > $@.new || { grep -v '^ok' $@.new; exit 1; }
+	mv $@.new $@
+
+skd5-cases: $(SKD5_CASES_LOG)
+
+$(SKD5_CASES_LOG): $(SKD5_MODEL_LOG) $(call content,$(SKD5_MODEL) $(SKD5_GENERATOR) $(SKD5_INPUTS))
+	rm -rf $(SKD5_CASES) $(SKD5_CASES).new
+	python3 $(SKD5_GENERATOR) --radius $(SKD5_RADIUS) --inputs $(HIGHLIGHT_CASES) --out $(SKD5_CASES).new > $@.new
+	mv $(SKD5_CASES).new $(SKD5_CASES)
+	mv $@.new $@
+
+# design description
+$(SKD5_DESIGN): $(SKD5_CASES_LOG) $(call content,scripts/copy_design.py)
+	python3 scripts/copy_design.py --copy $(HIGHLIGHT_COPY) --cases $(SKD5_CASES) --define $(SKD5_DEFINES) \
+	  --flow-config flow/skd5_config.mk $@
+
+# the copy's files exist once the patch is applied
+$(patsubst %,$(STAMPS)/%.sha256,$(SKD5_MODEL) $(SKD5_GENERATOR) $(SKD5_INPUTS)): $(HIGHLIGHT_DESIGN)
+
 # layout
 # The derivative has no held clock arrivals, so its ECO round leaves out the
 # trim, and the round mends from its own sign-off point.
