@@ -54,3 +54,21 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/unflagged_full_scale_kept.patch"
 fails = "bench"
+
+# Faults of the 5x5 window, planted in the copy's RTL. Each must fail the
+# derivative's bench.
+
+# the filter window one row off centre
+[[fault]]
+patch = "eco/faults/window_row_off_centre.patch"
+fails = "bench"
+
+# the filter window one column (one cycle) off centre
+[[fault]]
+patch = "eco/faults/window_column_off_centre.patch"
+fails = "bench"
+
+# the pair (1, 0) left out of num and den
+[[fault]]
+patch = "eco/faults/pair_left_out.patch"
+fails = "bench"
