@@ -100,7 +100,7 @@ SKD5_CHECKS = $(SKD5_FLOW) CHECK_DIR=$(SKD5_CHECK_DIR) POWER_POINTS=1350 \
   CHECK_BENCH_FILES="$(HIGHLIGHT_BENCH_FILES)" CHECK_BENCH_DEFINES='CASE_FOLDER=\"$(SKD5_CASES)\"'
 SKD5_RESULTS = $(SKD5_FLOW_WORK)/results/asap7/skd/base_eco
 
-.PHONY: skd5-checks skd5-checks-fail skd5-early skd5-eq skd5-signoff
+.PHONY: skd5-checks skd5-checks-fail skd5-arrivals skd5-early skd5-eq skd5-signoff
 
 skd5-check-%:
 	$(SKD5_CHECKS) check-$*
@@ -118,6 +118,12 @@ skd5-checks-fail: $(SKD5_DESIGN)
 	$(SKD5_CHECKS) check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails \
 	  check-cells-spares-fails check-cells-used-fails scan-flush-spares-fails check-spare-table-fails
 	$(SKD5_CHECKS) check-floorplan-fails check-spares-fails check-floorplan-spares-fails LAYOUT_DEF=$(SKD5_RESULTS)/6_final.def
+
+# mean clock arrivals at SS, TT and FF, which the integration notes give the
+# SoC to balance to
+skd5-arrivals:
+	$(SKD5_CHECKS) $(foreach corner,ss tt ff,$(SKD5_CHECK_DIR)/arrivals/arrivals_$(corner).txt)
+	cat $(foreach corner,ss tt ff,$(SKD5_CHECK_DIR)/arrivals/arrivals_$(corner).txt)
 
 # sign-off's early run on the derivative's placed layout
 skd5-early:
