@@ -15,6 +15,21 @@ skd,standard_cell_power_mw,44.2722
 skd,synth_cells,64847
 skd,timed_endpoints,59117
 skd,wire_length_um,447503
+skd5,bench_latency_over_three_lines,51
+skd5,bench_pixels_per_cycle,1
+skd5,cell_area_um2,9090.88
+skd5,core_area_um2,41078.7
+skd5,die_area_um2,43125.9
+skd5,excepted_endpoints,1227
+skd5,exceptions,10
+skd5,hold_slack_ns,0.011438
+skd5,max_delays_ns,31.6628
+skd5,period_ns,0.7407
+skd5,power_mw,53.9999
+skd5,setup_slack_ns,0.022106
+skd5,synth_cells,49672
+skd5,timed_endpoints,49751
+skd5,wire_length_um,358337
 skd_1500,bench_latency_over_three_lines,51
 skd_1500,bench_pixels_per_cycle,1
 skd_1500,cell_area_um2,11491.5
