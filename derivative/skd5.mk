@@ -118,12 +118,29 @@ skd5-checks-fail: $(SKD5_DESIGN)
 	$(SKD5_CHECKS) check-cells-fails scan-flush-fails reset-state-fails power-ratios-fails \
 	  check-cells-spares-fails check-cells-used-fails scan-flush-spares-fails check-spare-table-fails
 	$(SKD5_CHECKS) check-floorplan-fails check-spares-fails check-floorplan-spares-fails LAYOUT_DEF=$(SKD5_RESULTS)/6_final.def
+	$(MAKE) skd5-check-keepout-fails
 
 # mean clock arrivals at SS, TT and FF, which the integration notes give the
 # SoC to balance to
 skd5-arrivals:
 	$(SKD5_CHECKS) $(foreach corner,ss tt ff,$(SKD5_CHECK_DIR)/arrivals/arrivals_$(corner).txt)
 	cat $(foreach corner,ss tt ff,$(SKD5_CHECK_DIR)/arrivals/arrivals_$(corner).txt)
+
+# The floorplan check must fail the layout against a keep-out of 60 x 50 um,
+# which the derivative's blockages do not cover and its cells enter.
+SKD5_KEEPOUT_CHECK = $(SKD5_DIR)/check_keepout
+
+skd5-check-keepout-fails: $(SKD5_RESULTS)/6_final.def
+	mkdir -p $(SKD5_KEEPOUT_CHECK)
+	cp flow/config.mk $(SKD5_KEEPOUT_CHECK)/config.mk
+	sed 's/^export KEEPOUT_SIZE = .*/export KEEPOUT_SIZE = 60.000 50.000/' flow/skd5_config.mk > $(SKD5_KEEPOUT_CHECK)/skd5_config.mk
+	! cmp -s flow/skd5_config.mk $(SKD5_KEEPOUT_CHECK)/skd5_config.mk
+	if python3 scripts/check_floorplan.py --config $(SKD5_KEEPOUT_CHECK)/skd5_config.mk \
+	  --floorplan $(SKD5_LAYOUTS)/base/2_floorplan.def --lef $(FLOW_LEFS) --layout $< > $(SKD5_KEEPOUT_CHECK)/check.log; then \
+	  echo "the check passed the layout against a keep-out of 60 x 50 um"; exit 1; \
+	fi
+	grep "^FAIL keepout" $(SKD5_KEEPOUT_CHECK)/check.log
+	echo "the check failed the layout against a keep-out of 60 x 50 um, as it must"
 
 # sign-off's early run on the derivative's placed layout
 skd5-early:

@@ -120,7 +120,7 @@ check-spares-fails: $(LAYOUT_DEF) $(SPARE_TABLE_FILE)
 	  grep "^FAIL logic reach" $$log \
 	    || { cat $$log; echo "the spare check passed the reach without $$cluster against $$table"; exit 1; }; \
 	done; \
-	grep "^FAIL spare clusters: .*$$cluster" $(SPARE_DIR)/removed/spare_clusters.log \
+	grep "^FAIL spare clusters: .*$$cluster" $(SPARE_DIR)/removed/$(basename $(notdir $(SPARE_TABLE_FILE))).log \
 	  || { echo "the spare check did not miss $$cluster against the table"; exit 1; }; \
 	echo "the spare check failed the layout without cluster $$cluster, as it must"
 
