@@ -16,7 +16,10 @@ flow's design area (SRAMs at their LEF outline), and the routed row is
 sign-off's slack before the ECO round. The rows of release 1.5's
 metal-only ECO give the stage's own timing at 666.6 ps from the flow's
 extraction: the worst touched path of the patches that were refused or
-replaced, and the block's worst slack for the one kept.
+replaced, and the block's worst slack for the one kept. The rows of the
+5x5 derivative give setup at its own 740.7 ps period, the west variant's
+clock tree row the open router's overflow on that layout, and its routed
+row sign-off's slack before the ECO round.
 
 The overflow of the routing rows up to `pdn drc`_ is the last count that
 global routing printed during its congestion rounds. Its final congestion
@@ -69,6 +72,13 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `highlight eco`_ stage 4  metal ECO   +22.1     0.0         +11.6  n/a       0    n/a         n/a
 `highlight eco`_ closing  sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
 `release 1.5`_            sign-off    +24.8     0.0         +11.4  0         0    28,345      72,714
+`derivative 5x5`_ synth   synthesis   +18       -94.4       n/a    n/a       n/a  24,241      49,684
+`derivative 5x5`_ north   placement   +19.0     0.0         n/a    n/a       n/a  n/a         n/a
+`derivative 5x5`_ west    placement   +13.3     0.0         n/a    n/a       n/a  n/a         n/a
+`derivative 5x5`_ north   clock tree  +22.3     0.0         +5.2   n/a       n/a  n/a         n/a
+`derivative 5x5`_ west    clock tree  +17.7     0.0         +5.0   0         n/a  n/a         n/a
+`derivative 5x5`_ routed  routing     +21.4     0.0         +1.0   4         0    n/a         n/a
+`derivative 5x5`_ final   sign-off    +22.1     0.0         +11.4  0         0    25,945      56,086
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -96,3 +106,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _release 1.4: release_6.rst
 .. _highlight eco: highlight_eco.rst
 .. _release 1.5: release_7.rst
+.. _derivative 5x5: derivative_5x5.rst
