@@ -14,8 +14,89 @@ macro, as the macro was closed. Sign-off figures below are those of release
 1.0, recorded in the run record "Fourth whole sign-off run", and release 1.1
 keeps them within the rounding given, except where the next sections say
 otherwise. Releases 1.2, 1.3 and 1.4 are new layouts, and release 1.5 is a
-change in metal only on release 1.4's layout. What changes for the SoC at
+change in metal only on release 1.4's layout. Release 1.6 adds a second
+macro, ``skd5_top``, with the 5x5 window in an outline of its own. What changes for the SoC at
 each drop is given first, the latest release first.
+
+Release 1.6: the 5x5 derivative
+-------------------------------
+
+Release 1.6 adds a second hard macro, ``skd5_top``, for an SoC part that
+takes the 5x5 filter window. It has release 1.5's function with the
+window at 5x5 (12 pairs, the specification's section 5x5 derivative): the
+filtered result is the only difference at its ports, and the pass-through
+at ``STRENGTH`` = 0 and the clipped-highlight rule hold as in release 1.5.
+Ports, port timing, framing, backpressure, latency (three line times plus
+51 cycles), status, the ring and both resets are the 7x7 macro's. The 7x7
+macro ``skd_top`` stays as released in release 1.5, and both macros can
+stand in one library.
+
+``skd5_top`` is signed off at 1.35 GHz (740.7 ps) only. Its layout was
+closed at that period and is not qualified at 1.5 GHz. For the SoC:
+
+* **Outline.** The die is 254.340 x 169.560 um (628 rows of 0.270 um), a
+  3:2 rectangle of 43,125.9 um2, against the 7x7 macro's 264.870 x
+  176.580 um. The core runs from (2.052, 2.160) to (252.288, 166.320) um.
+* **Keep-out.** The box that the SoC holds for its process monitor in
+  release 1.0, 55.026 x 46.440 um at the die's south-east corner, from
+  (199.314, 0) to (254.340, 46.440) um: no cells, no pins, and no wires or
+  supply shapes on M1 to M5. It is the same size as the 7x7 macro's, and so
+  more than a fifth of this die's width and a quarter of its height.
+* **Pins.** The 83 signal pins keep the 7x7 macro's edges, order, layers and
+  shapes, with the same 0.96 um pitch, placed by the same rules on the
+  smaller die: ``clk`` at the middle of the west edge (y = 84.780 um) with
+  ``rst_n`` and the pixel input around it on M4, the pixel output on M4 on
+  the east edge centred on the stretch between the keep-out and the core's
+  north edge, and the ring and scan ports on M5 on the north edge above the
+  gaps of the macro row. Their places are new, so the SoC's routes to them
+  are too.
+* **Macros.** The twelve SRAMs stand in one row along the north edge as in
+  the 7x7 macro, in pairs facing across 6.068 um pin channels, from
+  x = 7.938 um to 246.166 um and y = 82.320 um to the core's north edge.
+* **Power grid.** The 7x7 macro's structure: M1 and M2 rails, M5 straps,
+  the M8 and M9 mesh with the supply pins on M9, nothing on M1 to M5 over
+  the keep-out. Sign-off's static drop is 0.64% on VDD and 0.73% on VSS at
+  the workload's power, within the 3% limit, which leaves 2.3% for the SoC.
+* **Clock arrivals.** The derivative has no held arrival band, and its
+  tree was built without the trim to release 1.1's arrivals. The SoC
+  balances its tree to these mean arrivals at the registers (the project's
+  own report, ``make skd5-arrivals``; sign-off's clock check gives the same
+  to 0.1 ps):
+
+  ============  ========  ========  ========
+  Clock         SS        TT        FF
+  ============  ========  ========  ========
+  ``clk``       234.7 ps  179.5 ps  150.3 ps
+  ``ring_clk``  120.1 ps  92.2 ps   77.7 ps
+  ============  ========  ========  ========
+
+  They are 9.2, 7.7 and 6.8 ps earlier for ``clk`` and 18.5, 12.0 and
+  8.3 ps earlier for ``ring_clk`` than the 7x7 macro's reference. Port
+  budgets count from these means, as for the 7x7 macro.
+* **Scan.** 16 chains on the same ports, balanced by location: chains 0 to
+  13 of 785 flip-flops, which invert, chain 14 of 786 and chain 15 on
+  ``ring_clk`` of 132, which do not. 11,908 flip-flops in all.
+* **Spare cells.** 1,616 spares in 107 logic and 24 register clusters,
+  generated from this floorplan by release 1.4's rules (every register
+  within 15 um of a logic cluster and 40 um of a register cluster), tied,
+  fixed and named ``spare_*``, so that a later change can be made in metal
+  only. The layout holds 54,470 design cells and the spares, 56,086 in all.
+* **Sign-off.** SIGNOFF PASS with ``signoff/skd5.toml`` (record "5x5
+  derivative"): +22.1 ps of setup at SS and +11.4 ps of hold at FF in
+  both modes, clock-pin slew 39.4 ps, port skew 8.9 ps.
+* **Power** at TT, standard cells, against the 7x7 macro at 740.7 ps:
+
+  ============================  =====================  =====================
+  Run                           ``skd5_top``           ``skd_top``
+  ============================  =====================  =====================
+  full load, sign-off           34.24 mW, 25.36 pJ     44.31 mW, 32.82 pJ
+  full load, own run            34.58 mW               44.49 mW
+  quarter load, own run         12.68 mW, 36.7%        16.02 mW, 36.0%
+  idle, own run                 2.61 mW, 7.5%          3.00 mW, 6.8%
+  SRAMs (estimate)              19.76 mW               19.75 mW
+  ============================  =====================  =====================
+
+  Energies are a pixel, and the percentages are of full load.
 
 Release 1.5
 -----------
