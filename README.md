@@ -9,11 +9,31 @@ macro, `skd_top`, in the ASAP7 kit at 1.5 GHz (666.6 ps) in the slow corner,
 signed off at 1.35 GHz (740.7 ps) as well, and is configured over a
 register ring on its own 100 MHz clock. Its base carries spare cells, so
 that a later change of function can be made in metal only, and release 1.5
-was made so: an output of 4,095 marks exactly a clipped input pixel.
+was made so: an output of 4,095 marks exactly a clipped input pixel. A
+second macro, `skd5_top`, is the same function with a 5x5 window in an
+outline of its own, signed off at 1.35 GHz.
 
 ![Routed layout](runs/routed.png)
 
 ## Status
+
+Release 1.6 adds the **5x5 derivative**, `skd5_top`: release 1.5's
+function with the filter window at 5x5 (12 pairs), for an SoC part that
+trades the wider kernel for area and power. Make builds it from the main
+line's RTL with `eco/highlight.patch` applied and the define `SKD_KERNEL=5`
+(`derivative/skd5.mk`); no RTL file is copied, the module stays `skd_top`
+through sign-off, and the hand-off views name it `skd5_top`. Its expected
+outputs are the model's at R = 2, generated in the build folder from the
+locked inputs, and the bench is release 1.5's copy's, unchanged. Its
+layout stands in its own 3:2 outline of 254.340 x 169.560 um with the
+twelve SRAMs along the north edge and the release 1.0 keep-out box at the
+south-east corner, and is closed and signed off at 740.7 ps with
+`signoff/skd5.toml` against its own locked limits. Its closing run
+(`signoff run signoff/skd5.toml --record`, working build of the sources of
+commit 33dd7d9) ended in SIGNOFF PASS with 29 checks passed, and its own
+checks passed (`runs/derivative_5x5.rst`). The 7x7 macro stays as released
+in release 1.5: its synthesized netlist (`a24f00cb`), base DEF
+(`4215cc38`) and ECO DEF come out unchanged from the main line's sources.
 
 The main line holds **release 1.5**: release 1.4's layout with one change
 of function made in metal only. A pixel whose input is 4,095, the sensor's
@@ -49,7 +69,8 @@ locked as release 1.1 left them; the copy's bench replaces the second
 `make signoff` builds the base from the sources, signs it off at both
 points, runs the project's own checks, builds the copy, its synthesis and
 the ECO on the base, signs release 1.5 off at both points and runs its own
-checks with the copy's bench and cases. Release 1.4's trial ECO stays
+checks with the copy's bench and cases, then builds the derivative from the
+copy, lays it out, signs it off and runs its own checks. Release 1.4's trial ECO stays
 buildable by `make trial-signoff`, which `make signoff` leaves out. The
 closing runs of release 1.5 (`signoff run ... --record` for each of its
 configurations, in the working build of the sources of commit ab49d5e) ended in
@@ -159,6 +180,41 @@ layout. The constraints set no slew limit on clock paths, so the clock pin
 slew is judged by sign-off's clocks check alone. Figures that rest on the
 SRAM's typical-only timing view and its abstract model are estimates.
 
+### Targets of the 5x5 derivative
+
+The derivative's figures come from its closing run (`signoff run
+signoff/skd5.toml --record`) and `make skd5-checks` on its layout after the
+ECO round, in the working build of the sources of commit 33dd7d9
+(`runs/derivative_5x5.rst`), set against release 1.5's 7x7 macro at
+740.7 ps.
+
+| Target | Limit | `skd5_top`, 740.7 ps | `skd_top` (release 1.5), 740.7 ps | Run |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, 22 ps uncertainty | slack >= 6 ps (locked goal) | +22.1 ps | +98.9 ps | sign-off slack, goals |
+| Hold at FF, 8 ps uncertainty, func and shift | slack >= 6 ps (locked goal) | +11.4 ps | +11.4 ps | sign-off slack, goals |
+| Standard-cell power, full load, TT | recorded against the 7x7 macro | 34.24 mW (25.36 pJ a pixel) | 44.31 mW (32.82 pJ) | sign-off power |
+| Quarter load, own power run | <= 40% of full load | 36.7% (12.68 mW) | 36.0% (16.02 mW) | `scripts/power_ratios.py` |
+| Idle, own power run | <= 15% of full load | 7.5% (2.61 mW) | 6.8% (3.00 mW) | same script |
+| Throughput, minimum blanking | >= 1.0 pixel a cycle (locked goal) | 1.0 | 1.0 | sign-off bench and goals |
+| Latency beyond three line times | <= 72 cycles (locked goal) | 51 | 51 | sign-off bench |
+| Outline | 3:2 at 62% +- 0.5 starting utilization | 254.340 x 169.560 um, 61.92% (own check 61.94%) | 264.870 x 176.580 um, 62.44% | floorplan step, `scripts/check_floorplan.py` |
+| Keep-out | release 1.0's box, 55.026 x 46.440 um at the south-east corner; no cells, no M1 to M5 | pass | pass | `scripts/check_floorplan.py` |
+| Placed cells | about a third fewer than 7x7 (statement of work), corrected | 54,470 design cells and 1,616 spares (56,086) | 71,037 and 1,677 | sign-off placement, `make skd5-cells` |
+| Cells at synthesis, same period | | 49,672 (20.6% fewer) | 62,599 | `scripts/cells_by_unit.py` |
+| Spares | every register within 15 um of a logic cluster and 40 um of a register cluster | pass | 14.86 um, 38.76 um | `scripts/check_spares.py` |
+| SLVT share of cells, spares included | <= 35% | 18.1% | 25.8% | `scripts/check_cells.py` |
+| Flip-flops behind clock gates, spares apart | >= 90% | 95.6% (11,394 of 11,924) | 96.3% | same script |
+| Static IR drop per rail | <= 3% | 0.64% (VDD), 0.73% (VSS) | 0.70%, 0.68% | sign-off ir |
+| Clock-pin slew at TT, port register skew | <= 60 ps, <= 37.0 ps | 39.4 ps, 8.9 ps | 40.2 ps, 12.3 ps | sign-off clocks |
+| Scan chains flush | 16 chains | 16 of 16 (785 to 786, chain 15 of 132) | 16 of 16 | `scripts/scan_flush.py` |
+| Four-state reset | no unknown control output | RTL with the define and netlist pass | pass | `tests/netlist/reset_state_tb.sv` |
+| DRC beyond stock blocks | none | none (89 of 442 windows) | none | sign-off drc |
+| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | sign-off coverage |
+| Mutants caught | >= 85%, control >= 70% | 86.7%, 100% | 86.7%, 100% | sign-off mutants |
+| Faults | each fails the bench | 9 of 9 (three of the window, six of release 1.5) | 6 of 6 | sign-off faults |
+| Equivalence | proved | sign-off equiv and rtl pass; the own job proved (EQUIVALENT) | sign-off pass; own job undecided | `make skd5-eq` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (closing run) | SIGNOFF PASS | `runs/derivative_5x5.rst` |
+
 ## Hand-off views
 
 `make views`, after `make signoff`, writes the views of release 1.5's ECO
@@ -184,6 +240,18 @@ sign-off report. Tools and the steps that open tools take
 over are given in `tools/README.rst`.
 
 ## Open items
+
+* The derivative catches 26 of 30 drawn mutants, exactly the bar of 85%.
+  Its four survivors are the draws that survive the 7x7 copy and the main
+  line too, none on the window's logic; one more survivor would fail the
+  check (`runs/derivative_5x5.rst`).
+* The derivative's arrangement with two pairs on the west edge was judged
+  without spares, since the spare table's lattice assumes one macro row; it
+  lost on wire and timing with 1,616 fewer cells than the north row.
+* The derivative's die is held by its floorplan settings and the own
+  floorplan check; its locked limits do not yet hold it as a goal.
+* The derivative's spares number 1,616, 2.9% of its placed cells, by
+  release 1.4's rules on its own floorplan.
 
 * The spares number 1,677, 2.31% of the placed cells and 206.58 um2,
   above the plan's 1,100 to 1,200 (1.5 to 1.7%, about 150 um2): the plan
@@ -265,8 +333,9 @@ release 1.2's RTL and no added cycle.
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's constraints |
 | `flow/` | floorplan, pins, macros, power grid, scan, spares, placement, clock tree, routing and ECO scripts, and the generated spare cluster table |
 | `eco/` | the trial patch of the metal-only ECO stage, and release 1.5's patch, ECO description, fault patches and make include |
+| `derivative/` | the make include that builds, lays out, signs off and checks the 5x5 derivative |
 | `tools/` | everything that names the synthesis, simulation, placement and equivalence tools: see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of both points for the base, the trial and release 1.5, their shared settings, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both points for the base, the trial and release 1.5, the derivative's, their shared settings, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | the specification, interface, integration notes, verification plan and design review |
 | `runs/` | the run table and a record of each run that decided something |
@@ -294,6 +363,14 @@ sign-off command `signoff`, which is the project's sign-off.
     make highlight-description   # eco/highlight.eco, generated from the base netlist by scripts/highlight_eco.py
     make spare-table     # the spare cluster table, generated from the floorplan by scripts/spare_grid.py
     make spare-summary   # spares by cell: count, area and leakage at TT and SS
+    make skd5-copy       # the derivative's cases (the model at R = 2) and design description
+    make skd5-synth      # synthesis of the derivative
+    make skd5-route      # the derivative's flow through routing; skd5-floorplan, skd5-place, skd5-eco likewise
+    make skd5-signoff    # the derivative's ECO round, sign-off and own checks
+    make skd5-checks     # the derivative's own checks; skd5-checks-fail runs their damaged copies
+    make skd5-eq         # the own equivalence job on the derivative's netlist
+    make skd5-cells      # cells by unit against the 7x7 macro
+    make skd5-west       # the arrangement with two pairs on the west edge, through the clock tree
     make signoff    # everything from a clean checkout, then sign-off and the own checks
     make views      # the hand-off views of the layout, and their check
     make stage-power STAGE=4_cts   # power of a stage before routing, with the workload's activity
@@ -313,4 +390,7 @@ design and bench checks of release 1.5's copy (the patch applied by make),
 synthesis, the flow
 at full size through routing, the early sign-off run on the placed design,
 the floorplan check, the spare table and reach checks, and the equivalence
-check.
+check; then the same for the 5x5 derivative: its cases and model tests,
+sign-off's lock, design and bench checks, synthesis, flow through routing
+with the route checks, early run, floorplan, spare table and reach checks,
+and its equivalence job. Each step prints its time.
