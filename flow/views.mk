@@ -2,7 +2,7 @@ VIEWS_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # hand-off views of the routed layout that sign-off judges, checked against
 # sign-off's reports of it at both points
-ifeq ($(and $(VIEWS_LAYOUT),$(VIEWS_REPORT),$(VIEWS_SPEED_REPORT)),)
+ifeq ($(and $(VIEWS_LAYOUT),$(VIEWS_REPORT),$(if $(VIEWS_SPEED),$(VIEWS_SPEED_REPORT),none)),)
 $(error VIEWS_LAYOUT, VIEWS_REPORT or VIEWS_SPEED_REPORT is not set: the top Makefile names the layout and the reports)
 endif
 VIEWS_DIR ?= $(BUILD)/views
@@ -16,16 +16,17 @@ VIEWS_MODES := func shift
 # and those of the 1.5 GHz speed grade carry 1500. Only the functional mode
 # takes the core period from the point. Shift runs clk at the 10 ns test
 # rate at both points, so its constraints and models are written once and
-# checked against both reports.
+# checked against both reports. A layout signed off at one point alone sets
+# VIEWS_SPEED empty.
 VIEWS_SPEED := 1500
 VIEWS_SPEED_MODES := func
-VIEWS_SETS := $(VIEWS_MODES) $(addprefix $(VIEWS_SPEED)_,$(VIEWS_SPEED_MODES))
+VIEWS_SETS := $(VIEWS_MODES) $(if $(VIEWS_SPEED),$(addprefix $(VIEWS_SPEED)_,$(VIEWS_SPEED_MODES)))
 VIEWS_PERIOD_NS ?= $(CORE_PERIOD_NS)
 VIEWS_SPEED_PERIOD_NS ?= $(SPEED_PERIOD_NS)
 views_ps = $(shell python3 -c 'print(round($(1) * 1000, 3))')
 VIEWS_PERIOD_PS := $(call views_ps,$(VIEWS_PERIOD_NS))
-VIEWS_SPEED_PERIOD_PS := $(call views_ps,$(VIEWS_SPEED_PERIOD_NS))
-ifeq ($(and $(VIEWS_PERIOD_PS),$(VIEWS_SPEED_PERIOD_PS)),)
+VIEWS_SPEED_PERIOD_PS := $(if $(VIEWS_SPEED),$(call views_ps,$(VIEWS_SPEED_PERIOD_NS)))
+ifeq ($(and $(VIEWS_PERIOD_PS),$(if $(VIEWS_SPEED),$(VIEWS_SPEED_PERIOD_PS),none)),)
 $(error VIEWS_PERIOD_NS or VIEWS_SPEED_PERIOD_NS is not set: the top Makefile names both periods)
 endif
 
@@ -255,10 +256,18 @@ views_wrapper_run = VIEWS_WRAPPER_SDC=$(VIEWS_CHECK)/wrapper_$(1).sdc VIEWS_PORT
 $(foreach set,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS), \
   $(eval $(call views_port_rules,$(set),$(corner),$(call views_set_mode,$(set))))))
 
+# A layout in an outline of its own has no release to compare with. It
+# names its keep-out's size instead (VIEWS_KEEPOUT_SIZE, um), and its views
+# are checked against that box at the die's south-east corner.
+VIEWS_CHECK_REFERENCES = $(if $(VIEWS_KEEPOUT_SIZE),--keepout-size $(VIEWS_KEEPOUT_SIZE)$(if $(VIEWS_ARRIVALS), \
+  --arrivals $(VIEWS_ARRIVALS)),--release-lef $(VIEWS_REFERENCE_LEF) \
+  --release-keepout $(VIEWS_REFERENCE_KEEPOUT) --arrivals $(VIEWS_ARRIVALS))
+VIEWS_CHECK_SPEED = $(if $(VIEWS_SPEED), --speed $(VIEWS_SPEED) --speed-modes $(VIEWS_SPEED_MODES) \
+  --speed-signoff $(VIEWS_SPEED_REPORT))
+
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_CHECK) --keepout $(VIEWS_WORK)/keepout.txt \
-  --release-lef $(VIEWS_REFERENCE_LEF) --release-keepout $(VIEWS_REFERENCE_KEEPOUT) --arrivals $(VIEWS_ARRIVALS) \
-  --signoff $(VIEWS_REPORT) --layout-def $(VIEWS_DEF) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
-  --speed $(VIEWS_SPEED) --speed-modes $(VIEWS_SPEED_MODES) --speed-signoff $(VIEWS_SPEED_REPORT)
+  $(VIEWS_CHECK_REFERENCES) \
+  --signoff $(VIEWS_REPORT) --layout-def $(VIEWS_DEF) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)$(VIEWS_CHECK_SPEED)
 
 .SECONDARY: $(foreach set,$(VIEWS_SETS),$(addprefix $(VIEWS_CHECK)/,wrapper_$(set).v wrapper_$(set).sdc ports_$(set).txt)) \
   $(foreach mode,$(VIEWS_MODES),$(addprefix $(VIEWS_CHECK)/,flat_$(mode).v flat_$(mode)_slow.spef flat_$(mode)_fast.spef))
@@ -401,3 +410,8 @@ check-views-fails: $(VIEWS_FILES) $(VIEWS_REFERENCES) $(VIEWS_SLACK) $(VIEWS_POR
 	    || { echo "the check passed $$clock at $$set $$corner against references 6 ps later and earlier"; exit 1; }; \
 	done; done; done
 	echo "the check failed clock arrivals against references 6 ps later and earlier, as it must"
+
+# A derivative hands its views off under a macro name of its own.
+ifneq ($(VIEWS_MACRO),)
+include $(VIEWS_SCRIPTS)/views_derivative.mk
+endif

@@ -1,20 +1,28 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import itertools
 import json
 import os
 import re
 import sys
+from decimal import Decimal
 
 import views_abstract
 import views_cover
 import views_ports
+import views_rename
 
 PORT_LIMIT_PS = 5.0
 SLACK_LIMIT_PS = 1.0
 KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4", "M5"}
 SUPPLY_LAYER = "M9"
 PARTS = ["ports", "keepout", "release", "cover", "wrapper", "slack", "arrivals"]
+# A layout in an outline of its own has no release 1.0 to compare with and
+# no arrival band to hold. Its outline and keep-out are checked against its
+# die and the keep-out's fixed size instead, and its renamed views against
+# the views written under the module's name.
+OWN_OUTLINE_PARTS = ["ports", "keepout", "outline", "cover", "wrapper", "slack"]
 
 
 class Check:
@@ -99,10 +107,13 @@ def check_ports(check, files, modes):
         print(f"{name}: {len(used)} ports named")
 
 
-def check_keepout(check, files):
+def check_keepout(check, files, keepout_size=None):
     size, pins, shapes, obstructions = views_ports.lef_ports(files["skd_top.lef"], "skd_top")
     width, height = size
-    boxes = [(width - width / 5, 0.0, width, height / 4)]
+    if keepout_size:
+        boxes = [(width - float(keepout_size[0]), 0.0, width, float(keepout_size[1]))]
+    else:
+        boxes = [(width - width / 5, 0.0, width, height / 4)]
     try:
         for line in open(files["keepout.txt"]):
             if line.strip():
@@ -195,15 +206,7 @@ def region_text(abstract, region):
     return f"{abstract.square_microns(region.area()):.6f} um2 within {corners}"
 
 
-def check_cover(check, files, table):
-    lef = views_abstract.Abstract(files["skd_top.lef"], "skd_top")
-    release = views_abstract.Abstract(files["release/skd_top.lef"], "skd_top")
-    if lef.units != release.units:
-        check.fail("cover", f"database units {lef.units} per um, release 1.0 {release.units}")
-        return
-
-    # The cover is judged against release 1.0's keep-out, which the SoC holds.
-    keepout = views_cover.read_keepout(files["release/keepout.txt"], release)
+def cover_layers(check, lef, keepout):
     free = views_abstract.db.Region()
     for box in keepout:
         free.insert(box)
@@ -221,6 +224,29 @@ def check_cover(check, files, table):
         if not (have - outline).is_empty():
             check.fail("cover", f"{layer} has an obstruction of {region_text(lef, have - outline)} outside the outline")
         print(f"  {layer}: {lef.square_microns(have.area())} um2 covered, {lef.square_microns(missing.area())} um2 missing")
+    return outline
+
+
+def table_text(header, lines):
+    widths = [max(len(row[index]) for row in [header] + lines) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(word.ljust(width) for word, width in zip(header, widths)).rstrip(), rule]
+    text += ["  ".join([row[0].ljust(widths[0])] + [word.rjust(width) for word, width in zip(row[1:], widths[1:])])
+             for row in lines]
+    text.append(rule)
+    return text
+
+
+def check_cover(check, files, table):
+    lef = views_abstract.Abstract(files["skd_top.lef"], "skd_top")
+    release = views_abstract.Abstract(files["release/skd_top.lef"], "skd_top")
+    if lef.units != release.units:
+        check.fail("cover", f"database units {lef.units} per um, release 1.0 {release.units}")
+        return
+
+    # The cover is judged against release 1.0's keep-out, which the SoC holds.
+    keepout = views_cover.read_keepout(files["release/keepout.txt"], release)
+    outline = cover_layers(check, lef, keepout)
 
     # Layers other than M1 to M7 and the implants (M8, M9 and any other)
     # keep release 1.0's obstructions, so each may cover no area that
@@ -238,12 +264,7 @@ def check_cover(check, files, table):
     header = ("Layer", "Release 1.0 (um2)", "This abstract (um2)", "Newly covered (um2)", "Of the outline")
     lines = [(layer, f"{theirs:.3f}", f"{ours:.3f}", f"{over:.3f}", f"{100 * over / outline_area:.1f}%")
              for layer, theirs, ours, over in rows if re.fullmatch(r"M\d+", layer)]
-    widths = [max(len(row[index]) for row in [header] + lines) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    text = [rule, "  ".join(word.ljust(width) for word, width in zip(header, widths)).rstrip(), rule]
-    text += ["  ".join([row[0].ljust(widths[0])] + [word.rjust(width) for word, width in zip(row[1:], widths[1:])])
-             for row in lines]
-    text.append(rule)
+    text = table_text(header, lines)
     print(f"obstructions by layer against release 1.0's abstract (outline {outline_area} um2)")
     for line in text:
         print(f"  {line}")
@@ -256,6 +277,102 @@ def check_cover(check, files, table):
             written.write("\n".join(text) + "\n")
         print(f"  table written to {table}")
 
+
+
+def read_die(path):
+    units, die, rows, step = None, None, set(), None
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                break
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                values = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                if len(values) != 4:
+                    raise ValueError(f"{path}: the die is not a rectangle: {line.strip()}")
+                die = values
+            elif words[0] == "ROW":
+                rows.add(int(words[4]))
+                if "STEP" in words:
+                    step = int(words[words.index("STEP") + 1])
+    if units is None or die is None or len(rows) < 2 or step is None:
+        raise ValueError(f"{path}: no units, die or rows")
+    heights = sorted(rows)
+    row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    return units, die, step, row_height
+
+
+def check_outline(check, files, keepout_size, layout):
+    lef = views_abstract.Abstract(files["skd_top.lef"], "skd_top")
+    units, die, site_width, row_height = read_die(layout)
+    if units != lef.units:
+        check.fail("outline", f"database units {lef.units} per um, the layout {units}")
+        return
+    print(f"abstract against the layout's die ({layout})")
+    if die[:2] != [0, 0]:
+        check.fail("outline", f"the die starts at {die[0]} {die[1]}, not at the origin")
+    size = lef.outline()
+    if (size.right, size.top) != (die[2] - die[0], die[3] - die[1]):
+        check.fail("outline", f"SIZE {lef.microns(size.right)} BY {lef.microns(size.top)}, "
+                   f"the die {lef.microns(die[2] - die[0])} by {lef.microns(die[3] - die[1])}")
+    for keyword, expected in (("CLASS", [("BLOCK",)]), ("FOREIGN", [("skd_top", 0, 0)])):
+        if lef.properties.get(keyword) != expected:
+            check.fail("outline", f"{keyword} {words_text(lef.properties.get(keyword))}, not {words_text(expected)}")
+    if lef.properties.get("ORIGIN", [(0, 0)]) != [(0, 0)]:
+        check.fail("outline", f"ORIGIN {words_text(lef.properties['ORIGIN'])}, not 0 0")
+    print(f"  outline: {', '.join(f'{keyword} {words_text(lef.properties[keyword])}' for keyword in sorted(lef.properties))}")
+
+    # The keep-out is a box of fixed size at the die's south-east corner,
+    # which the layout widens outwards to the site and row grid of its core.
+    width, height = (lef.grid(str(value)) for value in keepout_size)
+    fixed = (die[2] - width, die[1], die[2], die[1] + height)
+    boxes = sorted(read_keepout(files["keepout.txt"]))
+    print(f"  keep-out: {' '.join(str(lef.microns(value)) for value in fixed)} um by its fixed size "
+          f"{keepout_size[0]} x {keepout_size[1]} um, grid {lef.microns(site_width)} x {lef.microns(row_height)} um")
+    if len(boxes) != 1:
+        check.fail("outline", f"the layout's keep-out is {len(boxes)} boxes, {words_text(boxes)} um, not one")
+        return
+    box = [lef.grid(str(value)) for value in boxes[0]]
+    text = " ".join(str(lef.microns(value)) for value in box)
+    print(f"  keep-out: {text} um in the layout")
+    if box[1] != fixed[1] or box[2] != fixed[2]:
+        check.fail("outline", f"keep-out {text} um does not reach the die's south-east corner")
+    if not (fixed[0] - site_width < box[0] <= fixed[0]):
+        check.fail("outline", f"keep-out {text} um: its west edge is not within one site west of {lef.microns(fixed[0])} um")
+    if not (fixed[3] <= box[3] < fixed[3] + row_height):
+        check.fail("outline", f"keep-out {text} um: its north edge is not within one row north of {lef.microns(fixed[3])} um")
+
+
+def check_own_cover(check, files, table):
+    lef = views_abstract.Abstract(files["skd_top.lef"], "skd_top")
+    keepout = views_cover.read_keepout(files["keepout.txt"], lef)
+    outline = cover_layers(check, lef, keepout)
+
+    # M8, M9 and any other layer follow the layout's own wires. There is no
+    # earlier abstract of this outline to hold them to, so they are only kept
+    # inside the outline and reported.
+    outline_area = lef.square_microns(outline.area())
+    rows = []
+    for layer in sorted(set(lef.obstructions) | set(views_cover.ALL_COVER_LAYERS), key=layer_order):
+        have = lef.region(layer)
+        if layer not in views_cover.ALL_COVER_LAYERS and not (have - outline).is_empty():
+            check.fail("cover", f"{layer} has an obstruction of {region_text(lef, have - outline)} outside the outline")
+        if re.fullmatch(r"M\d+", layer):
+            area = lef.square_microns(have.area())
+            rows.append((layer, f"{area:.3f}", f"{100 * area / outline_area:.1f}%"))
+    text = table_text(("Layer", "Obstructed (um2)", "Of the outline"), rows)
+    print(f"obstructions by layer (outline {outline_area} um2)")
+    for line in text:
+        print(f"  {line}")
+    if table:
+        with open(table, "w") as written:
+            written.write(".. generated by the views' check (scripts/check_views.py) from the abstract\n\n")
+            written.write("\n".join(text) + "\n")
+        print(f"  table written to {table}")
 
 
 def check_growth(check, files):
@@ -432,8 +549,126 @@ def check_slack(check, files, sets, corners, reports, layout, main_mode):
                         check.fail("slack", f"{name} {corner} {side} {found[side]:.2f} ps against {report}'s {signoff:.2f} ps")
 
 
+def report_arrivals(files, name, corners, path):
+    figures = {corner: read_slack(files[f"slack_{name}_{corner}.txt"])[1] for corner in corners}
+    clocks = sorted({clock for found in figures.values() for clock in found})
+    header = ("Clock",) + tuple(f"{corner.upper()} (ps)" for corner in corners) + ("Flip-flops",)
+    rows = []
+    for clock in clocks:
+        counts = {figures[corner][clock][1] for corner in corners if clock in figures[corner]}
+        rows.append((clock, *(f"{figures[corner][clock][0]:.1f}" if clock in figures[corner] else "none" for corner in corners),
+                     " ".join(str(count) for count in sorted(counts))))
+    text = table_text(header, rows)
+    print(f"mean clock arrival at the flip-flops in {name}, without reference")
+    for line in text:
+        print(f"  {line}")
+    with open(path, "w") as written:
+        written.write(".. generated by the views' check (scripts/check_views.py) from its timing sessions\n\n")
+        written.write("\n".join(text) + "\n")
+    print(f"  table written to {path}")
+
+
+# renamed views
+# Each view handed off under the macro's own name must equal the view
+# written under the module's name, but for the lines that name the macro,
+# cell, design or library, of which each kind of file has a known number.
+NAME_LINES = {".v": 1, ".lef": 3, ".spef": 1, ".lib": 2, ".sdc": 1, ".rpt": 1}
+SHOWN = 5
+
+
+def compare_text(check, original, renamed, module, macro):
+    name = re.compile(r"(?<![\w$\\])" + re.escape(macro) + r"(?![A-Za-z0-9$])")
+    label = os.path.basename(renamed)
+    expected = NAME_LINES[os.path.splitext(renamed)[1]]
+    changed, other, lines = 0, 0, 0
+    with open(original) as before, open(renamed) as after:
+        for number, (old, new) in enumerate(itertools.zip_longest(before, after), 1):
+            lines = number
+            if old == new:
+                continue
+            if old is None or new is None:
+                check.fail("rename", f"{label} has {'more' if old is None else 'fewer'} lines than {os.path.basename(original)}")
+                return
+            if name.search(new) and name.sub(module, new) == old:
+                changed += 1
+                continue
+            other += 1
+            if other <= SHOWN:
+                check.fail("rename", f"{label} line {number} differs from {os.path.basename(original)} "
+                           f"by more than the name: {new.strip()[:120]}")
+    if other > SHOWN:
+        check.fail("rename", f"{label}: {other - SHOWN} more lines differ by more than the name")
+    if changed != expected:
+        check.fail("rename", f"{label} names {macro} on {changed} lines, {expected} expected")
+    print(f"  {label}: {lines} lines, {changed} renamed, {other} otherwise different")
+
+
+def gds_name(record):
+    return record[4:].rstrip(b"\0").decode("ascii", "replace")
+
+
+def compare_gds(check, original, renamed, module, macro):
+    label = os.path.basename(renamed)
+    changed, other, count = 0, 0, 0
+    pairs = itertools.zip_longest(views_rename.gds_records(original), views_rename.gds_records(renamed))
+    for number, (old, new) in enumerate(pairs, 1):
+        count = number
+        if old is None or new is None:
+            check.fail("rename", f"{label} has {'more' if old is None else 'fewer'} records than {os.path.basename(original)}")
+            return
+        kind = new[2:3]
+        if kind == views_rename.SNAME and gds_name(new) in (module, macro):
+            check.fail("rename", f"{label} record {number} places cell {gds_name(new)}, which must be the top cell")
+        if old == new:
+            if kind == views_rename.STRNAME and gds_name(new) == module:
+                check.fail("rename", f"{label} still holds a cell named {module}")
+            continue
+        if kind == views_rename.STRNAME and old[2:3] == kind and (gds_name(old), gds_name(new)) == (module, macro):
+            changed += 1
+            continue
+        other += 1
+        if other <= SHOWN:
+            check.fail("rename", f"{label} record {number} differs from {os.path.basename(original)} by more than the name")
+    if other > SHOWN:
+        check.fail("rename", f"{label}: {other - SHOWN} more records differ by more than the name")
+    if changed != 1:
+        check.fail("rename", f"{label} renames {changed} cells from {module} to {macro}, 1 expected")
+    print(f"  {label}: {count} records, top cell {module} renamed {macro} {changed} time, {other} records otherwise different")
+
+
+def check_rename(check, views, renamed, macro, module="skd_top"):
+    print(f"views in {renamed} named {macro} against those in {views} named {module}")
+    pairs = []
+    for folder in ("", "power"):
+        for name in sorted(os.listdir(os.path.join(views, folder) if folder else views)):
+            path = os.path.join(views, folder, name)
+            if not os.path.isfile(path):
+                continue
+            if folder:
+                target = os.path.join(renamed, folder, name)
+            elif name.startswith(module):
+                target = os.path.join(renamed, macro + name[len(module):])
+            else:
+                continue
+            pairs.append((path, target))
+    for name in sorted(os.listdir(renamed)):
+        if name.startswith(module):
+            check.fail("rename", f"{os.path.join(renamed, name)} is still named {module}")
+    if not pairs:
+        check.fail("rename", f"{views} holds no view")
+    for original, target in pairs:
+        if not os.path.isfile(target):
+            check.fail("rename", f"{os.path.basename(original)} has no renamed view {target}")
+        elif target.endswith(".gds"):
+            compare_gds(check, original, target, module, macro)
+        else:
+            compare_text(check, original, target, module, macro)
+
+
 # each set of views: its name in the files, its mode and the points that judge it
 def view_sets(modes, speed, speed_modes):
+    if not speed:
+        return [(mode, mode, ["main"]) for mode in modes]
     sets = [(mode, mode, ["main"] if mode in speed_modes else ["main", "speed"]) for mode in modes]
     return sets + [(f"{speed}_{mode}", mode, ["speed"]) for mode in modes if mode in speed_modes]
 
@@ -450,19 +685,31 @@ def main():
     parser.add_argument("--keepout", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--layout-def", required=True)
-    parser.add_argument("--release-lef", required=True)
-    parser.add_argument("--release-keepout", required=True)
+    parser.add_argument("--release-lef")
+    parser.add_argument("--release-keepout")
+    parser.add_argument("--keepout-size", nargs=2, type=Decimal, metavar=("WIDTH", "HEIGHT"),
+                        help="keep-out of fixed size (um) at the die's south-east corner, in place of release 1.0's")
     parser.add_argument("--modes", nargs="+", required=True, help="modes of the main point, the main mode first")
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--speed", required=True, help="name of the speed grade in its views' files")
-    parser.add_argument("--speed-modes", nargs="+", required=True,
+    parser.add_argument("--speed", help="name of the speed grade in its views' files")
+    parser.add_argument("--speed-modes", nargs="+", default=[],
                         help="modes written again at the speed grade; the others serve both points")
-    parser.add_argument("--speed-signoff", required=True, help="sign-off's report of the speed grade")
+    parser.add_argument("--speed-signoff", help="sign-off's report of the speed grade")
     parser.add_argument("--arrivals", help="mean clock arrivals of the reference release, with their band")
+    parser.add_argument("--arrival-report", help="file for the table of the mean clock arrivals, where none are held")
+    parser.add_argument("--renamed", help="folder of the views renamed to the macro's own name")
+    parser.add_argument("--macro", help="the macro's own name")
     parser.add_argument("--cover-table", help="file for the table of the area newly covered on each layer")
-    parser.add_argument("--only", action="append", choices=PARTS + ["growth"])
+    parser.add_argument("--only", action="append", choices=PARTS + ["growth", "outline", "rename"])
     parser.add_argument("--replace", action="append", default=[])
     args = parser.parse_args()
+
+    if args.keepout_size is None and not (args.release_lef and args.release_keepout):
+        sys.exit("give release 1.0's abstract and keep-out, or --keepout-size")
+    if bool(args.speed) != bool(args.speed_signoff) or bool(args.speed) != bool(args.speed_modes):
+        sys.exit("--speed, --speed-modes and --speed-signoff go together")
+    if bool(args.renamed) != bool(args.macro):
+        sys.exit("--renamed and --macro go together")
 
     files = {"keepout.txt": args.keepout, "release/skd_top.lef": args.release_lef, "release/keepout.txt": args.release_keepout,
              "clock_arrivals.json": args.arrivals}
@@ -485,29 +732,49 @@ def main():
         print(f"{name} is replaced by {path}")
         files[name] = path
 
-    parts = args.only or PARTS
+    if args.keepout_size is None:
+        parts = args.only or PARTS
+    else:
+        parts = args.only or OWN_OUTLINE_PARTS + (["arrivals"] if args.arrivals else []) + (["rename"] if args.renamed else [])
     if "arrivals" in parts and not files["clock_arrivals.json"]:
         sys.exit("the arrivals part needs --arrivals")
+    if "release" in parts and not args.release_lef:
+        sys.exit("the release part needs --release-lef")
+    if "outline" in parts and args.keepout_size is None:
+        sys.exit("the outline part needs --keepout-size")
+    if "rename" in parts and not args.renamed:
+        sys.exit("the rename part needs --renamed")
+    reports = {"main": args.signoff}
+    if args.speed:
+        reports["speed"] = args.speed_signoff
     check = Check()
     try:
         if "ports" in parts:
             check_ports(check, files, args.modes)
         if "keepout" in parts:
-            check_keepout(check, files)
+            check_keepout(check, files, args.keepout_size)
         if "release" in parts:
             check_release(check, files)
+        if "outline" in parts:
+            check_outline(check, files, args.keepout_size, args.layout_def)
         if "growth" in parts:
             check_growth(check, files)
         if "cover" in parts:
-            check_cover(check, files, args.cover_table)
+            if args.release_lef:
+                check_cover(check, files, args.cover_table)
+            else:
+                check_own_cover(check, files, args.cover_table)
         names = [name for name, _, _ in sets]
         if "wrapper" in parts:
             check_wrapper(check, files, names, args.corners)
         if "slack" in parts:
-            check_slack(check, files, sets, args.corners, {"main": args.signoff, "speed": args.speed_signoff},
-                        args.layout_def, args.modes[0])
+            check_slack(check, files, sets, args.corners, reports, args.layout_def, args.modes[0])
         if "arrivals" in parts:
             check_arrivals(check, files, names, args.corners)
+        if "rename" in parts:
+            check_rename(check, args.views, args.renamed, args.macro)
+        if args.arrival_report:
+            report_arrivals(files, args.modes[0], args.corners, args.arrival_report)
     except (OSError, ValueError, KeyError, TypeError, json.JSONDecodeError) as error:
         check.fail("read", str(error))
 

@@ -128,6 +128,14 @@ def period(text, clock, picoseconds):
     return damaged
 
 
+def net_capacitance(text, factor):
+    damaged, count = re.subn(r"^(\*D_NET \S+ )(\S+)", lambda found: f"{found.group(1)}{float(found.group(2)) * factor:g}",
+                             text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("the parasitics hold no net")
+    return damaged
+
+
 def main():
     kind, *values = sys.argv[1:]
     text = sys.stdin.read()
@@ -151,6 +159,8 @@ def main():
         text = shrink_keepout(text, *values)
     elif kind == "period":
         text = period(text, values[0], values[1])
+    elif kind == "net-capacitance":
+        text = net_capacitance(text, float(values[0]))
     else:
         sys.exit(f"unknown damage {kind}")
     sys.stdout.write(text)
