@@ -88,6 +88,7 @@ include eco/highlight.mk
 include flow/views.mk
 include eco/highlight_views.mk
 include derivative/skd5.mk
+include derivative/skd5_views.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)
