@@ -592,6 +592,25 @@ committed in ``reference/``. The mean arrival is taken over the flip-flops'
 clock pins, without the SRAMs, as the mean of the early and late arrivals,
 whose 5% derates cancel.
 
+The derivative's views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make skd5-views`` writes the views of ``skd5_top`` into
+``build/skd5/views`` from the derivative's layout after its ECO round, at
+its one point (740.7 ps), and checks them. They are the files above without
+the speed grade's, named ``skd5_top`` in place of ``skd_top``: the GDS top
+cell, the LEF macro, the netlist module, the SPEF design and the Liberty
+library and cell carry the new name. Each is first written under the
+module's name, ``skd_top``, which sign-off judged, and then renamed, and the
+check holds each renamed view equal to its source but for the name. The
+power reports take the derivative's own bench runs. The check's parts are
+those above with three differences. The abstract is held to the
+derivative's die and to its keep-out, the fixed box of 55.026 x 46.440 um
+at the die's south-east corner, in place of release 1.0's abstract. The
+cover is judged against that keep-out. The derivative holds no arrival
+band, so the mean arrivals are written as a table (the drop above gives
+them) and not judged.
+
 For release 1.1 the check also compares the abstract with release 1.0's:
 outline, pins and keep-out must be equal, and no obstruction may cover area
 on any layer that release 1.0's leaves free. On the release 1.1 layout the

@@ -232,6 +232,13 @@ describe each view and its use, and what changes for the SoC at each drop.
 | Timing models | `skd_top_{ss,tt,ff}.lib` (func, 740.7 ps), `skd_top_1500_{ss,tt,ff}.lib` (func, 666.6 ps), `skd_top_shift_{ss,tt,ff}.lib` |
 | Power | `power/workload_tt.rpt`, `quarter_tt.rpt`, `idle_tt.rpt`, `workload_ss.rpt` (740.7 ps, with the copy's bench and cases) |
 
+`make skd5-views` writes the derivative's views into `build/skd5/views`
+at 740.7 ps, named `skd5_top` (GDS top cell, LEF macro, netlist module,
+SPEF design, Liberty library and cell), and checks each renamed view
+against the one written under the module's name, the abstract against the
+derivative's die and keep-out box, the models against flat timing and the
+constraints against the derivative's sign-off report.
+
 The check compares the abstract with release 1.0's committed abstract and
 keep-out (pins, pin shapes, outline and keep-out equal, the cover complete),
 holds the mean clock arrivals in their band, and times the models and the
