@@ -247,3 +247,36 @@ Failed on the way
 * The spare check's damaged copy read its log under the 7x7 macro's table
   name and failed to find it on the derivative; the recipe now names the
   log after the table.
+
+CI with the derivative
+----------------------
+
+CI's steps each print their time. A dry run of commit 5a389da (a fresh
+clone beside the lock, ``.ci/run`` under an empty environment and an empty
+HOME) passed in 1,410 s, within the 30-minute aim, of which the
+derivative's steps took 314 s:
+
+=========================  ========  ==========================================
+Step                       Time (s)  Does
+=========================  ========  ==========================================
+design-points              0         the speed grade's design description
+bench                      273       lock, design, bench, coverage, mutants
+bench-1500                 26        lock, design, bench at 666.6 ps
+highlight-copy             1         release 1.5's copy
+highlight-bench            28        the copy's lock, design, bench
+unit                       405       unit benches and their damaged copies
+synth                      10        synthesis
+route                      135       flow through routing, route checks
+early                      157       sign-off's early run on the placed design
+floorplan                  35        floorplan, spare table and reach checks
+eq                         22        equivalence of the routed netlist
+skd5-bench                 34        the derivative's cases and model tests,
+                                     lock, design, bench
+skd5-synth                 8         the derivative's synthesis
+skd5-route                 88        its flow through routing, route checks
+skd5-early                 124       sign-off's early run on its placed design
+skd5-floorplan             39        its floorplan, spare table and reach checks
+skd5-eq                    21        equivalence of its routed netlist
+=========================  ========  ==========================================
+
+The steps add up to 1,406 s; the rest is the package install.
