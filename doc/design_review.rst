@@ -605,7 +605,9 @@ check seeing it. Its findings are numbered 39 to 41, with one minor note.
        ``signoff/skd5.toml``, which compare every output with the 5x5
        window's expected outputs. The main line's netlist checksums: with
        the define in the package, the main line's synthesized netlist kept
-       its checksum (a24f00cb).
+       its checksum (a24f00cb). The derivative's closing run passed bench
+       (12 runs) and gatesim, and the same bench failed its workload run on
+       the copy's RTL elaborated without the define.
    * - 40
      - The plan kept the derivative out of ``make signoff`` and CI, while it
        is built from the main line's files. ``FILTER_COLUMNS = RADIUS + 4``
@@ -621,7 +623,8 @@ check seeing it. Its findings are numbered 39 to 41, with one minor note.
      - CI on every landing and the release run. The fault with the filter
        window one column off centre is that rewrite
        (``FILTER_COLUMNS = KERNEL``), and the bench must fail it on the
-       derivative.
+       derivative. Sign-off's faults check caught it with the other eight.
+       A CI dry run with the derivative's steps passed in 1,410 s.
    * - 41
      - The only stimulus for q saturated at zero is asserted at R = 3
        alone, and the model test's example uses the offset (3, 2), outside
@@ -635,7 +638,12 @@ check seeing it. Its findings are numbered 39 to 41, with one minor note.
        cases gain a frame or a case and never lose one, with every run and
        check kept.
      - The generator's assertions at R = 2, and sign-off's coverage and
-       mutants on the derivative (``signoff/skd5.toml``).
+       mutants on the derivative (``signoff/skd5.toml``). The disc frame
+       reaches q saturated at zero 8 times inside the 5x5 window. Coverage
+       was 100% of lines and branches and the mutants 26 of 30 (the bar)
+       and 20 of 20 in control logic, the four survivors being the draws
+       that survive the 7x7 copy too, so no frame was added. One more
+       survivor would fail the check.
    * - 
      - The 3:2 rule was applied to the core, while it applies to the die.
        With the 7x7 macro's edge margins a core of 40,732 um2 gives a die of
