@@ -279,4 +279,6 @@ skd5-floorplan             39        its floorplan, spare table and reach checks
 skd5-eq                    21        equivalence of its routed netlist
 =========================  ========  ==========================================
 
-The steps add up to 1,406 s; the rest is the package install.
+The steps add up to 1,406 s; the rest is the package install. A second
+dry run, of commit a268f21 and beside the release run, passed in 1,422 s,
+its derivative's steps in 336 s.
