@@ -79,6 +79,7 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `derivative 5x5`_ west    clock tree  +17.7     0.0         +5.0   0         n/a  n/a         n/a
 `derivative 5x5`_ routed  routing     +21.4     0.0         +1.0   4         0    n/a         n/a
 `derivative 5x5`_ final   sign-off    +22.1     0.0         +11.4  0         0    25,945      56,086
+`release 1.6`_ 5x5        sign-off    +22.1     0.0         +11.4  0         0    25,945      56,086
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -107,3 +108,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _highlight eco: highlight_eco.rst
 .. _release 1.5: release_7.rst
 .. _derivative 5x5: derivative_5x5.rst
+.. _release 1.6: release_8.rst

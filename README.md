@@ -31,11 +31,18 @@ south-east corner, and is closed and signed off at 740.7 ps with
 `signoff/skd5.toml` against its own locked limits. Its closing run
 (`signoff run signoff/skd5.toml --record`, working build of the sources of
 commit 33dd7d9) ended in SIGNOFF PASS with 29 checks passed, and its own
-checks passed (`runs/derivative_5x5.rst`). The 7x7 macro stays as released
-in release 1.5: its synthesized netlist (`a24f00cb`), base DEF
-(`4215cc38`) and ECO DEF come out unchanged from the main line's sources.
+checks passed (`runs/derivative_5x5.rst`). **Release 1.6** is commit
+a268f21. On a fresh clone of that commit with an empty build folder, `make
+signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for the 7x7 base and
+ECO at both points and for the derivative, with nothing open, and the own
+checks of the three layouts passed; `make views` and `make skd5-views` then
+passed (`runs/release_8.rst`). The 7x7 macro stays as released in release
+1.5: its synthesized netlist (`a24f00cb`), base DEF and netlist
+(`4215cc38`, `68b11aad`) and ECO DEF and netlist (`c9a7cc86`, `eb9320da`)
+came out of the release run with release 1.5's checksums, and the
+derivative's layout with its closing run's.
 
-The main line holds **release 1.5**: release 1.4's layout with one change
+The 7x7 macro is **release 1.5**: release 1.4's layout with one change
 of function made in metal only. A pixel whose input is 4,095, the sensor's
 clipped level, leaves the block as 4,095 at every `STRENGTH`, and every
 other pixel leaves at 4,094 at most; every other result, the latency,
@@ -101,6 +108,7 @@ notes.
 | 1.3 | 4f18e97 | the 1.5 GHz speed grade: release 1.2's RTL closed at 666.6 ps in the same slot, no added cycle | 740.7 ps (`signoff/skd.toml`, `signoff/skd.limits.toml`) and 666.6 ps (`signoff/skd_1500.toml`, `signoff/skd_1500.limits.toml`) | `make signoff SIGNOFF_FLAGS=--release` (both points), then `make views` | `runs/release_5.rst`, `runs/speed_grade.rst` |
 | 1.4 | 7f4f828 | release 1.3's function in a new layout with spare cells in its base, and a metal-only ECO stage qualified by a trial | as release 1.3, and the trial by `signoff/skd_trial.toml` and `signoff/skd_trial_1500.toml` | `make signoff SIGNOFF_FLAGS=--release` (base and trial, both points), then `make views` | `runs/release_6.rst`, `runs/spares.rst`, `runs/metal_eco.rst` |
 | 1.5 | c71fce9 | clipped highlights held at 4,095 and every other output at 4,094 at most, as a metal-only ECO of 49 spares on release 1.4's base | as release 1.4 for the base, and the ECO by `signoff/skd_highlight.toml` and `signoff/skd_highlight_1500.toml` | `make signoff SIGNOFF_FLAGS=--release` (base and ECO, both points), then `make views` | `runs/release_7.rst`, `runs/highlight_eco.rst` |
+| 1.6 | a268f21 | the 5x5 derivative `skd5_top` (release 1.5's function, 12 pairs) in its own outline; the 7x7 macro as release 1.5 | as release 1.5 for the 7x7 macro, and the derivative at 740.7 ps by `signoff/skd5.toml` and `signoff/skd5.limits.toml` | `make signoff SIGNOFF_FLAGS=--release` (7x7 base and ECO at both points, then the derivative), then `make views` and `make skd5-views` | `runs/release_8.rst`, `runs/derivative_5x5.rst` |
 
 The main line can no longer build release 1.1's ECO stage, which worked on
 release 1.0's layout: its patch, stage and configuration (`eco/`,
@@ -186,7 +194,9 @@ The derivative's figures come from its closing run (`signoff run
 signoff/skd5.toml --record`) and `make skd5-checks` on its layout after the
 ECO round, in the working build of the sources of commit 33dd7d9
 (`runs/derivative_5x5.rst`), set against release 1.5's 7x7 macro at
-740.7 ps.
+740.7 ps. The release run of release 1.6 on commit a268f21 rebuilt the same
+layout (same DEF and netlist) and gave the same figures
+(`runs/release_8.rst`).
 
 | Target | Limit | `skd5_top`, 740.7 ps | `skd_top` (release 1.5), 740.7 ps | Run |
 |---|---|---|---|---|
@@ -213,7 +223,7 @@ ECO round, in the working build of the sources of commit 33dd7d9
 | Mutants caught | >= 85%, control >= 70% | 86.7%, 100% | 86.7%, 100% | sign-off mutants |
 | Faults | each fails the bench | 9 of 9 (three of the window, six of release 1.5) | 6 of 6 | sign-off faults |
 | Equivalence | proved | sign-off equiv and rtl pass; the own job proved (EQUIVALENT) | sign-off pass; own job undecided | `make skd5-eq` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (closing run) | SIGNOFF PASS | `runs/derivative_5x5.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (closing run); 30 passed under the release bars, record included | SIGNOFF PASS | `runs/derivative_5x5.rst`, `runs/release_8.rst` |
 
 ## Hand-off views
 
