@@ -258,16 +258,25 @@ module skd_axis_in
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_count <= '0;
-      status_word <= '0;
       status_flag <= 1'b0;
     end else if (publish) begin
       frame_count <= frame_count + 11'd1;
+      status_flag <= !status_flag;
+    end
+  end
+
+  // The published word changes only at a publication, together with its
+  // flag, so that it stands still while the flag crosses to the ring; it has
+  // no reset, since a reset would change it at an edge that no toggle of the
+  // flag announces. Every field is written at each publication, and the
+  // ring's copy is cleared by its own reset.
+  always_ff @(posedge clk) begin
+    if (publish) begin
       status_word.frame_count <= frame_count + 11'd1;
       status_word.excess_lines <= flag_excess;
       status_word.early_sof <= flag_early;
       status_word.long_line <= flag_long;
       status_word.short_line <= flag_short;
-      status_flag <= !status_flag;
     end
   end
 
