@@ -40,7 +40,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export SCAN_CHAINS = clk 15 ring_clk 1
-export SCAN_EXCLUDE = *reset_sync*
+# The registers of the top level's five reset synchronizers keep their plain
+# flip-flops. The crossings' own synchronizers are stitched like the rest.
+export SCAN_EXCLUDE = u_core_reset_sync.* u_input_reset_sync.* u_output_reset_sync.* u_ring_reset_sync.* \
+  u_ring_port_reset_sync.*
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 24
 export GPL_TIMING_DRIVEN = 1

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/geometry.tcl
+
 # netlist as it enters placement
 eliminate_dead_logic
 remove_buffers
@@ -19,7 +21,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + [$master getWidth] * [$master getHeight] }]
     continue
   }
-  if { ![string match $::env(SCAN_EXCLUDE) [$inst getName]] &&
+  if { ![scan_excluded [$inst getName]] &&
     [regsub {^DFF([HL])QN(x[0-9]+)_} [$master getName] {SDF\1\2_} twin] } {
     set master [$db findMaster $twin]
     if { $master == "NULL" } {

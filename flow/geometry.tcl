@@ -32,3 +32,13 @@ proc dbu { microns } {
 proc microns { dbu } {
   return [expr { double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
+
+# registers that keep their plain flip-flops (SCAN_EXCLUDE, a list of patterns)
+proc scan_excluded { name } {
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}

@@ -42,7 +42,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [string match $::env(SCAN_EXCLUDE) [$inst getName]] ||
+  if { [scan_excluded [$inst getName]] ||
     ![regsub {^DFF([HL])QN(x[0-9]+)_} [$master getName] {SDF\1\2_} twin] } {
     continue
   }

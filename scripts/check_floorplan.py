@@ -17,6 +17,9 @@ UTILIZATION_TOLERANCE = 0.5
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)|^fakeram")
 CLOCK_GATE = re.compile(r"^ICG")
+# the top level's reset synchronizers, whose registers stay plain
+RESET_SYNCHRONIZERS = ("u_core_reset_sync", "u_input_reset_sync", "u_output_reset_sync", "u_ring_reset_sync",
+                       "u_ring_port_reset_sync")
 TAP = "WELLTAP"
 
 
@@ -618,16 +621,27 @@ def check_scan(report, layout, masters, settings, used=frozenset()):
     missing = sorted(scan_flops - set(on_chain))
     if missing:
         problems.append("%d scan flip-flops on no chain, such as %s" % (len(missing), missing[0]))
-    excluded = settings["SCAN_EXCLUDE"].replace("*", ".*")
-    outside = sorted(name for name, component in components.items()
-                     if re.match(r"^(SDF|DFF)", component["master"]) and re.fullmatch(excluded, name))
+    # Exactly the registers of the five reset synchronizers stay off the
+    # chains, whatever the flow's exclusion setting matches.
+    registers_off = sorted(name for name, component in components.items()
+                           if SEQUENTIAL.match(component["master"]) and not CLOCK_GATE.match(component["master"])
+                           and not component["master"].startswith("fakeram")
+                           and name not in on_chain and name not in spares)
+    outside = [name for name in registers_off if name.split(".")[0] in RESET_SYNCHRONIZERS]
+    stray = [name for name in registers_off if name not in outside]
+    if stray:
+        problems.append("%d flip-flops outside the five reset synchronizers on no chain, such as %s" % (
+            len(stray), stray[0]))
+    for instance in RESET_SYNCHRONIZERS:
+        if not any(name.startswith(instance + ".") for name in outside):
+            problems.append("no register of %s found off the chains" % instance)
+    scanned = sorted(name for name in on_chain if name.split(".")[0] in RESET_SYNCHRONIZERS)
+    if scanned:
+        problems.append("%d reset synchronizer registers on chains, such as %s" % (len(scanned), scanned[0]))
     plain = sorted(name for name, component in components.items()
                    if re.match(r"^DFF[HL]QN", component["master"]) and name not in outside)
     if plain:
         problems.append("%d flip-flops not swapped, such as %s" % (len(plain), plain[0]))
-    scanned = [name for name in outside if name in on_chain]
-    if scanned:
-        problems.append("%d reset synchronizer registers on chains, such as %s" % (len(scanned), scanned[0]))
     report.result("scan chains", not problems and len(lengths) == len(domains),
                   "%d chains of %s flip-flops, %d reset synchronizer registers outside%s" % (
                       len(lengths), "-".join(str(value) for value in (min(lengths), max(lengths))) if lengths else "no",
