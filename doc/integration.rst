@@ -752,8 +752,8 @@ Both resets are active low and asynchronous. Each asserts at once at the
 handshake outputs (``s_axis_tready`` and ``m_axis_tvalid`` for ``rst_n``,
 ``ring_sdo`` for ``ring_rst_n``) and is released inside the macro through
 synchronizers on its own clock, so the SoC may release it at any time. Both
-clocks must run while either reset is asserted. The lengths below are those
-of the interface specification, section Resets.
+clocks must run continuously in functional use, resets included. The lengths
+below are those of the interface specification, section Resets.
 
 ==============  =========================  ===================================
 Reset           Minimum length             First clock edge that acts

@@ -129,10 +129,10 @@ stage takes its own copy as the frame's first pixel passes it. A frame
 therefore uses exactly one configuration, and an update that arrives after
 the frame has started takes effect at the next frame. An update must reach
 the core at least 20 ``clk`` cycles (13.3 ns at 666.6 ps, 14.8 ns at
-740.7 ps) before a TUSER beat is transferred to be sure of applying to that
-frame. A later one applies to
-that frame or to the next, depending on how long the beat waits in the input
-FIFO.
+740.7 ps) before a TUSER beat is transferred, counted from the ``ring_clk``
+edge that makes the update, to be sure of applying to that frame. A later one
+applies to that frame or to the next, depending on how long the beat waits in
+the input FIFO.
 
 Status
 ~~~~~~
@@ -140,9 +140,10 @@ Status
 A frame's status is published when the last step of its flush is taken, and
 the ring domain receives it through a two-stage synchronizer on the status
 flag. A capture made four or more ``ring_clk`` cycles after the last output
-beat of a frame returns the status of that frame (or of a later one). After
-a core reset the published status is all zeros until the first frame
-completes.
+beat of a frame returns the status of that frame (or of a later one). A
+capture made four or more ``ring_clk`` cycles after ``rst_n`` falls returns a
+status of all zeros until the first frame completes, and an earlier one may
+return the status from before the reset.
 
 Pixel stream
 ------------
@@ -215,7 +216,8 @@ Latency
 
 The latency of a pixel is the number of ``clk`` cycles from the edge that
 accepts input pixel (x, y) to the edge that transfers output pixel (x, y).
-With the sink always ready, it is at most three line times plus 72 cycles,
+With the sink always ready, and for a source that sends the beats of each
+line in consecutive cycles, it is at most three line times plus 72 cycles,
 where a line time is the number of cycles from the first beat of one line
 to the first beat of the next.
 
@@ -266,7 +268,9 @@ Reset            Minimum length             Clears
                                             configuration (to the defaults)
 ===============  =========================  =================================
 
-Both clocks run during a reset. Both resets assert asynchronously at the
+Both clocks must run continuously in functional use, resets included,
+because each crossing passes a toggling flag, and two toggles made while its
+receiving clock is stopped cancel. Both resets assert asynchronously at the
 handshake outputs. The registers behind them enter reset at a clock edge and
 leave it after the third rising edge of the clock concerned once the reset
 pin rises, so the fourth edge after a reset rises is the first at which the
@@ -281,12 +285,13 @@ when TREADY rises. The block then waits for a TUSER beat.
 
 A core reset alone keeps the holding register and the pending configuration,
 which belong to the ring's reset domain, and the next frame uses them. A ring
-reset alone does not disturb the frame in progress: the core's pending
-configuration returns to the defaults at a ``clk`` edge, all fields together,
-and the defaults are applied at the next TUSER beat. Each side of a crossing
-that receives from the other clock is reset by the sending side's reset,
-synchronized to the receiving clock on both its assertion and its release, so
-a reset never tears a configuration or status word.
+reset alone does not disturb the frame in progress. The core's pending
+configuration returns to the defaults, all fields together, at a ``clk`` edge
+within four ``clk`` cycles of the first ``ring_clk`` edge after ``ring_rst_n``
+falls, and the defaults are applied at the next TUSER beat. Each side of a
+crossing that receives from the other clock is reset by the sending side's
+reset, synchronized to the receiving clock on both its assertion and its
+release, so a reset never tears a configuration or status word.
 
 Where a request and a reset meet
 --------------------------------

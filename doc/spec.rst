@@ -350,8 +350,8 @@ waiting           after reset, and after the    a beat with TUSER high
                   ``WIDTH`` - 1
 ================  ============================  =============================
 
-A completed line or frame repeats the last pixel taken from the FIFO,
-because steps without input leave the step's pixel register as it was. The
+A completed line or frame repeats the last pixel stored, because steps
+without input leave the step's pixel register as it was. The
 beat with the early TUSER stays at the head of the FIFO and starts the next
 frame. ``SHORT_LINE`` is set on entering the completion of a line,
 ``EARLY_SOF`` on entering the completion of a frame, and ``LONG_LINE``
@@ -550,11 +550,12 @@ leaves reset.
 
 A core reset alone empties both FIFOs, stops the steps, returns the credits,
 clears the frame count, the flags and the status holding register, and, a
-few ``ring_clk`` cycles later, the published status in the ring. It leaves
-the holding register and the pending configuration as they are. A ring reset
-alone clears the segment, restores the defaults in the holding register and,
-within four ``clk`` cycles, in the pending configuration, and leaves the frame
-in progress alone.
+few ``ring_clk`` cycles later (interface specification, section Status), the
+published status in the ring. It leaves the holding register and the pending
+configuration as they are. A ring reset alone clears the segment, restores
+the defaults in the holding register and, within four ``clk`` cycles of the
+first ``ring_clk`` edge after ``ring_rst_n`` falls, in the pending
+configuration, and leaves the frame in progress alone.
 
 Scan and clock gating
 ---------------------
@@ -634,9 +635,9 @@ Clock, mode             1.5 GHz point   1.35 GHz point   Synthesis, layout
 No cycle is added for the faster clock. The pipeline's latencies are those
 of release 1.2, so the latency stays at most 3L + 51 cycles. A frame's
 status is published at the flush's last step, whose output is the frame's
-last and is transferred 43 cycles later. The SoC's firmware reads the status
-in that window, and a cycle added between the step register and the output
-would move the window by one period.
+last and is transferred 43 cycles later. The firmware reads a frame's status
+by the rule of the interface specification's section Status, which counts from
+the frame's last output beat.
 
 The held outline leaves 242 um2 of cell area between release 1.2's starting
 utilization of 61.96% and 62.5%, the upper end of the floorplan's band. It
