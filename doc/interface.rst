@@ -98,8 +98,8 @@ high, and every operation reads the state from before that edge.
   bit 63 and the old bit 0 leaves. ``ring_sdo`` always shows bit 0, so a
   write shifts the new bit 0 in first and a read takes bit 0 before the first
   shift.
-* Capture: the segment loads the latest published status into bits 63:49 and
-  the holding register into bits 48:0.
+* Capture: the segment loads the ring's copy of the status (see Status) into
+  bits 63:49 and the holding register into bits 48:0.
 * Update: the holding register loads bits 48:0 of the segment, clamped as
   above, and the update flag toggles.
 
@@ -138,9 +138,11 @@ Status
 ~~~~~~
 
 A frame's status is published when the last step of its flush is taken, and
-the ring domain receives it through a two-stage synchronizer on the status
-flag. A capture made four or more ``ring_clk`` cycles after the last output
-beat of a frame returns the status of that frame (or of a later one). A
+the ring domain receives it into a copy of its own through a two-stage
+synchronizer on the status flag. A capture made four or more ``ring_clk``
+cycles after the last output beat of a frame returns the status of that frame
+(or of a later one). A core reset clears the ring's copy but not the
+published status, which keeps its last value until the next publication. A
 capture made four or more ``ring_clk`` cycles after ``rst_n`` falls returns a
 status of all zeros until the first frame completes, and an earlier one may
 return the status from before the reset.
@@ -261,8 +263,8 @@ Resets
 Reset            Minimum length             Clears
 ===============  =========================  =================================
 ``rst_n``        16 ``clk`` cycles          the pipeline, both FIFOs, the
-                                            framing state, the published status
-                                            and the ring's copy of it
+                                            framing state and the ring's copy
+                                            of the status
 ``ring_rst_n``   4 ``ring_clk`` cycles      the segment (to 0), the holding
                                             register and the core's pending
                                             configuration (to the defaults)
@@ -291,7 +293,8 @@ within four ``clk`` cycles of the first ``ring_clk`` edge after ``ring_rst_n``
 falls, and the defaults are applied at the next TUSER beat. Each side of a
 crossing that receives from the other clock is reset by the sending side's
 reset, synchronized to the receiving clock on both its assertion and its
-release, so a reset never tears a configuration or status word.
+release, and the status word that the core publishes has no reset, so a reset
+never tears a configuration or status word.
 
 Where a request and a reset meet
 --------------------------------

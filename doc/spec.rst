@@ -500,10 +500,12 @@ status          ``u_axis_in.status_word``,       ``u_ring.u_status_crossing``
 The receiver of each crossing (flag synchronizer, flag detector and captured
 word) is reset by the sender's reset, which passes its own two-stage
 synchronizer on the receiving clock, on assertion as well as release. The
-flag and its detector therefore always leave reset together, and the
-captured word takes either a whole word or its reset value, never a mixture.
-The configuration receiver resets to the defaults, and the status receiver
-to zero.
+flag and its detector therefore always leave reset together. The status
+holding register has no reset and changes only at a publication, together
+with the toggle of its flag, so a core reset cannot change it while the ring
+captures it. The captured word thus takes either a whole word or its reset
+value, never a mixture. The configuration receiver resets to the defaults,
+and the status receiver to zero.
 
 An update reaches the pending configuration at the third ``clk`` edge after
 the ring edge that toggles the flag, or at the fourth when the first stage
@@ -549,12 +551,13 @@ registers are reset too, so the handshakes cannot rise before the logic
 leaves reset.
 
 A core reset alone empties both FIFOs, stops the steps, returns the credits,
-clears the frame count, the flags and the status holding register, and, a
-few ``ring_clk`` cycles later (interface specification, section Status), the
-published status in the ring. It leaves the holding register and the pending
-configuration as they are. A ring reset alone clears the segment, restores
-the defaults in the holding register and, within four ``clk`` cycles of the
-first ``ring_clk`` edge after ``ring_rst_n`` falls, in the pending
+clears the frame count, the flags and the status flag, and, a few
+``ring_clk`` cycles later (interface specification, section Status), the
+ring's copy of the status. The status holding register keeps its last word
+until the next publication. A core reset leaves the holding register and the
+pending configuration as they are. A ring reset alone clears the segment,
+restores the defaults in the holding register and, within four ``clk`` cycles
+of the first ``ring_clk`` edge after ``ring_rst_n`` falls, in the pending
 configuration, and leaves the frame in progress alone.
 
 Scan and clock gating
