@@ -52,8 +52,8 @@ SIGNOFF_LAYOUT ?= $(ECO_RESULTS)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/skd/report.json
 SPEED_REPORT ?= $(BUILD)/signoff/skd_1500/report.json
 
-# The hand-off views are those of release 1.5, the highlight change on the
-# base layout, at both points, with the copy's bench for the power runs.
+# The hand-off views are those of the 7x7 macro, the copy's layout, at both
+# points, with the copy's bench for the power runs.
 VIEWS_LAYOUT ?= $(HIGHLIGHT_RESULTS)
 VIEWS_REPORT ?= $(BUILD)/signoff/skd_highlight/report.json
 VIEWS_SPEED_REPORT ?= $(BUILD)/signoff/skd_highlight_1500/report.json
@@ -134,31 +134,10 @@ checks: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(MAKE) check-floorplan LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) check-spares LAYOUT_DEF=$(FINAL_DEF)
 
-# trial of the metal-only ECO stage
-# Release 1.4's trial stays buildable: make trial-signoff builds it on the
-# base layout, signs it off at both points and runs its own checks, which
-# read the chain report that the stage rewrote.
-TRIAL_CONFIG := signoff/skd_trial.toml
-TRIAL_SPEED_CONFIG := signoff/skd_trial_1500.toml
-TRIAL_CHECKS = $(MAKE) SIGNOFF_LAYOUT=$(METAL_ECO_RESULTS) CHECK_DIR=$(BUILD)/checks/trial \
-  CHAIN_REPORT=$(METAL_ECO_REPORTS)/3_scan_chains.rpt USED_SPARES=$(METAL_ECO_REPORTS)/spares_used.txt
-
-.PHONY: trial-checks trial-signoff
-
-trial-checks: $(METAL_ECO_RESULTS)/6_final.v
-	$(TRIAL_CHECKS) check-cells scan-flush check-arrivals
-
-trial-signoff:
-	$(MAKE) metal-eco
-	signoff run $(TRIAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run $(TRIAL_SPEED_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) trial-checks
-
 # Sign-off judges the base layout at both points, one run at a time, then
-# its own checks run; then release 1.5's highlight change is built on it,
-# signed off at both points and checked with the copy's bench and cases;
-# then the 5x5 derivative is built, signed off and checked. The trial of
-# release 1.4 is left out (make trial-signoff).
+# its own checks run; then the 7x7 macro is laid out from the copy, signed
+# off at both points and checked with the copy's bench and cases; then the
+# 5x5 derivative is built, signed off and checked.
 HIGHLIGHT_CONFIG := signoff/skd_highlight.toml
 HIGHLIGHT_SPEED_CONFIG := signoff/skd_highlight_1500.toml
 
@@ -166,7 +145,8 @@ signoff: $(SIGNOFF_LAYOUT)/6_final.gds $(FINAL_DEF)
 	$(SIGNOFF) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
 	$(SIGNOFF_SPEED) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
-	$(MAKE) highlight-copy highlight-synth highlight-eco
+	$(MAKE) highlight-copy highlight-synth highlight-flow-eco
+	$(MAKE) $(addprefix $(HIGHLIGHT_RESULTS)/6_final.,def v)
 	signoff run $(HIGHLIGHT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(HIGHLIGHT_SPEED_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) highlight-checks

@@ -1,7 +1,7 @@
-# release 1.5 copy
+# the 7x7 macro's copy
 # The highlight change lives in eco/highlight.patch, which is applied to a
 # copy of the project's RTL, model, bench and cases. The main line's files
-# stay as they are, so the base layout and its trial rebuild exactly. The
+# keep release 1.4's function, which the locked bench and cases judge. The
 # copy carries its own design description for each sign-off point.
 HIGHLIGHT_PATCH := eco/highlight.patch
 HIGHLIGHT_COPY := $(BUILD)/highlight
@@ -46,63 +46,49 @@ $(HIGHLIGHT_SYNTH): $(call content,$(HIGHLIGHT_RTL) $(FLOW_SDC) tools/synth.tcl)
 # the copy's sources exist once the patch is applied
 $(patsubst %,$(STAMPS)/%.sha256,$(HIGHLIGHT_RTL) $(HIGHLIGHT_BENCH_FILES)): $(HIGHLIGHT_DESIGN)
 
-# the highlight change on the routed base, by the metal-only ECO stage
-HIGHLIGHT_ECO := eco/highlight.eco
-HIGHLIGHT_VARIANT = $(FLOW_VARIANT)_highlight
-HIGHLIGHT_RESULTS = $(FLOW_WORK)/results/asap7/skd/$(HIGHLIGHT_VARIANT)
-HIGHLIGHT_REPORTS = $(FLOW_WORK)/reports/asap7/skd/$(HIGHLIGHT_VARIANT)
+# layout of the 7x7 macro
+# The copy's netlist is laid out by the main line's flow, with its settings,
+# spare table and clock trim, in a work folder of its own: make
+# highlight-flow-place, highlight-flow-route, highlight-flow-eco and so on.
+# Its ECO round mends from the copy's sign-off at 666.6 ps.
+HIGHLIGHT_FLOW_WORK := $(BUILD)/highlight_flow
+HIGHLIGHT_FLOW = $(MAKE) --no-print-directory FLOW_WORK=$(HIGHLIGHT_FLOW_WORK) NETLIST=$(HIGHLIGHT_SYNTH) \
+  SIGNOFF_SLACK=$(HIGHLIGHT_FLOW_WORK)/signoff_slack \
+  SLACK_SIGNOFF="signoff run $(HIGHLIGHT_SPEED_CONFIG) -j $(SIGNOFF_CORES)"
+HIGHLIGHT_LAYOUTS = $(HIGHLIGHT_FLOW_WORK)/results/asap7/skd
+HIGHLIGHT_RESULTS = $(HIGHLIGHT_LAYOUTS)/base_eco
 
-.PHONY: highlight-eco
+highlight-flow-%: $(HIGHLIGHT_DESIGN) $(HIGHLIGHT_SPEED_DESIGN)
+	$(HIGHLIGHT_FLOW) $*
 
-highlight-eco:
-	$(MAKE) metal-eco METAL_ECO_PATCH=$(HIGHLIGHT_ECO) METAL_ECO_VARIANT=$(HIGHLIGHT_VARIANT)
+$(HIGHLIGHT_LAYOUTS)/%.def: $(HIGHLIGHT_LAYOUTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_RUN) flow/write_def.tcl
 
-# The description is generated from the base layout's netlist.
-.PHONY: highlight-description check-highlight-description check-highlight-description-fails
+$(HIGHLIGHT_LAYOUTS)/%.v: $(HIGHLIGHT_LAYOUTS)/%.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_RUN) flow/write_verilog.tcl
 
-highlight-description: $(ECO_RESULTS)/6_final.v
-	python3 scripts/highlight_eco.py $< $(HIGHLIGHT_ECO)
-
-check-highlight-description: $(ECO_RESULTS)/6_final.v
-	python3 scripts/highlight_eco.py $< $(HIGHLIGHT_ECO) --check
-
-# The check must fail on a description whose bit 5 keeps one inverter on the
-# result register's QN.
-check-highlight-description-fails: $(ECO_RESULTS)/6_final.v
-	mkdir -p $(BUILD)/check
-	sed 's/^\(move clip_pixel_5_n .*\) rebuffer479\/A$$/\1/' $(HIGHLIGHT_ECO) > $(BUILD)/check/highlight.eco
-	! cmp -s $(HIGHLIGHT_ECO) $(BUILD)/check/highlight.eco
-	if python3 scripts/highlight_eco.py $< $(BUILD)/check/highlight.eco --check; then \
-	  echo "the check passed a description that leaves rebuffer479 unforced"; exit 1; \
-	else \
-	  echo "the check failed the description that leaves rebuffer479 unforced, as it must"; \
-	fi
-
-# The project's own equivalence job on the ECO netlist against the copy's
-# RTL, with the copy's synthesis hints. It has not decided (signoff/pending).
+# The project's own equivalence job on the macro's routed netlist, or on the
+# netlist that HIGHLIGHT_EQ_NETLIST names, against the copy's RTL.
 .PHONY: highlight-eq
 
 highlight-eq: $(HIGHLIGHT_DESIGN) $(HIGHLIGHT_SYNTH)
-	$(MAKE) eq EQ_NETLIST=$(HIGHLIGHT_RESULTS)/6_final.v EQ_RTL="$(HIGHLIGHT_RTL)" \
+	$(MAKE) eq EQ_NETLIST=$(or $(HIGHLIGHT_EQ_NETLIST),$(HIGHLIGHT_RESULTS)/6_final.v) EQ_RTL="$(HIGHLIGHT_RTL)" \
 	  EQ_DIR=$(BUILD)/eq_highlight EQ_STAGES=$(dir $(HIGHLIGHT_SYNTH))stages
 
-# own checks of the highlight layout at both points, with the copy's RTL,
-# bench and cases, the chain report that the stage rewrote and the spares
-# that it used
-HIGHLIGHT_CHECKS = $(MAKE) SIGNOFF_LAYOUT=$(HIGHLIGHT_RESULTS) CHECK_DIR=$(BUILD)/checks/highlight \
-  CHAIN_REPORT=$(HIGHLIGHT_REPORTS)/3_scan_chains.rpt USED_SPARES=$(HIGHLIGHT_REPORTS)/spares_used.txt \
+# own checks of the macro's layout at both points, with the copy's RTL, bench
+# and cases
+HIGHLIGHT_CHECKS = $(HIGHLIGHT_FLOW) SIGNOFF_LAYOUT=$(HIGHLIGHT_RESULTS) CHECK_DIR=$(BUILD)/checks/highlight \
   CHECK_RTL="$(HIGHLIGHT_RTL)" CHECK_BENCH_FILES="$(HIGHLIGHT_BENCH_FILES)" \
   CHECK_BENCH_DEFINES='CASE_FOLDER=\"$(HIGHLIGHT_CASES)\"'
 
-.PHONY: highlight-checks
+.PHONY: highlight-checks highlight-checks-fail
+
+highlight-check-%: $(HIGHLIGHT_DESIGN)
+	$(HIGHLIGHT_CHECKS) check-$*
 
 highlight-checks: $(HIGHLIGHT_DESIGN)
 	$(HIGHLIGHT_CHECKS) own-checks
 	$(HIGHLIGHT_CHECKS) check-floorplan check-spares LAYOUT_DEF=$(HIGHLIGHT_RESULTS)/6_final.def
 
-# the spares that the change used and those left
-runs/highlight_eco.png: $(HIGHLIGHT_RESULTS)/6_final.def $(call content,flow/picture_highlight.tcl)
-	mkdir -p $(HIGHLIGHT_REPORTS)
-	PICTURE_LEFS="$(FLOW_LEFS)" DEF_FILE=$< USED_SPARES=$(HIGHLIGHT_REPORTS)/spares_used.txt PICTURE_AREA="150 5 275 135" \
-	  IMAGE_FILE=$(abspath $(HIGHLIGHT_REPORTS)/highlight_eco.png) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_highlight.tcl
-	convert $(HIGHLIGHT_REPORTS)/highlight_eco.png -resize 800x -colors 32 $@
+highlight-checks-fail: $(HIGHLIGHT_DESIGN)
+	$(HIGHLIGHT_CHECKS) own-checks-fail

@@ -323,5 +323,3 @@ spare-summary:
 	python3 scripts/spare_summary.py $(SPARE_TABLE) --lef $(CELL_LEFS) \
 	  --typical $(wildcard $(call SPARE_LIBS,TT)) --slow $(wildcard $(call SPARE_LIBS,SS))
 
-# metal-only ECO stage on the layout after its ECO round
-include $(FLOW_MK_DIR)/metal_eco.mk

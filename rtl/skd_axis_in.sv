@@ -266,12 +266,12 @@ module skd_axis_in
   end
 
   // The published word changes only at a publication, together with its
-  // flag, so that it stands still while the flag crosses to the ring; it has
-  // no reset, since a reset would change it at an edge that no toggle of the
-  // flag announces. Every field is written at each publication, and the
-  // ring's copy is cleared by its own reset.
+  // flag, so that it stands still while the flag crosses to the ring. A reset
+  // neither clears nor writes it, since either would change it at an edge
+  // that no toggle of the flag announces. Every field is written at each
+  // publication, and the ring's copy is cleared by its own reset.
   always_ff @(posedge clk) begin
-    if (publish) begin
+    if (publish && !reset) begin
       status_word.frame_count <= frame_count + 11'd1;
       status_word.excess_lines <= flag_excess;
       status_word.early_sof <= flag_early;

@@ -34,7 +34,7 @@ reason = "each flag toggles once for each word and passes two stages, and each s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.holding*", "u_axis_in.status_word*"]
-reason = "each word stays still while its flag passes the synchronizer, and is captured only when the flag has changed"
+reason = "the status word changes only at the clk edge that toggles its flag, and the holding register only at ring_clk edges, 10 ns apart, while the core captures it three to four clk cycles after the edge that toggled its flag; so each word stays still while its flag passes the synchronizer, and is captured only when the flag has changed"
 
 # unused pixel bits
 [[allow]]

@@ -1,7 +1,7 @@
-# Release 1.5, the highlight change made in metal on release 1.4's base
-# layout, judged at the 1.5 GHz speed grade (666.6 ps) against the same locked limits as the
-# base. The RTL, model, bench and cases are the patched copy that
-# eco/highlight.patch gives, and the synthesized netlist is the copy's.
+# The 7x7 macro: release 1.5's function, laid out from the patched copy
+# that eco/highlight.patch gives, judged at the 1.5 GHz speed grade (666.6 ps) against
+# the same locked limits as the base. The RTL, model, bench and cases are
+# the copy's, and the synthesized netlist is the copy's.
 include = ["signoff/skd_1500.limits.toml", "signoff/skd_common.toml"]
 design = "build/highlight/skd_highlight_1500.json"
 
@@ -9,32 +9,14 @@ design = "build/highlight/skd_highlight_1500.json"
 synth = "build/highlight_synth/skd_top.v"
 
 [vars]
-layout = "build/flow/results/asap7/skd/base_highlight"
+layout = "build/highlight_flow/results/asap7/skd/base_eco"
 
-# A metal-only change keeps every base layer of the released layout: the same
-# cells in the same places, fill and taps included, and the power layers.
+# The SoC holds release 1.0's outline, ports, pins, pin shapes and pin
+# order, as for the base.
 [frozen]
-start = "build/flow/results/asap7/skd/base_eco/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "the highlight change is made in the signal wiring of M1 to M7 alone, so that the released masks of every base layer and of the power layers are reused"
-
-# The change uses spare cells that the base already holds.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+start = "reference/release_1.0_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "each layout since release 1.2 is new in release 1.0's outline, with its ports, pins, pin shapes and pin order, which the SoC holds"
 
 # Standard-cell energy per pixel at full load (the workload's activity, TT,
 # one pixel a cycle) stays within release 1.2's goal of 46.6 mW at 740.7 ps,
