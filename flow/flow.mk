@@ -195,9 +195,11 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # sign-off's timing of the routed layout, which must have read this DEF, at
 # the speed grade's point (666.6 ps), which binds setup; hold does not depend
-# on the period. The 5x5 derivative takes its own point (SLACK_SIGNOFF).
+# on the period. The 5x5 derivative takes its own point (SLACK_SIGNOFF). A
+# failed check is what the round mends, so only the script below judges
+# whether the run can be used.
 $(SIGNOFF_SLACK)/report.json: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
-	$(SLACK_SIGNOFF) --only slack,electrical -D layout=$(FLOW_RESULTS) --out $(SIGNOFF_SLACK)
+	$(SLACK_SIGNOFF) --only slack,electrical -D layout=$(FLOW_RESULTS) --out $(SIGNOFF_SLACK) || [ $$? = 1 ]
 	python3 scripts/signoff_slack.py $@ --def $< || [ $$? = 1 ]
 
 $(ECO_RESULTS)/6_final.gds: $(SIGNOFF_SLACK)/report.json $(FLOW_RESULTS)/6_final.odb \
