@@ -164,14 +164,15 @@ check-design-points:
 CI_FLOW_STAGE ?= route
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
-# unit benches, the delay line's and the line buffer's among them, the
-# damaged copies of both that their benches must fail, and the line buffer's
-# bench in four states
+# unit benches of the datapath and the control path, the damaged copies of
+# the delay line and the line buffer that their benches must fail, and the
+# line buffer's bench in four states
 UNIT_JOBS ?= 4
 
 .PHONY: unit
 unit:
 	JOBS=$(UNIT_JOBS) bash tests/unit/run.sh
+	bash tests/unit/control.sh
 	JOBS=$(UNIT_JOBS) bash tests/unit/delay_fails.sh
 	JOBS=$(UNIT_JOBS) bash tests/unit/line_buffer_fails.sh
 	$(MAKE) unit-sim

@@ -8,7 +8,7 @@ build=$(realpath -m "${1:-$root/build/control/unit}")
 shift || true
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(framing axis_out ring)
+  benches=(framing axis_out ring status)
 fi
 
 rtl=$root/rtl
@@ -19,6 +19,7 @@ declare -A sources
 sources[framing]="$rtl/skd_sram.sv $rtl/skd_axis_in.sv $rtl/skd_line_buffer.sv"
 sources[axis_out]="$rtl/skd_axis_out.sv"
 sources[ring]="$rtl/skd_reset_sync.sv $rtl/skd_crossing.sv $rtl/skd_ring.sv"
+sources[status]="$rtl/skd_reset_sync.sv $rtl/skd_axis_in.sv"
 
 passed=0
 failed=0
@@ -72,6 +73,9 @@ for bench in "${benches[@]}"; do
       ;;
     ring)
       check "ring" "$build/$bench/ring.log"
+      ;;
+    status)
+      check "status word across core resets" "$build/$bench/status.log"
       ;;
   esac
 done
