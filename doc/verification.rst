@@ -326,6 +326,24 @@ with a reference after every ring edge, from the fourth edge after a ring
 reset on. It fails on the early release above, and on a ``ring_sdo`` that is
 not forced low during a ring reset.
 
+The status bench (``tests/unit/status_tb.sv``, also run by
+``tests/unit/control.sh``) holds the input unit to the rule that the
+published status word changes only at a publication. It drives
+``skd_axis_in`` through the core reset synchronizer with 16 x 8 frames and
+compares ``status_word`` across every ``clk`` edge. A changed word is an
+error unless ``status_flag`` toggled at that edge while the synchronized core
+reset was inactive, because a reset also returns the flag to 0. Each word
+published must carry the frame count since the last core reset, with
+``EXCESS`` set for the first frame, ahead of which one beat without TUSER is
+dropped. Runs of one and of two frames each end in a core reset of 16 cycles
+whose ``rst_n`` falls zero to three cycles after the publication, so the
+reset first acts at the second to fifth edge after it, once with the flag
+just set and once with it just cleared. The bench also fails when it sees
+other than its 12 publications and its four resets after each polarity of
+the flag. On a copy of the RTL whose status word is cleared by the core
+reset, every one of the eight resets fails it. A reset that first acts at the
+edge of the last flush step itself is not applied.
+
 Mutants and coverage
 --------------------
 
