@@ -6,8 +6,14 @@ module status_tb;
   localparam int LAST_DELAY = 3;
   localparam int RESET_CYCLES = 16;
   localparam int TIMEOUT = 5000;
-  localparam int INTENDED_PUBLICATIONS = 3 * (LAST_DELAY + 1);
-  localparam int INTENDED_RESETS = LAST_DELAY + 1;
+  localparam int FIRST_OFFSET = -1;
+  localparam int LAST_OFFSET = LAST_DELAY + 2;
+  localparam int OFFSETS = LAST_OFFSET - FIRST_OFFSET + 1;
+
+  // Each offset sends three frames in a run of one and a run of two. A reset
+  // that first acts at or before the publication edge aborts the last frame
+  // of its run, which takes four frames from offsets -1 and 0.
+  localparam int INTENDED_PUBLICATIONS = 3 * OFFSETS - 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -101,14 +107,33 @@ module status_tb;
   // monitor of the published word
   int errors = 0;
   int publications = 0;
-  int resets_after_one = 0;
-  int resets_after_zero = 0;
-  int edges_since_publication = TIMEOUT;
+  int publication_latency = 0;
+  int edge_count = 0;
+  int last_beat_edge = -1;
+  int lines_received = 0;
+  bit raising_frame;
+  int resets_seen [2][FIRST_OFFSET:LAST_OFFSET];
   status_t expected_words [$];
   status_t word_before;
   logic flag_before;
   logic reset_before;
   bit monitor_armed = 1'b0;
+
+  // edges and the last beat of each frame
+  always @(posedge clk) begin
+    edge_count++;
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (s_axis_tuser)
+        lines_received = 0;
+      if (s_axis_tlast) begin
+        lines_received++;
+        if (lines_received == HEIGHT) begin
+          last_beat_edge = edge_count;
+          raising_frame = !status_flag;
+        end
+      end
+    end
+  end
 
   // Values are taken at the falling edge, so each comparison spans exactly one
   // rising edge. An edge is a publication when the flag toggles and the
@@ -119,7 +144,6 @@ module status_tb;
       bit publication;
 
       publication = status_flag !== flag_before && !reset_before;
-      edges_since_publication++;
 
       if (status_word !== word_before && !publication) begin
         if (errors < 20)
@@ -129,8 +153,18 @@ module status_tb;
       end
 
       if (publication) begin
+        int latency;
+
         publications++;
-        edges_since_publication = 0;
+        latency = edge_count - last_beat_edge;
+        if (publication_latency == 0)
+          publication_latency = latency;
+        if (latency != publication_latency) begin
+          $display("FAIL publication at %t %0d edges after the frame's last beat, the first one %0d", $realtime, latency,
+            publication_latency);
+          errors++;
+        end
+
         if (expected_words.size() == 0) begin
           $display("FAIL publication at %t with no frame sent", $realtime);
           errors++;
@@ -145,12 +179,26 @@ module status_tb;
         end
       end
 
-      // first edge at which the core reset acts
-      if (core_reset && !reset_before && edges_since_publication + 1 <= LAST_DELAY + 2) begin
-        if (status_flag)
-          resets_after_one++;
-        else
-          resets_after_zero++;
+      // The reset rose at this edge and first acts at the next one. Its
+      // offset counts from the edge at which the frame last sent publishes or
+      // would have published, and the unit's own publish request must be high
+      // exactly at offset 0.
+      if (core_reset && !reset_before && last_beat_edge >= 0) begin
+        int offset;
+
+        offset = edge_count + 1 - last_beat_edge - publication_latency;
+        if (publication_latency == 0 || offset < FIRST_OFFSET || offset > LAST_OFFSET) begin
+          $display("FAIL core reset at %t first acts %0d edges after a frame's last beat, outside the cases", $realtime,
+            edge_count + 1 - last_beat_edge);
+          errors++;
+        end else begin
+          resets_seen[raising_frame ? 0 : 1][offset]++;
+          if (u_axis_in.publish !== (offset == 0)) begin
+            $display("FAIL core reset at %t first acts at offset %0d with the publish request %b", $realtime, offset,
+              u_axis_in.publish);
+            errors++;
+          end
+        end
       end
     end
 
@@ -176,15 +224,18 @@ module status_tb;
 
   // One beat with TUSER low goes ahead of the first frame after a reset, so
   // that EXCESS is set in that frame's word.
-  task automatic send_frame(input int index);
-    logic flag;
-
-    expected_words.push_back('{frame_count: 11'(index), excess_lines: index == 1, default: 1'b0});
+  task automatic send_frame(input int index, input bit published);
+    if (published)
+      expected_words.push_back('{frame_count: 11'(index), excess_lines: index == 1, default: 1'b0});
     if (index == 1)
       send_beat(12'd7, 1'b0, 1'b0);
     for (int y = 0; y < HEIGHT; y++)
       for (int x = 0; x < WIDTH; x++)
         send_beat(12'(x + 16 * y), x == 0 && y == 0, x == WIDTH - 1);
+  endtask
+
+  task automatic wait_publication(input int index);
+    logic flag;
 
     flag = status_flag;
     for (int cycle = 0; status_flag === flag; cycle++) begin
@@ -204,19 +255,39 @@ module status_tb;
     repeat (10) @(negedge clk);
   endtask
 
-  // Each run ends with a reset whose rst_n falls DELAY cycles after the
-  // publication, with the flag just set by one frame or just cleared by two.
   initial begin
     $timeformat(-9, 3, " ns", 0);
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
 
+    // Each run ends with a reset whose rst_n falls DELAY cycles after the
+    // publication, with the flag just set by one frame or just cleared by two.
     for (int delay = 0; delay <= LAST_DELAY; delay++) begin
       for (int frames = 1; frames <= 2; frames++) begin
-        for (int index = 1; index <= frames; index++)
-          send_frame(index);
+        for (int index = 1; index <= frames; index++) begin
+          send_frame(index, 1'b1);
+          wait_publication(index);
+        end
         repeat (delay) @(negedge clk);
+        core_reset_pulse();
+      end
+    end
+
+    // Aimed runs end with a reset that first acts OFFSET edges from the last
+    // frame's publication edge, counted from its last beat by the measured
+    // latency. rst_n falls at a falling edge, so the reset first acts at the
+    // second rising edge after it. The runs go from the latest edge to the
+    // earliest, so that the word standing at a coincident reset differs from
+    // the one the frame would write.
+    for (int offset = 1; offset >= FIRST_OFFSET; offset--) begin
+      for (int frames = 1; frames <= 2; frames++) begin
+        for (int index = 1; index <= frames; index++) begin
+          send_frame(index, index < frames || offset > 0);
+          if (index < frames)
+            wait_publication(index);
+        end
+        repeat (publication_latency + offset - 2) @(negedge clk);
         core_reset_pulse();
       end
     end
@@ -226,18 +297,20 @@ module status_tb;
       $display("FAIL %0d publications, intended %0d", publications, INTENDED_PUBLICATIONS);
       errors++;
     end
-    if (resets_after_one != INTENDED_RESETS || resets_after_zero != INTENDED_RESETS) begin
-      $display("FAIL %0d resets just after the flag rose and %0d just after it fell, intended %0d of each",
-        resets_after_one, resets_after_zero, INTENDED_RESETS);
-      errors++;
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      if (resets_seen[0][offset] != 1 || resets_seen[1][offset] != 1) begin
+        $display("FAIL %0d resets at offset %0d from a rising flag and %0d from a falling one, intended one of each",
+          resets_seen[0][offset], offset, resets_seen[1][offset]);
+        errors++;
+      end
     end
     if (expected_words.size() != 0) begin
       $display("FAIL %0d frames never published", expected_words.size());
       errors++;
     end
     if (errors == 0)
-      $display("PASS status: %0d publications, %0d resets just after a publication, word changed only at a publication",
-        publications, resets_after_one + resets_after_zero);
+      $display("PASS status: %0d publications %0d edges after the last beat, %0d core resets from offset %0d to %0d of a publication edge, word changed only at a publication",
+        publications, publication_latency, 2 * OFFSETS, FIRST_OFFSET, LAST_OFFSET);
     else
       $display("FAIL status: %0d errors", errors);
     $finish;
