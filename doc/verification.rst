@@ -335,14 +335,30 @@ error unless ``status_flag`` toggled at that edge while the synchronized core
 reset was inactive, because a reset also returns the flag to 0. Each word
 published must carry the frame count since the last core reset, with
 ``EXCESS`` set for the first frame, ahead of which one beat without TUSER is
-dropped. Runs of one and of two frames each end in a core reset of 16 cycles
-whose ``rst_n`` falls zero to three cycles after the publication, so the
-reset first acts at the second to fifth edge after it, once with the flag
-just set and once with it just cleared. The bench also fails when it sees
-other than its 12 publications and its four resets after each polarity of
-the flag. On a copy of the RTL whose status word is cleared by the core
-reset, every one of the eight resets fails it. A reset that first acts at the
-edge of the last flush step itself is not applied.
+dropped.
+
+Runs of one and of two frames each end in a core reset of 16 cycles, so the
+last frame of a run either raises the flag or lowers it. The reset first acts
+at an offset of -1 to 5 edges from that frame's publication edge, once for
+each offset and each direction of the flag. For offsets 2 to 5, ``rst_n``
+falls zero to three cycles after the publication is seen. For offsets -1, 0
+and 1 it is timed from the frame's last beat by the publication latency
+measured on the frames before it (70 edges), and the unit's publish request
+must be high at the first edge of the reset exactly when the offset is 0. A
+reset that acts at or before the publication edge stops the flush's last step
+(the specification, section Resets), so the frame is not published and the
+word keeps its last value. These runs go from offset 1 down to -1, so the
+word standing at an offset of 0 differs from the one that the frame would
+write. The bench also fails on a publication whose latency differs from the
+first, and when it sees other than its 17 publications and one reset at each
+offset and direction.
+
+On a copy of the RTL whose status word is cleared by the core reset, 12 of
+the 14 resets fail the bench. The other two end runs that published nothing,
+and the word is already zero there. On a copy whose word is written at a
+publication even when a reset acts at the same edge, the two resets at offset
+0 fail it, because the word changes while the flag stays at 0 or returns to
+it.
 
 Mutants and coverage
 --------------------
