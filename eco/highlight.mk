@@ -52,7 +52,8 @@ $(patsubst %,$(STAMPS)/%.sha256,$(HIGHLIGHT_RTL) $(HIGHLIGHT_BENCH_FILES)): $(HI
 # highlight-flow-place, highlight-flow-route, highlight-flow-eco and so on.
 # Its ECO round mends from the copy's sign-off at 666.6 ps.
 HIGHLIGHT_FLOW_WORK := $(BUILD)/highlight_flow
-HIGHLIGHT_FLOW = $(MAKE) --no-print-directory FLOW_WORK=$(HIGHLIGHT_FLOW_WORK) NETLIST=$(HIGHLIGHT_SYNTH) \
+HIGHLIGHT_FLOW = $(MAKE) --no-print-directory FLOW_WORK=$(HIGHLIGHT_FLOW_WORK) FLOW_CONFIG=flow/highlight_config.mk \
+  NETLIST=$(HIGHLIGHT_SYNTH) \
   SIGNOFF_SLACK=$(HIGHLIGHT_FLOW_WORK)/signoff_slack \
   SLACK_SIGNOFF="signoff run $(HIGHLIGHT_SPEED_CONFIG) -j $(SIGNOFF_CORES)"
 HIGHLIGHT_LAYOUTS = $(HIGHLIGHT_FLOW_WORK)/results/asap7/skd

@@ -115,3 +115,22 @@ foreach net [lsort -unique $tie_nets] {
 # Exceptions on a flip-flop go with the instance that is taken out, so the
 # constraints are read again onto the scan flip-flops, which keep the names.
 read_sdc $constraints
+
+# output region
+# A layout that sets OUTPUT_REGION (um: x1 y1 x2 y2) keeps the registers and
+# gates of the output unit in that box beside the m_axis pins. Placed freely,
+# the 7x7 macro's output FIFO stood 140 um from its pins, where
+# m_axis_tready reached the output clock gate 55 ps late.
+if { [info exists ::env(OUTPUT_REGION)] && [llength $::env(OUTPUT_REGION)] == 4 } {
+  lassign $::env(OUTPUT_REGION) x1 y1 x2 y2
+  set region [odb::dbRegion_create $block output_unit]
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [string match u_axis_out.* [$inst getName]] } {
+      $region addInst $inst
+      incr members
+    }
+  }
+  utl::info FLW 922 "$members cells of the output unit kept in ($x1 $y1) ($x2 $y2) um"
+}
