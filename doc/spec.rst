@@ -9,8 +9,13 @@ edges are smoothed along their direction and kept across it. The block is one
 flat hard macro, ``skd_top``, configured over a scan-style register ring on
 ``ring_clk`` (100 MHz). Its layout is closed with ``clk`` at 666.6 ps
 (1.5 GHz), and the same layout is signed off at 740.7 ps (1.35 GHz) too, so
-one macro serves both speed grades (section Speed grades). A derivative with
-a 5x5 window, ``skd5_top``, is a second hard macro in an outline of its own,
+one macro serves both speed grades (section Speed grades).
+
+The macro that is handed off, the 7x7 macro, carries release 1.5's function
+(section Clipped highlights) and is laid out from a patched copy of the RTL.
+The base, laid out from the RTL alone in the same outline, keeps release
+1.4's function, which the locked testbench judges. A derivative with a 5x5
+window, ``skd5_top``, is a second hard macro in an outline of its own,
 signed off at 740.7 ps (section 5x5 derivative).
 
 The ports, the register ring and the rules where requests meet are given in
@@ -229,8 +234,7 @@ Release     Output where the input pixel or the filter result is 4,095
 Every other result is release 1.4's, and a clipped pixel still enters the
 sums of its neighbours as any other pixel. At ``STRENGTH = 0`` the
 pass-through already gives ``out = P(x, y)``, so the rule changes nothing
-there. The rule is fixed, since a switch would need a ring field and so a
-change of the base layers.
+there. The rule is fixed, and no ring field turns it off.
 
 Window size
 ~~~~~~~~~~~
@@ -499,13 +503,13 @@ status          ``u_axis_in.status_word``,       ``u_ring.u_status_crossing``
 
 The receiver of each crossing (flag synchronizer, flag detector and captured
 word) is reset by the sender's reset, which passes its own two-stage
-synchronizer on the receiving clock, on assertion as well as release. The
-flag and its detector therefore always leave reset together. The status
-holding register has no reset and changes only at a publication, together
-with the toggle of its flag, so a core reset cannot change it while the ring
-captures it. The captured word thus takes either a whole word or its reset
-value, never a mixture. The configuration receiver resets to the defaults,
-and the status receiver to zero.
+synchronizer on the receiving clock, on assertion as well as release. The flag
+and its detector therefore always leave reset together. The status holding
+register has no reset and is written only at a publication outside reset,
+together with the toggle of its flag, so a core reset cannot change it while
+the ring captures it. The captured word thus takes either a whole word or its
+reset value, never a mixture. The configuration receiver resets to the
+defaults, and the status receiver to zero.
 
 An update reaches the pending configuration at the third ``clk`` edge after
 the ring edge that toggles the flag, or at the fourth when the first stage
@@ -551,14 +555,17 @@ registers are reset too, so the handshakes cannot rise before the logic
 leaves reset.
 
 A core reset alone empties both FIFOs, stops the steps, returns the credits,
-clears the frame count, the flags and the status flag, and, a few
-``ring_clk`` cycles later (interface specification, section Status), the
-ring's copy of the status. The status holding register keeps its last word
-until the next publication. A core reset leaves the holding register and the
-pending configuration as they are. A ring reset alone clears the segment,
-restores the defaults in the holding register and, within four ``clk`` cycles
-of the first ``ring_clk`` edge after ``ring_rst_n`` falls, in the pending
-configuration, and leaves the frame in progress alone.
+clears the frame count, the flags and the status flag, and, a few ``ring_clk``
+cycles later (interface specification, section Status), the ring's copy of the
+status. The status holding register keeps its last word until the next
+publication. A core reset that acts at or before the edge of a frame's last
+flush step stops that step, so the frame's status is not published and the
+ring's copy keeps what it had until its own reset clears it. A core reset
+leaves the holding register and the pending configuration as they are. A ring
+reset alone clears the segment, restores the defaults in the holding register
+and, within four ``clk`` cycles of the first ``ring_clk`` edge after
+``ring_rst_n`` falls, in the pending configuration, and leaves the frame in
+progress alone.
 
 Scan and clock gating
 ---------------------
@@ -568,13 +575,29 @@ the first global placement. Each clock domain's flip-flops are cut into
 chains of equal length by location, and within a chain the flip-flops of
 one clock gate follow each other. A stitch is a hold path with no logic on
 it, and the tree balances its gated branches against each other only
-coarsely, so a stitch between two branches costs hold buffers. The reset
-synchronizers bypass their registers in scan mode. The
-bypass select is a library cell (``OAI22x1``) in the RTL, because synthesis
-builds a multiplexer with its consensus term, through which the reset pin
-would still reach the registers' data with ``scan_mode`` held low. The
-synchronizers of the crossings are ordinary registers, which are stitched
-like any other.
+coarsely, so a stitch between two branches costs hold buffers.
+
+The five reset synchronizers of section Resets bypass their registers in
+scan mode, and their 12 registers stay plain flip-flops on no chain. The
+flow's scan exclusion (``SCAN_EXCLUDE``) names these five instances and
+nothing else. The bypass select is a library cell (``OAI22x1``) in the RTL,
+because synthesis builds a multiplexer with its consensus term, through which
+the reset pin would still reach the registers' data with ``scan_mode`` held
+low. The synchronizers of the crossings, whose outputs reset the two
+receivers, are ordinary registers, which are stitched like any other, so
+scan can set and observe the receivers' reset.
+
+=========  ==========  =========  ==============================  ========
+Layout     Flip-flops  On chains  Chains of ``clk``               Chain 15
+=========  ==========  =========  ==============================  ========
+base       14,262      14,250     0 to 13 of 941, 14 of 942       134
+7x7 macro  14,270      14,258     0, 2, 5, 7, 10 and 12 of 941,   134
+                                  the other nine of 942
+=========  ==========  =========  ==============================  ========
+
+The 7x7 macro adds the eight flip-flops of the clipped highlight flag
+(section Clipped highlight flag). Chain 15 takes the flip-flops of
+``ring_clk``. The derivative's chains are given in section 5x5 derivative.
 
 Every clock gate of the registers is an ``skd_clock_gate`` with ``scan_en``
 as its test enable, so all registers shift while ``scan_en`` is high. The
@@ -622,7 +645,9 @@ Point     ``clk``   Configuration                Limits
 1.35 GHz  740.7 ps  ``signoff/skd.toml``         release 1.2's, with release 1.2's goals
 ========  ========  ===========================  ==========================================
 
-The constraints take the period of ``clk`` in picoseconds from the variable
+The 7x7 macro is judged at the same points against the same limits by
+``signoff/skd_highlight_1500.toml`` and ``signoff/skd_highlight.toml``. The
+constraints take the period of ``clk`` in picoseconds from the variable
 ``core_period`` where it is set, and otherwise use 666.6 ps, so synthesis and
 layout close the faster point and the slower point follows.
 
@@ -642,11 +667,12 @@ last and is transferred 43 cycles later. The firmware reads a frame's status
 by the rule of the interface specification's section Status, which counts from
 the frame's last output beat.
 
-The held outline leaves 242 um2 of cell area between release 1.2's starting
+The held outline left 242 um2 of cell area between release 1.2's starting
 utilization of 61.96% and 62.5%, the upper end of the floorplan's band. It
 was divided as 214 um2 for synthesis at 666.6 ps, none for structural
-changes and 28 um2 held back. Synthesis at 666.6 ps adds 215.1 um2 (10,714.6
-to 10,929.7 um2, section Floorplan), and 27 um2 remain.
+changes and 28 um2 held back. Release 1.3's synthesis at 666.6 ps added
+215.1 um2 (10,714.6 to 10,929.7 um2), and 27 um2 remained. The 7x7 macro's
+netlist fills 62.45% of the core (section Floorplan).
 
 No register is copied. Copies of the registers of ``a``, ``b`` and ``c`` by
 region of the weight array, and of the weight bus, are the remedy for
@@ -655,9 +681,9 @@ path once the layout's repair has run (+15.8 ps of setup at SS in sign-off's
 timing before the ECO round), so the RTL stays release 1.2's and the netlist
 has no copied register.
 
-The layout's repair uses SLVT on the paths that need it. SLVT takes 27.4%
-of the 71,227 cells of the final layout, against the specification's limit
-of 35% (release 1.2: 16.8%).
+The layout's repair uses SLVT on the paths that need it, against the
+specification's limit of 35% of cells. In release 1.3 SLVT took 27.4% of the
+71,227 cells of the final layout (release 1.2: 16.8%).
 
 Power
 -----
@@ -725,21 +751,22 @@ pins land on tracks.
 The outline is frozen at these figures and is a fixed setting of the
 floorplan. The floorplan step reports the starting utilization of the
 netlist that enters it against the frozen core, and stops when it lies
-outside 61.5% to 62.5%. The figures below are those of the floorplan of the
-layout signed off in the second whole sign-off run (frozen netlist), of
-release 1.2's netlist, and of release 1.3's netlist, synthesized at
-666.6 ps, in the same outline, as the floorplan step reports them.
+outside 61.5% to 62.5%. The die has 654 rows and measures 264.870 x
+176.580 um, and its core of 632 rows has 44,497.1 um2, of which the twelve
+macros take 16,853.8 um2. The figures below are those of the floorplan of
+the layout signed off in the second whole sign-off run (frozen netlist), of
+release 1.2's netlist, of release 1.3's netlist, synthesized at 666.6 ps,
+and of the netlists of the base and of the 7x7 macro, all in the same
+outline, as the floorplan step reports them.
 
-========================  ====================  ====================  ====================
-Item                      Frozen netlist        Release 1.2           Release 1.3
-========================  ====================  ====================  ====================
-flip-flops, at scan area  14,217                14,246                14,246
-cell area                 10,760.2 um2          10,714.6 um2          10,929.7 um2
-macro area                16,853.8 um2          16,853.8 um2          16,853.8 um2
-die (654 rows)            264.870 x 176.580 um  264.870 x 176.580 um  264.870 x 176.580 um
-core (632 rows)           44,497.1 um2          44,497.1 um2          44,497.1 um2
-starting utilization      62.06%                61.96%                62.44%
-========================  ====================  ====================  ====================
+========================  ========  ========  ========  ========  ========
+Item                      Frozen    Release   Release   Base      7x7
+                          netlist   1.2       1.3                 macro
+========================  ========  ========  ========  ========  ========
+flip-flops, at scan area  14,217    14,246    14,246    14,250    14,258
+cell area (um2)           10,760.2  10,714.6  10,929.7  10,897.8  10,936.3
+starting utilization      62.06%    61.96%    62.44%    62.37%    62.45%
+========================  ========  ========  ========  ========  ========
 
 The floorplan check, which adds up the LEF areas of the floorplan's cells
 after the scan swap, taps excluded, gives 61.97% for release 1.2 and 62.46%
@@ -758,7 +785,17 @@ The line buffer's access logic for each line lies below its channel, the
 windows, delay line and tensor under the middle of the row, the steering and
 weight array in the centre of the core, and the adder trees, divider and
 output FIFO towards the east edge above the keep-out. These places follow
-from timing-driven placement and are not fenced.
+from timing-driven placement and are not fenced in the base.
+
+The 7x7 macro keeps its output unit in a placement region from (222.0, 70.0)
+to (262.8, 150.0) um beside the ``m_axis`` pins, which its settings give as
+``OUTPUT_REGION`` (``flow/highlight_config.mk``). The region holds the 1,247
+cells of ``u_axis_out``. Placed freely, the copy's output FIFO stood about
+140 um south-west of its pins (x = 94 to 130 um, y = 2 to 30 um), and
+``m_axis_tready`` reached the enable of the output clock gate late.
+Sign-off's setup timing at 666.6 ps of that routed layout, before the ECO
+round, read -55.6 ps with 320 endpoints failing, and the ECO round left
+-59.1 ps. With the region the same timing reads +13.3 ps.
 
 The keep-out is the south-east corner of the core, one fifth of the die width
 by one quarter of its height, widened outwards to the site and row grid. It
@@ -792,14 +829,14 @@ The spare cells stand on a grid that is derived from this floorplan
 Spare cells
 -----------
 
-From release 1.4 on, the layout carries spare cells, so that a later change
-of function can be made in metal only. Such a change rewires the signal
-layers M1 to M7 and their vias. Every base layer stays as it is (wells,
-threshold implants, active, gate and contacts, and with them every cell, its
-size, flavour and place, fill and taps included), and so do M8, M9 and their
-vias. The spares are placed before any change is known and serve changes in
-general. They are no part of the design's size, so cell counts give the
-design and the spares apart.
+From release 1.4 on, every layout carries spare cells, so that a later change
+of function can be made in metal only. Such a change rewires the signal layers
+M1 to M7 and their vias. Every base layer stays as it is (wells, threshold
+implants, active, gate and contacts, and with them every cell, its size,
+flavour and place, fill and taps included), and so do M8, M9 and their vias.
+The spares are placed before any change is known and serve changes in general.
+They are no part of the design's size, so cell counts give the design and the
+spares apart.
 
 Clusters
 ~~~~~~~~
@@ -1006,7 +1043,7 @@ Utilization
 ~~~~~~~~~~~
 
 The starting utilization is that of the netlist alone, since the spares are
-added after the floorplan, and it stays 62.44% in the held outline.
+added after the floorplan, so release 1.4's equals release 1.3's 62.44%.
 
 =================================  ===============================================  ===========
 Figure                             Release 1.4                                      Limit
@@ -1033,15 +1070,23 @@ with the table that the floorplan gives and fails on any difference.
 Metal-only changes
 ------------------
 
-A change of function after release 1.4 is made by the metal-only ECO stage,
-on the routed database of the release after its ECO round. The stage reads a
-patch description, maps each new gate or register onto a free spare,
-connects it, routes again only the nets that it touched, and times every
-touched path at both points. It adds, moves, resizes and removes no cell,
-and every filler and tap stays where it is. ``make metal-eco`` runs the
-stage as a variant of the flow, with the patch that ``METAL_ECO_PATCH``
-names (``eco/trial.eco`` by default), and leaves its report
-(``6_metal_eco.rpt``) and a new chain report in the variant's reports.
+The metal-only ECO stage makes a change of function on the routed database
+of a layout after its ECO round. It reads a patch description, maps each new
+gate or register onto a free spare, connects it, routes again only the nets
+that it touched, and times every touched path at both points. It adds,
+moves, resizes and removes no cell, and every filler and tap stays where it
+is.
+
+The stage is part of neither the build nor CI. Its script
+(``flow/metal_eco.tcl``) and make rules (``flow/metal_eco.mk``), release 1.4's
+trial (``eco/trial.eco``, ``signoff/skd_trial.toml`` and
+``signoff/skd_trial_1500.toml``) and release 1.5's patch description
+(``eco/highlight.eco`` and its generator ``scripts/highlight_eco.py``) stay in
+the tree. They run at commit a268f21 (release 1.6), on release 1.4's base
+layout, whose figures this section gives. At that commit ``make metal-eco``
+runs the stage as a variant of the flow, with the patch that
+``METAL_ECO_PATCH`` names (``eco/trial.eco`` by default), and leaves its
+report (``6_metal_eco.rpt``) and a new chain report in the variant's reports.
 
 Patch description
 ~~~~~~~~~~~~~~~~~
@@ -1143,8 +1188,8 @@ The spares are already placed, so the timing is that of their real places
 and routed wires. The stage times the inputs of a gate that carry one signal
 as switching one at a time, as sign-off's timer does, and extracts the wires
 before it reads the constraints, whose port budgets take their reference
-register from the wired design. On the release layout it then read the worst
-register path at 666.6 ps 1.4 ps below sign-off, the difference of the
+register from the wired design. On release 1.4's layout it then read the
+worst register path at 666.6 ps 1.4 ps below sign-off, the difference of the
 flow's extraction rules, and never above it on the paths compared.
 
 The stage refuses the patch when a touched path has less than +6 ps in any
@@ -1165,9 +1210,10 @@ stage's report gives:
   checks, before and after, and the run time.
 
 ``make metal-eco-fails`` runs the stage on a damaged patch, a BUFx2 taken
-six clusters beyond the nearest that takes two loads of a net on the worst
-register path (+24.8 ps at 666.6 ps by sign-off), and passes only when the
-stage refuses it for its timing and names a touched path below +6 ps.
+six clusters beyond the nearest that takes two loads of a net on release
+1.4's worst register path (+24.8 ps at 666.6 ps by sign-off), and passes
+only when the stage refuses it for its timing and names a touched path below
++6 ps.
 
 Each point's sign-off configuration of a metal-only change includes that
 point's locked limits and a frozen table against the base layout. Its base
@@ -1197,19 +1243,19 @@ unchanged RTL.
 Where a metal-only change fits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 666.6 ps many register paths have less than 30 ps of slack. Release
-1.3's worst register path has +24.5 ps, and release 1.1's gate on the weight
-registers' D pins added 28 ps, so the same gate on that path would leave
--3.5 ps before any wire to a spare. A metal-only change cannot resize a
-cell, so a gate from a spare fits only a path with room for the gate and its
-wires at both points, and the stage's refusal below +6 ps decides. A BUFx2
-or BUFx4 can split a load in metal. A change on the arithmetic cones of
-``u_weights``, ``u_steer`` and ``u_accumulate`` may need new registers
-around it, from the register clusters, or a release that changes the base
-layers.
+In release 1.4's layout many register paths have less than 30 ps of slack at
+666.6 ps. Release 1.3's worst register path has +24.5 ps, and release 1.1's
+gate on the weight registers' D pins added 28 ps, so the same gate on that
+path would leave -3.5 ps before any wire to a spare. A metal-only change
+cannot resize a cell, so a gate from a spare fits only a path with room for
+the gate and its wires at both points, and the stage's refusal below +6 ps
+decides. A BUFx2 or BUFx4 can split a load in metal. A change on the
+arithmetic cones of ``u_weights``, ``u_steer`` and ``u_accumulate`` may need
+new registers around it, from the register clusters, or a release that changes
+the base layers.
 
 The table gives the setup slack of the register endpoints at SS by unit, at
-both points, from sign-off's timing of the release layout.
+both points, from sign-off's timing of release 1.4's layout.
 
 =====================  =========  ===========  ===========  ===========  ===========
 Unit                   Endpoints  Below 30 ps  30 to 50 ps  Worst at     Worst at
@@ -1236,110 +1282,17 @@ on sign-off's timing tables of the functional mode at SS).
 Release 1.5 on spares
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 (section Clipped highlight flag) is made by the stage on release
-1.4's routed layout. Its patch description, ``eco/highlight.eco``, names
-nets and repair cells of the base netlist, so it is generated from that
-netlist by ``scripts/highlight_eco.py`` (``make highlight-description``),
-and ``make check-highlight-description`` fails when the committed
-description differs from the one that the netlist gives. ``make highlight-eco`` runs the stage with
-it.
-
-The force and the clamp could act on the D pins of the result register
-``u_normalize.out_pixel`` or after its output. Sign-off of the base at
-666.6 ps gives those D pins +39.2 ps of setup on bit 0, +54.9 ps on bit 11
-and +55.6 to +89.0 ps on the others, while the paths from the register's QN
-to the entries of the output FIFO (``u_axis_out.g_entry[*].entry[*]``) have
-+201.9 ps or more. On the D side every bit would take a gate, and bit 0
-would also take the two-level detect of bits 11 to 1 all set, on the path
-with 39 ps. Both therefore act after the result register, and the flag has
-an eighth flip-flop so that ``clipped[8]`` is aligned with the register's
-output.
-
-In the base netlist each result bit's QN drives one to five inverters that
-repair placed, and these drive the 80 FIFO entries. The change moves the
-inputs of those inverters from QN onto a new net that is QN AND the inverted
-flag, so a set flag makes every bit enter the FIFO as 1. The net of bit 0
-carries the clamp as well. The centre register ``centre_1`` also drives QN
-only, so the 12-input AND of its bits is the NOR of its 12 QN nets. The 49
-spares fall into these parts:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - Part
-     - Spares (cluster)
-     - Function
-   * - detect
-     - OR3 (L32), OR3 (L24), OR2 (L24), OR4 (L33), OR3 (L43), NOR2 (L33)
-     - the first four take the QN nets of bits 0 to 2, 9 to 11, 7 and 8,
-       and 3 to 6. The OR3 of L43 takes the first three, and the NOR2 of
-       it and the OR4 gives ``centre_clipped``.
-   * - flag
-     - the eight flip-flops of R11, seven inverters (two each in L61, L63
-       and L55, one in L72)
-     - ``clipped[1]`` to ``clipped[8]``, with an inverter after each of the
-       first seven
-   * - flag drivers
-     - BUFx4 (L56), BUFx4 (L74), inverter (L85)
-     - the buffers repeat the eighth flip-flop's QN, the inverted flag, to
-       the force gates of the southern and the northern bits. The inverter
-       gives the true flag.
-   * - force, bits 1 to 11
-     - AND2 for bits 1, 3 and 4 (L73, L56, L46), NAND2 and inverter for
-       bits 2, 5, 7, 8 and 9 (L73, L74, L56, L87, L85), NAND3 with two
-       inputs joined and inverter for bits 10 and 11 (L56, L73), inverter
-       and NOR2 with the true flag for bit 6 (L74)
-     - QN AND the inverted flag
-   * - clamp and force, bit 0
-     - OR4 (L56), OR4 (L73), OR4 (L46), NOR3 (L56), NOR2 (L56), NOR2 (L73)
-     - the OR4s take QN of bits 11 to 8, 7 to 4, and 3, 2 and 1 (bit 1 on
-       two inputs), and their NOR3 is set when bits 11 to 1 are all set.
-       The NOR2 of bit 0's QN and the NOR3 gives bit 0 after the clamp, and
-       the NOR2 of that and the true flag is bit 0's new QN.
-
-A logic cluster holds one NAND2, and one AND2 and one NAND3 only in mix A.
-Each force gate is therefore built from what the cluster nearest its
-inverters still has free: a NAND2 and an inverter, a NAND3 with two inputs
-joined and an inverter, or in a cluster of mix B an inverter of QN and a
-NOR2 with the true flag. The first ORs of the detect stand in clusters
-beside ``centre_1``, whose worst QN path had +49.4 ps at 666.6 ps.
-
-The eight flag flip-flops are those of register cluster R11, at (232.7,
-81.4) um. They are clocked from ``clknet_leaf_89_clk``, the ungated leaf of
-``u_normalize.valid[3]`` to ``valid[7]``, which gains eight sinks, so the
-stage times the 23 registers below it (15 before the change). Each flag
-flip-flop joins its chain after a register of the same leaf and takes that
-register's scan enable, so no stitch crosses between leaves:
-
-==============  ======================================
-Flip-flops      Chain place after
-==============  ======================================
-flags 1 to 5    ``u_normalize.valid[3]`` to ``[7]``
-flags 6 to 8    ``u_axis_out.fifo_count[0]`` to ``[2]``
-==============  ======================================
-
-All eight are on chain 13, which grows from 941 to 949 flip-flops. Its
-length stays odd, so it still inverts.
-
-In the base, 11 of the 12 result registers pass the chain on to the next
-through two of the inverters on their QN. Once the first of these takes the
-forced net, the next register's SI would see the force, and the stage's
-trace of the chains stops there. The patch therefore moves each such SI back
-onto QN itself, which has the polarity of the two inverters, and the second
-inverter of the stitch is left without a load.
-
-The stage accepted the patch at both points. Every touched path keeps at
-least +28.4 ps of setup at 666.6 ps and +102.5 ps at 740.7 ps, both on the
-QN of ``centre_1[0]`` into the detect (+49.4 and +123.5 ps before). The
-flag's branch from the eighth flip-flop through the force gates into the
-FIFO keeps +75.4 ps at 666.6 ps. The least hold slack of a touched path at
-FF is +16.8 ps, on the stitch from the fourth flag flip-flop to the next
-register of its chain. The block's worst setup is +96.2 ps at 740.7 ps and
-+22.1 ps at 666.6 ps (+96.0 and +21.9 ps before), and its worst hold stays
-+11.6 ps. These are the stage's figures, with the flow's extraction rules.
-The stage routed 117 nets again and no other net's wires changed. The router
-left no violation and no antenna violation on a touched net.
+Release 1.5 (section Clipped highlight flag) was made by the stage on release
+1.4's routed layout, with 49 spares. Its patch description,
+``eco/highlight.eco``, names nets and repair cells of that layout's netlist,
+from which ``scripts/highlight_eco.py`` generates it. The force and the clamp
+act after the result register ``u_normalize.out_pixel``, because release 1.4's
+sign-off at 666.6 ps gave the register's D pins as little as +39.2 ps of setup
+(bit 0), and the paths from its QN into the output FIFO +201.9 ps or more. By
+the stage's timer the branch from the eighth flag flip-flop through the force
+gates into the FIFO kept +75.4 ps of setup at 666.6 ps. The run record
+"Highlight change as a metal-only ECO (release 1.5)" gives the spares used,
+the clock leaf and chain places of the flag and the stage's timing, and
 ``runs/highlight_eco.png`` shows the spares used and those left.
 
 Power grid
@@ -1497,11 +1450,10 @@ below den and the quotient fits 14 bits.
 Clipped highlight flag
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 is made in metal on release 1.4's routed layout (section
-Metal-only changes), and its RTL is the main line's with
-``eco/highlight.patch`` applied. The RTL is written as the structure that the
-changed netlist holds, so that equivalence pairs each flag register with its
-RTL register.
+The 7x7 macro carries release 1.5's function. Its RTL is the main line's with
+``eco/highlight.patch`` applied, in a copy that make builds, and the copy is
+synthesized and laid out in full by the main line's flow with the settings of
+``flow/highlight_config.mk`` (section Floorplan).
 
 ================================  ==================  ====================================
 Signal                            Module              Function
@@ -1516,18 +1468,10 @@ Signal                            Module              Function
 ================================  ==================  ====================================
 
 ``clipped[1]`` takes ``centre_clipped`` and each further stage takes the one
-before it. The flag registers share the ungated clock net of the valid bits
-of ``skd_normalize``, so the hops see no skew between gated branches and
-only one clock net gains sinks. A spare flip-flop drives only QN, so each
-of the first seven hops takes one spare inverter, which keeps the next flag
-register in true polarity and adds hold delay. The eighth flip-flop's QN is
-the inverted flag, which the force takes as it is, and one more inverter
-gives the true flag.
-
-From stage A1 to stage N7 the pipeline advances in every cycle. The valid
-bits shift unconditionally and the data registers load on them, so a centre
-loaded at edge t reaches the result register at edge t + 8, whatever the
-gaps between inputs.
+before it. From stage A1 to stage N7 the pipeline advances in every cycle. The
+valid bits shift unconditionally and the data registers load on them, so a
+centre loaded at edge t reaches the result register at edge t + 8, whatever
+the gaps between inputs.
 
 ==========  ================================  ================================
 Edge        Data register                     Flag register
@@ -1556,7 +1500,7 @@ latency, the throughput and the FIFO's credits are those of release 1.4.
 filter window at 5x5 (``KERNEL`` = 5, R = 2), for an SoC part that trades the
 wider kernel for area and power. It has an outline of its own, and its layout
 is closed and signed off at 740.7 ps (1.35 GHz) against its own locked limits
-(``signoff/skd5.limits.toml``). The 7x7 macro stays as released.
+(``signoff/skd5.limits.toml``).
 
 The derivative has no sources of its own. Make builds it from the main
 line's RTL with release 1.5's patch (``eco/highlight.patch``) applied and the
@@ -1567,9 +1511,8 @@ through synthesis, layout and sign-off, since the bench instantiates
 ``skd_top``. The hand-off views name the macro ``skd5_top`` (GDS top cell,
 LEF macro, Liberty cell, netlist module and SPEF design), so that both macros
 can stand in one library. A change to the main line's sources made for the
-derivative must leave the main line's synthesized netlist and base DEF, and
-release 1.5's ECO netlist and DEF, unchanged, because release 1.5's layout
-rests on them.
+derivative alone must leave the netlists and layouts of the base and of the
+7x7 macro unchanged.
 
 Window and pairs
 ~~~~~~~~~~~~~~~~
@@ -1613,7 +1556,7 @@ schedule are the 7x7 macro's. The package latencies of section Datapath
 pipeline are unchanged, and so are the 43 cycles from the step register to
 the output. The latency thus stays at most 3L + 51 cycles, a frame's status
 is still published 43 cycles before its last output, and the ports, framing,
-flow control, ring, resets and crossings are those of release 1.5.
+flow control, ring, resets and crossings are the 7x7 macro's.
 
 Outline
 ~~~~~~~
@@ -1646,8 +1589,11 @@ keep-out                   (199.314, 0) to (254.340, 46.440) um, in the core fro
 macro row                  (7.938, 82.320) to (246.166, 166.320) um
 =========================  ==========================================================
 
-The cells and macros take 25,436.4 um2, which fills 41,026 um2 at 62%. The
-die of 628 rows comes nearest to it:
+The derivative's present netlist has 11,912 flip-flops at scan area and
+8,589.9 um2 of cells, which fill the frozen core to 61.94%.
+
+At RTL freeze the cells and macros took 25,436.4 um2, which fill 41,026 um2
+at 62%. The die of 628 rows comes nearest to it:
 
 =========  ===================  ===============  ====================
 Die rows   Die (um)             Core north (um)  Starting utilization
@@ -1755,9 +1701,11 @@ The 16 chains use the 7x7 macro's ports and rules (section Scan and clock
 gating). Chains 0 to 14 take the flip-flops of ``clk``, cut into chains of
 equal length by location in strips of the core from west to east, and chain
 15 takes those of ``ring_clk``. Within a chain the flip-flops of one clock
-gate follow each other, and the registers of the reset synchronizers stand on
-no chain. The 11,908 scan flip-flops of the frozen netlist give chains 0 to 13
-of 785 flip-flops, chain 14 of 786 and chain 15 of 132.
+gate follow each other. The 12 registers of the five reset synchronizers
+stand on no chain, and those of the crossings' synchronizers are stitched.
+Of the derivative's 11,924 flip-flops, the 11,912 on chains give chains 0 to
+3, 5 to 8 and 10 to 13 of 785 flip-flops, chains 4, 9 and 14 of 786 and
+chain 15 of 134.
 
 Spare cells
 ~~~~~~~~~~~
