@@ -457,10 +457,10 @@ was moved, resized or removed. For the SoC:
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the final layout,
-the one that sign-off judged, and then checks them against each other and
-against sign-off's report of each point. The layout is signed off at two
-points, which differ only in the functional period of ``clk``: the main
+``make views`` writes the views into ``build/views`` from the final layout of
+the 7x7 macro, the one that sign-off judged, and then checks them against each
+other and against sign-off's report of each point. The layout is signed off at
+two points, which differ only in the functional period of ``clk``: the main
 line at 740.7 ps (1.35 GHz) and the speed grade at 666.6 ps (1.5 GHz). The
 layout, abstract, netlists and parasitics serve both. The functional
 constraints and timing models are written for each point, and those of the
@@ -785,8 +785,12 @@ Reset           Synchronized to  Timing
                 ``clk``          synchronizer, hold not checked
 ==============  ===============  ===============================
 
-In scan mode the synchronizers are bypassed, so a reset reaches the registers
-directly from its port. Both resets are held inactive while the chains shift.
+In scan mode the five synchronizers of the reset pins are bypassed, so a reset
+reaches the registers directly from its port. The two plain synchronizers
+through which each domain sees the other's reset are not bypassed. Their
+registers are on the scan chains, so the patterns set and observe the reset of
+both receivers of the crossings. Both resets are held inactive while the
+chains shift.
 
 Crossings inside the macro
 --------------------------
@@ -880,11 +884,17 @@ Scan
 The flip-flops are stitched into 16 chains after placement. Chains 0 to 14
 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers, so no
 chain crosses a clock. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. The flip-flops of the reset synchronizers and, from
-release 1.4 on, the unused spare flip-flops are not on a chain. ``scan_en`` reaches
-every scan flip-flop and every clock gate's test enable of the design
-through its own buffer tree. While ``scan_en`` is high the SRAM clocks
-stay gated off.
+``scan_out[n]``. The 12 flip-flops of the five synchronizers of the reset
+pins and, from release 1.4 on, the unused spare flip-flops are not on a
+chain, and every other flip-flop is, those of the crossings' synchronizers
+included. ``scan_en`` reaches every scan flip-flop and every clock gate's
+test enable of the design through its own buffer tree. While ``scan_en`` is
+high the SRAM clocks stay gated off.
+
+The 16 chains of the 7x7 macro hold 14,258 of its 14,270 flip-flops. Chains
+0, 2, 5, 7, 10 and 12 have 941 flip-flops, chains 1, 3, 4, 6, 8, 9, 11, 13
+and 14 have 942, and chain 15, on ``ring_clk``, has 134. The six chains of
+941 invert, and the others do not.
 
 The platform's scan flip-flop has only an inverted output, and each stage
 feeds the next stage's scan input from it. Counted from ``scan_in[n]``, every
