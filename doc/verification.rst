@@ -320,22 +320,23 @@ the rule allows. A copy whose synchronizers release two edges late fails
 ``reset_core``, with TREADY still low at the sixth edge and the first beat
 after a reset taken at the seventh.
 
-The ring's unit bench (``tests/unit/ring_tb.sv``, run by
-``tests/unit/control.sh``) compares the segment and the holding register
-with a reference after every ring edge, from the fourth edge after a ring
-reset on. It fails on the early release above, and on a ``ring_sdo`` that is
-not forced low during a ring reset.
+The control path has unit benches of the framing, the output FIFO, the ring
+and the status word, which ``tests/unit/control.sh`` builds and runs in
+Verilator, and ``make unit`` runs it with the other unit benches. The ring's
+bench (``tests/unit/ring_tb.sv``) compares the segment and the holding
+register with a reference after every ring edge, from the fourth edge after a
+ring reset on. It fails on the early release above, and on a ``ring_sdo`` that
+is not forced low during a ring reset.
 
-The status bench (``tests/unit/status_tb.sv``, also run by
-``tests/unit/control.sh``) holds the input unit to the rule that the
-published status word changes only at a publication. It drives
+The status bench (``tests/unit/status_tb.sv``) holds the input unit to the
+rule of the specification, section Configuration and status crossings, that
+the published status word changes only at a publication. It drives
 ``skd_axis_in`` through the core reset synchronizer with 16 x 8 frames and
-compares ``status_word`` across every ``clk`` edge. A changed word is an
-error unless ``status_flag`` toggled at that edge while the synchronized core
-reset was inactive, because a reset also returns the flag to 0. Each word
-published must carry the frame count since the last core reset, with
-``EXCESS`` set for the first frame, ahead of which one beat without TUSER is
-dropped.
+compares ``status_word`` across every ``clk`` edge. A changed word is an error
+unless ``status_flag`` toggled at that edge while the synchronized core reset
+was inactive, because a reset also returns the flag to 0. Each word published
+must carry the frame count since the last core reset, with ``EXCESS`` set for
+the first frame, ahead of which one beat without TUSER is dropped.
 
 Runs of one and of two frames each end in a core reset of 16 cycles, so the
 last frame of a run either raises the flag or lowers it. The reset first acts
@@ -588,11 +589,11 @@ the final netlist in the four-state simulator, with the kit's cell models and
 no timing. Both clocks run at the 100 MHz shift rate with ``scan_en`` and
 ``scan_mode`` high. Each chain must deliver its pattern after exactly the
 length that the flow's chain report gives, and every scan flip-flop of the
-netlist must lie on a chain. On the final netlist all 16 chains delivered
-128 of 128 bits: the 15 chains of 939 flip-flops on ``clk`` and the chain of
-132 on ``ring_clk``. The run takes about 3 s. With one scan link tied low
-(``make scan-flush-fails``) chain 13 gives 60 of 128 bits wrong, and the
-check fails.
+netlist must lie on a chain. On a final netlist with 14,217 flip-flops on
+chains, all 16 chains delivered 128 of 128 bits: the 15 chains of 939
+flip-flops on ``clk`` and the chain of 132 on ``ring_clk``. The run took about
+3 s. With one scan link tied low (``make scan-flush-fails``) chain 13 gave 60
+of 128 bits wrong, and the check failed.
 
 Not covered here
 ----------------
@@ -744,6 +745,19 @@ run once.
      - once, from the DEF
      - ``clk`` moved to the south edge
 
+The scan part of ``check-floorplan`` requires that exactly the registers of
+the five reset synchronizers of the top level (``u_core_reset_sync``,
+``u_input_reset_sync``, ``u_output_reset_sync``, ``u_ring_reset_sync`` and
+``u_ring_port_reset_sync``) stand off the chains, whatever the flow's scan
+exclusion matches. It fails on any other register on no chain, spares apart,
+on a register of the five on a chain, on one of the five with no register off
+the chains, and on a flip-flop outside them that was not swapped. On a placed
+layout made with the earlier exclusion pattern ``*reset_sync*``, which also
+matched the crossings' synchronizers ``u_config_crossing.u_reset_sync`` and
+``u_ring.u_status_crossing.u_reset_sync``, it failed::
+
+  FAIL scan chains: 16 chains of 132-941 flip-flops, 12 reset synchronizer registers outside; 4 flip-flops outside the five reset synchronizers on no chain, such as u_config_crossing.u_reset_sync.stage\[0\]$_DFF_P_
+
 At each point the three power runs of the bench (``workload``, ``quarter``
 and ``idle``) are simulated on the final netlist with ``clk`` at that point's
 period, and the power session reads the functional constraints with
@@ -797,7 +811,7 @@ constraints are unchanged, so the function, the port timing and the
 workload are judged as in release 1.3. The spares add checks of three
 kinds. The own checks must tell spares from the design's registers, the
 spares are checked against their table and their reach, and a trial
-metal-only ECO qualifies the ECO stage.
+metal-only ECO qualified the ECO stage.
 
 The floorplan check, the scan flush, the cell check and the route checks
 count flip-flops, chains, thresholds or unclocked pins. Each takes a
@@ -862,8 +876,9 @@ Two checks cover the spares themselves:
      - ``check-spare-table-fails``: the table with cluster ``L00`` moved by
        1 um
 
-The trial metal-only ECO (the specification, section Metal-only changes)
-is judged by these checks on its own database and netlist.
+The trial metal-only ECO was judged by these checks on its own database and
+netlist. It is part of neither the build nor CI, and runs at the commit
+that the specification, section Metal-only changes, names.
 
 .. list-table::
    :header-rows: 1
@@ -913,15 +928,18 @@ Release 1.5
 -----------
 
 Release 1.5 makes an output of 4,095 mean exactly that the input pixel was
-4,095 (the specification, section Clipped highlights). Its RTL, model,
-bench changes and cases are a patch, ``eco/highlight.patch``, which ``make
-highlight-copy`` applies to a copy of the main line's sources in
-``build/highlight``, together with the copy's design description for each
-sign-off point. The main line's bench and cases stay locked, so release
-1.4 rebuilds and signs off as before. CI runs sign-off's lock, design and
-bench checks on the copy, and the sign-off configurations ``skd_highlight``
-and ``skd_highlight_1500`` and the own checks of the ECO layout read the
-copy's bench and cases.
+4,095 (the specification, section Clipped highlights), and the 7x7 macro
+carries it. Its RTL, model, bench changes and cases are a patch,
+``eco/highlight.patch``, which ``make highlight-copy`` applies to a copy of
+the main line's sources in ``build/highlight``, together with the copy's
+design description for each sign-off point. The main line's bench and cases
+stay locked and judge the base, which keeps release 1.4's function. The
+sign-off configurations ``skd_highlight`` and ``skd_highlight_1500`` and
+the own checks of the 7x7 macro's layout read the copy's bench and cases.
+CI runs sign-off's lock, design and bench checks on the copy, synthesizes
+it, runs the flow on it through detailed routing with the route checks,
+runs the floorplan and spare checks on its placed layout, and runs the
+project's equivalence job on its routed netlist.
 
 The highlight run
 ~~~~~~~~~~~~~~~~~
@@ -1032,81 +1050,57 @@ Case            Changed beats
 all             435 of 80,864
 ==============  ==============
 
-The ``workload`` change is why the own power runs of the ECO layout must
-use the copy's cases.
+The ``workload`` change is why the own power runs of the 7x7 macro's
+layout must use the copy's cases.
 
-Checks of the ECO layout
-~~~~~~~~~~~~~~~~~~~~~~~~
+Checks of the layout
+~~~~~~~~~~~~~~~~~~~~
 
 ``make highlight-checks`` runs the own checks of section Release 1.3 and
-the floorplan and spare checks on the ECO layout. It gives them the copy's
-RTL, bench and cases, the chain report that the stage rewrote and the list
-of spares that the stage used, so the used spares count as the design's
-cells. The stage's own timing is given in the specification, section
-Metal-only changes. ``make check-highlight-description`` compares the
-committed patch description with the one that the base netlist gives, and
-``make check-highlight-description-fails`` must fail a copy in which bit 5
-leaves one of its inverters (``rebuffer479``) on the unforced QN.
+the floorplan and spare checks on the 7x7 macro's routed layout after its
+ECO round, with the copy's RTL, bench and cases and the flow's chain report.
+``make highlight-checks-fail`` runs their damaged copies on the same layout,
+and each must fail. Neither has run on this layout yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 28 72
 
    * - Check
      - Bar
-     - Result
    * - ``check-cells``
-     - SLVT at most 35% of cells, at least 90% of clocked flip-flops
-       behind a gate, the flag flip-flops counted as ungated
-     - 25.8% of 72,714 cells, 13,740 of 14,270 (96.3%), 49 spares taken
-       into the design
+     - SLVT at most 35% of cells, spares included, and at least 90% of
+       clocked flip-flops behind a gate, with the spares apart
    * - ``scan-flush``
-     - with the rewritten chain report, each of the 16 chains delivers its
-       pattern after exactly its length
-     - chain 13 at 949, 0 of 128 bits wrong on every chain
+     - each of the 16 chains delivers its pattern after exactly its length
    * - ``reset-state``
      - no control output unknown after reset, on the copy's RTL and the
-       ECO netlist
-     - both pass
+       final netlist
    * - ``power-ratios``
      - as in release 1.3, with the copy's ``workload``, ``quarter`` and
        ``idle`` runs
-     - quarter 11.864 and 11.786 pJ (36.0% and 36.2%), idle 2.225 and
-       2.207 pJ (6.8% at both points), quarter 82.4% and 81.9% of run 0's
-       14.390 pJ, at 740.7 and 666.6 ps
    * - ``check-arrivals``
      - mean clock arrival within 5 ps of release 1.1's
-     - ``clk`` +2.9, +1.3 and +0.6 ps, ``ring_clk`` +2.6, +3.3 and
-       +3.7 ps at SS, TT and FF
    * - ``check-floorplan``, ``check-spares``
-     - as for release 1.4, on the ECO layout
-     - pass, 16 chains of 132 to 949 flip-flops, reach 14.86 um to a logic
-       cluster and 38.76 um to a register cluster
+     - as for the base, on the 7x7 macro's layout, the scan rule of section
+       Release 1.3 included
 
-The closing runs of sign-off on the ECO layout, ``skd_highlight`` at
-740.7 ps and ``skd_highlight_1500`` at 666.6 ps, passed 30 checks each:
-the copy's twelve runs on the copy's RTL (the ``highlight`` run among
-them), gatesim on the copy's netlist and the ECO netlist, coverage of 100%
-of lines and branches, mutants 86.7% (control 100% and 95%), the six
-faults, the frozen check (9 of 9) and every layout and timing check.
+Sign-off judges the layout with ``skd_highlight`` at 740.7 ps and
+``skd_highlight_1500`` at 666.6 ps: the copy's twelve runs on the copy's
+RTL (the ``highlight`` run among them), gate simulation on the copy's
+synthesized and final netlists, coverage, mutants, the six faults, the
+frozen check against release 1.0's ports, pins, pin order and outline, and
+every layout and timing check.
 
 Equivalence
 ~~~~~~~~~~~
 
-Sign-off's equiv check compares the ECO netlist with the copy's synthesized
-netlist, and its rtl check with the copy's RTL. Run alone, the equiv check
-first proved a one-flag development patch (a copy of the RTL in which one
-flag register forces the result directly, and a patch description with one
-flag), PASS with 6 of 6 items in 45 s, and then the whole change, PASS with
-6 of 6 items in 53 s, every one of the 14,282 registers' next states
-included. The rtl check passed 7 of 7 items. It proved 11,714 of the
-registers' next states, and the others rest on 64 random runs of 20,000
-cycles without a difference. The project's own equivalence job on the ECO
-netlist against the copy's RTL ended INCONCLUSIVE (exit 2): it found no
-partner for 438 registers, clock gates among them, with the base's
-synthesis hints, with the copy's, and with the resets named (search budget
-spent after 2,336 s). Release 1.4's trial netlist also ended INCONCLUSIVE there,
-for its clone without reset. The undecided proof stands as a miss.
+Sign-off's equiv check compares the final netlist with the copy's
+synthesized netlist, and its rtl check compares it with the copy's RTL. The
+project's own equivalence job (``make highlight-eq``) compares the macro's
+routed netlist after the ECO round with the copy's RTL, with the copy's
+synthesis hints, and CI runs it on the netlist of the flow's detailed route.
+Only a proof passes, and its result on this layout is not yet known.
 
 
 Release 1.6
