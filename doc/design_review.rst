@@ -653,3 +653,70 @@ check seeing it. Its findings are numbered 39 to 41, with one minor note.
        (the specification, section 5x5 derivative).
      - The floorplan check's outline items, which fail a die that is not
        3:2 or differs from the frozen outline.
+
+Crossings after release 1.6
+---------------------------
+
+Two faults in the clock-domain crossings of release 1.6's layouts were found
+after the release, each with its failing case. Both are low in severity, and
+both are mended in one new layout of each macro. Their findings are
+numbered 42 and 43.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - A frame's last flush step loads ``u_axis_in.status_word`` and
+       toggles ``status_flag`` at a ``clk`` edge, and the status receiver
+       captures the word at the third ``ring_clk`` edge after it, 20 to
+       30 ns later. When ``rst_n`` falls about 1.5 ``clk`` cycles before
+       that capture, the word's synchronous clear acts inside the capture's
+       setup and hold window. Each of the 15 receiver flip-flops settles to
+       its bit of the new word or to 0, and the receiver's own reset clears
+       the result only two ``ring_clk`` edges later, so a ``ring_capture``
+       in between loads into bits 63:49 of the segment a word that neither
+       the frame nor the reset produced.
+     - low
+     - The status word has no reset and is written only at a publication
+       outside reset, so it changes only together with the toggle of its
+       flag. A core reset at or before a frame's last flush step publishes
+       nothing for that frame, and the ring's copy keeps its own
+       synchronized reset. The configuration's holding register changes
+       only at ``ring_clk`` edges and is captured three to four ``clk``
+       cycles after one, so it needs no change.
+     - The status bench (``tests/unit/status_tb.sv`` in ``make unit``),
+       with core resets that first act from one edge before to five edges
+       after a publication, after a frame that raises the flag and after
+       one that lowers it. On the RTL whose reset clears the word 12 of
+       its 14 resets fail, and on the RTL that writes the word at a
+       publication during a reset the two resets at the publication edge
+       fail.
+   * - 43
+     - The flow's scan exclusion pattern ``*reset_sync*`` also matched
+       ``u_config_crossing.u_reset_sync`` and
+       ``u_ring.u_status_crossing.u_reset_sync``, so their four flip-flops
+       stayed plain and on no chain, and these synchronizers have no scan
+       bypass. With the reset ports held inactive in test mode, the reset
+       of both crossing receivers, about 70 flip-flops, was 0 in every
+       capture cycle, and scan could neither set nor observe it. The
+       stuck-at faults of both reset nets and of the receivers' reset logic
+       were untestable. The base had 14,262 flip-flops and 14,246 on
+       chains, and the derivative 11,924 and 11,908.
+     - low
+     - The exclusion lists the five reset synchronizers of the top level
+       and nothing else, so the crossings' synchronizers are stitched like
+       any other register (the specification, section Scan and clock
+       gating).
+     - The floorplan and scan check, which requires exactly the registers
+       of the five reset synchronizers off the chains. On a placed layout
+       made with the old pattern it failed, with 4 flip-flops outside the
+       five on no chain, ``u_config_crossing.u_reset_sync.stage[0]`` among
+       them. With the mend the flows' chain reports give 14,250 of 14,262
+       flip-flops on chains for the base, 14,258 of 14,270 for the 7x7
+       macro and 11,912 of 11,924 for the derivative.
