@@ -312,6 +312,10 @@ third ``ring_clk`` edge after              still in reset; the fourth edge is
 ``ring_rst_n`` rises                       the first that acts
 ``ring_rst_n`` falls during a shift        the segment clears, and the shift
                                            is lost
+a frame's last flush step and a core       the frame's status is not
+reset at the same ``clk`` edge             published, and the ring's copy
+                                           keeps what it had until its own
+                                           reset clears it
 update during a frame                      applies from the next frame
 =========================================  ==================================
 
