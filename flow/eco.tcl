@@ -28,7 +28,8 @@ lassign [worst_slacks] setup_before hold_before
 # as they were and the trim adds the buffers' own delay. A tree that comes
 # out late loses the second buffer of its root, where the first drives it
 # alone, unless that leaves it farther from the reference; one that is still
-# late is reported and left as it is, for the arrival check to judge.
+# late beyond the band takes larger buffers at its root (below), and what is
+# then left is reported for the arrival check to judge.
 set ::clock_tree_built 1
 source $::env(SDC_HELPER)
 set trim_cells [split $::env(CLOCK_TRIM_CELLS)]
@@ -96,12 +97,21 @@ proc arrival_gaps { clock } {
   return [join $gaps ", "]
 }
 
+proc arrival_band { } {
+  set text [read [open $::env(CLOCK_ARRIVALS)]]
+  if { ![regexp {"band_ps":\s*([0-9.]+)} $text -> value] } {
+    utl::error FLW 982 "no arrival band in $::env(CLOCK_ARRIVALS)"
+  }
+  return $value
+}
+
 set trim_report {}
 # A layout without a held arrival band (CLOCK_ARRIVALS empty) keeps its tree
 # as built.
 if { $::env(CLOCK_ARRIVALS) eq "" } {
   lappend trim_report "no reference arrivals: the trim is left out"
 } else {
+  set band [arrival_band]
   foreach clock {clk ring_clk} {
     set gap [arrival_gap $clock]
     lappend trim_report "$clock: before the trim [arrival_gaps $clock] ps from the reference"
@@ -128,6 +138,39 @@ if { $::env(CLOCK_ARRIVALS) eq "" } {
         lappend trim_report "$clock: $name put back as $master: [arrival_gaps $clock] ps"
       } else {
         set gap $removed_gap
+      }
+    }
+    # A tree still late beyond the band takes larger buffers at its root:
+    # the first buffer, then each buffer that it drives, each kept where it
+    # brings the mean nearer the reference.
+    if { $gap > $band } {
+      set candidates [list $root_buffer]
+      foreach iterm [$root_buffer getITerms] {
+        if { [$iterm isOutputSignal] } {
+          foreach load [[$iterm getNet] getITerms] {
+            if { [$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]] } {
+              lappend candidates [$load getInst]
+            }
+          }
+        }
+      }
+      foreach candidate $candidates {
+        if { $gap <= 0.0 } {
+          break
+        }
+        set master [[$candidate getMaster] getName]
+        if { $master == $::env(CLOCK_ROOT_CELL) } {
+          continue
+        }
+        set instance [get_cells [$candidate getName]]
+        replace_cell $instance $::env(CLOCK_ROOT_CELL)
+        set trial [arrival_gap $clock]
+        lappend trim_report "$clock: [$candidate getName] as $::env(CLOCK_ROOT_CELL): [arrival_gaps $clock] ps"
+        if { abs($trial) < abs($gap) } {
+          set gap $trial
+        } else {
+          replace_cell $instance $master
+        }
       }
     }
     set x [expr { [$block dbuToMicrons [[$root_buffer getBBox] xMin]] }]

@@ -184,8 +184,11 @@ ECO_HOLD_MARGIN ?= 9
 # release 1.1's mean clock arrivals, which the round's clock trim aims at
 CLOCK_ARRIVALS ?= reference/clock_arrivals.json
 
+# the root buffer of a tree that comes out late beyond the band
+CLOCK_ROOT_CELL ?= BUFx24_ASAP7_75t_SL
+
 ECO_ROUND = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
-	  ECO_FROM=../$(FLOW_VARIANT) ECO_SIGNOFF=$(abspath $(SIGNOFF_SLACK)) \
+	  ECO_FROM=../$(FLOW_VARIANT) ECO_SIGNOFF=$(abspath $(SIGNOFF_SLACK)) CLOCK_ROOT_CELL=$(CLOCK_ROOT_CELL) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  CLOCK_ARRIVALS=$(abspath $(CLOCK_ARRIVALS)) run && \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
