@@ -194,6 +194,7 @@ ci:
 	$(call ci_step,eq,$(MAKE) eq EQ_NETLIST=$(FLOW_NETLIST))
 	$(call ci_step,highlight-synth,$(MAKE) highlight-synth)
 	$(call ci_step,highlight-route,$(MAKE) highlight-flow-route highlight-flow-check-route)
+	$(call ci_step,highlight-early,$(MAKE) highlight-early)
 	$(call ci_step,highlight-floorplan,$(MAKE) highlight-check-floorplan highlight-check-spares)
 	$(call ci_step,highlight-eq,$(MAKE) highlight-eq HIGHLIGHT_EQ_NETLIST=$(HIGHLIGHT_LAYOUTS)/base/5_route.v)
 	$(call ci_step,skd5-bench,$(MAKE) skd5-copy && signoff run $(SKD5_CONFIG) -j $(SIGNOFF_CORES) --only lock$(comma)design$(comma)bench --out $(BUILD)/signoff/skd5_ci)

@@ -68,6 +68,12 @@ $(HIGHLIGHT_LAYOUTS)/%.def: $(HIGHLIGHT_LAYOUTS)/%.odb
 $(HIGHLIGHT_LAYOUTS)/%.v: $(HIGHLIGHT_LAYOUTS)/%.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_RUN) flow/write_verilog.tcl
 
+# sign-off's early run on the macro's placed layout
+.PHONY: highlight-early
+
+highlight-early: $(HIGHLIGHT_DESIGN)
+	$(HIGHLIGHT_FLOW) SIGNOFF_CONFIG=$(HIGHLIGHT_CONFIG) early
+
 # The project's own equivalence job on the macro's routed netlist, or on the
 # netlist that HIGHLIGHT_EQ_NETLIST names, against the copy's RTL.
 .PHONY: highlight-eq
