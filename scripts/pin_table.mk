@@ -1,10 +1,9 @@
 # pin and scan chain tables of the integration notes
-# The tables are written from the layout as it stands.  Neither input is a
-# prerequisite, so that this target never starts the flow, and each script
-# fails where its input is missing.
-SIGNOFF_LAYOUT ?= $(FLOW_RESULTS)
-PIN_TABLE_DEF ?= $(SIGNOFF_LAYOUT)/6_final.def
-SCAN_CHAIN_REPORT ?= $(FLOW_REPORTS)/3_scan_chains.rpt
+# The tables are written from the 7x7 macro's layout as it stands.  Neither
+# input is a prerequisite, so that this target never starts the flow, and
+# each script fails where its input is missing.
+PIN_TABLE_DEF ?= $(HIGHLIGHT_RESULTS)/6_final.def
+SCAN_CHAIN_REPORT ?= $(HIGHLIGHT_FLOW_WORK)/reports/asap7/skd/base/3_scan_chains.rpt
 
 .PHONY: pin-table
 
