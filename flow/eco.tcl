@@ -141,14 +141,16 @@ if { $::env(CLOCK_ARRIVALS) eq "" } {
       }
     }
     # A tree still late beyond the band takes larger buffers at its root:
-    # the first buffer, then each buffer that it drives, each kept where it
-    # brings the mean nearer the reference.
+    # the first buffer, then each buffer that it drives but the SRAM clock
+    # taps, which are held, each kept where it brings the mean nearer the
+    # reference.
     if { $gap > $band } {
       set candidates [list $root_buffer]
       foreach iterm [$root_buffer getITerms] {
         if { [$iterm isOutputSignal] } {
           foreach load [[$iterm getNet] getITerms] {
-            if { [$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]] } {
+            if { [$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]
+              && ![[$load getInst] isDoNotTouch] } {
               lappend candidates [$load getInst]
             }
           }
