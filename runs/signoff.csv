@@ -17,19 +17,19 @@ skd,timed_endpoints,59117
 skd,wire_length_um,447503
 skd5,bench_latency_over_three_lines,51
 skd5,bench_pixels_per_cycle,1
-skd5,cell_area_um2,9090.88
+skd5,cell_area_um2,9148.76
 skd5,core_area_um2,41078.7
 skd5,die_area_um2,43125.9
 skd5,excepted_endpoints,1227
 skd5,exceptions,10
-skd5,hold_slack_ns,0.011438
+skd5,hold_slack_ns,0.01124
 skd5,max_delays_ns,31.6628
 skd5,period_ns,0.7407
-skd5,power_mw,53.9999
-skd5,setup_slack_ns,0.022106
-skd5,synth_cells,49672
-skd5,timed_endpoints,49751
-skd5,wire_length_um,358337
+skd5,power_mw,54.5716
+skd5,setup_slack_ns,0.024698
+skd5,synth_cells,49653
+skd5,timed_endpoints,49759
+skd5,wire_length_um,350303
 skd_1500,bench_latency_over_three_lines,51
 skd_1500,bench_pixels_per_cycle,1
 skd_1500,cell_area_um2,11491.5
@@ -63,36 +63,36 @@ skd_eco,timed_endpoints,59865
 skd_eco,wire_length_um,418279
 skd_highlight,bench_latency_over_three_lines,51
 skd_highlight,bench_pixels_per_cycle,1
-skd_highlight,cell_area_um2,11491.5
+skd_highlight,cell_area_um2,11569.6
 skd_highlight,core_area_um2,44497.1
 skd_highlight,die_area_um2,46770.7
 skd_highlight,excepted_endpoints,1227
 skd_highlight,exceptions,10
-skd_highlight,hold_slack_ns,0.011439
+skd_highlight,hold_slack_ns,0.01116
 skd_highlight,max_delays_ns,31.6628
 skd_highlight,period_ns,0.7407
-skd_highlight,power_mw,64.0603
-skd_highlight,setup_slack_ns,0.098898
-skd_highlight,standard_cell_power_mw,44.3065
-skd_highlight,synth_cells,64583
-skd_highlight,timed_endpoints,59149
-skd_highlight,wire_length_um,448955
+skd_highlight,power_mw,64.3808
+skd_highlight,setup_slack_ns,0.09448
+skd_highlight,standard_cell_power_mw,44.6052
+skd_highlight,synth_cells,65017
+skd_highlight,timed_endpoints,59157
+skd_highlight,wire_length_um,494581
 skd_highlight_1500,bench_latency_over_three_lines,51
 skd_highlight_1500,bench_pixels_per_cycle,1
-skd_highlight_1500,cell_area_um2,11491.5
+skd_highlight_1500,cell_area_um2,11569.6
 skd_highlight_1500,core_area_um2,44497.1
 skd_highlight_1500,die_area_um2,46770.7
 skd_highlight_1500,excepted_endpoints,1227
 skd_highlight_1500,exceptions,10
-skd_highlight_1500,hold_slack_ns,0.011439
+skd_highlight_1500,hold_slack_ns,0.01116
 skd_highlight_1500,max_delays_ns,31.3664
 skd_highlight_1500,period_ns,0.6666
-skd_highlight_1500,power_mw,68.7616
-skd_highlight_1500,setup_slack_ns,0.024798
-skd_highlight_1500,standard_cell_energy_pj,32.4219
-skd_highlight_1500,synth_cells,64583
-skd_highlight_1500,timed_endpoints,59149
-skd_highlight_1500,wire_length_um,448955
+skd_highlight_1500,power_mw,69.1127
+skd_highlight_1500,setup_slack_ns,0.02038
+skd_highlight_1500,standard_cell_energy_pj,32.6401
+skd_highlight_1500,synth_cells,65017
+skd_highlight_1500,timed_endpoints,59157
+skd_highlight_1500,wire_length_um,494581
 skd_trial,bench_latency_over_three_lines,51
 skd_trial,bench_pixels_per_cycle,1
 skd_trial,cell_area_um2,11491.5
