@@ -1,5 +1,5 @@
-# The abstract of release 1.5 must equal release 1.4's, which the same
-# script writes from the base layout into a folder of its own.
+# The 7x7 macro's abstract must equal the base's, which the same script
+# writes from the base layout into a folder of its own.
 BASE_VIEWS_DIR = $(BUILD)/views_base
 
 .PHONY: check-highlight-lef
@@ -7,6 +7,6 @@ BASE_VIEWS_DIR = $(BUILD)/views_base
 check-highlight-lef: $(VIEWS_DIR)/skd_top.lef
 	$(MAKE) VIEWS_LAYOUT=$(SIGNOFF_LAYOUT) VIEWS_DIR=$(BASE_VIEWS_DIR) $(BASE_VIEWS_DIR)/skd_top.lef
 	cmp $(BASE_VIEWS_DIR)/skd_top.lef $(VIEWS_DIR)/skd_top.lef
-	echo "the abstract of the ECO layout equals the base layout's"
+	echo "the abstract of the 7x7 macro equals the base layout's"
 
 views: check-highlight-lef
