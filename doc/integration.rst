@@ -15,8 +15,96 @@ macro, as the macro was closed. Sign-off figures below are those of release
 keeps them within the rounding given, except where the next sections say
 otherwise. Releases 1.2, 1.3 and 1.4 are new layouts, and release 1.5 is a
 change in metal only on release 1.4's layout. Release 1.6 adds a second
-macro, ``skd5_top``, with the 5x5 window in an outline of its own. What changes for the SoC at
+macro, ``skd5_top``, with the 5x5 window in an outline of its own, and
+release 1.7 lays out both macros anew. What changes for the SoC at
 each drop is given first, the latest release first.
+
+Release 1.7: the crossings mended
+---------------------------------
+
+Release 1.7 mends two defects of the clock-domain crossings, and every
+layout is new: the 7x7 macro ``skd_top`` and the 5x5 derivative
+``skd5_top``. Function, ports, port timing, latency, throughput, framing,
+backpressure, the ring and its segment map are release 1.6's. Its layouts
+are signed off in closing runs (record "Crossings mended"); the release run
+on a fresh clone is still to be made.
+
+* **Status.** The status word that the core publishes has no reset and
+  changes only at a publication, together with its flag, so a core reset can
+  no longer leave a torn word in the ring's copy. What the ring returns is
+  unchanged but for one case: a core reset that takes effect at the edge of
+  a frame's last flush step aborts that frame's status, and nothing is
+  published for it (interface specification, section Where a request and
+  a reset meet).
+* **Scan.** The synchronizers of both crossing receivers are now on the
+  chains, so their reset is set and observed in test mode like any other
+  register; only the registers of the five reset synchronizers of the pins
+  stay off. Each layout has four more flip-flops on its chains, two on
+  chain 15 (``ring_clk``, now 134) and two among the ``clk`` chains, whose
+  lengths and order are new, so scan patterns must be made again for every
+  chain.
+* **7x7 macro.** ``skd_top`` is laid out in full from release 1.5's RTL,
+  no longer as a change in metal on release 1.4's base, so every mask is
+  new. Ports, pins, pin shapes, pin order, outline and keep-out are release
+  1.0's. The output unit stands in a placement region beside the ``m_axis``
+  pins on the east edge. The layout carries 1,677 spares, none used.
+* **Sign-off of the 7x7 macro.** SIGNOFF PASS at both points with 30
+  checks passed each: +20.4 ps of setup at SS and +11.2 ps of hold at FF at
+  666.6 ps, +94.5 ps and +11.2 ps at 740.7 ps, standard-cell energy
+  32.64 pJ a pixel (48.97 mW) at 666.6 ps and 44.61 mW at 740.7 ps, static
+  drop 1.19% and 1.07% on the worse rail (VSS), clock-pin slew 41.5 ps and
+  port register skew 24.2 ps (12.3 ps in release 1.5). The placed cells are
+  71,766 of the design and the 1,677 spares, 73,443 in all.
+* **Clock arrivals of the 7x7 macro.** The mean arrival at the registers
+  lies +2.6, +1.9 and +1.6 ps from release 1.1's for ``clk`` and -1.6,
+  +0.1 and +0.8 ps for ``ring_clk`` at SS, TT and FF (the project's own
+  check, band 5 ps).
+* **Chains of the 7x7 macro.** 16 chains of 14,258 flip-flops: chains 0, 2,
+  5, 7, 10 and 12 of 941, which invert, the other nine ``clk`` chains of 942
+  and chain 15 of 134, which do not (section Scan).
+* **Power of the 7x7 macro** from the project's own power run, standard
+  cells at TT, with release 1.5's bench and cases:
+
+  ============  =====================  =====================
+  Run           740.7 ps               666.6 ps
+  ============  =====================  =====================
+  full load     44.868 mW, 33.234 pJ   49.247 mW, 32.828 pJ
+  quarter load  16.077 mW, 11.909 pJ,  11.831 pJ, 36.0%
+                35.8%
+  idle          2.939 mW, 2.177 pJ,    2.159 pJ, 6.6%
+                6.6%
+  ============  =====================  =====================
+
+  The percentages are of full load at the same point.
+* **Views.** ``make views`` writes every view from the new layout, at both
+  points, with the copy's bench for the power runs. The abstract is the
+  base's, with release 1.0's pins, pin shapes, outline and keep-out and M1
+  to M7 covered, and the timing models lie within 1.06 ps of flat timing
+  at the ports (the views check).
+* **5x5 derivative.** ``skd5_top`` keeps its outline, pins, macro row and
+  power grid, and its layout is new.
+* **Sign-off of the derivative.** SIGNOFF PASS with ``signoff/skd5.toml``:
+  +24.7 ps of setup at SS and +11.2 ps of hold at FF, standard-cell power
+  34.82 mW (25.79 pJ a pixel), static drop 0.71% on VDD, clock-pin slew
+  39.8 ps and port register skew 8.6 ps. The placed cells are 54,659 of the
+  design and the 1,616 spares, 56,275 in all.
+* **Clock arrivals of the derivative.** The SoC balances its tree to these
+  mean arrivals at the registers (``make skd5-arrivals``):
+
+  ============  ========  ========  ========
+  Clock         SS        TT        FF
+  ============  ========  ========  ========
+  ``clk``       242.7 ps  183.3 ps  151.7 ps
+  ``ring_clk``  123.6 ps  93.8 ps   78.2 ps
+  ============  ========  ========  ========
+
+  They are 8.0, 3.8 and 1.4 ps later for ``clk`` and 3.5, 1.6 and 0.5 ps
+  later for ``ring_clk`` than release 1.6's.
+* **Chains of the derivative.** 16 chains of 11,912 flip-flops: chains 0 to
+  3, 5 to 8 and 10 to 13 of 785, which invert, chains 4, 9 and 14 of 786 and
+  chain 15 of 134, which do not.
+* **Power of the derivative** from the project's own run at 740.7 ps: full
+  load 35.14 mW, quarter load 12.84 mW (36.5%), idle 2.60 mW (7.4%).
 
 Release 1.6: the 5x5 derivative
 -------------------------------
