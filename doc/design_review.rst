@@ -719,4 +719,5 @@ numbered 42 and 43.
        five on no chain, ``u_config_crossing.u_reset_sync.stage[0]`` among
        them. With the mend the flows' chain reports give 14,250 of 14,262
        flip-flops on chains for the base, 14,258 of 14,270 for the 7x7
-       macro and 11,912 of 11,924 for the derivative.
+       macro and 11,912 of 11,924 for the derivative, and the scan flush
+       passed through all 16 chains of each layout.

@@ -1060,7 +1060,8 @@ Checks of the layout
 the floorplan and spare checks on the 7x7 macro's routed layout after its
 ECO round, with the copy's RTL, bench and cases and the flow's chain report.
 ``make highlight-checks-fail`` runs their damaged copies on the same layout,
-and each must fail. Neither has run on this layout yet.
+and each must fail. Both ran on the layout of the record "Crossings
+mended".
 
 .. list-table::
    :header-rows: 1
@@ -1100,7 +1101,8 @@ synthesized netlist, and its rtl check compares it with the copy's RTL. The
 project's own equivalence job (``make highlight-eq``) compares the macro's
 routed netlist after the ECO round with the copy's RTL, with the copy's
 synthesis hints, and CI runs it on the netlist of the flow's detailed route.
-Only a proof passes, and its result on this layout is not yet known.
+Only a proof passes. On the layout of the record "Crossings mended" it
+ended EQUIVALENT.
 
 
 Release 1.6

@@ -19,7 +19,10 @@ extraction: the worst touched path of the patches that were refused or
 replaced, and the block's worst slack for the one kept. The rows of the
 5x5 derivative give setup at its own 740.7 ps period, the west variant's
 clock tree row the open router's overflow on that layout, and its routed
-row sign-off's slack before the ECO round.
+row sign-off's slack before the ECO round. The rows of the crossings' mends
+give the 7x7 macro at 666.6 ps, placed freely and with its output unit's
+region (routed rows: sign-off's slack before the ECO round), the derivative
+at 740.7 ps and the base at 666.6 ps.
 
 The overflow of the routing rows up to `pdn drc`_ is the last count that
 global routing printed during its congestion rounds. Its final congestion
@@ -80,6 +83,12 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 `derivative 5x5`_ routed  routing     +21.4     0.0         +1.0   4         0    n/a         n/a
 `derivative 5x5`_ final   sign-off    +22.1     0.0         +11.4  0         0    25,945      56,086
 `release 1.6`_ 5x5        sign-off    +22.1     0.0         +11.4  0         0    25,945      56,086
+`crossings`_ 7x7 free     routing     -55.6     -3.2        +6.5   n/a       n/a  n/a         n/a
+`crossings`_ 7x7 region   clock tree  +7.6      0.0         +5.2   n/a       n/a  n/a         n/a
+`crossings`_ 7x7 region   routing     +13.3     0.0         +6.6   n/a       n/a  n/a         n/a
+`crossings`_ 7x7 closing  sign-off    +20.4     0.0         +11.2  0         0    28,423      73,443
+`crossings`_ 5x5 closing  sign-off    +24.7     0.0         +11.2  0         0    26,003      56,275
+`crossings`_ base final   sign-off    +19.3     0.0         +11.4  0         0    28,300      72,402
 ========================  ==========  ========  ==========  =====  ========  ===  ==========  ======
 
 .. _synthesis: synthesis.rst
@@ -109,3 +118,4 @@ Run                       Stage       WNS (ps)  TNS (ns)    Hold   Overflow  DRC
 .. _release 1.5: release_7.rst
 .. _derivative 5x5: derivative_5x5.rst
 .. _release 1.6: release_8.rst
+.. _crossings: crossings.rst
