@@ -1,20 +1,20 @@
 name,figure,value
 skd,bench_latency_over_three_lines,51
 skd,bench_pixels_per_cycle,1
-skd,cell_area_um2,11491.5
+skd,cell_area_um2,11445.8
 skd,core_area_um2,44497.1
 skd,die_area_um2,46770.7
 skd,excepted_endpoints,1227
 skd,exceptions,10
-skd,hold_slack_ns,0.011439
+skd,hold_slack_ns,0.011359
 skd,max_delays_ns,31.6628
 skd,period_ns,0.7407
-skd,power_mw,64.026
-skd,setup_slack_ns,0.098898
-skd,standard_cell_power_mw,44.2722
-skd,synth_cells,64847
-skd,timed_endpoints,59117
-skd,wire_length_um,447503
+skd,power_mw,63.9027
+skd,setup_slack_ns,0.093365
+skd,standard_cell_power_mw,44.1487
+skd,synth_cells,64730
+skd,timed_endpoints,59125
+skd,wire_length_um,449419
 skd5,bench_latency_over_three_lines,51
 skd5,bench_pixels_per_cycle,1
 skd5,cell_area_um2,9148.76
@@ -32,20 +32,20 @@ skd5,timed_endpoints,49759
 skd5,wire_length_um,350303
 skd_1500,bench_latency_over_three_lines,51
 skd_1500,bench_pixels_per_cycle,1
-skd_1500,cell_area_um2,11491.5
+skd_1500,cell_area_um2,11445.8
 skd_1500,core_area_um2,44497.1
 skd_1500,die_area_um2,46770.7
 skd_1500,excepted_endpoints,1227
 skd_1500,exceptions,10
-skd_1500,hold_slack_ns,0.011439
+skd_1500,hold_slack_ns,0.011359
 skd_1500,max_delays_ns,31.3664
 skd_1500,period_ns,0.6666
-skd_1500,power_mw,68.7237
-skd_1500,setup_slack_ns,0.024798
-skd_1500,standard_cell_energy_pj,32.3967
-skd_1500,synth_cells,64847
-skd_1500,timed_endpoints,59117
-skd_1500,wire_length_um,447503
+skd_1500,power_mw,68.5843
+skd_1500,setup_slack_ns,0.019265
+skd_1500,standard_cell_energy_pj,32.3036
+skd_1500,synth_cells,64730
+skd_1500,timed_endpoints,59125
+skd_1500,wire_length_um,449419
 skd_eco,bench_latency_over_three_lines,51
 skd_eco,bench_pixels_per_cycle,1
 skd_eco,cell_area_um2,11079.6
