@@ -264,9 +264,9 @@ over are given in `tools/README.rst`.
   own settings give (`flow/highlight_config.mk`). The base and the
   derivative place it freely; the base's came out beside its pins, and no
   layout was tried with the region at the derivative.
-* The base's mean `clk` arrival keeps +4.6 ps at SS of the 5 ps band, after
-  the ECO round's root upsizing; its `ring_clk` arrivals lie +4.0 to
-  +4.3 ps off.
+* The base's mean `clk` arrival lies +4.6 ps from the reference at SS,
+  0.4 ps inside the 5 ps band, after the ECO round's root upsizing; its
+  `ring_clk` arrivals lie +4.0 to +4.3 ps off.
 * The 7x7 macro's port register skew rose from 12.3 ps (release 1.5) to
   24.2 ps, within the limit of 33.3 ps at 666.6 ps.
 * The derivative catches 26 of 30 drawn mutants, exactly the bar of 85%.
