@@ -32,10 +32,9 @@ on a fresh clone is still to be made.
 * **Status.** The status word that the core publishes has no reset and
   changes only at a publication, together with its flag, so a core reset can
   no longer leave a torn word in the ring's copy. What the ring returns is
-  unchanged but for one case: a core reset that takes effect at the edge of
-  a frame's last flush step aborts that frame's status, and nothing is
-  published for it (interface specification, section Where a request and
-  a reset meet).
+  unchanged, but a capture can no longer return a word that neither a frame
+  nor the reset produced (interface specification, section Where a request
+  and a reset meet).
 * **Scan.** The synchronizers of both crossing receivers are now on the
   chains, so their reset is set and observed in test mode like any other
   register; only the registers of the five reset synchronizers of the pins
@@ -43,11 +42,12 @@ on a fresh clone is still to be made.
   chain 15 (``ring_clk``, now 134) and two among the ``clk`` chains, whose
   lengths and order are new, so scan patterns must be made again for every
   chain.
-* **7x7 macro.** ``skd_top`` is laid out in full from release 1.5's RTL,
-  no longer as a change in metal on release 1.4's base, so every mask is
-  new. Ports, pins, pin shapes, pin order, outline and keep-out are release
-  1.0's. The output unit stands in a placement region beside the ``m_axis``
-  pins on the east edge. The layout carries 1,677 spares, none used.
+* **7x7 macro.** ``skd_top`` is laid out in full with release 1.5's
+  function, no longer as a change in metal on release 1.4's base, so every
+  mask is new. Ports, pins, pin shapes, pin order, outline and keep-out are
+  release 1.0's. The output unit stands in a placement region beside the
+  ``m_axis`` pins on the east edge. The layout carries 1,677 spares, none
+  used.
 * **Sign-off of the 7x7 macro.** SIGNOFF PASS at both points with 30
   checks passed each: +20.4 ps of setup at SS and +11.2 ps of hold at FF at
   666.6 ps, +94.5 ps and +11.2 ps at 740.7 ps, standard-cell energy
